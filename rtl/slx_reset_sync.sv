@@ -1,0 +1,22 @@
+// Reset synchronizer for assertion and release
+module slx_reset_sync (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic test_mode,
+    output logic rst
+);
+
+    // Both stages shift in the pin, so assertion and release are both
+    // synchronized. They have no reset of their own and stay out of scan.
+    logic first;
+    logic second;
+
+    always_ff @(posedge clk) begin
+        first <= ~rst_n;
+        second <= first;
+    end
+
+    // Shift mode takes the pin directly, so scan can control every reset
+    assign rst = test_mode ? ~rst_n : second;
+
+endmodule
