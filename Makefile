@@ -1,0 +1,15 @@
+# Sedge-SLX slice extractor: build, test and sign-off
+BUILD ?= build
+
+.PHONY: all bench synth place signoff ci clean
+
+all: place
+
+include tools/synth.mk
+include tools/pnr.mk
+
+bench:
+	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pins against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second reading of the plan added cases S1 to S5. Every
+finding below held for the plan as it then stood, and the specification now
+carries its fix. The last column names the bench run (``+test=NAME``) or
+sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Tissue drifting 0.4 sample a slice matches at dx = 0 every time, and
+       since the template is cut again every slice, the cumulative motion is
+       still 0 after 40 slices (16 samples of real motion).
+     - high
+     - The minimum is refined to 1/16 sample on each axis, and the pose uses
+       the fractional displacements.
+     - workload (model's M against the true drift)
+   * - R2
+     - Templates centred near (36, 36) turning 4 degrees give a mean
+       displacement of 0. The mapper rotates about (63.5, 63.5), so every
+       pixel lands about 2.8 samples off.
+     - high
+     - The fitted offset is moved to the slice centre, ``t = mean(d) +
+       theta J (s - c)``.
+     - workload (rotation about an off-centre point)
+   * - R3
+     - With the identity pose, output column 127 needs neighbour x = 128,
+       which the first rule made zero although its weight is 0, so 255 pixels
+       were wrong.
+     - medium
+     - A pixel is zero only when its source point is outside [0, 127]. A
+       neighbour past the edge is read from the edge.
+     - identity
+   * - R4
+     - m_axis_tuser bit 1 must carry the plane, but no crossing carried it
+       into clk_disp.
+     - medium
+     - A descriptor word with grid size and plane goes through the FIFO ahead
+       of each slice, marked by a 65th bit.
+     - backpressure (plane checked beat by beat)
+   * - R5
+     - Displacements of +4 for five slices and then -4 for five clamp M at 16
+       and then leave it at -4 while the tissue is back at 0.
+     - medium
+     - M is held wide and saturates only at its own limits. Only P is clamped
+       to the correction range.
+     - identity (excursion past 16 samples and 10 degrees and back)
+   * - R6
+     - With the FIFO empty at pointer 13, a core reset cleared the write
+       pointer while the read side still ran, which then saw 19 entries and
+       sent a stale slice and a phantom one.
+     - high
+     - The FIFO has its own reset, requested by either pin and synchronized
+       into each side, and neither side clears its pointer before it has seen
+       the other stop.
+     - reset runs (core reset at every cycle of a transfer between clocks)
+   * - R7
+     - Two 8 x 8 slices fit in the FIFO behind a stalled output. The core
+       made the next grid active while the output side still framed the old
+       one, and every later slice was misframed.
+     - high
+     - The output side frames each slice from its descriptor word. No
+       configuration register crosses.
+     - backpressure (small grids, grid change under back-pressure)
+   * - R8
+     - From a random start state with a gate's enable at 0, gated flops saw no
+       edge during reset, and a stale valid bit wrote a word ahead of the next
+       slice.
+     - medium
+     - Every clock gate is open while its domain's reset is asserted.
+     - reset runs from a random start state, gate-level simulation from
+       random states, four-state run
+   * - R9
+     - A reset arriving 0.3 ns after an edge with tvalid and tready high let
+       the beat be accepted while the input logic was being cleared.
+     - medium
+     - Each handshake output is ANDed beside its pin with the synchronized
+       reset of its domain, so it is low from the edge before the logic is
+       cleared (changed by S3 from the asynchronous reset).
+     - reset runs (reset in the middle of each handshake)
+   * - R10
+     - Only the pointers, resets and grid were bounded, so the FIFO storage to
+       the output register was timed as a synchronous path and the read
+       pointer into the core failed hold by about 190 ps.
+     - medium
+     - Every path between the domains gets a maximum delay of one core period
+       with the hold check removed, each with its reason.
+     - sign-off crossings, constrained and exceptions
+   * - R11
+     - M6 and M7 straps at a fixed pitch missed two of the five pin channels,
+       whose rows the macros cut off, leaving about 590 registers unsupplied.
+     - medium
+     - M5 straps across the whole core and through every channel, placed from
+       the macro positions.
+     - CI unconnected-supply check, sign-off grid and ir
+   * - R12
+     - The pose register must reach the pin by 420 ps after the edge, which a
+       clock insertion of up to 368 ps plus launch cannot meet.
+     - none
+     - No change. The budgets count from the mean clock arrival, since the
+       controller shares our clock source, so the insertion cancels.
+     - sign-off slack and clocks (port-register skew)
+   * - R13
+     - The falling-edge launch into a macro has about 250 ps of setup slack
+       at the slow corner, not 350, and about 190 ps with adverse skew.
+     - low
+     - Plan text corrected, no design change.
+     - sign-off slack at the slow corner
+   * - S1
+     - Near its minimum a SAD curve on smooth tissue is V-shaped. On a slope
+       of 10 counts a sample with 0.2 sample of motion the parabolic fit reads
+       0.125, the re-cut makes the loss permanent, and after 80 slices M says
+       10 samples where the tissue moved 16.
+     - high
+     - Equiangular (V) fit, ``8 (L - R) / (max(L, R) - C)`` in 1/16 sample,
+       zero for a zero denominator.
+     - workload (accumulated drift against the truth)
+   * - S2
+     - Tissue shifted by 16 samples and then turned 10 degrees about the
+       slice centre. The measured offset at the centre is zero each slice, so
+       the image is left 2.8 samples off.
+     - medium
+     - The offset is measured at the moved centre, ``t = mean(d) + theta J
+       (s + Mt - c)``, with the old Mt, so P stays linear in the last
+       displacement.
+     - workload and identity (rotation after a shift, P against the model)
+   * - S3
+     - A reset of one domain drove an asynchronous edge into logic still
+       running in the other (FIFO pointers, the running framer, and the
+       handshake gates), so a beat could be loaded without being counted.
+     - high
+     - Reset assertion is synchronized as well as release, in each domain
+       and at the handshake gates, and each FIFO side holds its pointer until
+       the other side has stopped, then clears it.
+     - reset runs (every phase of a transfer between clocks)
+   * - S4
+     - After a core reset in mid-slice the input had no defined way to find
+       the next slice. Counting lines from reset joins two slices for ever.
+     - medium
+     - A slice is taken only with line starts at every 16th beat and tlast on
+       its 2,048th beat. Anything else is dropped up to its tlast. A broken
+       configuration packet is dropped whole.
+     - malformed, reset runs
+   * - S5
+     - Loading new template positions during live imaging lost one slice of
+       motion, because that slice only cut templates, so M stayed 3 samples
+       short for good.
+     - medium
+     - On that slice the old templates are matched at their old positions and
+       M is updated as usual, then the templates are cut at the new
+       positions. Only the first slice after reset reports no motion.
+     - config (new positions during motion, M against the model)
