@@ -145,7 +145,9 @@ Pose record
 One record is made for each processed slice, when its pose update is done,
 just before its first output pixel is read. The record stays on pose_data with
 pose_valid high until it is taken. A newer record that finds one pending is
-dropped and counted, so no slice ever waits on the controller.
+dropped and counted, so no slice ever waits on the controller. A record that is
+taken at the edge at which the newer one is ready no longer counts as pending,
+so the newer one is loaded.
 
 ======  ======================================================================
 bits    field
@@ -158,7 +160,7 @@ bits    field
 50      fit error: all templates at one position, so no rotation was fitted
 51      first: the templates were cut on this slice and no motion was measured
 55:52   records dropped since the last record was loaded, saturating at 15
-63:56   slice count, modulo 256, of processed slices since the core reset
+63:56   processed slices since the core reset, this one included, modulo 256 (the first record carries 1)
 ======  ======================================================================
 
 Shared resources and ordering
