@@ -189,6 +189,14 @@ package slx_model_pkg;
 
     int processed;
 
+    typedef enum {EXPECT_START, IN_SLICE, IN_PACKET, DROPPING} input_state_t;
+    input_state_t input_state;
+    int beat_count;
+    slx_slice filling;
+    slx_config filling_config;
+    int discarded_slices;
+    int discarded_packets;
+
     function new();
       reset();
     endfunction
@@ -198,6 +206,10 @@ package slx_model_pkg;
       write_addr.delete();
       write_value.delete();
       processed = 0;
+      input_state = EXPECT_START;
+      beat_count = 0;
+      discarded_slices = 0;
+      discarded_packets = 0;
       for (int p = 0; p < 2; p++) begin
         valid[p] = 0;
         applied_generation[p] = 0;
@@ -247,6 +259,77 @@ package slx_model_pkg;
         if (new_positions[p])
           current.generation[p] = (current.generation[p] + 1) % 16;
       packet_abort();
+    endfunction
+
+    // Input framing. Returns a result when the beat completes a good slice.
+    function slx_result input_beat(longint unsigned data, bit [2:0] user, bit last);
+      case (input_state)
+        EXPECT_START: begin
+          if (user[2]) begin
+            packet_write(data);
+            if (last)
+              packet_commit();
+            else
+              input_state = IN_PACKET;
+          end else if (!user[1] || last) begin
+            discarded_slices++;
+            input_state = last ? EXPECT_START : DROPPING;
+          end else begin
+            filling = new();
+            filling.plane = user[0];
+            filling_config = snapshot();
+            store(0, data);
+            beat_count = 1;
+            input_state = IN_SLICE;
+          end
+        end
+
+        IN_SLICE: begin
+          bit framing_ok;
+          framing_ok = !user[2] && user[0] == filling.plane && user[1] == (beat_count % 16 == 0)
+                       && last == (beat_count == 2047);
+          if (!framing_ok) begin
+            discarded_slices++;
+            input_state = last ? EXPECT_START : DROPPING;
+          end else begin
+            store(beat_count, data);
+            beat_count++;
+            if (last) begin
+              input_state = EXPECT_START;
+              return process(filling, filling_config);
+            end
+          end
+        end
+
+        IN_PACKET: begin
+          if (!user[2]) begin
+            discarded_packets++;
+            packet_abort();
+            input_state = last ? EXPECT_START : DROPPING;
+          end else begin
+            packet_write(data);
+            if (last) begin
+              packet_commit();
+              input_state = EXPECT_START;
+            end
+          end
+        end
+
+        DROPPING: begin
+          if (last)
+            input_state = EXPECT_START;
+        end
+      endcase
+      return null;
+    endfunction
+
+    function void store(int index, longint unsigned data);
+      for (int b = 0; b < 8; b++)
+        filling.sample[index / 16][8 * (index % 16) + b] = data[8*b +: 8];
+    endfunction
+
+    function bit dropping();
+      return input_state == DROPPING;
     endfunction
 
     function slx_config snapshot();
