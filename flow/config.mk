@@ -48,10 +48,13 @@ export CORE_MARGIN       = 1.08
 # Width of the pin channel that each mirrored macro pair shares
 export MACRO_CHANNEL = 10
 
-export MACRO_PLACE_HALO  = 2 2
-export TAP_DISTANCE      = 25
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+# Keep-out around every macro, in which no row is left
+export MACRO_HALO        = 2
+export MACRO_PLACE_HALO  = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+
+export TAP_DISTANCE = 25
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
@@ -65,6 +68,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1

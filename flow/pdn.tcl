@@ -10,40 +10,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Pin channels
-# A channel runs from the pin edge of a macro to the next macro that it faces
-# in the same row. Its rows are cut off by macros on both sides, so its cells
-# reach the supply only through the M5 straps that pass between the halos.
-set halo [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
-set macros {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend macros $inst
-  }
-}
-set channels {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  set faces_east [expr { [$inst getOrient] in {MY R180} }]
-  set edge [expr { $faces_east ? [$box xMax] : [$box xMin] }]
-  set far [expr { $faces_east ? [$core xMax] : [$core xMin] }]
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if { [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax] } {
-      continue
-    }
-    if { $faces_east && [$other_box xMin] >= $edge } {
-      set far [expr { min($far, [$other_box xMin]) }]
-    } elseif { !$faces_east && [$other_box xMax] <= $edge } {
-      set far [expr { max($far, [$other_box xMax]) }]
-    }
-  }
-  set low [expr { min($edge, $far) + $halo }]
-  set high [expr { max($edge, $far) - $halo }]
-  set channel [list $low $high [$box yMin] [$box yMax]]
-  if { [lsearch -exact $channels $channel] < 0 } {
-    lappend channels $channel
-  }
-}
+# The macros cut off the rows of each channel on both sides, so its cells reach
+# the supply only through the M5 straps that pass between the halos.
+source $::env(FLOW_DIR)/channels.tcl
+set channels [pin_channels $block [expr { round($::env(MACRO_HALO) * $dbu) }]]
 
 # M5 strap offset
 # The offset gives the centre of the first strap of a pair. It is chosen on the
@@ -60,7 +30,7 @@ set best_room -1
 for { set offset 0 } { $offset < $pitch } { incr offset [expr { round(0.048 * $dbu) }] } {
   set room $pitch
   foreach channel $channels {
-    lassign $channel low high
+    lassign $channel members low high
     set start [expr { [$core xMin] + $offset - $half_width }]
     set first [expr { $start + int(ceil(double($low - $start) / $pitch)) * $pitch }]
     set room [expr { min($room, $first - $low, $high - ($first + $pair_width)) }]

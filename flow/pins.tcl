@@ -48,7 +48,7 @@ proc free_span { block edge } {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set reach [expr { round($::env(MACRO_CHANNEL) * $dbu) }]
-  set halo [expr { round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu) }]
+  set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
   set blocked {}
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
