@@ -1,0 +1,88 @@
+# Constraint and supply checks on a placed stage
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE).odb $::env(STAGE_SDC)
+set failures 0
+
+# Constraints that match nothing
+# The object queries are wrapped while the constraints are read again, and
+# every empty answer without -quiet is counted.
+set ::empty_queries {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query original_$query
+  proc $query { args } [string map [list QUERY $query] {
+    set found [original_QUERY {*}$args]
+    if { ![llength $found] && [lsearch -exact $args -quiet] < 0 } {
+      lappend ::empty_queries "QUERY $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SLX_SDC_FILE)
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query {}
+  rename original_$query $query
+}
+foreach query $::empty_queries {
+  puts "Constraint matches nothing: $query"
+}
+incr failures [llength $::empty_queries]
+
+# Unconstrained endpoints
+# Register and macro data pins, clock gate enables and output ports must all
+# have a setup check.
+estimate_parasitics -placement
+set endpoints [concat [all_registers -data_pins] [all_outputs]]
+foreach inst [get_cells -hierarchical *] {
+  set master [get_property $inst ref_name]
+  if { [string match ICG* $master] } {
+    lappend endpoints {*}[get_pins -of_objects $inst -filter {direction == input && name != CLK}]
+  } elseif { [string match fakeram* $master] } {
+    lappend endpoints {*}[get_pins -of_objects $inst -filter {direction == input && name != clk}]
+  }
+}
+set unconstrained 0
+foreach pin [lsort -unique $endpoints] {
+  set slack [get_property $pin slack_max]
+  if { $slack eq "INF" || $slack > 1e20 } {
+    if { $unconstrained < 20 } {
+      puts "Unconstrained endpoint: [get_full_name $pin]"
+    }
+    incr unconstrained
+  }
+}
+puts "Endpoints: [llength [lsort -unique $endpoints]], $unconstrained unconstrained"
+incr failures $unconstrained
+
+# Supplies
+# Every cell and macro has both supply pins on their nets, and each net passes
+# the grid check.
+set block [ord::get_db_block]
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne $type } {
+      if { $open_supplies < 20 } {
+        puts "Unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      incr open_supplies
+    }
+  }
+}
+incr failures $open_supplies
+foreach net {VDD VSS} {
+  if { [catch { check_power_grid -net $net } message] } {
+    puts "Supply $net fails the grid check: $message"
+    incr failures
+  }
+}
+
+puts "Checks: $failures failures"
+if { $failures } {
+  exit 1
+}
