@@ -1,0 +1,101 @@
+# Layout: laypnr runs OpenROAD-flow-scripts with the settings in flow/
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+PNR_NETLIST ?= $(BUILD)/synth/slx_top.v
+PNR_SDC ?= constraints/slx_func.sdc
+PNR_VARIANT ?= base
+PNR_WORK ?= $(BUILD)/flow
+PNR_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(PNR_VARIANT)
+PNR_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(PNR_VARIANT)
+PNR_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(PNR_VARIANT)
+
+# The netlist and constraints are copied in by the rules below, so the flow is
+# told never to remake its own synthesis outputs.
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(PNR_VARIANT) \
+    WORK_HOME=$(abspath $(PNR_WORK)) OPENROAD_EXE=$(LAYPNR) \
+    SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
+    -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+# Runs one of our scripts in the flow's setting: STAGE names the saved database
+PNR_RUN = $(PNR_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)_$(notdir $(basename $(1)))
+
+.PHONY: floorplan place ci-flow pnr-inputs pnr-clean
+
+# Inputs
+# A changed netlist or constraint file restarts the flow from its first
+# database, and a changed hook from the stage that sources it.
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
+	mkdir -p $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS)
+	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
+	mkdir -p $(PNR_RESULTS)
+	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb
+
+define pnr-stage
+$(PNR_RESULTS)/.$(1).inputs: $(2)
+	mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/$(1).odb
+	touch $$@
+PNR_STAMPS += $(PNR_RESULTS)/.$(1).inputs
+endef
+
+$(eval $(call pnr-stage,1_synth,flow/config.mk tools/pnr.mk))
+$(eval $(call pnr-stage,2_1_floorplan,flow/outline.tcl flow/scan_replace.tcl flow/scan_rules.tcl))
+$(eval $(call pnr-stage,2_2_floorplan_macro,flow/macros.tcl flow/pins.tcl))
+$(eval $(call pnr-stage,2_3_floorplan_tapcell,flow/tapcell.tcl))
+$(eval $(call pnr-stage,2_4_floorplan_pdn,flow/pdn.tcl flow/channels.tcl))
+$(eval $(call pnr-stage,3_1_place_gp_skip_io,flow/regions.tcl flow/channels.tcl flow/scan_stitch.tcl flow/scan_rules.tcl))
+$(eval $(call pnr-stage,4_1_cts,flow/post_cts.tcl))
+
+pnr-inputs: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_STAMPS)
+
+# Stages
+floorplan: pnr-inputs
+	$(PNR_MAKE) floorplan
+	STAGE=2_floorplan STAGE_SDC=2_floorplan.sdc STAGE_TIMING=0 \
+	    $(call PNR_RUN,flow/stage_report.tcl,2_floorplan)
+	CHECK_DEF=$(PNR_RESULTS)/2_floorplan.def CHECK_STAGE=floorplan FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
+	    > $(PNR_REPORTS)/2_floorplan_check.rpt 2>&1 || { cat $(PNR_REPORTS)/2_floorplan_check.rpt; exit 1; }
+	cat $(PNR_REPORTS)/2_floorplan_check.rpt
+
+place: pnr-inputs
+	$(PNR_MAKE) place
+	for stage in 3_3_place_gp 3_place; do \
+	    STAGE=$$stage STAGE_SDC=3_place.sdc STAGE_TIMING=1 \
+	        $(call PNR_RUN,flow/stage_report.tcl,$${stage}) > /dev/null || exit 1; \
+	    echo $${stage}; grep -E '^(Design area|worst slack|tns)' $(PNR_REPORTS)/$${stage}_timing.rpt; \
+	done
+	CHECK_DEF=$(PNR_RESULTS)/3_place.def CHECK_STAGE=placed FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
+	    > $(PNR_REPORTS)/3_place_check.rpt 2>&1 || { cat $(PNR_REPORTS)/3_place_check.rpt; exit 1; }
+	cat $(PNR_REPORTS)/3_place_check.rpt
+	PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_PNG=$(PNR_REPORTS)/3_place.png FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
+	    > $(PNR_LOGS)/3_place_picture.log 2>&1
+
+# CI runs the flow through global placement and holds that database to the
+# constraint, supply and floorplan checks.
+ci-flow: pnr-inputs
+	$(PNR_MAKE) $(PNR_RESULTS)/3_3_place_gp.odb
+	STAGE=3_3_place_gp STAGE_SDC=2_floorplan.sdc STAGE_TIMING=1 \
+	    $(call PNR_RUN,flow/stage_report.tcl,3_3_place_gp) > /dev/null
+	STAGE=3_3_place_gp STAGE_SDC=2_floorplan.sdc \
+	    $(call PNR_RUN,flow/ci_checks.tcl,3_3_place_gp) > /dev/null || { \
+	    grep -E '^(Constraint|Unconstrained|Unconnected|Supply|Endpoints|Checks)' \
+	        $(PNR_LOGS)/3_3_place_gp_ci_checks.log; exit 1; }
+	grep -E '^(Endpoints|Checks)' $(PNR_LOGS)/3_3_place_gp_ci_checks.log
+	CHECK_DEF=$(PNR_RESULTS)/3_3_place_gp.def CHECK_STAGE=placed FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
+	    > $(PNR_REPORTS)/3_3_place_gp_check.rpt 2>&1 || { cat $(PNR_REPORTS)/3_3_place_gp_check.rpt; exit 1; }
+	cat $(PNR_REPORTS)/3_3_place_gp_check.rpt
+
+pnr-clean:
+	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(abspath $(PNR_WORK))/objects/asap7/slx/$(PNR_VARIANT)
