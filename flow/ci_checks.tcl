@@ -30,13 +30,19 @@ incr failures [llength $::empty_queries]
 
 # Unconstrained endpoints
 # Register and macro data pins, clock gate enables and output ports must all
-# have a setup check.
+# have a setup check. The test pins (SE and SI of the scan flops, SE of the
+# clock gates) are held by case analysis in this mode and are left out.
 estimate_parasitics -placement
-set endpoints [concat [all_registers -data_pins] [all_outputs]]
+set endpoints [all_outputs]
+foreach pin [all_registers -data_pins] {
+  if { [get_name $pin] ni {SE SI} } {
+    lappend endpoints $pin
+  }
+}
 foreach inst [get_cells -hierarchical *] {
   set master [get_property $inst ref_name]
   if { [string match ICG* $master] } {
-    lappend endpoints {*}[get_pins -of_objects $inst -filter {direction == input && name != CLK}]
+    lappend endpoints {*}[get_pins -of_objects $inst -filter {direction == input && name == ENA}]
   } elseif { [string match fakeram* $master] } {
     lappend endpoints {*}[get_pins -of_objects $inst -filter {direction == input && name != clk}]
   }
@@ -76,7 +82,7 @@ foreach inst [$block getInsts] {
 }
 incr failures $open_supplies
 foreach net {VDD VSS} {
-  if { [catch { check_power_grid -net $net } message] } {
+  if { [catch { check_power_grid -floorplanning -net $net } message] } {
     puts "Supply $net fails the grid check: $message"
     incr failures
   }

@@ -1,10 +1,11 @@
-# DEF and slow-corner timing of one saved stage
+# DEF, netlist and slow-corner timing of one saved stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE_SDC)
 
 set def_file $::env(RESULTS_DIR)/$::env(STAGE).def
 write_def $def_file
+write_verilog $::env(RESULTS_DIR)/$::env(STAGE).v
 puts "Wrote $def_file"
 
 if { [llength [get_cells -quiet -hierarchical *]] && [env_var_equals STAGE_TIMING 1] } {
