@@ -77,6 +77,7 @@ place: pnr-inputs
 	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
 	    > $(PNR_REPORTS)/3_place_check.rpt 2>&1 || { cat $(PNR_REPORTS)/3_place_check.rpt; exit 1; }
 	cat $(PNR_REPORTS)/3_place_check.rpt
+	STAGE=3_place STAGE_SDC=3_place.sdc $(call PNR_RUN,flow/congestion.tcl,3_place) > /dev/null
 	PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_PNG=$(PNR_REPORTS)/3_place.png FLOW_HOME=$(FLOW_HOME) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
 	    > $(PNR_LOGS)/3_place_picture.log 2>&1
