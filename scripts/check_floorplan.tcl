@@ -1,7 +1,4 @@
-# Floorplan and scan targets held against a DEF of the flow
-#
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming the DEF and
-# CHECK_STAGE set to floorplan (before the chains are stitched) or placed.
+# Floorplan and scan targets against a DEF (CHECK_DEF, CHECK_STAGE floorplan or placed)
 
 set failures 0
 proc fail { message } {
