@@ -11,6 +11,10 @@
     "rtl/slx_ctrl.sv",
     "rtl/slx_fb.sv",
     "rtl/slx_tmem.sv",
+    "rtl/slx_trk_lanes.sv",
+    "rtl/slx_trk_min.sv",
+    "rtl/slx_trk_frac.sv",
+    "rtl/slx_trk_cut.sv",
     "rtl/slx_trk.sv",
     "rtl/slx_pose.sv",
     "rtl/slx_map.sv",

@@ -192,8 +192,8 @@ module slx_out (
     always_ff @(posedge clk_disp) begin
         if (load_descriptor) begin
             width <= head[3:0];
-            height <= head[14:8];
-            plane <= head[16];
+            height <= head[10:4];
+            plane <= head[11];
         end
     end
 

@@ -231,6 +231,94 @@ module slx_top #(
         .fb_rdata      (fb_rdata)
     );
 
+    // Tracker and template memory
+    slx_trk #(
+        .LANES (LANES)
+    ) u_trk (
+        .clk              (trk_clk),
+        .rst              (rst),
+        .trk_start        (trk_start),
+        .act_plane        (act_plane),
+        .act_pos          (act_pos),
+        .act_gen          (act_gen),
+        .trk_pos_valid    (trk_pos_valid),
+        .trk_pos          (trk_pos),
+        .trk_first        (trk_first),
+        .disp_valid       (disp_valid),
+        .disp_index       (disp_index),
+        .disp_x           (disp_x),
+        .disp_y           (disp_y),
+        .trk_last_min     (trk_last_min),
+        .recut_reads_done (recut_reads_done),
+        .trk_busy         (trk_busy),
+        .trk_bank_en      (trk_bank_en),
+        .trk_bank_addr    (trk_bank_addr),
+        .fb_rdata         (fb_rdata),
+        .tm_en            (tm_en),
+        .tm_we            (tm_we),
+        .tm_addr          (tm_addr),
+        .tm_wdata         (tm_wdata),
+        .tm_rdata         (tm_rdata)
+    );
+
+    slx_tmem u_tmem (
+        .clk      (trk_clk),
+        .rst      (rst),
+        .tm_en    (tm_en),
+        .tm_we    (tm_we),
+        .tm_addr  (tm_addr),
+        .tm_wdata (tm_wdata),
+        .tm_rdata (tm_rdata)
+    );
+
+    // Pose filter
+    slx_pose u_pose (
+        .clk           (pose_clk),
+        .rst           (rst),
+        .trk_start     (trk_start),
+        .act_plane     (act_plane),
+        .act_gain      (act_gain),
+        .trk_pos_valid (trk_pos_valid),
+        .trk_pos       (trk_pos),
+        .trk_first     (trk_first),
+        .disp_valid    (disp_valid),
+        .disp_index    (disp_index),
+        .disp_x        (disp_x),
+        .disp_y        (disp_y),
+        .pose_ready    (pose_ready),
+        .map_start     (map_start),
+        .map_cos       (map_cos),
+        .map_sin       (map_sin),
+        .map_tx        (map_tx),
+        .map_ty        (map_ty),
+        .pose_data     (pose_data),
+        .pose_valid    (pose_valid_reg)
+    );
+
+    // Mapper
+    slx_map u_map (
+        .clk              (map_clk),
+        .rst              (rst),
+        .map_start        (map_start),
+        .map_cos          (map_cos),
+        .map_sin          (map_sin),
+        .map_tx           (map_tx),
+        .map_ty           (map_ty),
+        .act_plane        (act_plane),
+        .act_grid_x       (act_grid_x),
+        .act_grid_y       (act_grid_y),
+        .act_width        (act_width),
+        .act_height       (act_height),
+        .recut_reads_done (recut_reads_done),
+        .fb_rdata         (fb_rdata),
+        .ff_wr_ready      (ff_wr_ready),
+        .map_bank_en      (map_bank_en),
+        .map_bank_addr    (map_bank_addr),
+        .ff_wr_valid      (ff_wr_valid),
+        .ff_wr_data       (ff_wr_data),
+        .map_done         (map_done)
+    );
+
     // Output
     slx_out u_out (
         .clk_core      (clk_core),
