@@ -1,11 +1,7 @@
-// Configuration sets: staged, next and the set of the buffer being processed.
-// Packet writes go to the staged set, which is copied to the next set when
-// the packet ends with tlast and reloaded from it when the packet is broken.
-// The next set cannot change between a slice's first beat and the swap that
-// hands its buffer over, because a configuration beat inside a slice discards
-// the slice and the input is stalled from the last beat to the swap. So the
-// active set is loaded from the next set at the swap, for the plane of the
-// slice that was filled.
+// Configuration sets. Packet writes land in the staged set, which becomes the
+// next set when the packet ends with tlast and is reloaded from it when the
+// packet is broken. The active set is taken from the next set at the swap, for
+// the plane of the slice that was filled.
 module slx_cfg (
     input  logic         clk,
     input  logic         rst,
@@ -149,6 +145,9 @@ module slx_cfg (
     end
 
     // Active set
+    // The next set cannot change between a slice's first beat and its swap,
+    // because a configuration beat inside a slice discards the slice and the
+    // input is stalled from the last beat to the swap.
     always_ff @(posedge clk) begin
         if (rst) begin
             act_plane <= 1'b0;

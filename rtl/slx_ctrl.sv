@@ -1,8 +1,7 @@
-// Scheduler: slice buffer ownership, the start of processing and the clock gates.
-// A complete slice in the fill buffer is swapped into processing as soon as
-// the processing buffer is released, which needs the mapper's map_done and an
-// idle tracker. Each unit's clock gate opens for its part of the slice and
-// closes a few cycles after the unit has gone idle.
+// Scheduler. A complete slice in the fill buffer is swapped into processing as
+// soon as the processing buffer is released, which takes the mapper's map_done
+// and an idle tracker. Each unit's clock gate opens for its part of the slice
+// and closes a few cycles after the unit goes idle.
 module slx_ctrl (
     input  logic       clk,
     input  logic       rst,

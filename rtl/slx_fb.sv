@@ -1,8 +1,7 @@
-// Slice buffers: two sets of eight banks, the fill path and the read path.
-// Buffer 0 is banks u_fb_b0_k0..k7 and buffer 1 is u_fb_b1_k0..k7. The buffer
-// being filled takes one input beat a cycle, and the buffer being processed
-// takes the merged tracker and mapper requests. Read data of each bank pair
-// goes through the buffer select into a register, two cycles after the request.
+// Slice buffers. We keep two buffers of eight banks: the one being filled takes
+// one input beat a cycle, and the one being processed takes the merged tracker
+// and mapper requests. Each bank pair's read data goes through the buffer
+// select into a register, two cycles after the request.
 module slx_fb (
     input  logic         clk,
     input  logic         rst,

@@ -1,8 +1,7 @@
-// Input stream: AXI4-Stream slave, framing checks, fill writes and configuration beats.
-// Every accepted beat is registered at the pin, then checked against the
-// framing state of the slice or packet it belongs to. A good data beat becomes
-// one fill write, a configuration beat one staged register write, and a beat
-// that breaks the framing starts a drop up to the next tlast.
+// Input stream. Every accepted beat is registered at the pins and then checked
+// against the framing of the slice or packet it belongs to. A good data beat
+// becomes a fill write and a configuration beat a staged register write, and a
+// beat that breaks the framing starts a drop up to the next tlast.
 module slx_in (
     input  logic        clk,
     input  logic        rst,

@@ -1,9 +1,8 @@
-// Output side: asynchronous FIFO from clk_core to clk_disp and the AXI4-Stream master.
-// The mapper writes a descriptor (bit 64 set) ahead of each slice's pixel
-// words, and the framer in clk_disp loads its line and beat counters from it.
-// The FIFO has its own reset, requested while either reset pin is low. Each
-// side stops its pointer when the request arrives and clears it only after
-// seeing the other side stopped, so no pointer moves under a running reader.
+// Output side: the asynchronous FIFO into clk_disp and the AXI4-Stream master.
+// The mapper writes a descriptor (bit 64 set) ahead of each slice's pixel words,
+// and the framer loads its line and beat counters from it. The FIFO has a reset
+// of its own, requested while either reset pin is low, and each side clears its
+// pointer only after it has seen the other side stop.
 module slx_out (
     input  logic        clk_core,
     input  logic        clk_disp,
@@ -27,19 +26,23 @@ module slx_out (
     wire fifo_rst_n = rst_core_n & rst_disp_n;
     logic wr_rst;
     logic rd_rst;
+    logic wr_released;
+    logic rd_released;
 
     slx_reset_sync u_wr_rst_sync (
         .clk       (clk_core),
         .rst_n     (fifo_rst_n),
         .test_mode (test_mode),
-        .rst       (wr_rst)
+        .rst       (wr_rst),
+        .released  (wr_released)
     );
 
     slx_reset_sync u_rd_rst_sync (
         .clk       (clk_disp),
         .rst_n     (fifo_rst_n),
         .test_mode (test_mode),
-        .rst       (rd_rst)
+        .rst       (rd_rst),
+        .released  (rd_released)
     );
 
     // Crossings
@@ -97,7 +100,7 @@ module slx_out (
     wire wr_drop_next = wr_rst || (wr_drop && !push);
 
     always_ff @(posedge clk_core) begin
-        wr_halted <= wr_rst;
+        wr_halted <= !wr_released;
         rd_bin_core <= rd_gray_core ^ (rd_gray_core >> 1) ^ (rd_gray_core >> 2) ^ (rd_gray_core >> 3) ^ (rd_gray_core >> 4);
     end
 
@@ -129,7 +132,7 @@ module slx_out (
     wire        available = (rd_gray != wr_gray_disp) && !rd_rst;
 
     always_ff @(posedge clk_disp) begin
-        rd_halted <= rd_rst;
+        rd_halted <= !rd_released;
     end
 
     // Framer

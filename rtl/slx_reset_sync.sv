@@ -3,7 +3,8 @@ module slx_reset_sync (
     input  logic clk,
     input  logic rst_n,
     input  logic test_mode,
-    output logic rst
+    output logic rst,
+    output logic released
 );
 
     // Both stages shift in the pin, so assertion and release are both
@@ -18,5 +19,10 @@ module slx_reset_sync (
 
     // Shift mode takes the pin directly, so scan can control every reset
     assign rst = test_mode ? ~rst_n : second;
+
+    // The second stage alone, for the handshake gates beside the pins. It
+    // keeps the test mux off those output paths, and the handshakes are
+    // not used in shift mode.
+    assign released = ~second;
 
 endmodule

@@ -34,19 +34,23 @@ module slx_top #(
     // Resets
     logic rst;
     logic rst_disp;
+    logic core_released;
+    logic disp_released;
 
     slx_reset_sync u_rst_core (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (rst),
+        .released  (core_released)
     );
 
     slx_reset_sync u_rst_disp (
         .clk       (clk_disp),
         .rst_n     (rst_disp_n),
         .test_mode (test_mode),
-        .rst       (rst_disp)
+        .rst       (rst_disp),
+        .released  (disp_released)
     );
 
     // Handshake outputs
@@ -56,9 +60,9 @@ module slx_top #(
     logic pose_valid_reg;
     logic out_tvalid;
 
-    assign s_axis_tready = in_tready & ~rst;
-    assign pose_valid = pose_valid_reg & ~rst;
-    assign m_axis_tvalid = out_tvalid & ~rst_disp;
+    assign s_axis_tready = in_tready & core_released;
+    assign pose_valid = pose_valid_reg & core_released;
+    assign m_axis_tvalid = out_tvalid & disp_released;
 
     // Unit signals
     logic         fill_we;
