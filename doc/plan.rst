@@ -71,7 +71,7 @@ clk_core beside the macro pins, so a request registered at rising edge ``t``
 is captured by the macro at edge ``t+1``, and its read data is registered
 after the buffer-select mux at edge ``t+2``. The read data register loads only
 when a read was made, so unread banks hold their last value. fakeram7_128x64
-ships without a behavioural model, so ``rtl/fakeram7_128x64.sv`` is our own
+ships without a behavioural model, so ``models/fakeram7_128x64.sv`` is our own
 model of it. Both macros have only a typical timing view, so every timing or
 power figure that rests on them is an estimate.
 
@@ -390,7 +390,7 @@ ff_wr_ready                                   out    write side can take a word 
 map_done                                      map    pulse after the last pixel word was taken
 ============================================  =====  ====================================================
 
-The tracker emits its eight displacements no earlier than 48 cycles after
+The tracker emits its first displacement no earlier than 48 cycles after
 ``trk_pos_valid``, and the pose filter has ``Q`` and ``Rm`` ready within 40
 cycles of it. The mapper issues no bank request before ``recut_reads_done``.
 

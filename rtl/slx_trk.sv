@@ -411,8 +411,20 @@ module slx_trk #(
     logic        cut_idle;
     logic        cut_go;
 
+    // The pose filter forms its reciprocal from trk_pos in the first 40 cycles,
+    // so a first slice holds its first event until 48 cycles after the start.
+    logic [5:0]  first_wait;
+
     assign match_event = cand_valid && cand_dxi == 4'd8 && cand_dyi == 4'd8;
-    assign first_event = first_run && cut_idle && !event_valid && !cut_go;
+    assign first_event = first_run && cut_idle && !event_valid && !cut_go && first_wait[5] && first_wait[4];
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            first_wait <= 6'd0;
+        end else if (!(first_wait[5] && first_wait[4])) begin
+            first_wait <= first_wait + 6'd1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
