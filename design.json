@@ -33,9 +33,10 @@
     "files": ["tb/slx_model.sv", "tb/slx_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=identity", "+test=backpressure", "+test=config", "+test=malformed",
+                 "+test=reset_core", "+test=reset_disp", "+test=reset_both"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/slx_model.sv",

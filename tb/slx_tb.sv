@@ -61,6 +61,9 @@ module slx_tb;
   );
 
   // Results and errors
+  slx_model model = new();
+  bit started_core = 0;
+  bit started_disp = 0;
   int errors = 0;
   longint core_cycle = 0;
 
@@ -165,7 +168,6 @@ module slx_tb;
     bit last;
   } beat_t;
 
-  slx_model model = new();
   beat_t input_beats[$];
   beat_t bus_beat;
   int input_gap_percent = 0;
@@ -271,7 +273,6 @@ module slx_tb;
   // Core side
   int pose_ready_mode = READY;
   int pose_ready_percent = 50;
-  bit started_core = 0;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_ready_seen = 0;
@@ -338,7 +339,6 @@ module slx_tb;
   // Display side
   int output_ready_mode = READY;
   int output_ready_percent = 50;
-  bit started_disp = 0;
   int disp_low_edges = 0;
   int output_beat = 0;
   bit output_cut = 0;
@@ -759,9 +759,20 @@ module slx_tb;
     output_ready_mode = READY;
     send_slice(make_slice(0, 2.5 * DEGREE, 64.0, 64.0, 2.0, 1.2));
     wait_drain(40000.0);
+
+    // More drops than the record's count can hold
+    pose_ready_mode = STALL;
+    config_write(8'h12, grid(64, 64, 8, 1), 1);
+    for (int n = 0; n < 18; n++)
+      send_slice(make_slice(n % 2, 0.0, 64.0, 64.0, 0.1 * n, 0.0));
+    wait_processed(processed_slices + 18, 80000.0);
+    #4000;
+    pose_ready_mode = READY;
+    send_slice(make_slice(0, 0.0, 64.0, 64.0, 2.0, 0.0));
+    wait_drain(20000.0);
     $display("%0d pose records received, %0d dropped", received_records, dropped_records);
-    if (dropped_records == 0)
-      fail("no pose record was dropped");
+    if (dropped_records < 20)
+      fail("too few pose records were dropped");
   endtask
 
   // Configuration packets at every legal point
