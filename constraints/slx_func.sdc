@@ -72,6 +72,14 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
+# Scan ports in this mode
+# scan_in reaches only the scan inputs of flops, which scan_en = 0 deselects
+# here, and scan_out is the output of a chain's last flop, read only in shift.
+# Both are timed in the shift constraints.
+set_false_path -from [get_ports scan_in*]
+# scan_out is read only in shift, for the same reason
+set_false_path -to [get_ports scan_out*]
+
 # Design rules
 set_max_transition 160 [current_design]
 set_max_transition -clock_path 80 [all_clocks]
