@@ -50,7 +50,7 @@ module slx_trk #(
     logic        start_first;
     logic [1:0]  tmpl_valid;
     logic [3:0]  tmpl_gen [2];
-    logic [111:0] tmpl_pos [2];
+    logic [1:0][111:0] tmpl_pos;
     logic        plane;
     logic        new_gen;
 
@@ -510,9 +510,15 @@ module slx_trk #(
         end
     end
 
+    // Written field by field with constant indices, so that every reader of
+    // the RTL updates only the template that was cut.
     always_ff @(posedge clk) begin
-        if (cut_go) begin
-            tmpl_pos[plane][14*go_k +: 14] <= {go_y, go_x};
+        for (int p = 0; p < 2; p++) begin
+            for (int k = 0; k < 8; k++) begin
+                if (cut_go && plane == 1'(p) && go_k == 3'(k)) begin
+                    tmpl_pos[p][14*k +: 14] <= {go_y, go_x};
+                end
+            end
         end
     end
 
