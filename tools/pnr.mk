@@ -81,22 +81,21 @@ place: pnr-inputs
 	PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_PNG=$(PNR_REPORTS)/3_place.png FLOW_HOME=$(FLOW_HOME) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
 	    > $(PNR_LOGS)/3_place_picture.log 2>&1
+	# A 16-colour copy of about 150 KB for runs/ and the README
+	convert $(PNR_REPORTS)/3_place.png -colors 16 PNG8:$(PNR_REPORTS)/3_place_small.png
 
 # CI runs the flow through global placement and holds that database to the
-# constraint, supply and floorplan checks.
+# constraint, supply and macro checks. The floorplan check follows in ci.mk.
 ci-flow: pnr-inputs
 	$(PNR_MAKE) $(PNR_RESULTS)/3_3_place_gp.odb
 	STAGE=3_3_place_gp STAGE_SDC=2_floorplan.sdc STAGE_TIMING=1 \
 	    $(call PNR_RUN,flow/stage_report.tcl,3_3_place_gp) > /dev/null
+	grep -E '^(Design area|worst slack|tns)' $(PNR_REPORTS)/3_3_place_gp_timing.rpt
 	STAGE=3_3_place_gp STAGE_SDC=2_floorplan.sdc \
 	    $(call PNR_RUN,flow/ci_checks.tcl,3_3_place_gp) > /dev/null || { \
-	    grep -E '^(Constraint|Unconstrained|Unconnected|Supply|Endpoints|Checks)' \
+	    grep -E '^(Constraint|Unconstrained|Unconnected|Supply|Illegal|Endpoints|Macros|Checks)' \
 	        $(PNR_LOGS)/3_3_place_gp_ci_checks.log; exit 1; }
-	grep -E '^(Endpoints|Checks)' $(PNR_LOGS)/3_3_place_gp_ci_checks.log
-	CHECK_DEF=$(PNR_RESULTS)/3_3_place_gp.def CHECK_STAGE=placed FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
-	    > $(PNR_REPORTS)/3_3_place_gp_check.rpt 2>&1 || { cat $(PNR_REPORTS)/3_3_place_gp_check.rpt; exit 1; }
-	cat $(PNR_REPORTS)/3_3_place_gp_check.rpt
+	grep -E '^(Endpoints|Constant|Macros|Checks)' $(PNR_LOGS)/3_3_place_gp_ci_checks.log
 
 pnr-clean:
 	rm -rf $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS) $(abspath $(PNR_WORK))/objects/asap7/slx/$(PNR_VARIANT)

@@ -1,0 +1,51 @@
+# Continuous integration: make ci stops at the first step that fails
+
+# Sign-off checks of the first step. Mutants join once the bench passes.
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS ?= 4
+
+CI_DIR = $(BUILD)/ci
+CI_STAGE = 3_3_place_gp
+CI_DEF = $(PNR_RESULTS)/$(CI_STAGE).def
+CI_NETLIST = $(PNR_RESULTS)/$(CI_STAGE).v
+EARLY_DIR = $(BUILD)/signoff/early
+
+.PHONY: ci ci-bench ci-eqcheck ci-early ci-floorplan
+
+# Each step appends its wall time to times.txt.
+ci_step = @start=$$(date +%s); echo "== ci: $(1)"; \
+    $(MAKE) --no-print-directory $(1) || { echo "== ci: $(1) failed"; exit 1; }; \
+    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/times.txt
+
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(call ci_step,ci-bench)
+	$(call ci_step,synth)
+	$(call ci_step,ci-flow)
+	$(call ci_step,ci-eqcheck)
+	$(call ci_step,ci-early)
+	$(call ci_step,ci-floorplan)
+	@cat $(CI_DIR)/times.txt
+
+ci-bench:
+	mkdir -p $(CI_DIR)
+	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/bench
+
+ci-eqcheck:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(CI_NETLIST)
+
+# The early run must end PARTIAL, which is its best verdict.
+ci-early:
+	mkdir -p $(dir $(EARLY_DIR))
+	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) --early $(CI_DEF) --out $(EARLY_DIR) \
+	    > $(BUILD)/signoff/early.out 2>&1; status=$$?; \
+	    tail -n 40 $(BUILD)/signoff/early.out; \
+	    [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff/early.out | grep -q '^SIGNOFF PARTIAL'
+
+ci-floorplan:
+	mkdir -p $(PNR_REPORTS)
+	CHECK_DEF=$(CI_DEF) CHECK_STAGE=placed FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
+	    > $(PNR_REPORTS)/$(CI_STAGE)_check.rpt 2>&1 || { cat $(PNR_REPORTS)/$(CI_STAGE)_check.rpt; exit 1; }
+	cat $(PNR_REPORTS)/$(CI_STAGE)_check.rpt
