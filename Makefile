@@ -7,6 +7,7 @@ all: place
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/ci.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench

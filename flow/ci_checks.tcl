@@ -31,9 +31,15 @@ incr failures [llength $::empty_queries]
 # Unconstrained endpoints
 # Register and macro data pins, clock gate enables and output ports must all
 # have a setup check. The test pins (SE and SI of the scan flops, SE of the
-# clock gates) are held by case analysis in this mode and are left out.
+# clock gates) are held by case analysis in this mode and are left out, and so
+# is scan_out, which carries a chain only in shift and is timed there.
 estimate_parasitics -placement
-set endpoints [all_outputs]
+set endpoints {}
+foreach port [all_outputs] {
+  if { ![string match scan_out* [get_name $port]] } {
+    lappend endpoints $port
+  }
+}
 foreach pin [all_registers -data_pins] {
   if { [get_name $pin] ni {SE SI} } {
     lappend endpoints $pin
@@ -47,17 +53,35 @@ foreach inst [get_cells -hierarchical *] {
     lappend endpoints {*}[get_pins -of_objects $inst -filter {direction == input && name != clk}]
   }
 }
+# A pin tied to a constant has no path to time. It is listed but not counted.
+proc tied { pin } {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter {direction == output}] {
+      if { [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set unconstrained 0
+set constant 0
 foreach pin [lsort -unique $endpoints] {
   set slack [get_property $pin slack_max]
   if { $slack eq "INF" || $slack > 1e20 } {
+    if { [tied $pin] } {
+      puts "Constant endpoint: [get_full_name $pin]"
+      incr constant
+      continue
+    }
     if { $unconstrained < 20 } {
       puts "Unconstrained endpoint: [get_full_name $pin]"
     }
     incr unconstrained
   }
 }
-puts "Endpoints: [llength [lsort -unique $endpoints]], $unconstrained unconstrained"
+puts "Endpoints: [llength [lsort -unique $endpoints]], $unconstrained unconstrained, $constant constant"
 incr failures $unconstrained
 
 # Supplies
@@ -87,6 +111,41 @@ foreach net {VDD VSS} {
     incr failures
   }
 }
+
+# Macros
+# Each is fixed in place inside the core and overlaps no other macro.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set illegal 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set problems {}
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    lappend problems "status [$inst getPlacementStatus]"
+  }
+  if { [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+       [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax] } {
+    lappend problems "outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { $other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+         [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      lappend problems "overlaps [$other getName]"
+    }
+  }
+  if { [llength $problems] } {
+    puts "Illegal macro: [$inst getName]: [join $problems {, }]"
+    incr illegal
+  }
+}
+puts "Macros: [llength $macros], $illegal illegal"
+incr failures $illegal
 
 puts "Checks: $failures failures"
 if { $failures } {

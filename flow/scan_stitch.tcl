@@ -74,6 +74,51 @@ proc chain_order { flops column } {
     [lsort -integer -index 1 $lower]]
 }
 
+# True for a flop whose output reaches an output port through buffers and
+# inverters, such as a register of the pose record or the output stream
+proc drives_port { inst } {
+  set queue [list [[$inst findITerm QN] getNet]]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" } {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } {
+        continue
+      }
+      foreach out [$load getITerms] {
+        if { [$out isOutputSignal] } {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The last flop of a chain
+# The east end of a band holds the output registers. A chain that ended on one
+# would share it between scan_out and a functional port, so the last rising-edge
+# flop that drives no port is moved to the end. Global placement then gives
+# scan_out a port buffer of its own.
+proc end_on_inner_flop { order chain } {
+  for { set last [expr { [llength $order] - 1 }] } { $last >= 0 } { incr last -1 } {
+    lassign [lindex $order $last] inst x y falling
+    if { !$falling && ![drives_port $inst] } {
+      return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
+  }
+  error "scan chain $chain has no rising-edge flop that is free of the output ports"
+}
+
 proc net_of_bterm { block name } {
   set bterm [$block findBTerm $name]
   if { $bterm eq "NULL" } {
@@ -115,7 +160,8 @@ foreach flops $chains {
   set position 0
   set length 0
   set last_x {}
-  foreach entry [chain_order $flops [expr { round($::env(MACRO_CHANNEL) * $dbu) }]] {
+  set order [chain_order $flops [expr { round($::env(MACRO_CHANNEL) * $dbu) }]]
+  foreach entry [end_on_inner_flop $order $chain] {
     lassign $entry inst x y falling
     [$inst findITerm SE] connect $enable_net
     [$inst findITerm SI] connect $previous

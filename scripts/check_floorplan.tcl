@@ -604,7 +604,7 @@ if { $stage eq "placed" } {
         break
       }
       if { [llength $flops] == 0 } {
-        set end [lindex $ports 0 1]
+        set end [lsort -unique [lmap port $ports { lindex $port 1 }]]
         break
       }
       set inst [lindex $flops 0 1]
@@ -631,8 +631,9 @@ if { $stage eq "placed" } {
         break
       }
     }
-    if { $end ne "scan_out\[$chain\]" } {
-      lappend problems "ends at '$end'"
+    # The last flop must drive its scan_out and no functional port.
+    if { [llength $end] != 1 || [lindex $end 0] ne "scan_out\[$chain\]" } {
+      lappend problems "ends at '[join $end {', '}]'"
     }
     if { [llength $problems] } {
       fail "scan chain $chain ($clock, $length flops): [join [lrange $problems 0 4] {; }]"
