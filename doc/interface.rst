@@ -80,12 +80,10 @@ other      none                          the write is ignored
 
 The reset positions of template ``k`` in both planes are
 ``x = 20 + 28 * (k % 4)`` and ``y = 36 + 40 * (k / 4)``. A packet that writes
-any position register of a plane gives that plane a new position generation
-(a 4-bit count). The first slice of the plane that is taken with a new
-generation matches its old templates at their old positions and then cuts
-them at the new positions, so no motion is lost across the change. Note that
-sixteen such packets between two slices of one plane wrap the count, and the
-new positions then take effect one slice of that plane later.
+any position register of a plane marks that plane's positions as new, and the
+mark goes with the next slice of the plane to be processed. That slice matches
+its old templates at their old positions and then cuts them at the new
+positions, so no motion is lost across the change.
 
 The grid origin plus the grid size may exceed the slice. Points outside it
 give zero pixels.

@@ -176,16 +176,16 @@ reads are done before the mapper's first read.
 First slice and new positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each plane has a template state: a valid bit (cleared by reset), the eight
-current positions and the generation of the configured positions that were
-last applied. The tracker handles a slice of plane ``p`` in one of three ways:
+Each plane has a template state: a valid bit (cleared by reset) and the eight
+current positions. The configuration of a slice says whether its plane's
+positions were written since the plane's last slice. The tracker handles a
+slice of plane ``p`` in one of three ways:
 
 * Templates not valid (first slice of the plane after reset): nothing is
   matched, every ``D_k`` is 0, the templates are cut at the configured
   positions, and the state becomes valid with those positions.
-* Templates valid and the slice's configured position generation equal to the
-  applied one: match and re-cut as above.
-* Templates valid and a new generation: the old templates are matched at their
+* Templates valid and no new positions: match and re-cut as above.
+* Templates valid and new positions: the old templates are matched at their
   old positions and the pose is updated as usual, but each template is then cut
   at its newly configured position instead of the matched one. Motion across
   the change of positions is therefore not lost.
@@ -365,7 +365,7 @@ cfg_commit, cfg_abort                         in     packet ended with tlast, or
 fill_free                                     ctrl   the fill buffer may take a new slice
 fill_buf, proc_buf                            ctrl   buffer indices
 trk_start                                     ctrl   pulse, start processing of the proc buffer
-act_plane, act_pos[111:0], act_gen[3:0],      cfg    configuration of the proc buffer; act_pos holds
+act_plane, act_pos[111:0], act_new_pos,      cfg    configuration of the proc buffer; act_pos holds
 act_gain[8:0], act_grid_x[6:0],                      template k at [14k+13:14k] as {y[6:0], x[6:0]}
 act_grid_y[6:0], act_width[3:0],                     act_width is W/8 - 1, act_height is H - 1
 act_height[6:0]

@@ -21,7 +21,7 @@ module slx_cfg (
 
     output logic         act_plane,
     output logic [111:0] act_pos,
-    output logic [3:0]   act_gen,
+    output logic         act_new_pos,
     output logic [8:0]   act_gain,
     output logic [6:0]   act_grid_x,
     output logic [6:0]   act_grid_y,
@@ -71,7 +71,7 @@ module slx_cfg (
     logic [111:0] next_pos [2];
     logic [8:0]   next_gain [2];
     logic [24:0]  next_grid;
-    logic [3:0]   next_gen [2];
+    logic [1:0]   next_moved;
 
     logic [111:0] write_pos [2];
     logic [8:0]   write_gain [2];
@@ -105,7 +105,6 @@ module slx_cfg (
                 staged_gain[p] <= RESET_GAIN;
                 next_pos[p] <= RESET_POS;
                 next_gain[p] <= RESET_GAIN;
-                next_gen[p] <= 4'd0;
             end
             staged_grid <= {7'd127, 4'd15, 7'd0, 7'd0};
             next_grid <= {7'd127, 4'd15, 7'd0, 7'd0};
@@ -124,11 +123,6 @@ module slx_cfg (
                 next_pos <= write_pos;
                 next_gain <= write_gain;
                 next_grid <= write_grid;
-                for (int p = 0; p < 2; p++) begin
-                    if (write_moved[p]) begin
-                        next_gen[p] <= next_gen[p] + 4'd1;
-                    end
-                end
             end
         end
     end
@@ -144,6 +138,22 @@ module slx_cfg (
         end
     end
 
+    // A plane's positions count as new from the commit of a packet that wrote
+    // them until the next slice of that plane takes the configuration.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            next_moved <= 2'b00;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                if (cfg_commit && !cfg_abort && write_moved[p]) begin
+                    next_moved[p] <= 1'b1;
+                end else if (swap && fill_plane == 1'(p)) begin
+                    next_moved[p] <= 1'b0;
+                end
+            end
+        end
+    end
+
     // Active set
     // The next set cannot change between a slice's first beat and its swap,
     // because a configuration beat inside a slice discards the slice and the
@@ -152,13 +162,13 @@ module slx_cfg (
         if (rst) begin
             act_plane <= 1'b0;
             act_pos <= RESET_POS;
-            act_gen <= 4'd0;
+            act_new_pos <= 1'b0;
             act_gain <= RESET_GAIN;
             {act_height, act_width, act_grid_y, act_grid_x} <= {7'd127, 4'd15, 7'd0, 7'd0};
         end else if (swap) begin
             act_plane <= fill_plane;
             act_pos <= next_pos[fill_plane];
-            act_gen <= next_gen[fill_plane];
+            act_new_pos <= next_moved[fill_plane];
             act_gain <= next_gain[fill_plane];
             {act_height, act_width, act_grid_y, act_grid_x} <= next_grid;
         end

@@ -89,7 +89,7 @@ module slx_top #(
 
     logic         act_plane;
     logic [111:0] act_pos;
-    logic [3:0]   act_gen;
+    logic         act_new_pos;
     logic [8:0]   act_gain;
     logic [6:0]   act_grid_x;
     logic [6:0]   act_grid_y;
@@ -190,7 +190,7 @@ module slx_top #(
         .swap        (swap),
         .act_plane   (act_plane),
         .act_pos     (act_pos),
-        .act_gen     (act_gen),
+        .act_new_pos (act_new_pos),
         .act_gain    (act_gain),
         .act_grid_x  (act_grid_x),
         .act_grid_y  (act_grid_y),
@@ -244,7 +244,7 @@ module slx_top #(
         .trk_start        (trk_start),
         .act_plane        (act_plane),
         .act_pos          (act_pos),
-        .act_gen          (act_gen),
+        .act_new_pos      (act_new_pos),
         .trk_pos_valid    (trk_pos_valid),
         .trk_pos          (trk_pos),
         .trk_first        (trk_first),

@@ -13,7 +13,7 @@ module slx_trk #(
     input  logic          trk_start,
     input  logic          act_plane,
     input  logic [111:0]  act_pos,
-    input  logic [3:0]    act_gen,
+    input  logic          act_new_pos,
 
     output logic          trk_pos_valid,
     output logic [111:0]  trk_pos,
@@ -49,10 +49,9 @@ module slx_trk #(
     logic        start;
     logic        start_first;
     logic [1:0]  tmpl_valid;
-    logic [3:0]  tmpl_gen [2];
     logic [1:0][111:0] tmpl_pos;
     logic        plane;
-    logic        new_gen;
+    logic        new_pos;
 
     assign start = trk_start && !trk_busy;
     assign start_first = !tmpl_valid[act_plane];
@@ -74,8 +73,7 @@ module slx_trk #(
     always_ff @(posedge clk) begin
         if (start) begin
             plane <= act_plane;
-            new_gen <= act_gen != tmpl_gen[act_plane];
-            tmpl_gen[act_plane] <= act_gen;
+            new_pos <= act_new_pos;
             trk_pos <= start_first ? act_pos : tmpl_pos[act_plane];
         end
     end
@@ -476,8 +474,8 @@ module slx_trk #(
 
     // Cut position
     // A matched template moves by its whole-sample displacement, held in
-    // [4, 108]. New configured positions replace it on a first slice or a new
-    // generation.
+    // [4, 108]. Configured positions replace it on a first slice or when the
+    // slice brings new ones.
     logic [6:0]  event_x;
     logic [6:0]  event_y;
     logic [13:0] event_act;
@@ -505,8 +503,8 @@ module slx_trk #(
         end
         if (event_valid) begin
             go_k <= event_k;
-            go_x <= (trk_first || new_gen) ? event_act[6:0] : clamped_x;
-            go_y <= (trk_first || new_gen) ? event_act[13:7] : clamped_y;
+            go_x <= (trk_first || new_pos) ? event_act[6:0] : clamped_x;
+            go_y <= (trk_first || new_pos) ? event_act[13:7] : clamped_y;
         end
     end
 
