@@ -64,7 +64,8 @@ sign-off check that covers it.
      - The FIFO has its own reset, requested by either pin and synchronized
        into each side, and neither side clears its pointer before it has seen
        the other stop.
-     - reset runs (core reset at every cycle of a transfer between clocks)
+     - reset_core and reset_disp (resets swept over ten start offsets while
+       a slice is output)
    * - R7
      - Two 8 x 8 slices fit in the FIFO behind a stalled output. The core
        made the next grid active while the output side still framed the old
@@ -79,8 +80,8 @@ sign-off check that covers it.
        slice.
      - medium
      - Every clock gate is open while its domain's reset is asserted.
-     - reset runs from a random start state, gate-level simulation from
-       random states, four-state run
+     - bench runs from a random start state and in four states, sign-off
+       gatesim from random states
    * - R9
      - A reset arriving 0.3 ns after an edge with tvalid and tready high let
        the beat be accepted while the input logic was being cleared.
@@ -88,7 +89,8 @@ sign-off check that covers it.
      - Each handshake output is ANDed beside its pin with the synchronized
        reset of its domain, so it is low from the edge before the logic is
        cleared (changed by S3 from the asynchronous reset).
-     - reset runs (reset in the middle of each handshake)
+     - reset_core, reset_disp and reset_both (a reset during each handshake,
+       outputs low from the second edge)
    * - R10
      - Only the pointers, resets and grid were bounded, so the FIFO storage to
        the output register was timed as a synchronous path and the read
@@ -134,7 +136,7 @@ sign-off check that covers it.
      - The offset is measured at the moved centre, ``t = mean(d) + theta J
        (s + Mt - c)``, with the old Mt, so P stays linear in the last
        displacement.
-     - workload and identity (rotation after a shift, P against the model)
+     - identity (excursion with rotation after a shift) and workload
    * - S3
      - A reset of one domain drove an asynchronous edge into logic still
        running in the other (FIFO pointers, the running framer, and the
@@ -143,7 +145,7 @@ sign-off check that covers it.
      - Reset assertion is synchronized as well as release, in each domain
        and at the handshake gates, and each FIFO side holds its pointer until
        the other side has stopped, then clears it.
-     - reset runs (every phase of a transfer between clocks)
+     - reset_core and reset_disp sweeps
    * - S4
      - After a core reset in mid-slice the input had no defined way to find
        the next slice. Counting lines from reset joins two slices for ever.
@@ -151,7 +153,7 @@ sign-off check that covers it.
      - A slice is taken only with line starts at every 16th beat and tlast on
        its 2,048th beat. Anything else is dropped up to its tlast. A broken
        configuration packet is dropped whole.
-     - malformed, reset runs
+     - malformed, reset_core (a slice resumed at line 57)
    * - S5
      - Loading new template positions during live imaging lost one slice of
        motion, because that slice only cut templates, so M stayed 3 samples
