@@ -541,6 +541,7 @@ module slx_tb;
 
   task automatic start_up();
     #100.3;
+    $asserton;
     core_reset_release();
     rst_disp_n = 1'b1;
     started_core = 1;
@@ -1074,8 +1075,12 @@ module slx_tb;
   endtask
 
   // Clocks, watchdog and test selection
+  // Assertions in the design are off until both resets have acted. Their
+  // disable condition is the synchronized reset, which is unknown or random
+  // for the first two edges of a four-state or random-start run.
   initial begin
     real disp_ps;
+    $assertoff;
     disp_ps = 2500.0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
