@@ -34,7 +34,9 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/sy
 # Equivalence of any netlist of the flow with the RTL. The checker refuses paths
 # through the build link and inputs in its own folder, so it runs in the real
 # folder with its inputs in in/ below it. The scan outputs are taken off both
-# designs, and scan_en is held at 0 by the job.
+# designs, and scan_en is held at 0 by the job. Where the reference's findings
+# name an x, the job lets that x take any value in the netlist, as sign-off's
+# own comparison with the RTL does, and the findings are printed each time.
 NETLIST ?= $(SYNTH_NETLIST)
 EQ_RUN := $(BUILD)/eq/$(basename $(notdir $(NETLIST)))
 
@@ -51,7 +53,10 @@ eqcheck: $(NETLIST) $(SYNTH_NETLIST)
 	    > $(EQ_RUN)/ref.log 2>&1 || { tail -n 30 $(EQ_RUN)/ref.log; exit 1; }
 	python3 tools/eq/drop_ports.py $(NETLIST) $(EQ_RUN)/in/net.v --top slx_top --port scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
-	@sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" tools/eq/slx_top.yaml > $(EQ_RUN)/job.yaml
+	@golden_x=free; \
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_RUN)/in/ref.findings; then golden_x=dont_care; fi; \
+	echo "golden_x: $$golden_x"; \
+	sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eq/slx_top.yaml > $(EQ_RUN)/job.yaml
 	@echo "eqcheck --config $(EQ_RUN)/job.yaml"
 	@cd $$(realpath $(EQ_RUN)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep Verdict eqcheck.out || tail -n 20 eqcheck.out; exit $$status; }
