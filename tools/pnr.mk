@@ -66,6 +66,7 @@ floorplan: pnr-inputs
 	    > $(PNR_REPORTS)/2_floorplan_check.rpt 2>&1 || { cat $(PNR_REPORTS)/2_floorplan_check.rpt; exit 1; }
 	cat $(PNR_REPORTS)/2_floorplan_check.rpt
 
+# The picture gets a 16-colour copy of about 150 KB for runs/ and the README.
 place: pnr-inputs
 	$(PNR_MAKE) place
 	for stage in 3_3_place_gp 3_place; do \
@@ -81,7 +82,6 @@ place: pnr-inputs
 	PICTURE_DEF=$(PNR_RESULTS)/3_place.def PICTURE_PNG=$(PNR_REPORTS)/3_place.png FLOW_HOME=$(FLOW_HOME) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
 	    > $(PNR_LOGS)/3_place_picture.log 2>&1
-	# A 16-colour copy of about 150 KB for runs/ and the README
 	convert $(PNR_REPORTS)/3_place.png -colors 16 PNG8:$(PNR_REPORTS)/3_place_small.png
 
 # CI runs the flow through global placement and holds that database to the
