@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per layout run that decided something. Timing is setup at the slow
+corner and hold at the fast corner, with ideal clocks until the clock tree is
+built. Overflow is from the global route of the placed design, and area is the
+design area of standard cells and macros.
+
+====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
+run                   commit          stage reached       WNS (ps)   TNS      hold (ps)   overflow     DRC    area (um2)
+====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
+first placement       before aeed939  detailed placement  -124.8     -904.7   --          --           --     --
+second placement      aeed939         detailed placement  +36.0      0        --          --           --     23,596
+`place-1`_            61c4c1a         detailed placement  +26.2      0        +10.75      26 tracks    --     23,607
+====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
+
+A dash marks a figure that was not recorded or a stage that was not reached.
+The second placement failed the floorplan check on five scan chains and is
+described with the fix in `place-1`_.
+
+.. _place-1: place-1.rst
+
+.. image:: place.png
+
+The picture is placement 1 after detailed placement, drawn from its DEF.
