@@ -13,7 +13,7 @@ Results
 =============================  ==========================================
 item                           figure
 =============================  ==========================================
-synthesized cells              61,113 (13,773 registers)
+synthesized cells              60,919 (13,773 registers)
 placed instances               77,667 (20 macros, 6,269 taps,
                                13,741 scan flops, 32 synchronizer flops)
 design area                    23,607 um2
