@@ -1,4 +1,4 @@
-# Floorplan and scan targets against a DEF (CHECK_DEF, CHECK_STAGE floorplan or placed)
+# Floorplan and scan targets against a DEF (CHECK_DEF, CHECK_STAGE floorplan, global or placed)
 
 set failures 0
 proc fail { message } {
@@ -35,7 +35,7 @@ foreach name {CHECK_DEF CHECK_STAGE FLOW_HOME} {
 }
 set def_file $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
-if { $stage ni {floorplan placed} } {
+if { $stage ni {floorplan global placed} } {
   must_read CHECK_STAGE { error "unknown stage $stage" }
 }
 
@@ -300,10 +300,13 @@ if { $failures == $mark } {
 }
 
 # Keep-outs
-# No row, and once placed no cell, may come within the halo of a macro.
+# No row, and once legalized no cell, may come within the halo of a macro.
+# Global placement leaves cells in the halos for the legalizer to move out, so
+# at that stage they are only counted.
 set halo_x [expr { round([dict get $settings MACRO_HALO] * $dbu) }]
 set halo_y [expr { round([dict get $settings MACRO_HALO] * $dbu) }]
 set intrusions 0
+set unlegalized 0
 foreach inst $macros {
   set box [$inst getBBox]
   set x0 [expr { [$box xMin] - $halo_x }]
@@ -327,21 +330,29 @@ foreach inst [$block getInsts] {
     set box [$macro getBBox]
     if { [$cell xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$cell xMax] &&
          [$cell yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$cell yMax] } {
-      if { $intrusions < 20 } {
+      if { $stage eq "global" } {
+        incr unlegalized
+      } elseif { $intrusions < 20 } {
         fail "cell [$inst getName] stands in the keep-out of [$macro getName]"
       }
       incr intrusions
     }
   }
 }
-if { !$intrusions } {
+if { $unlegalized } {
+  puts "note $unlegalized cells stand in macro keep-outs before legalization"
+  set intrusions [expr { $intrusions - $unlegalized }]
+}
+if { !$intrusions && $stage eq "global" } {
+  pass "no row enters the macro keep-outs of [um $halo_x] x [um $halo_y] um"
+} elseif { !$intrusions } {
   pass "macro keep-outs of [um $halo_x] x [um $halo_y] um are free"
 }
 
 # Macro input registers
 # Reported, not judged: how many of the flops that drive a macro input stand
 # in that macro's pin channel.
-if { $stage eq "placed" } {
+if { $stage ne "floorplan" } {
   set in_channel 0
   set registers 0
   dict for {macro box} $channel_of {
@@ -580,7 +591,7 @@ proc scan_loads { net } {
   return $loads
 }
 
-if { $stage eq "placed" } {
+if { $stage ne "floorplan" } {
   set chained {}
   set chain_count 0
   for { set chain 0 } { $chain < 16 } { incr chain } {
