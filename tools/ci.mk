@@ -45,7 +45,7 @@ ci-early:
 
 ci-floorplan:
 	mkdir -p $(PNR_REPORTS)
-	CHECK_DEF=$(CI_DEF) CHECK_STAGE=placed FLOW_HOME=$(FLOW_HOME) \
+	CHECK_DEF=$(CI_DEF) CHECK_STAGE=global FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
 	    > $(PNR_REPORTS)/$(CI_STAGE)_check.rpt 2>&1 || { cat $(PNR_REPORTS)/$(CI_STAGE)_check.rpt; exit 1; }
 	cat $(PNR_REPORTS)/$(CI_STAGE)_check.rpt
