@@ -37,11 +37,11 @@ ci-eqcheck:
 
 # The early run must end PARTIAL, which is its best verdict.
 ci-early:
-	mkdir -p $(dir $(EARLY_DIR))
+	mkdir -p $(CI_DIR) $(dir $(EARLY_DIR))
 	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) --early $(CI_DEF) --out $(EARLY_DIR) \
-	    > $(BUILD)/signoff/early.out 2>&1; status=$$?; \
-	    tail -n 40 $(BUILD)/signoff/early.out; \
-	    [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff/early.out | grep -q '^SIGNOFF PARTIAL'
+	    > $(CI_DIR)/early.out 2>&1; status=$$?; \
+	    tail -n 40 $(CI_DIR)/early.out; \
+	    [ $$status -eq 0 ] && tail -n 1 $(CI_DIR)/early.out | grep -q '^SIGNOFF PARTIAL'
 
 ci-floorplan:
 	mkdir -p $(PNR_REPORTS)
