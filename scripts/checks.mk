@@ -1,0 +1,172 @@
+# Project checks beside sign-off: scan shift, unknowns after reset, clock tree and cell mix
+
+include tools/sim.mk
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+VERILATOR ?= verilator
+YOSYS ?= yosys
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_RESULTS ?= $(BUILD)/flow/results/asap7/slx/base
+CHECK_REPORTS ?= $(BUILD)/flow/reports/asap7/slx/base
+SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+
+# The netlist is the placed one unless NETLIST is given on the command line.
+# Synthesis sets its own default for NETLIST, so only an explicit value counts.
+CHECK_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(CHECK_RESULTS)/3_place.v)
+
+MACRO_MODELS := $(wildcard models/*.sv)
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: checks check-cases check-scan check-scan-case check-xprop check-xprop-case \
+        check-clocks check-clocks-case check-cells check-cells-case
+
+checks: check-scan check-xprop check-clocks check-cells
+
+check-cases: check-scan-case check-xprop-case check-clocks-case check-cells-case
+
+# $(call expect-failure,COMMAND,NAME,LOG,PATTERN)
+# Runs a check on a bad input, which must fail with a line of the log that
+# matches PATTERN, so that a failure for another reason is not taken for it.
+expect-failure = $(1) > $(3) 2>&1; status=$$?; \
+    grep -E '^(scan|xprop|clocks|cells):' $(3) || tail -n 20 $(3); \
+    if [ $$status -eq 0 ]; then echo "$(2): PASSED A BAD INPUT"; exit 1; \
+    elif ! grep -Eq '$(4)' $(3); then echo "$(2): failed, but not on the planted fault"; exit 1; \
+    else echo "$(2): failed as it must"; fi
+
+# Sub-makes read the same top file, which includes this one
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Scan shift
+# Cell models come from the slow Liberty of every threshold flavor, because
+# the kit's Verilog models hold tables that Verilator cannot read.
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+SCAN_RUN ?= $(CHECKS_DIR)/scan
+
+$(CELL_MODELS):
+	mkdir -p $(@D)
+	@echo "yosys, cell models from Liberty into $@"
+	@$(YOSYS) -q -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' \
+	    > $(@D)/models.log 2>&1 || { cat $(@D)/models.log; rm -f $@; exit 1; }
+
+check-scan: $(CELL_MODELS)
+	rm -rf $(SCAN_RUN)
+	mkdir -p $(SCAN_RUN)
+	python3 scripts/scan_prepare.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) --out $(SCAN_RUN)
+	@echo "verilator, log in $(SCAN_RUN)/build.log"
+	@$(VERILATOR) --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+	    --top-module slx_scan_tb --Mdir $(SCAN_RUN)/obj -o scan_sim \
+	    $(CELL_MODELS) $(SCAN_RUN)/extra_cells.v $(MACRO_MODELS) $(CHECK_NETLIST) scripts/slx_scan_tb.sv \
+	    > $(SCAN_RUN)/build.log 2>&1 || { tail -n 20 $(SCAN_RUN)/build.log; exit 1; }
+	@timeout 600 $(SCAN_RUN)/obj/scan_sim +expect=$(SCAN_RUN)/scan_expect.txt \
+	    +verilator+rand+reset+2 +verilator+seed+1 > $(SCAN_RUN)/scan.log 2>&1; status=$$?; \
+	    grep '^scan:' $(SCAN_RUN)/scan.log || tail -n 20 $(SCAN_RUN)/scan.log; \
+	    [ $$status -eq 0 ] && grep -q '^scan: all 16 chains passed' $(SCAN_RUN)/scan.log
+
+SCAN_CASES := $(wildcard tests/cases/scan/*.txt)
+
+check-scan-case: $(CELL_MODELS)
+	@for case in $(SCAN_CASES); do \
+	    name=$$(basename $$case .txt); \
+	    mkdir -p $(CHECKS_DIR)/scan-$$name; \
+	    python3 tests/cases/scan/break_chain.py --case $$case --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	        --out $(CHECKS_DIR)/scan-$$name/netlist.v || exit 1; \
+	    $(call expect-failure,$(CHECKS_MAKE) check-scan NETLIST=$(CHECKS_DIR)/scan-$$name/netlist.v \
+	        SCAN_RUN=$(CHECKS_DIR)/scan-$$name/run,check-scan-case $$name,$(CHECKS_DIR)/scan-$$name/make.log,^scan: FAIL chain); \
+	 done
+
+# Unknowns after reset
+# The RTL runs with the kit's model of the clock gate cell, from an unknown
+# start. XPROP_ROOT points at a copy of the project for a patched RTL.
+XPROP_ROOT ?= .
+XPROP_RUN ?= $(CHECKS_DIR)/xprop
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-xprop:
+	rm -rf $(XPROP_RUN)
+	mkdir -p $(XPROP_RUN)
+	@for file in $(KIT_SEQ_MODEL) $(addprefix $(XPROP_ROOT)/,$(CHECK_RTL)) $(MACRO_MODELS) scripts/slx_xprop_tb.sv; do \
+	    [ -r $$file ] || { echo "xprop: FAIL cannot read $$file"; exit 1; }; echo $$file; \
+	done > $(XPROP_RUN)/files.f
+	@$(call four-state-sim,$(XPROP_RUN)/files.f,slx_xprop_tb,$(XPROP_RUN)/xprop.log); status=$$?; \
+	    grep '^xprop:' $(XPROP_RUN)/xprop.log || tail -n 20 $(XPROP_RUN)/xprop.log; \
+	    [ $$status -eq 0 ] && grep -q '^xprop: passed' $(XPROP_RUN)/xprop.log
+
+XPROP_CASES := $(wildcard tests/cases/xprop/*.patch)
+
+check-xprop-case:
+	@for case in $(XPROP_CASES); do \
+	    name=$$(basename $$case .patch); \
+	    copy=$(CHECKS_DIR)/xprop-$$name; \
+	    rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	    patch -s -p1 -d $$copy < $$case || exit 1; \
+	    $(call expect-failure,$(CHECKS_MAKE) check-xprop XPROP_ROOT=$$copy XPROP_RUN=$$copy/run,check-xprop-case $$name,\
+	        $$copy/make.log,^xprop: FAIL); \
+	 done
+
+# Clock tree
+# Each mode at each corner is a session of its own, four at a time on one
+# thread each. Without SPEF the check fails, unless CLOCKS_ESTIMATE=1 asks for
+# placement estimates to debug it.
+CLOCKS_DEF ?= $(BUILD)/flow/final.def
+CLOCKS_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+CLOCKS_ESTIMATE ?= 0
+CLOCKS_RUN ?= $(CHECKS_DIR)/clocks
+CLOCK_SLEW_LIMIT_PS ?= 80
+CLOCK_LATENCY_LIMIT_PS ?= 350
+CLOCK_SKEW_LIMIT_PS ?= 80
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast
+CLOCKS_SDC_PATTERN ?= constraints/slx_%.sdc
+
+clocks-env = FLOW_HOME=$(FLOW_HOME) CLOCKS_DEF=$(1) CLOCKS_SPEF=$(2) CLOCKS_ESTIMATE=$(3) \
+    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CLOCK_LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) \
+    CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)
+
+check-clocks:
+	rm -rf $(CLOCKS_RUN)
+	mkdir -p $(CLOCKS_RUN)
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    $(call clocks-env,$(CLOCKS_DEF),$(if $(filter 1,$(CLOCKS_ESTIMATE)),,$(CLOCKS_SPEF)),$(CLOCKS_ESTIMATE)) \
+	    CLOCKS_SDC=$(subst %,$$mode,$(CLOCKS_SDC_PATTERN)) CLOCKS_MODE=$$mode CLOCKS_CORNER=$$corner \
+	    timeout 900 $(OPENROAD) -no_splash -exit -threads 1 scripts/check_clocks.tcl \
+	        > $(CLOCKS_RUN)/$$mode-$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	done; done; \
+	status=0; for session in $$sessions; do wait $$session || status=1; done; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    grep '^clocks:' $(CLOCKS_RUN)/$$mode-$$corner.log || tail -n 20 $(CLOCKS_RUN)/$$mode-$$corner.log; \
+	    grep -q '^clocks: .*: passed$$' $(CLOCKS_RUN)/$$mode-$$corner.log || status=1; \
+	done; done; \
+	exit $$status
+
+check-clocks-case:
+	mkdir -p $(CHECKS_DIR)/clocks-case
+	python3 tests/cases/clocks/long_tree.py $(CHECKS_DIR)/clocks-case/long_tree.def
+	@$(call expect-failure,$(CHECKS_MAKE) check-clocks CLOCK_MODES=case CLOCK_CORNERS=slow \
+	    CLOCKS_DEF=$(CHECKS_DIR)/clocks-case/long_tree.def CLOCKS_SDC_PATTERN=tests/cases/clocks/long_tree.sdc \
+	    CLOCKS_ESTIMATE=1 CLOCKS_RUN=$(CHECKS_DIR)/clocks-case/run,check-clocks-case long_tree,\
+	    $(CHECKS_DIR)/clocks-case/make.log,^clocks: FAIL .*insertion delay)
+
+# Cell mix and utilization
+# The utilization is the figure that the floorplan check already judges at
+# the floorplan stage, so its verdict is taken from that report.
+SLVT_LIMIT_PCT ?= 35
+FLOORPLAN_CHECK ?= $(CHECK_REPORTS)/2_floorplan_check.rpt
+
+check-cells:
+	python3 scripts/check_cells.py --netlist $(CHECK_NETLIST) --slvt-limit $(SLVT_LIMIT_PCT) \
+	    --floorplan-report $(FLOORPLAN_CHECK)
+
+check-cells-case:
+	mkdir -p $(CHECKS_DIR)/cells-case
+	@$(call expect-failure,python3 scripts/check_cells.py --netlist tests/cases/cells/slvt_heavy.v \
+	    --slvt-limit $(SLVT_LIMIT_PCT),check-cells-case slvt_heavy,$(CHECKS_DIR)/cells-case/slvt_heavy.log,^cells: FAIL SLVT)
+	@$(call expect-failure,python3 scripts/check_cells.py --floorplan-report tests/cases/cells/floorplan_off.rpt,check-cells-case floorplan_off,\
+	    $(CHECKS_DIR)/cells-case/floorplan_off.log,^cells: FAIL floorplan utilization)
