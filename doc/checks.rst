@@ -1,0 +1,124 @@
+Project checks
+==============
+
+The sign-off command judges function, timing, layout and the physical decks.
+A few targets of the specification are outside what it measures, so we check
+them with short scripts of our own. Each is a make target that exits non-zero
+on a miss, and each fails when its input cannot be read. ``make checks`` runs
+all four.
+
+========================  ==========================================  ===================  ===============================================
+target                    measures                                    on                   limit
+========================  ==========================================  ===================  ===============================================
+``check-scan``            scan shift through each of the 16 chains    stitched netlist     every bit arrives, after the chain list's length
+``check-xprop``           control outputs after reset                 RTL, four-state      never X or Z
+``check-clocks``          slew on the clock network                   final layout, SPEF   clock-net transition, 80 ps
+``check-clocks``          insertion delay to each register            final layout, SPEF   350 ps
+``check-clocks``          skew between the registers of one clock     final layout, SPEF   80 ps
+``check-cells``           SLVT share of the standard cells            netlist              35%
+``check-cells``           starting utilization                        floorplan            52%, within one point
+========================  ==========================================  ===================  ===============================================
+
+The netlist is the placed one by default. ``NETLIST=FILE`` on the make
+command line picks another, such as the final netlist once it exists.
+
+Scan shift
+----------
+
+The netlist runs in Verilator with cell models written from the kit's slow
+Liberty files and our own model of the clock gate cell, which Liberty does not
+describe as a function. The macros use their behavioural models.
+
+The testbench puts the design in shift mode (test_mode and scan_en at 1,
+resets released, other inputs idle) and runs both clocks in phase at 10 ns.
+Every chain gets its own pseudo-random pattern, driven 1 ns after each rising
+edge, and scan_out is sampled 1 ns before the next one. The expected delay of
+each chain is worked out from the chain list that placement writes. Every
+stage inverts, because the scan flop has only QN, so a chain of odd length
+returns the pattern inverted. A falling-edge flop captures half a cycle after
+the rising edge, so a chain that starts with falling-edge flops shifts in one
+cycle less than its length. For example, a chain of 910 flops that starts with
+falling-edge flops must return the pattern in 909 cycles, not inverted, and a
+chain of 105 rising-edge flops in 105 cycles, inverted.
+
+A chain passes when every sampled bit after that delay equals the bit sent,
+so a cut, a swap or a chain of another length fails. On a miss the testbench
+searches for the delay and polarity that fit, which tells a short chain from
+a broken one.
+
+Unknowns after reset
+--------------------
+
+The RTL runs in the four-state simulator from an unknown start, with the kit's
+own model of the clock gate cell. Both clocks run (1.0 ns and 2.5 ns) and both
+resets are held low together for 64 ns, the minimum length of the Interface
+specification, then released. From the release on, the control outputs are
+sampled at every falling edge of their clock:
+
+=========  =============================================
+clock      outputs
+=========  =============================================
+clk_core   s_axis_tready, pose_valid, scan_out[14:0]
+clk_disp   m_axis_tvalid, m_axis_tlast, m_axis_tuser, scan_out[15]
+=========  =============================================
+
+The inputs stay idle (tvalid low, both readies high) for 400 core cycles.
+A burst of 256 beats of a plane 0 slice follows, with gaps in tvalid and
+random back-pressure on pose_ready and m_axis_tready, and then 300 idle
+cycles. Any X or Z sample fails the run, and so does a burst that is not
+taken within four cycles a beat. The design's own assertions are held off
+until the release, because their reset condition is unknown on the first
+edges.
+
+Clock tree
+----------
+
+OpenROAD reads the layout as DEF with its SPEF and times each mode (func and
+shift constraints) at each corner (slow with the SS libraries, fast with FF)
+in a session of its own, with propagated clocks. Each clock port is traced
+through buffers, inverters and clock gates to the clock pins of registers and
+macros, and every pin on the way is a clock network pin.
+
+The slew limit applies to the worst transition at every network pin. The
+insertion delay of a register is the arrival of its active edge at the clock
+pin less the time of the source edge, and the skew is the spread of insertion
+delays among all registers of one clock. Both are taken without the on-chip
+variation derates of the constraints, so they describe the tree itself, and
+sign-off times the paths with the derates on top. A register that no edge
+of its clock reaches in a mode fails the check, because its insertion delay
+cannot be measured. Each session prints its worst figures and names the pin
+behind each miss.
+
+``CLOCKS_DEF`` and ``CLOCKS_SPEF`` name the layout. Before routing,
+``CLOCKS_ESTIMATE=1`` times the placed design with placement estimates so that
+the script can be debugged. Those figures are not sign-off figures.
+
+Cell mix and utilization
+------------------------
+
+Standard cells are counted by their threshold suffix. Taps, fill and decap
+cells carry no function and are left out, which makes the SLVT share
+slightly pessimistic. The utilization is the figure that the floorplan check
+computes and judges at the floorplan stage (standard cells, taps and macros
+over the core). Its verdict is read from that report rather than computed a
+second time, so both checks always agree, and a missing report fails.
+
+Bad inputs
+----------
+
+Each check has a planted fault in ``tests/cases/``, and ``make check-cases``
+runs them. A case passes only when the check fails on the planted fault
+itself.
+
+==========================  ===============================================================
+target                      planted fault
+==========================  ===============================================================
+``check-scan-case``         scan input of one flop tied low (chain 6), and the scan inputs
+                            of two neighbours swapped (chain 11), in a copy of the netlist
+``check-xprop-case``        the register that holds s_axis_tready low after the last beat of
+                            a slice loses its reset, in a patched copy of the RTL
+``check-clocks-case``       a small layout, written by a script, in which one register sits
+                            behind 16 buffers
+``check-cells-case``        a small netlist with four SLVT cells of ten, and a floorplan
+                            check whose utilization is off its target
+==========================  ===============================================================
