@@ -250,7 +250,7 @@ module slx_map (
         logic [3:0]  in_slice;
         logic [23:0] weight_x;
         logic [23:0] weight_y;
-        logic [15:0] column_left;
+        logic [14:0] column_left;
         logic [15:0] column_right;
         logic [3:0]  row_top;
         logic [7:0]  row_bottom;
@@ -269,7 +269,11 @@ module slx_map (
         for (int n = 0; n < 4; n++) begin
             group_issued.weight_x[6*n +: 6] = weight_x[n];
             group_issued.weight_y[6*n +: 6] = weight_y[n];
-            group_issued.column_left[4*n +: 4] = column_left[n];
+            if (n == 0) begin
+                group_issued.column_left[2:0] = column_left[0][2:0];
+            end else begin
+                group_issued.column_left[4*n-1 +: 4] = column_left[n];
+            end
             group_issued.column_right[4*n +: 4] = column_right[n];
             group_issued.row_top[n] = row_top[n];
             group_issued.row_bottom[2*n +: 2] = row_bottom[n];
@@ -321,12 +325,18 @@ module slx_map (
                 2'd1: bottom_line = window_line[1][8*sample_base(n) +: 80];
                 default: bottom_line = window_line[2][8*sample_base(n) +: 80];
             endcase
-            left = group_read.column_left[4*n +: 4];
+            if (n == 0) begin
+                left = {1'b0, group_read.column_left[2:0]};
+            end else begin
+                left = group_read.column_left[4*n-1 +: 4];
+            end
             right = group_read.column_right[4*n +: 4];
-            sample[n][0] = top_line[8*left +: 8];
-            sample[n][1] = top_line[8*right +: 8];
-            sample[n][2] = bottom_line[8*left +: 8];
-            sample[n][3] = bottom_line[8*right +: 8];
+            // A column past the ten samples of the line occurs only for a point
+            // outside the slice, and reads 0 rather than an unknown.
+            sample[n][0] = (left < 4'd10) ? top_line[8*left +: 8] : 8'd0;
+            sample[n][1] = (right < 4'd10) ? top_line[8*right +: 8] : 8'd0;
+            sample[n][2] = (left < 4'd10) ? bottom_line[8*left +: 8] : 8'd0;
+            sample[n][3] = (right < 4'd10) ? bottom_line[8*right +: 8] : 8'd0;
         end
     end
 
