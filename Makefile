@@ -8,6 +8,7 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 include tools/ci.mk
+include scripts/checks.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench
