@@ -17,8 +17,10 @@ module slx_reset_sync (
         second <= first;
     end
 
-    // Shift mode takes the pin directly, so scan can control every reset
-    assign rst = test_mode ? ~rst_n : second;
+    // Shift mode takes the pin directly, so scan can control every reset. An
+    // AND and an OR rather than a mux, because synthesis builds a mux with a
+    // redundant term through which the pin stays visible with test_mode at 0.
+    assign rst = second | (test_mode & ~rst_n);
 
     // The second stage alone, for the handshake gates beside the pins. It
     // keeps the test mux off those output paths, and the handshakes are

@@ -54,3 +54,29 @@ output_ns = [0.0, 0.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Clock-domain crossings
+# In func the reset pins reach only reset synchronizers. In shift each
+# synchronized reset follows its pin through the test mux, so that scan
+# controls every reset, and both clocks run at the shift period.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_disp_n"]
+modes = ["shift"]
+reason = "in shift the synchronized resets follow their pins through the test mux so that scan controls them; no functional transfer is made in this mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_disp_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized for assertion and release in every domain it resets, the FIFO's own reset included"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out.wr_gray", "u_out.rd_gray", "u_out.wr_halted", "u_out.rd_halted"]
+reason = "Gray-coded FIFO pointers change one bit a step, and each side's halt flag changes only during a FIFO reset and holds until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out.storage"]
+reason = "FIFO words are read only below the synchronized write pointer, so a word has been stable for at least two clk_disp edges when the read mux selects it"
