@@ -459,7 +459,19 @@ Floorplan and clocking
 The outline is 1.6:1 (width to height) at 52% starting utilization, counting
 standard cells, taps and macros over the core as the sign-off figure does. The
 20 macros take 12,680 um2 (16 x 16.72 x 42.0 plus 4 x 16.72 x 21.6). The core
-size is set from the first synthesis.
+size is set from synthesis by the floorplan script: flops are counted at the
+size of their scan twins, taps are estimated from the rows that the macros cut,
+and the die height solves ``(H / 0.625 - 2m)(H - 2m) = area / 0.52`` with a
+core margin ``m`` of 1.08 um. For the first full synthesis (60,900 cells, about
+10,900 um2 of cells and taps) that gives a core of about 44,000 um2 and a die
+of 268.3 x 167.7 um. The tap estimate runs a little low, so the placed design
+reads 53.6% rather than 52%, which leaves room for the clock tree, repair and
+the production ECO's cells.
+
+Each of the four bank pairs and the template pair is 33.4 um wide, with a
+10 um pin channel, so the north row of macros takes about 220 um of the
+266 um core width and leaves the east end for the pose filter, mapper and
+output. A 2 um keep-out rings every macro.
 
 ==================================  ====================================================================
 region                              contents
