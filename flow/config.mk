@@ -75,11 +75,22 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
 # Clock tree
-# Timing is repaired after the tree by post_cts.tcl, against the constraints
-# read again with the tree in place.
+# cts.tcl builds the trees, so the flow's own call only keeps them. Timing is
+# repaired after the tree by post_cts.tcl, against the layout copy of the
+# constraints read again with the tree in place.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS               = -keep_tree -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SLX_FLOW_SDC_FILE      = $(SLX_ROOT)/constraints/slx_flow.sdc
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # In ps, the kit's time unit. The production ECO raises hold uncertainty by
 # 5 ps, and the base is repaired with that much to spare again.
 export HOLD_SLACK_MARGIN = 10
+
+# In percent of the limit. The production ECO lowers the data slew limit from
+# 160 to 120 ps, and the base is repaired to that already.
+export SLEW_MARGIN = 25

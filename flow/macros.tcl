@@ -47,20 +47,25 @@ set placements {}
 
 # Template pairs
 # Plane 0 in the north-west corner and plane 1 in the south-west, stacked, with
-# pins facing east into their own channel.
+# pins facing east into their own channel. The macros of a stack stand apart
+# by the same gap as the bank pairs, because a pin next to the joint could not
+# be reached clear of the other macro's obstruction.
+set pair_gap 0.2
 lappend placements [list [find_macro $block fakeram7_128x64 u_tm_p0_m0] \
   $core_left [expr { $core_top - $template_height }] MY]
 lappend placements [list [find_macro $block fakeram7_128x64 u_tm_p0_m1] \
-  $core_left [expr { $core_top - 2 * $template_height }] MY]
+  $core_left [expr { $core_top - 2 * $template_height - $pair_gap }] MY]
 lappend placements [list [find_macro $block fakeram7_128x64 u_tm_p1_m0] \
   $core_left $core_bottom R180]
 lappend placements [list [find_macro $block fakeram7_128x64 u_tm_p1_m1] \
-  $core_left [expr { $core_bottom + $template_height }] R180]
+  $core_left [expr { $core_bottom + $template_height + $pair_gap }] R180]
 
 # Bank pairs
 # Bank k of both buffers shares its x position. Even banks face east and odd
 # banks face west, so each pair shares one pin channel. Pairs stand back to
-# back, and the room left over goes to the east units.
+# back, and the room left over goes to the east units. Rounding to sites left
+# them 20 nm apart, under the M4 spacing between their obstructions, so they
+# are kept a gap apart too.
 set x [on_sites [expr { $core_left + $template_width + $channel }] $core_left $site_width]
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set even [expr { 2 * $pair }]
@@ -74,7 +79,7 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     $x $core_bottom R180]
   lappend placements [list [find_macro $block fakeram_256x64 u_fb_b1_k$odd] \
     $x_odd $core_bottom MX]
-  set x [on_sites [expr { $x_odd + $bank_width }] $core_left $site_width]
+  set x [on_sites [expr { $x_odd + $bank_width + $pair_gap }] $core_left $site_width]
 }
 
 if { $x > $core_right } {

@@ -74,8 +74,11 @@ proc free_span { block edge } {
 
 # Pins are spread evenly over the free span, with a gap of four pitches between
 # interface groups.
+# Each pin is one M4 track wide, the narrowest width of the layer's width
+# table, and four pitches long, over the layer's minimum area.
 set pin_layer M4
-set pin_size [expr { 0.048 * 2 }]
+set pin_width 0.024
+set pin_length [expr { 0.048 * 4 }]
 set order_file [open $::env(RESULTS_DIR)/pin_order.csv w]
 puts $order_file "edge,position,pin,layer,x_um,y_um"
 foreach {edge groups x} [list \
@@ -90,7 +93,7 @@ foreach {edge groups x} [list \
   foreach group $groups {
     foreach pin $group {
       place_pin -pin_name $pin -layer $pin_layer -location [list $x $y] \
-        -pin_size [list $pin_size $pin_size] -force_to_die_boundary
+        -pin_size [list $pin_length $pin_width] -force_to_die_boundary
       set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
       puts $order_file [format "%s,%d,%s,%s,%.3f,%.3f" $edge $position $pin $pin_layer \
         [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \

@@ -78,3 +78,43 @@ foreach channel [pin_channels $block [expr { round($::env(MACRO_HALO) * $dbu) }]
   incr index
 }
 puts "Regions: $held macro input registers in $index pin channels"
+
+# Channel mouths
+# Every wire of a channel leaves it at its open end, and with logic packed up
+# to the macro edges there the global route overflowed at each mouth. A soft
+# blockage keeps the placer's logic off the first few microns, while repair
+# and clock buffers may still stand there. A mouth that opens into the next
+# channel of a stack gets none.
+set mouth_depth [expr { round(5.0 * $dbu) }]
+set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
+set core [$block getCoreArea]
+set channel_boxes [lmap channel [pin_channels $block $halo] { lrange $channel 1 4 }]
+set mouths 0
+foreach box $channel_boxes {
+  lassign $box x0 x1 y0 y1
+  set candidates {}
+  if { $y1 < [$core yMax] } {
+    lappend candidates [list $y1 [expr { min($y1 + $mouth_depth, [$core yMax]) }]]
+  }
+  if { $y0 > [$core yMin] } {
+    lappend candidates [list [expr { max($y0 - $mouth_depth, [$core yMin]) }] $y0]
+  }
+  foreach span $candidates {
+    lassign $span bottom top
+    set inside_channel 0
+    foreach other $channel_boxes {
+      lassign $other ox0 ox1 oy0 oy1
+      if { $ox0 < $x1 && $x0 < $ox1 && $oy0 < $top && $bottom < $oy1 } {
+        set inside_channel 1
+      }
+    }
+    if { $inside_channel } {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block [expr { $x0 - $halo }] $bottom \
+      [expr { $x1 + $halo }] $top]
+    $blockage setSoft
+    incr mouths
+  }
+}
+puts "Regions: soft blockages at $mouths channel mouths"

@@ -1,0 +1,170 @@
+# Clock trees of clk_core and clk_disp, with the leaves of the pin channels inside them
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires
+# The trees are routed on M4 to M7, mostly M5, whose resistance is well below
+# the platform's clock estimate. Estimating them as M5 keeps the builder from
+# adding stages that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+# Tree
+# LVT buffers from BUFx4 to BUFx16f, with a BUFx24 at each port. RVT trees
+# came out about 50 ps later at the slow corner, close to the 350 ps limit.
+# The SRAM clock pins stay on the tree as plain sinks, because the builder
+# gives each of them a leaf of the register tree at the registers' depth. The
+# skew bound covers the gated branches, which are balanced against the free
+# ones, and the slew aim leaves room under the 80 ps limit for routing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -max_slew 60 \
+  -max_skew 40 \
+  -apply_ndr half
+
+# Leaves in the pin channels
+# The builder places no cell inside a region, so the leaves of the channel
+# registers and of the SRAM clock pins stand at the channel mouths and drive
+# up to 42 um of wire, which broke the slew limit. Each such leaf buffer is
+# moved to the middle of its loads, or next to its macro's clock pin, and
+# joins the channel's group, so that legalization keeps it in the channel. A
+# leaf that serves two channels gets a twin on the same parent net for the
+# second one, so both stay at the same depth of the tree.
+proc box_distance { box x y } {
+  lassign $box x0 y0 x1 y1
+  set dx [expr { $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0) }]
+  set dy [expr { $y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0) }]
+  return [expr { $dx + $dy }]
+}
+
+proc clamp { value low high } {
+  return [expr { max($low, min($high, $value)) }]
+}
+
+set channels {}
+foreach group [$block getGroups] {
+  if { ![string match pin_channel_* [$group getName]] } {
+    continue
+  }
+  set rect [lindex [[$group getRegion] getBoundaries] 0]
+  dict set channels [$group getName] \
+    [list $group [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+}
+
+# Channel of a leaf load: its register's group, or the channel beside a macro
+proc load_channel { iterm channels } {
+  set inst [$iterm getInst]
+  if { [$inst getGroup] ne "NULL" } {
+    return [[$inst getGroup] getName]
+  }
+  if { ![[$inst getMaster] isBlock] } {
+    return ""
+  }
+  lassign [$iterm getAvgXY] found x y
+  set name ""
+  set best -1
+  dict for {candidate entry} $channels {
+    set distance [box_distance [lindex $entry 1] $x $y]
+    if { $best < 0 || $distance < $best } {
+      set name $candidate
+      set best $distance
+    }
+  }
+  return $name
+}
+
+# Leaf buffers whose every load stands in a channel, with the loads by channel
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  set by_channel {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      continue
+    }
+    set channel [load_channel $iterm $channels]
+    if { $channel eq "" } {
+      set by_channel {}
+      break
+    }
+    dict lappend by_channel $channel $iterm
+  }
+  if { $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] && [dict size $by_channel] } {
+    lappend leaves [list $driver $net $by_channel]
+  }
+}
+
+set moved 0
+set twins 0
+set parents {}
+foreach leaf $leaves {
+  lassign $leaf driver net by_channel
+  set master [$driver getMaster]
+  set parent [[$driver findITerm A] getNet]
+  set order [lsort -integer -decreasing -index 1 \
+    [lmap {channel iterms} $by_channel { list $channel [llength $iterms] }]]
+  foreach entry $order {
+    set channel [lindex $entry 0]
+    set iterms [dict get $by_channel $channel]
+    set buffer $driver
+    if { $channel ne [lindex $order 0 0] } {
+      set name "[$driver getName]_$channel"
+      set buffer [odb::dbInst_create $block $master $name]
+      set twin_net [odb::dbNet_create $block "[$net getName]_$channel"]
+      $twin_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $twin_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      incr twins
+    }
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    lassign [dict get $channels $channel] group box
+    lassign $box x0 y0 x1 y1
+    set x [clamp [expr { $sum_x / [llength $iterms] }] $x0 [expr { $x1 - [$master getWidth] }]]
+    set y [clamp [expr { $sum_y / [llength $iterms] }] $y0 [expr { $y1 - [$master getHeight] }]]
+    $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    incr moved
+  }
+  dict set parents [$parent getName] $parent
+}
+
+# The parents of those leaves were sized for leaves at the mouths, and now
+# drive up to 40 um more wire into the channels. They get the largest buffer
+# of the tree.
+set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+foreach parent [dict values $parents] {
+  foreach iterm [$parent getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      [$iterm getInst] swapMaster $largest
+    }
+  }
+}
+puts "Clock tree: $moved leaf buffers in the pin channels, $twins of them twins for a second channel,\
+  [dict size $parents] parents resized"
+
+# Balance again
+# Moving the leaves shortened the channel branches, and the tree's skew grew
+# from 44 to 72 ps at the slow corner. The leaves are legalized in their
+# channels first, and the tree is then evened out by sizing alone.
+detailed_placement
+estimate_parasitics -placement
+repair_clock_tree -max_slew 60 -max_skew 40 -no_timing
