@@ -23,7 +23,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Runs one of our scripts in the flow's setting: STAGE names the saved database
 PNR_RUN = $(PNR_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)_$(notdir $(basename $(1)))
 
-.PHONY: floorplan place ci-flow pnr-inputs pnr-clean
+.PHONY: floorplan place cts route final ci-flow pnr-inputs pnr-clean
 
 # Inputs
 # A changed netlist or constraint file restarts the flow from its first
@@ -52,7 +52,7 @@ $(eval $(call pnr-stage,2_2_floorplan_macro,flow/macros.tcl flow/pins.tcl))
 $(eval $(call pnr-stage,2_3_floorplan_tapcell,flow/tapcell.tcl))
 $(eval $(call pnr-stage,2_4_floorplan_pdn,flow/pdn.tcl flow/channels.tcl))
 $(eval $(call pnr-stage,3_1_place_gp_skip_io,flow/regions.tcl flow/channels.tcl flow/scan_stitch.tcl flow/scan_rules.tcl))
-$(eval $(call pnr-stage,4_1_cts,flow/post_cts.tcl))
+$(eval $(call pnr-stage,4_1_cts,flow/cts.tcl flow/post_cts.tcl constraints/slx_flow.sdc constraints/slx_func.sdc))
 
 pnr-inputs: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_STAMPS)
 
@@ -83,6 +83,40 @@ place: pnr-inputs
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
 	    > $(PNR_LOGS)/3_place_picture.log 2>&1
 	convert $(PNR_REPORTS)/3_place.png -colors 16 PNG8:$(PNR_REPORTS)/3_place_small.png
+
+# Clock tree, routing and the final database
+# Each runs the flow up to its stage, which remakes only the stages whose
+# inputs changed, and then reports the slow corner of its last database.
+pnr-report = STAGE=$(1) STAGE_SDC=$(2) STAGE_TIMING=1 \
+    $(call PNR_RUN,flow/stage_report.tcl,$(1)) > /dev/null && \
+    echo $(1) && grep -E '^(Design area|worst slack|tns)' $(PNR_REPORTS)/$(1)_timing.rpt
+
+cts: pnr-inputs
+	$(PNR_MAKE) cts
+	$(call pnr-report,4_cts,4_cts.sdc)
+	cat $(PNR_REPORTS)/4_cts_clocks.rpt
+
+route: pnr-inputs
+	$(PNR_MAKE) route
+	$(call pnr-report,5_route,5_route.sdc)
+	grep -E 'GRT-9038|GRT-9010' $(PNR_LOGS)/5_1_grt.log | tail -n 2
+	grep -E 'DRT-0199|violations' $(PNR_LOGS)/5_2_route.log | tail -n 2
+
+# Sign-off and the project checks read the final DEF and GDS under fixed
+# names beside the flow's folders. The picture of the routed design gets a
+# 16-colour copy for runs/ and the README.
+FINAL_DEF = $(PNR_WORK)/final.def
+FINAL_GDS = $(PNR_WORK)/final.gds
+
+final: pnr-inputs
+	$(PNR_MAKE) finish
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
+	grep -E '^(finish|report_(worst|tns))|worst slack|^tns' $(PNR_REPORTS)/6_finish.rpt | head -n 8 || true
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_REPORTS)/6_final.png FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
+	    > $(PNR_LOGS)/6_final_picture.log 2>&1
+	convert $(PNR_REPORTS)/6_final.png -colors 16 PNG8:$(PNR_REPORTS)/6_final_small.png
 
 # CI runs the flow through global placement and holds that database to the
 # constraint, supply and macro checks. The floorplan check follows in ci.mk.
