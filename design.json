@@ -35,8 +35,8 @@
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=identity", "+test=backpressure", "+test=config", "+test=malformed",
-                 "+test=reset_core", "+test=reset_disp", "+test=reset_both"]
+    "plusargs": ["+test=workload", "+test=identity", "+test=backpressure", "+test=config", "+test=match",
+                 "+test=malformed", "+test=reset_core", "+test=reset_disp", "+test=reset_both"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/slx_model.sv",

@@ -82,7 +82,7 @@ package slx_model_pkg;
   class slx_config;
     int pos_x[2][8];
     int pos_y[2][8];
-    int generation[2];
+    bit new_positions[2];
     int gain[2];
     int grid_x;
     int grid_y;
@@ -95,7 +95,7 @@ package slx_model_pkg;
           pos_x[p][k] = 20 + 28 * (k % 4);
           pos_y[p][k] = 36 + 40 * (k / 4);
         end
-        generation[p] = 0;
+        new_positions[p] = 0;
         gain[p] = 64;
       end
       grid_x = 0;
@@ -109,7 +109,7 @@ package slx_model_pkg;
       c = new();
       c.pos_x = pos_x;
       c.pos_y = pos_y;
-      c.generation = generation;
+      c.new_positions = new_positions;
       c.gain = gain;
       c.grid_x = grid_x;
       c.grid_y = grid_y;
@@ -136,6 +136,8 @@ package slx_model_pkg;
     longint ty;
     int disp_x[8];
     int disp_y[8];
+    int match_dx[8];
+    int match_dy[8];
     int width_words;
     int height;
     longint unsigned word[$];
@@ -177,7 +179,6 @@ package slx_model_pkg;
     bit valid[2];
     int tpos_x[2][8];
     int tpos_y[2][8];
-    int applied_generation[2];
     byte unsigned template_sample[2][8][16][16];
 
     longint m_theta[2];
@@ -212,7 +213,6 @@ package slx_model_pkg;
       discarded_packets = 0;
       for (int p = 0; p < 2; p++) begin
         valid[p] = 0;
-        applied_generation[p] = 0;
         m_theta[p] = 0;
         m_tx[p] = 0;
         m_ty[p] = 0;
@@ -257,7 +257,7 @@ package slx_model_pkg;
       end
       for (int p = 0; p < 2; p++)
         if (new_positions[p])
-          current.generation[p] = (current.generation[p] + 1) % 16;
+          current.new_positions[p] = 1;
       packet_abort();
     endfunction
 
@@ -445,20 +445,27 @@ package slx_model_pkg;
           match_y[k] = c.pos_y[p][k];
           r.disp_x[k] = 0;
           r.disp_y[k] = 0;
+          best_dx[k] = 0;
+          best_dy[k] = 0;
         end else begin
           match_x[k] = tpos_x[p][k];
           match_y[k] = tpos_y[p][k];
           match(p, k, s, best_dx[k], best_dy[k], r.disp_x[k], r.disp_y[k]);
         end
+        r.match_dx[k] = best_dx[k];
+        r.match_dy[k] = best_dy[k];
       end
       for (int k = 0; k < 8; k++) begin
-        if (r.first || c.generation[p] != applied_generation[p])
+        if (r.first || c.new_positions[p])
           cut(p, k, s, c.pos_x[p][k], c.pos_y[p][k]);
         else
           cut(p, k, s, clamp_position(match_x[k] + best_dx[k]), clamp_position(match_y[k] + best_dy[k]));
       end
       valid[p] = 1;
-      applied_generation[p] = c.generation[p];
+
+      // The mark of new positions goes with this slice. No packet can end
+      // between a slice's first and last beat, so the snapshot still agrees.
+      current.new_positions[p] = 0;
 
       // Rigid fit
       sum_x = 0;

@@ -134,6 +134,39 @@ module slx_tb;
     return s;
   endfunction
 
+  // Tissue that stands still but for a patch around each given point,
+  // which moves by the given shift. The patch moves rigidly within 12
+  // samples of its centre and not at all beyond 22.
+  function automatic slx_slice make_patch_slice(bit plane, real base_x, real base_y, real centre_x[$],
+                                                real centre_y[$], real shift_x, real shift_y);
+    slx_slice s;
+    s = new();
+    s.plane = plane;
+    for (int y = 0; y < 128; y++)
+      for (int x = 0; x < 128; x++) begin
+        real weight;
+        real value;
+        weight = 0.0;
+        foreach (centre_x[n]) begin
+          real distance;
+          distance = $sqrt((x - centre_x[n]) ** 2 + (y - centre_y[n]) ** 2);
+          if (distance <= 12.0)
+            weight += 1.0;
+          else if (distance < 22.0)
+            weight += 0.5 + 0.5 * $cos(PI * (distance - 12.0) / 10.0);
+        end
+        if (weight > 1.0)
+          weight = 1.0;
+        value = field(plane, x - base_x - weight * shift_x, y - base_y - weight * shift_y);
+        if (value < 0.0)
+          value = 0.0;
+        if (value > 255.0)
+          value = 255.0;
+        s.sample[y][x] = 8'(int'($floor(value + 0.5)));
+      end
+    return s;
+  endfunction
+
   function automatic real magnitude(real value);
     return (value < 0.0) ? -value : value;
   endfunction
@@ -174,6 +207,7 @@ module slx_tb;
   int accepted_beats = 0;
   int processed_slices = 0;
   slx_result last_result;
+  slx_result plane_result[2];
 
   function automatic void push_beat(longint unsigned data, bit [2:0] user, bit last);
     beat_t b;
@@ -234,6 +268,7 @@ module slx_tb;
       $display("%0.1f ns: slice %0d taken (plane %0d, count %0d)", $realtime, e.id, r.plane, r.count);
     pose_queue.push_back(r);
     last_result = r;
+    plane_result[r.plane] = r;
     processed_slices++;
   endfunction
 
@@ -776,8 +811,30 @@ module slx_tb;
       fail("too few pose records were dropped");
   endtask
 
+  // Template spots on a 3 x 3 grid, far enough apart that a moving patch
+  // around one spot leaves a template on any other spot still
+  function automatic int spot_x(int n);
+    return 8 + 46 * (n % 3);
+  endfunction
+
+  function automatic int spot_y(int n);
+    return 8 + 46 * (n / 3);
+  endfunction
+
+  function automatic void check_patch_motion(bit plane, int k);
+    slx_result r;
+    r = plane_result[plane];
+    if (r.plane != plane || r.match_dx[k] != 2 || r.match_dy[k] != -1)
+      fail($sformatf("template %0d of plane %0d matched at (%0d, %0d), not at the patch motion (2, -1)",
+                     k, plane, r.match_dx[k], r.match_dy[k]));
+  endfunction
+
   // Configuration packets at every legal point
   task automatic test_config();
+    real patch_x[2][$];
+    real patch_y[2][$];
+    int final_x[2][8];
+    int final_y[2][8];
     start_up();
 
     // Before the first slice: two grid writes (the later wins), clamped
@@ -828,6 +885,160 @@ module slx_tb;
     output_ready_mode = READY;
     wait_drain(40000.0);
     check_truth(0, 0.0, 50.0, 60.0, 6.0, 3.0, 0.0, 0.25);
+
+    // Single position writes. Template k starts on spot k + 1, a packet
+    // moves it alone to spot k, and the slice after the one that cuts it
+    // there moves the tissue around spot k only. A template left on its old
+    // spot would measure no motion.
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 8; k++)
+        config_write(8 * p + k, position(spot_x(k + 1), spot_y(k + 1)), k == 7);
+    for (int p = 0; p < 2; p++)
+      send_slice(make_patch_slice(p, 6.0, 3.0, patch_x[p], patch_y[p], 2.0, -1.0));
+    wait_processed(processed_slices + 2, 20000.0);
+    for (int k = 0; k <= 8; k++) begin
+      if (k < 8) begin
+        config_write(k, position(spot_x(k), spot_y(k)), 1);
+        config_write(8 + k, position(spot_x(k), spot_y(k)), 1);
+      end
+      if (k > 0)
+        for (int p = 0; p < 2; p++) begin
+          patch_x[p].push_back(spot_x(k - 1) + 7.5);
+          patch_y[p].push_back(spot_y(k - 1) + 7.5);
+        end
+      for (int p = 0; p < 2; p++)
+        send_slice(make_patch_slice(p, 6.0, 3.0, patch_x[p], patch_y[p], 2.0, -1.0));
+      wait_processed(processed_slices + 2, 20000.0);
+      if (k > 0)
+        for (int p = 0; p < 2; p++)
+          check_patch_motion(p, k - 1);
+    end
+
+    // Many packets between two slices of a plane, with a slice of the other
+    // plane in between. Only the last packet puts template 3 on spot 8, and
+    // its positions must be the ones cut by the plane's next slice.
+    for (int n = 0; n < 17; n++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (p == 1 && n == 16)
+          continue;
+        for (int k = 0; k < 8; k++) begin
+          int x;
+          int y;
+          if (n == 16 - p) begin
+            x = (k == 3) ? spot_x(8) : model.tpos_x[p][k];
+            y = (k == 3) ? spot_y(8) : model.tpos_y[p][k];
+          end else if (k == 3) begin
+            x = spot_x(n % 8);
+            y = spot_y(n % 8);
+          end else begin
+            x = 4 + next_random() % 105;
+            y = 4 + next_random() % 105;
+          end
+          final_x[p][k] = x;
+          final_y[p][k] = y;
+          config_write(8 * p + k, position(x, y), k == 7);
+        end
+      end
+    end
+    send_slice(make_patch_slice(1, 6.0, 3.0, patch_x[1], patch_y[1], 2.0, -1.0));
+    send_slice(make_patch_slice(0, 6.0, 3.0, patch_x[0], patch_y[0], 2.0, -1.0));
+    wait_processed(processed_slices + 2, 20000.0);
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 8; k++)
+        if (model.tpos_x[p][k] != final_x[p][k] || model.tpos_y[p][k] != final_y[p][k])
+          fail($sformatf("model cut template %0d of plane %0d at (%0d, %0d), not at the last configured (%0d, %0d)",
+                         k, p, model.tpos_x[p][k], model.tpos_y[p][k], final_x[p][k], final_y[p][k]));
+    for (int p = 0; p < 2; p++) begin
+      patch_x[p].push_back(spot_x(8) + 7.5);
+      patch_y[p].push_back(spot_y(8) + 7.5);
+      send_slice(make_patch_slice(p, 6.0, 3.0, patch_x[p], patch_y[p], 2.0, -1.0));
+    end
+    wait_processed(processed_slices + 2, 20000.0);
+    for (int p = 0; p < 2; p++)
+      check_patch_motion(p, 3);
+    wait_drain(20000.0);
+  endtask
+
+  // Full-contrast vertical stripes. Inside the box of template k the first
+  // slice is inverted in columns 0 to 7 (even k) or 8 to 15 (odd k). On the
+  // plain stripes all 81 candidates then have the same SAD, and in the
+  // columns that were not inverted every lane differs by 0 at even dx and
+  // by 255 at odd dx. A stuck or inverted bit at any adder-tree input of
+  // those lanes therefore moves the minimum from (0, 0) to (-1, 0).
+  function automatic slx_slice stripe_slice(bit plane, bit inverted);
+    slx_slice s;
+    s = new();
+    s.plane = plane;
+    for (int y = 0; y < 128; y++)
+      for (int x = 0; x < 128; x++)
+        s.sample[y][x] = (x % 2 == 1) ? 8'hff : 8'h00;
+    if (inverted)
+      for (int k = 0; k < 8; k++)
+        for (int j = 0; j < 16; j++)
+          for (int i = 0; i < 8; i++) begin
+            int x;
+            int y;
+            x = 20 + 28 * (k % 4) + 8 * (k % 2) + i;
+            y = 36 + 40 * (k / 4) + j;
+            s.sample[y][x] = ~s.sample[y][x];
+          end
+    return s;
+  endfunction
+
+  // Flat slice in which the search window of each template at its reset
+  // position is filled with random values, except for the boxes of the
+  // listed candidates, so that exactly those candidates have SAD 0
+  function automatic slx_slice spot_slice(bit plane, int box_k[$], int box_dx[$], int box_dy[$]);
+    slx_slice s;
+    bit clear[128][128];
+    s = new();
+    s.plane = plane;
+    for (int y = 0; y < 128; y++)
+      for (int x = 0; x < 128; x++) begin
+        s.sample[y][x] = 8'd128;
+        clear[y][x] = 0;
+      end
+    foreach (box_k[n])
+      for (int j = 0; j < 16; j++)
+        for (int i = 0; i < 16; i++)
+          clear[36 + 40 * (box_k[n] / 4) + box_dy[n] + j][20 + 28 * (box_k[n] % 4) + box_dx[n] + i] = 1;
+    for (int k = 0; k < 8; k++)
+      for (int y = 32 + 40 * (k / 4); y < 56 + 40 * (k / 4); y++)
+        for (int x = 16 + 28 * (k % 4); x < 40 + 28 * (k % 4); x++)
+          if (!clear[y][x])
+            s.sample[y][x] = 8'(129 + next_random() % 255);
+    return s;
+  endfunction
+
+  // SAD ties: an 81-way tie on the stripes of plane 0, and on plane 1 ties
+  // between a far and a near candidate and at equal distance, and minima
+  // in the first and last candidate of the scan
+  task automatic test_match();
+    int box_k[$] = '{0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 6, 7, 7};
+    int box_dx[$] = '{0, 0, -3, -2, -1, 0, 1, 0, 2, -2, -4, 4, -1, 1};
+    int box_dy[$] = '{-2, -1, 0, 0, 0, -1, 0, 1, -2, 2, -4, 4, 1, -1};
+    int pick_dx[8] = '{0, -2, 0, 1, 2, -4, 4, 1};
+    int pick_dy[8] = '{-1, 0, -1, 0, -2, -4, 4, -1};
+    int flat_k[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int flat_shift[$] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    start_up();
+    config_write(8'h12, grid(0, 60, 128, 4), 1);
+    send_slice(stripe_slice(0, 1));
+    send_slice(spot_slice(1, flat_k, flat_shift, flat_shift));
+    send_slice(stripe_slice(0, 0));
+    send_slice(spot_slice(1, box_k, box_dx, box_dy));
+    wait_processed(4, 30000.0);
+    for (int k = 0; k < 8; k++) begin
+      if (plane_result[0].match_dx[k] != 0 || plane_result[0].match_dy[k] != 0)
+        fail($sformatf("model matched stripe template %0d at (%0d, %0d), not (0, 0)",
+                       k, plane_result[0].match_dx[k], plane_result[0].match_dy[k]));
+      if (plane_result[1].match_dx[k] != pick_dx[k] || plane_result[1].match_dy[k] != pick_dy[k])
+        fail($sformatf("model broke the tie of template %0d at (%0d, %0d), not (%0d, %0d)",
+                       k, plane_result[1].match_dx[k], plane_result[1].match_dy[k], pick_dx[k], pick_dy[k]));
+    end
+    send_slice(stripe_slice(0, 0));
+    send_slice(spot_slice(1, box_k, box_dx, box_dy));
+    wait_drain(30000.0);
   endtask
 
   // Every malformed input case, each followed by normal processing
@@ -1111,6 +1322,7 @@ module slx_tb;
       "identity": test_identity();
       "backpressure": test_backpressure();
       "config": test_config();
+      "match": test_match();
       "malformed": test_malformed();
       "reset_core": test_reset_core();
       "reset_disp": test_reset_disp();
