@@ -13,15 +13,23 @@ first placement       before aeed939  detailed placement  -124.8     -904.7   --
 second placement      aeed939         detailed placement  +36.0      0        --          --           --     23,596
 `place-1`_            61c4c1a         detailed placement  +26.2      0        +10.75      26 tracks    --     23,607
 place-2               56e8248         detailed placement  +24.6      0        +8.80       37 tracks    --     23,602
+`route-1`_            287142d         GDS                 +23.3      0        +9.5        1 track      0      23,793
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
+From route 1 on, timing is sign-off's on extracted parasitics, and overflow is
+that of the flow's own global route.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
 
 .. _place-1: place-1.rst
+.. _route-1: route-1.rst
 
 .. image:: place.png
 
 The picture is placement 1 after detailed placement, drawn from its DEF.
+
+.. image:: route.png
+
+The picture is route 1, the final layout, drawn from its DEF.
