@@ -15,6 +15,7 @@ check_placement -verbose
 # Clock report
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/4_cts_clocks.rpt
+file delete $report
 foreach scene {slow fast} {
   report_clock_latency -scenes $scene -digits 1 >> $report
   report_clock_skew -scenes $scene -digits 1 >> $report
