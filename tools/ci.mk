@@ -49,3 +49,22 @@ ci-floorplan:
 	    $(OPENROAD) -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
 	    > $(PNR_REPORTS)/$(CI_STAGE)_check.rpt 2>&1 || { cat $(PNR_REPORTS)/$(CI_STAGE)_check.rpt; exit 1; }
 	cat $(PNR_REPORTS)/$(CI_STAGE)_check.rpt
+
+# Sign-off
+# make signoff builds the layout from synthesis to GDS, runs every check of
+# sign-off on it, and then the project's own checks on the final netlist. The
+# project checks run even when sign-off fails, and either failure fails the
+# target.
+SIGNOFF_DIR = $(BUILD)/signoff/slx
+FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
+
+.PHONY: signoff-run
+
+signoff: final
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	mkdir -p $(dir $(SIGNOFF_DIR))
+	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR); status=$$?; \
+	    $(MAKE) --no-print-directory -k checks NETLIST=$(FINAL_NETLIST) || status=1; \
+	    exit $$status
