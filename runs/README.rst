@@ -14,6 +14,7 @@ second placement      aeed939         detailed placement  +36.0      0        --
 `place-1`_            61c4c1a         detailed placement  +26.2      0        +10.75      26 tracks    --     23,607
 place-2               56e8248         detailed placement  +24.6      0        +8.80       37 tracks    --     23,602
 `route-1`_            287142d         GDS                 +23.3      0        +9.5        1 track      0      23,793
+`signoff-1`_          9e5ad00         sign-off            +23.3      0        +9.5        1 track      0      23,609
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -24,6 +25,7 @@ described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
 
 .. _place-1: place-1.rst
+.. _signoff-1: signoff-1.rst
 .. _route-1: route-1.rst
 
 .. image:: place.png
