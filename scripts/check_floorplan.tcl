@@ -420,8 +420,9 @@ foreach bterm [$block getBTerms] {
   set box [[lindex $bpins 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  # A pin is on an edge when its shape reaches that edge, whatever its length
   set side [expr { abs($x - [$die xMin]) < abs($x - [$die xMax]) ? "west" : "east" }]
-  if { abs($x - [$die xMin]) > $flush && abs($x - [$die xMax]) > $flush } {
+  if { [$box xMin] - [$die xMin] > $flush && [$die xMax] - [$box xMax] > $flush } {
     set side inside
   }
   set interface [interface_of $name]
