@@ -15,6 +15,7 @@ second placement      aeed939         detailed placement  +36.0      0        --
 place-2               56e8248         detailed placement  +24.6      0        +8.80       37 tracks    --     23,602
 `route-1`_            287142d         GDS                 +23.3      0        +9.5        1 track      0      23,793
 `signoff-1`_          9e5ad00         sign-off            +23.3      0        +9.5        1 track      0      23,609
+signoff-2             b4773d6         sign-off            +23.3      0        +9.5        1 track      0      23,609
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -23,6 +24,9 @@ that of the flow's own global route.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
+Sign-off run 2 repeats run 1 on the same layout with ``--record`` and wrote
+runs/signoff.csv. It used the bench of 9e5ad00, because the bench of 1c29f64
+takes about 26 minutes to build, and gave the same figures and verdicts.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
