@@ -13,15 +13,18 @@ ASAP7 at 1.0 GHz, with about 60,600 standard cells and 20 SRAM macros.
 ![Routed layout](runs/route.png)
 
 **Status: not signed off.** The routed base passes 27 of the sign-off
-command's checks. Mutants (83.3% caught, bar 85%) and the figure record are
-open, and the project's clock-slew check finds four clock pins over 80 ps.
+command's checks, and its figures are recorded in runs/signoff.csv. Mutants
+(83.3% caught, bar 85%) are open, so the verdict is SIGNOFF OPEN at best, and
+the project's clock-slew check finds four clock pins over 80 ps.
 `signoff/pending` lists every open item. The production-stepping ECO has not
 been started.
 
 ## Targets
 
-Figures come from sign-off run 1 on commit `9e5ad00` (runs/signoff-1.rst)
-unless stated otherwise. Timing, power and IR drop rest on the SRAM macros'
+Figures come from sign-off run 1 on commit `9e5ad00` (runs/signoff-1.rst),
+repeated by run 2 on `b4773d6`, unless stated otherwise. The project checks
+on the final netlist (scan shift through all 16 chains, unknowns after reset,
+SLVT share 5.6%, floorplan utilization 51.8%) were run on `b4773d6`. Timing, power and IR drop rest on the SRAM macros'
 typical-only views and the specification's macro power, so they are
 estimates.
 
@@ -35,8 +38,8 @@ estimates.
 | clock skew | at most 80 ps | 44.4 ps |
 | clock-net transition | 80 ps | 42.4 ps at registers (TT); 4 tree pins up to 88.8 ps at SS (project check, open) |
 | data-net transition | 160 ps | no miss at any corner |
-| SLVT share | at most 35% of cells | 5.1% (project check on the placed netlist) |
-| outline, utilization | 1.6:1, 52% at start | 268.3 x 167.7 um, 54.0% after routing (53.6% placed) |
+| SLVT share | at most 35% of cells | 5.6% (project check on the final netlist) |
+| outline, utilization | 1.6:1, 52% at start | 268.3 x 167.7 um, 51.8% at the floorplan, 54.0% after routing |
 | static IR drop | 3% per rail | 1.00% (6.3 mV) |
 | DRC, LVS | clean | 0 router and DRC markers beyond the stock rules, LVS clean |
 | coverage | 90% of lines and branches | 97.8% and 97.5% |
@@ -52,8 +55,8 @@ and in sign-off: timing in both modes at every corner, electrical, clocks,
 crossings, equivalence, placement, routing, DRC, LVS, power, IR drop, coverage
 and gate-level simulation.
 
-Open: mutants (one more catch needed over all modules), the record of the
-sign-off figures, four clock pins over the 80 ps clock-net transition, the
+Open: mutants (one more catch needed over all modules, and not yet part of
+CI), four clock pins over the 80 ps clock-net transition, the
 project clock check's shift-mode reading behind the clock gates, and the
 production-stepping ECO. RTL freeze has not been declared.
 
