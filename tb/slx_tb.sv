@@ -246,11 +246,18 @@ module slx_tb;
   class expected_slice;
     slx_result result;
     int id;
+    int epoch;
+    int beats_out;
     bit fill_ok;
     bit skippable;
+    bit record_seen;
+    bit done;
   endclass
 
   expected_slice output_queue[$];
+  expected_slice newest_slice;
+  expected_slice held_slice;
+  int core_epoch = 0;
   slx_result pose_queue[$];
   int next_id = 0;
   int dropped_records = 0;
@@ -261,9 +268,15 @@ module slx_tb;
     e = new();
     e.result = r;
     e.id = next_id++;
+    e.epoch = core_epoch;
+    e.beats_out = 0;
     e.fill_ok = 0;
     e.skippable = started_disp && !rst_disp_n;
+    e.record_seen = 0;
+    e.done = 0;
     output_queue.push_back(e);
+    held_slice = processing(newest_slice) ? newest_slice : null;
+    newest_slice = e;
     if (verbose)
       $display("%0.1f ns: slice %0d taken (plane %0d, count %0d)", $realtime, e.id, r.plane, r.count);
     pose_queue.push_back(r);
@@ -313,6 +326,35 @@ module slx_tb;
   bit core_ready_seen = 0;
   bit pose_hold = 0;
   logic [63:0] pose_held_data = '0;
+  bit pose_was_valid = 0;
+  bit pose_was_taken = 0;
+
+  // A slice is in processing until it has made its pose record and has at
+  // most half a slice left to output, because the FIFO and the mapper's
+  // queue hold far less than that. A record can be dropped unseen unless
+  // the controller is always ready, so only then is the record waited for.
+  function automatic bit processing(expected_slice e);
+    if (e == null || e.epoch != core_epoch || e.skippable || e.done)
+      return 0;
+    if (!e.record_seen && pose_ready_mode == READY)
+      return 1;
+    return e.result.beats() - e.beats_out > 1024;
+  endfunction
+
+  // The record of a slice is made before its first output pixel is read
+  function automatic void record_made(int count);
+    foreach (output_queue[n]) begin
+      expected_slice e;
+      e = output_queue[n];
+      if (e.epoch == core_epoch && e.result.count % 256 == count) begin
+        e.record_seen = 1;
+        if (e.beats_out > 0)
+          fail($sformatf("pose record of slice count %0d appears after %0d of its output beats", count, e.beats_out));
+        return;
+      end
+    end
+    fail($sformatf("pose record of slice count %0d appears after its slice was output", count));
+  endfunction
 
   always @(posedge clk_core) begin
     bit in_reset;
@@ -337,6 +379,22 @@ module slx_tb;
       if ($isunknown({s_axis_tready, pose_valid}))
         fail($sformatf("unknown handshake output after reset: s_axis_tready %b, pose_valid %b",
                        s_axis_tready, pose_valid));
+    end
+
+    // Pose record made, and the input held while a slice is in processing
+    if (!in_reset && started_core && pose_valid === 1'b1 && (!pose_was_valid || pose_was_taken))
+      record_made(int'(pose_data[63:56]));
+    pose_was_valid = !in_reset && pose_valid === 1'b1;
+    pose_was_taken = pose_was_valid && pose_ready;
+    if (!in_reset && held_slice != null) begin
+      if (!processing(held_slice)) begin
+        held_slice = null;
+      end else if (s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready %b after the last beat of slice %0d while slice %0d is in processing (record %s, %0d of %0d beats out)",
+                       s_axis_tready, newest_slice.id, held_slice.id, held_slice.record_seen ? "made" : "not made",
+                       held_slice.beats_out, held_slice.result.beats()));
+        held_slice = null;
+      end
     end
 
     // Input beat
@@ -412,6 +470,7 @@ module slx_tb;
   endfunction
 
   function automatic void slice_done(expected_slice e);
+    e.done = 1;
     output_slices++;
     tlast_cycle.push_back(core_cycle);
     if (verbose)
@@ -478,6 +537,7 @@ module slx_tb;
                      e.result.last(output_beat), data, user, last, output_cut ? " (zero fill)" : ""));
     end
     output_beat++;
+    e.beats_out = output_beat;
     if (output_beat == e.result.beats()) begin
       void'(output_queue.pop_front());
       output_beat = 0;
@@ -535,6 +595,7 @@ module slx_tb;
   function automatic void core_reset_assert();
     expected_slice head;
     rst_core_n = 1'b0;
+    core_epoch++;
     if (output_queue.size() == 0)
       return;
     if (output_sync) begin
@@ -809,6 +870,24 @@ module slx_tb;
     $display("%0d pose records received, %0d dropped", received_records, dropped_records);
     if (dropped_records < 20)
       fail("too few pose records were dropped");
+
+    // Full slices behind a stalled output. The slice in processing cannot
+    // write its last word, so the input stays closed after the next slice.
+    begin
+      int closed_at;
+      output_ready_mode = STALL;
+      config_write(8'h12, grid(0, 0, 128, 128), 1);
+      for (int n = 0; n < 3; n++)
+        send_slice(make_slice(n % 2, 0.0, 64.0, 64.0, 0.3 * n, 0.2 * n));
+      wait_processed(processed_slices + 2, 20000.0);
+      closed_at = accepted_beats;
+      #20000;
+      if (accepted_beats != closed_at)
+        fail($sformatf("%0d beats accepted while the output was stalled with both buffers full",
+                       accepted_beats - closed_at));
+      output_ready_mode = READY;
+      wait_drain(40000.0);
+    end
   endtask
 
   // Template spots on a 3 x 3 grid, far enough apart that a moving patch
