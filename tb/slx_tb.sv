@@ -98,9 +98,14 @@ module slx_tb;
     return (next_random() % 100) < percent;
   endfunction
 
+  // Each function call in the initial block gets its own copy of the
+  // function from Verilator. The slice builders are kept out of line
+  // (no_inline_task), or the bench takes most of an hour to compile.
+
   // Smooth texture and known tissue motion
   // Tissue point q of the first slice appears at R(theta) (q - a) + a + t.
   function automatic real field(bit plane, real u, real v);
+    /*verilator no_inline_task*/
     real phase;
     phase = plane ? 1.7 : 0.0;
     return 128.0 + 40.0 * $sin(0.31 * u + 0.17 * v + 0.4 + phase)
@@ -110,6 +115,7 @@ module slx_tb;
   endfunction
 
   function automatic slx_slice make_slice(bit plane, real theta, real ax, real ay, real tx, real ty);
+    /*verilator no_inline_task*/
     slx_slice s;
     real c;
     real d;
@@ -139,6 +145,7 @@ module slx_tb;
   // samples of its centre and not at all beyond 22.
   function automatic slx_slice make_patch_slice(bit plane, real base_x, real base_y, real centre_x[$],
                                                 real centre_y[$], real shift_x, real shift_y);
+    /*verilator no_inline_task*/
     slx_slice s;
     s = new();
     s.plane = plane;
@@ -1045,6 +1052,7 @@ module slx_tb;
   // by 255 at odd dx. A stuck or inverted bit at any adder-tree input of
   // those lanes therefore moves the minimum from (0, 0) to (-1, 0).
   function automatic slx_slice stripe_slice(bit plane, bit inverted);
+    /*verilator no_inline_task*/
     slx_slice s;
     s = new();
     s.plane = plane;
@@ -1081,6 +1089,8 @@ module slx_tb;
       for (int j = 0; j < 16; j++)
         for (int i = 0; i < 16; i++)
           clear[36 + 40 * (box_k[n] / 4) + box_dy[n] + j][20 + 28 * (box_k[n] % 4) + box_dx[n] + i] = 1;
+    // Not unrolled, because this fill would be copied into each of the three calls
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++)
       for (int y = 32 + 40 * (k / 4); y < 56 + 40 * (k / 4); y++)
         for (int x = 16 + 28 * (k % 4); x < 40 + 28 * (k % 4); x++)
