@@ -91,6 +91,17 @@ must $::env(CLOCKS_SDC) {
 }
 unset_timing_derate
 set_propagated_clock [all_clocks]
+
+# In shift mode test_mode holds every clock gate open, and the timer then
+# passes no edge through the gate at all. The gate's clock-to-output arc does
+# not depend on its test enable, so the case analysis on test_mode is lifted
+# for this check, and the rest of the mode's constraints stay.
+if { $mode eq "shift" } {
+  must "test_mode" {
+    unset_case_analysis [get_ports test_mode]
+  }
+  puts "clocks: $label: case analysis on test_mode lifted, so that edges pass the open clock gates"
+}
 puts "clocks: $label: [file tail $::env(CLOCKS_DEF)], parasitics $parasitics"
 
 # Clock network
