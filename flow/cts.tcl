@@ -16,6 +16,10 @@ set_wire_rc -clock -layer M5
 # gives each of them a leaf of the register tree at the registers' depth. The
 # skew bound covers the gated branches, which are balanced against the free
 # ones, and the slew aim leaves room under the 80 ps limit for routing.
+# Without a bound on the distance between tree cells, the builder left nets of
+# over 100 um near the root, whose far loads saw up to 130 ps after routing. A
+# bound of 80 um kept every tree pin under 70 ps, and one of 50 um added a
+# level and 50 ps of insertion delay.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
@@ -23,6 +27,7 @@ clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -max_slew 60 \
   -max_skew 40 \
+  -distance_between_buffers 80 \
   -apply_ndr half
 
 # Leaves in the pin channels
@@ -147,19 +152,79 @@ foreach leaf $leaves {
   dict set parents [$parent getName] $parent
 }
 
+# Parents of the channel leaves
+# A parent at a channel mouth that kept its other leaves far away drove up to
+# 70 um of wire, and its farthest leaves saw 88.8 ps of slew after routing.
+# The leaves of each channel that lie over 20 um from their parent get a twin
+# of the parent of their own, on the grandparent's net and placed among them,
+# so they stay at the same depth of the tree.
+set parent_twins 0
+set grandparents {}
+foreach parent_net [dict values $parents] {
+  set parent_driver NULL
+  set by_channel {}
+  foreach iterm [$parent_net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      set parent_driver $inst
+    } elseif { [$inst getGroup] ne "NULL" } {
+      dict lappend by_channel [[$inst getGroup] getName] $iterm
+    }
+  }
+  if { $parent_driver eq "NULL" || ![regexp {^BUF} [[$parent_driver getMaster] getName]] } {
+    continue
+  }
+  set grandparent [[$parent_driver findITerm A] getNet]
+  lassign [$parent_driver getLocation] parent_x parent_y
+  dict for {channel iterms} $by_channel {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { $sum_x / [llength $iterms] }]
+    set y [expr { $sum_y / [llength $iterms] }]
+    if { abs($x - $parent_x) + abs($y - $parent_y) < 20 * $dbu } {
+      continue
+    }
+    set name "[$parent_driver getName]_$channel"
+    set twin [odb::dbInst_create $block [$parent_driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block "[$parent_net getName]_$channel"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $grandparent
+    dict set grandparents [$grandparent getName] $grandparent
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lassign [dict get $channels $channel] group box
+    lassign $box x0 y0 x1 y1
+    set x [clamp $x $x0 [expr { $x1 - [[$twin getMaster] getWidth] }]]
+    set y [clamp $y $y0 [expr { $y1 - [[$twin getMaster] getHeight] }]]
+    $twin setLocation [expr { round($x) }] [expr { round($y) }]
+    $twin setPlacementStatus PLACED
+    $group addInst $twin
+    dict set parents [$twin_net getName] $twin_net
+    incr parent_twins
+  }
+}
+
 # The parents of those leaves were sized for leaves at the mouths, and now
 # drive up to 40 um more wire into the channels. They get the largest buffer
-# of the tree.
+# of the tree, and so do the grandparents that drive parent twins.
 set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
-foreach parent [dict values $parents] {
-  foreach iterm [$parent getITerms] {
+foreach net [concat [dict values $parents] [dict values $grandparents]] {
+  foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
       [$iterm getInst] swapMaster $largest
     }
   }
 }
 puts "Clock tree: $moved leaf buffers in the pin channels, $twins of them twins for a second channel,\
-  [dict size $parents] parents resized"
+  $parent_twins parent twins in the channels, [expr { [dict size $parents] + [dict size $grandparents] }] drivers resized"
 
 # Balance again
 # Moving the leaves shortened the channel branches, and the tree's skew grew
