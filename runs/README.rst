@@ -16,6 +16,7 @@ place-2               56e8248         detailed placement  +24.6      0        +8
 `route-1`_            287142d         GDS                 +23.3      0        +9.5        1 track      0      23,793
 `signoff-1`_          9e5ad00         sign-off            +23.3      0        +9.5        1 track      0      23,609
 signoff-2             b4773d6         sign-off            +23.3      0        +9.5        1 track      0      23,609
+`route-2`_            8584e2e         GDS                 +25.7      0        +8.1        1 track      0      23,837
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -31,6 +32,7 @@ takes about 26 minutes to build, and gave the same figures and verdicts.
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
 .. _route-1: route-1.rst
+.. _route-2: route-2.rst
 
 .. image:: place.png
 
@@ -38,4 +40,4 @@ The picture is placement 1 after detailed placement, drawn from its DEF.
 
 .. image:: route.png
 
-The picture is route 1, the final layout, drawn from its DEF.
+The picture is route 2, the final layout, drawn from its DEF.
