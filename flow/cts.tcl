@@ -49,6 +49,32 @@ proc clamp { value low high } {
   return [expr { max($low, min($high, $value)) }]
 }
 
+# Mean position of a set of pins
+proc pin_centre { iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
+}
+
+# A copy of a tree buffer on the same input net, which takes over the loads
+proc add_twin { block master name input_net net_name iterms } {
+  set twin [odb::dbInst_create $block $master $name]
+  set twin_net [odb::dbNet_create $block $net_name]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  return $twin
+}
+
 set channels {}
 foreach group [$block getGroups] {
   if { ![string match pin_channel_* [$group getName]] } {
@@ -120,30 +146,16 @@ foreach leaf $leaves {
     set iterms [dict get $by_channel $channel]
     set buffer $driver
     if { $channel ne [lindex $order 0 0] } {
-      set name "[$driver getName]_$channel"
-      set buffer [odb::dbInst_create $block $master $name]
-      set twin_net [odb::dbNet_create $block "[$net getName]_$channel"]
-      $twin_net setSigType CLOCK
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $twin_net
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $twin_net
-      }
+      set buffer [add_twin $block $master "[$driver getName]_$channel" $parent \
+        "[$net getName]_$channel" $iterms]
       incr twins
     }
 
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
+    lassign [pin_centre $iterms] x y
     lassign [dict get $channels $channel] group box
     lassign $box x0 y0 x1 y1
-    set x [clamp [expr { $sum_x / [llength $iterms] }] $x0 [expr { $x1 - [$master getWidth] }]]
-    set y [clamp [expr { $sum_y / [llength $iterms] }] $y0 [expr { $y1 - [$master getHeight] }]]
+    set x [clamp $x $x0 [expr { $x1 - [$master getWidth] }]]
+    set y [clamp $y $y0 [expr { $y1 - [$master getHeight] }]]
     $buffer setLocation [expr { round($x) }] [expr { round($y) }]
     $buffer setPlacementStatus PLACED
     $group addInst $buffer
@@ -177,29 +189,13 @@ foreach parent_net [dict values $parents] {
   set grandparent [[$parent_driver findITerm A] getNet]
   lassign [$parent_driver getLocation] parent_x parent_y
   dict for {channel iterms} $by_channel {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
-    set x [expr { $sum_x / [llength $iterms] }]
-    set y [expr { $sum_y / [llength $iterms] }]
+    lassign [pin_centre $iterms] x y
     if { abs($x - $parent_x) + abs($y - $parent_y) < 20 * $dbu } {
       continue
     }
-    set name "[$parent_driver getName]_$channel"
-    set twin [odb::dbInst_create $block [$parent_driver getMaster] $name]
-    set twin_net [odb::dbNet_create $block "[$parent_net getName]_$channel"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $grandparent
+    set twin [add_twin $block [$parent_driver getMaster] "[$parent_driver getName]_$channel" \
+      $grandparent "[$parent_net getName]_$channel" $iterms]
     dict set grandparents [$grandparent getName] $grandparent
-    [$twin findITerm Y] connect $twin_net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
     lassign [dict get $channels $channel] group box
     lassign $box x0 y0 x1 y1
     set x [clamp $x $x0 [expr { $x1 - [[$twin getMaster] getWidth] }]]
@@ -207,6 +203,7 @@ foreach parent_net [dict values $parents] {
     $twin setLocation [expr { round($x) }] [expr { round($y) }]
     $twin setPlacementStatus PLACED
     $group addInst $twin
+    set twin_net [[$twin findITerm Y] getNet]
     dict set parents [$twin_net getName] $twin_net
     incr parent_twins
   }
