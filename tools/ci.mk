@@ -1,7 +1,7 @@
 # Continuous integration: make ci stops at the first step that fails
 
-# Sign-off checks of the first step. Mutants join once the bench passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# Sign-off checks of the first step
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 4
 
 CI_DIR = $(BUILD)/ci
