@@ -56,6 +56,8 @@ ci-floorplan:
 # project checks run even when sign-off fails, and either failure fails the
 # target.
 SIGNOFF_DIR = $(BUILD)/signoff/slx
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 
 .PHONY: signoff-run
@@ -65,6 +67,6 @@ signoff: final
 
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_DIR))
-	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR); status=$$?; \
+	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	    $(MAKE) --no-print-directory -k checks NETLIST=$(FINAL_NETLIST) || status=1; \
 	    exit $$status
