@@ -54,7 +54,8 @@ ci-floorplan:
 # make signoff builds the layout from synthesis to GDS, runs every check of
 # sign-off on it, and then the project's own checks on the final netlist. The
 # project checks run even when sign-off fails, and either failure fails the
-# target.
+# target. The floorplan target comes first for its check report, which the
+# cell check reads for the starting utilization.
 SIGNOFF_DIR = $(BUILD)/signoff/slx
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -62,7 +63,7 @@ FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 
 .PHONY: signoff-run
 
-signoff: final
+signoff: floorplan final
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
