@@ -89,6 +89,12 @@ of its clock reaches in a mode fails the check, because its insertion delay
 cannot be measured. Each session prints its worst figures and names the pin
 behind each miss.
 
+In shift mode, test_mode holds every clock gate open, and the timer then
+passes no edge through the gate at all. The check lifts the case analysis on
+test_mode in that mode and prints a line saying so. The gate's clock-to-output
+arc does not depend on its test enable, so the figures are those of the
+tree in shift mode.
+
 ``CLOCKS_DEF`` and ``CLOCKS_SPEF`` name the layout. Before routing,
 ``CLOCKS_ESTIMATE=1`` times the placed design with placement estimates so that
 the script can be debugged. Those figures are not sign-off figures.
@@ -101,7 +107,8 @@ cells carry no function and are left out, which makes the SLVT share
 slightly pessimistic. The utilization is the figure that the floorplan check
 computes and judges at the floorplan stage (standard cells, taps and macros
 over the core). Its verdict is read from that report rather than computed a
-second time, so both checks always agree, and a missing report fails.
+second time, so both checks always agree, and a missing report fails. The
+report is written by ``make floorplan``, which ``make signoff`` runs first.
 
 Bad inputs
 ----------
