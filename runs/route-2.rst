@@ -70,3 +70,29 @@ The tree is about 45 ps later than before, 36 ps under the 350 ps limit at
 its latest register. The worst shift-mode setup path is the reset pins'
 1 ns bound (rst_core_n to u_pose.pose_y), whose slack fell from +264.2 to
 +154.7 ps. We have not traced that change further.
+
+Later trials
+------------
+
+The routed base misses the 120 ps data-net transition of the production ECO
+at a few dozen pins (133.4 ps at SS by sign-off). Raising the flow's slew
+margin from 25% to 35% cleared them in a trial, at no area cost, but the new
+placement gave the clock tree one pin at 90.5 ps. A second trial added a pass
+that split tree nets whose farthest load lay over 60 um from the driver. The
+splits climbed to the root, and the tree came out with 95 ps of skew and two
+pins over 80 ps, so the pass was dropped. Each trial ran the flow to the
+routed layout and the project clock check at both corners:
+
+==================================  ==================  ==========  ==========
+trial                               worst tree slew,    insertion   skew, SS
+                                    SS (ps)             SS (ps)     (ps)
+==================================  ==================  ==========  ==========
+slew margin 35%                     90.5                259 to 319  59.2
+slew margin 35%, tree aim 50 ps     84.0                232 to 296  63.6
+slew margin 25%, tree aim 50 ps     71.7                250 to 310  60.3
+slew margin 25%, long nets split    85.6                208 to 303  94.9
+==================================  ==================  ==========  ==========
+
+The base keeps the settings of 8584e2e. The fix for the channel leaves
+depends on placement, and a change that moves the placement needs the clock
+check again.
