@@ -75,7 +75,8 @@ Later trials
 ------------
 
 The routed base misses the 120 ps data-net transition of the production ECO
-at a few dozen pins (133.4 ps at SS by sign-off). Raising the flow's slew
+at 67 pins by the flow's timer at SS (worst 141.8 ps on the flow's own
+extraction, 133.4 ps by sign-off). Raising the flow's slew
 margin from 25% to 35% cleared them in a trial, at no area cost, but the new
 placement gave the clock tree one pin at 90.5 ps. A second trial added a pass
 that split tree nets whose farthest load lay over 60 um from the driver. The
