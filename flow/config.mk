@@ -87,6 +87,11 @@ export SLX_FLOW_SDC_FILE      = $(SLX_ROOT)/constraints/slx_flow.sdc
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# Detailed route
+# post_route.tcl repairs data slew on the routed design and routes the
+# changed nets again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+
 # In ps, the kit's time unit. The production ECO raises hold uncertainty by
 # 5 ps, and the base is repaired with that much to spare again.
 export HOLD_SLACK_MARGIN = 10
