@@ -18,6 +18,7 @@ place-2               56e8248         detailed placement  +24.6      0        +8
 signoff-2             b4773d6         sign-off            +23.3      0        +9.5        1 track      0      23,609
 `route-2`_            8584e2e         GDS                 +25.7      0        +8.1        1 track      0      23,837
 `signoff-3`_          324d9ee         sign-off            +25.7      0        +8.1        1 track      0      23,654
+`route-3`_            1edbc00         GDS                 +25.7      0        +8.1        1 track      0      23,659
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -35,6 +36,7 @@ takes about 26 minutes to build, and gave the same figures and verdicts.
 .. _route-1: route-1.rst
 .. _route-2: route-2.rst
 .. _signoff-3: signoff-3.rst
+.. _route-3: route-3.rst
 
 .. image:: place.png
 
