@@ -18,10 +18,12 @@ place-2               56e8248         detailed placement  +24.6      0        +8
 signoff-2             b4773d6         sign-off            +23.3      0        +9.5        1 track      0      23,609
 `route-2`_            8584e2e         GDS                 +25.7      0        +8.1        1 track      0      23,837
 `signoff-3`_          324d9ee         sign-off            +25.7      0        +8.1        1 track      0      23,654
-`route-3`_            1edbc00         GDS                 +25.7      0        +8.1        1 track      0      23,659
+`route-3`_            1edbc00         GDS                 +25.7      0        +8.1        1 track      0      23,843
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
+Area is the flow's figure for placement and route rows, and sign-off's (cell
+area and macros) for sign-off rows.
 From route 1 on, timing is sign-off's on extracted parasitics, and overflow is
 that of the flow's own global route.
 The second placement failed the floorplan check on five scan chains and is
