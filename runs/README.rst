@@ -19,6 +19,7 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `route-2`_            8584e2e         GDS                 +25.7      0        +8.1        1 track      0      23,837
 `signoff-3`_          324d9ee         sign-off            +25.7      0        +8.1        1 track      0      23,654
 `route-3`_            1edbc00         GDS                 +25.7      0        +8.1        1 track      0      23,843
+`signoff-4`_          471b48e         sign-off            +25.7      0        +8.1        1 track      0      23,659
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -39,6 +40,7 @@ takes about 26 minutes to build, and gave the same figures and verdicts.
 .. _route-2: route-2.rst
 .. _signoff-3: signoff-3.rst
 .. _route-3: route-3.rst
+.. _signoff-4: signoff-4.rst
 
 .. image:: place.png
 
@@ -46,4 +48,4 @@ The picture is placement 1 after detailed placement, drawn from its DEF.
 
 .. image:: route.png
 
-The picture is route 2, the final layout, drawn from its DEF.
+The picture is route 3, the final layout, drawn from its DEF.
