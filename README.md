@@ -12,53 +12,76 @@ ASAP7 at 1.0 GHz, with about 60,600 standard cells and 20 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** The routed base passes 27 of the sign-off
-command's checks, and its figures are recorded in runs/signoff.csv. Mutants
-(83.3% caught, bar 85%) are open, so the verdict is SIGNOFF OPEN at best, and
-the project's clock-slew check finds four clock pins over 80 ps.
-`signoff/pending` lists every open item. The production-stepping ECO has not
-been started.
+**Status: the base is signed off.** `make signoff` on a clean checkout of
+`471b48e` built the layout to GDS, reached SIGNOFF PASS with 28 checks passed
+and six with nothing to judge, and passed every project check
+(runs/signoff-4.rst). Its figures are recorded in runs/signoff.csv. Only
+SIGNOFF PASS from the `signoff` command counts as signed off. The
+production-stepping ECO has not been started.
+
+**RTL freeze.** The RTL (rtl/, models/ and design.json) is frozen at
+`1c29f64`, the last commit that changed it. From here on, an RTL change needs
+a reason from a report, a review or a failing test, written in its commit
+message.
 
 ## Targets
 
-Figures come from sign-off run 1 on commit `9e5ad00` (runs/signoff-1.rst),
-repeated by run 2 on `b4773d6`, unless stated otherwise. The project checks
-on the final netlist (scan shift through all 16 chains, unknowns after reset,
-SLVT share 5.6%, floorplan utilization 51.8%) were run on `b4773d6`. Timing, power and IR drop rest on the SRAM macros'
-typical-only views and the specification's macro power, so they are
-estimates.
+Figures come from sign-off run 4 (`make signoff` on a clean checkout of
+`471b48e`, runs/signoff-4.rst). The project checks ran in the same target on
+the final netlist. Timing, power and IR drop rest
+on the SRAM macros' typical-only views and the specification's macro power,
+so they are estimates.
 
 | target | specification | measured |
 |---|---|---|
-| clk_core setup, func | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | +23.3 ps (TT +177.7, FF +235.6) |
-| hold, func and shift | 5 ps uncertainty, FF and SS | +9.5 ps at FF, +23.0 ps at SS |
-| shift mode | 10 ns | setup +264.2 ps at SS |
+| clk_core setup, func | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | +25.7 ps (TT +156.0, FF +216.7) |
+| hold, func and shift | 5 ps uncertainty, FF and SS | +8.1 ps at FF, +23.1 ps at SS |
+| shift mode | 10 ns | setup +154.7 ps at SS |
 | throughput | at most 8,192 core cycles a slice | 7,723 cycles (bench, workload run) |
-| clock insertion | at most 350 ps | 251.5 ps mean clk_core arrival at SS; 237 to 283 ps at the registers (project check, route-1) |
-| clock skew | at most 80 ps | 44.4 ps |
-| clock-net transition | 80 ps | 42.4 ps at registers (TT); 4 tree pins up to 88.8 ps at SS (project check, open) |
-| data-net transition | 160 ps | no miss at any corner |
-| SLVT share | at most 35% of cells | 5.6% (project check on the final netlist) |
-| outline, utilization | 1.6:1, 52% at start | 268.3 x 167.7 um, 51.8% at the floorplan, 54.0% after routing |
+| clock insertion | at most 350 ps | 297.8 ps mean clk_core arrival at SS; 276 to 314 ps at the registers (project check) |
+| clock skew | at most 80 ps | 34.9 ps; 38.3 ps between all clk_core registers at SS (project check) |
+| clock-net transition | 80 ps | 43.6 ps at registers (TT); 68.6 ps worst tree pin at SS (project check) |
+| data-net transition | 160 ps, 120 ps for the production ECO | worst 118.2 ps at SS |
+| SLVT share | at most 35% of cells | 5.8% (project check) |
+| outline, utilization | 1.6:1, 52% at start | 268.3 x 167.7 um, 51.8% at the floorplan, 54.1% after routing |
 | static IR drop | 3% per rail | 1.00% (6.3 mV) |
 | DRC, LVS | clean | 0 router and DRC markers beyond the stock rules, LVS clean |
 | coverage | 90% of lines and branches | 97.8% and 97.5% |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 |
 | size | about 50,000 cells | 60,568 cells after synthesis (64 lanes) |
-| power | | 171.7 mW on the workload, 157.1 mW of it the macros |
+| power | | 171.9 mW on the workload, 157.1 mW of it the macros |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
-(doc/design_review.rst), the full RTL at 64 lanes, the reference model and
-testbench, synthesis, floorplan, power grid, scan, clock tree, routing, GDS,
-and in sign-off: timing in both modes at every corner, electrical, clocks,
-crossings, equivalence, placement, routing, DRC, LVS, power, IR drop, coverage
-and gate-level simulation.
+(doc/design_review.rst), the full RTL at 64 lanes and its freeze, the
+reference model and testbench, synthesis, floorplan, power grid, scan, clock
+tree, routing, GDS, every sign-off check in both modes at every corner, the
+project checks (scan shift, four-state run, clock slew, insertion and skew,
+SLVT share, utilization), and CI with the bench, coverage and mutants.
 
-Open: mutants (one more catch needed over all modules, and not yet part of
-CI), four clock pins over the 80 ps clock-net transition, the
-project clock check's shift-mode reading behind the clock gates, and the
-production-stepping ECO. RTL freeze has not been declared.
+Open:
+
+- The production-stepping ECO has not been started.
+- signoff/pending keeps one row of the project's own: the locked limits plan
+  100,000 cells where the specification estimates about 50,000. The design
+  has 60,568, because 64 lanes is the smallest count that meets 8,192 cycles
+  a slice.
+
+Known weaknesses, seen and left as they are:
+
+- The clock tree's fix for the pin channels depends on placement. Trials
+  with other placements or tree settings left one or two tree pins between
+  84 and 91 ps (runs/route-2.rst), so a change that moves the placement needs
+  the clock check again.
+- Hold at FF is +8.1 ps with 5 ps of uncertainty. The ECO's 10 ps would
+  leave about 3 ps.
+- Five mutants survive. Reasoning and port traces say no port shows them,
+  which is not a proof (runs/signoff-3.rst).
+- The rtl check rests 774 of 42,890 compare points in the mapper on random
+  cycles, and the DRC deck ran on 92 of the die's 459 windows.
+- `make -n signoff` still runs the sign-off command, because make executes
+  recursive make lines under `-n`.
 
 ## Building and testing
 
@@ -69,11 +92,11 @@ simulation and equivalence tools, whose use is described in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench through the sign-off command, synthesis, layout through global placement with its checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through the sign-off command, synthesis, layout through global placement with its checks, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/slx_top.v` |
 | `make place` | floorplan, power grid, scan and placement to `build/flow/` |
 | `make final` | clock tree, routing, fill and GDS to `build/flow/final.def` and `final.gds` |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
+| `make signoff` | the layout from synthesis to GDS, the whole sign-off run on it, then the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make checks` | the project's own checks: scan shift, unknowns after reset, clock tree, cell mix |
 | `make bench` | the testbench on the RTL through the sign-off command |
 
