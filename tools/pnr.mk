@@ -12,11 +12,21 @@ PNR_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(PNR_VARIANT)
 PNR_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(PNR_VARIANT)
 PNR_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(PNR_VARIANT)
 
+# laypnr's own clock-tree options and commands. The flow's tree call only
+# keeps the tree that flow/cts.tcl builds, the build adds laypnr's slew aim
+# and skew bound, and the balance after the leaf moves is laypnr's sizing
+# command.
+PNR_CTS_ARGS = -keep_tree -apply_ndr half
+PNR_CTS_BUILD_ARGS = -max_slew 60 -max_skew 40
+PNR_CTS_BALANCE_TCL = $(abspath tools/cts_balance.tcl)
+
 # The netlist and constraints are copied in by the rules below, so the flow is
 # told never to remake its own synthesis outputs.
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(PNR_VARIANT) \
     WORK_HOME=$(abspath $(PNR_WORK)) OPENROAD_EXE=$(LAYPNR) \
+    "CTS_ARGS=$(PNR_CTS_ARGS)" "SLX_CTS_BUILD_ARGS=$(PNR_CTS_BUILD_ARGS)" \
+    SLX_CTS_BALANCE_TCL=$(PNR_CTS_BALANCE_TCL) \
     SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
     -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
@@ -52,7 +62,7 @@ $(eval $(call pnr-stage,2_2_floorplan_macro,flow/macros.tcl flow/pins.tcl))
 $(eval $(call pnr-stage,2_3_floorplan_tapcell,flow/tapcell.tcl))
 $(eval $(call pnr-stage,2_4_floorplan_pdn,flow/pdn.tcl flow/channels.tcl))
 $(eval $(call pnr-stage,3_1_place_gp_skip_io,flow/regions.tcl flow/channels.tcl flow/scan_stitch.tcl flow/scan_rules.tcl))
-$(eval $(call pnr-stage,4_1_cts,flow/cts.tcl flow/post_cts.tcl constraints/slx_flow.sdc constraints/slx_func.sdc))
+$(eval $(call pnr-stage,4_1_cts,flow/cts.tcl flow/post_cts.tcl tools/cts_balance.tcl constraints/slx_flow.sdc constraints/slx_func.sdc))
 $(eval $(call pnr-stage,5_2_route,flow/post_route.tcl))
 
 pnr-inputs: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_STAMPS)
