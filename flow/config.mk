@@ -75,11 +75,11 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
 # Clock tree
-# cts.tcl builds the trees, so the flow's own call only keeps them. Timing is
-# repaired after the tree by post_cts.tcl, against the layout copy of the
-# constraints read again with the tree in place.
+# cts.tcl builds the trees, so the flow's own call only keeps them (CTS_ARGS,
+# set with the tool's options where the flow is called). Timing is repaired
+# after the tree by post_cts.tcl, against the layout copy of the constraints
+# read again with the tree in place.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
-export CTS_ARGS               = -keep_tree -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SLX_FLOW_SDC_FILE      = $(SLX_ROOT)/constraints/slx_flow.sdc

@@ -22,13 +22,14 @@ set_wire_rc -clock -layer M5
 # level and 50 ps of insertion delay.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# SLX_CTS_BUILD_ARGS adds the slew aim (60 ps) and skew bound (40 ps) in the
+# tool's own options.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx24_ASAP7_75t_L \
-  -max_slew 60 \
-  -max_skew 40 \
   -distance_between_buffers 80 \
-  -apply_ndr half
+  -apply_ndr half \
+  {*}$::env(SLX_CTS_BUILD_ARGS)
 
 # Leaves in the pin channels
 # The builder places no cell inside a region, so the leaves of the channel
@@ -229,4 +230,4 @@ puts "Clock tree: $moved leaf buffers in the pin channels, $twins of them twins 
 # channels first, and the tree is then evened out by sizing alone.
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_slew 60 -max_skew 40 -no_timing
+source $::env(SLX_CTS_BALANCE_TCL)

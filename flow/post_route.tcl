@@ -5,7 +5,9 @@
 # still kept 67 pins over it by this timer. They are repaired here on
 # extracted parasitics, and only the nets that change are routed again.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 
 set block [ord::get_db_block]
 
