@@ -62,6 +62,18 @@ proc pin_centre { iterms } {
   return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
 }
 
+# A tree buffer placed near a point inside a channel, and held there
+proc place_in_channel { inst x y channel channels } {
+  lassign [dict get $channels $channel] group box
+  lassign $box x0 y0 x1 y1
+  set master [$inst getMaster]
+  set x [clamp $x $x0 [expr { $x1 - [$master getWidth] }]]
+  set y [clamp $y $y0 [expr { $y1 - [$master getHeight] }]]
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+  $group addInst $inst
+}
+
 # A copy of a tree buffer on the same input net, which takes over the loads
 proc add_twin { block master name input_net net_name iterms } {
   set twin [odb::dbInst_create $block $master $name]
@@ -153,13 +165,7 @@ foreach leaf $leaves {
     }
 
     lassign [pin_centre $iterms] x y
-    lassign [dict get $channels $channel] group box
-    lassign $box x0 y0 x1 y1
-    set x [clamp $x $x0 [expr { $x1 - [$master getWidth] }]]
-    set y [clamp $y $y0 [expr { $y1 - [$master getHeight] }]]
-    $buffer setLocation [expr { round($x) }] [expr { round($y) }]
-    $buffer setPlacementStatus PLACED
-    $group addInst $buffer
+    place_in_channel $buffer $x $y $channel $channels
     incr moved
   }
   dict set parents [$parent getName] $parent
@@ -197,13 +203,7 @@ foreach parent_net [dict values $parents] {
     set twin [add_twin $block [$parent_driver getMaster] "[$parent_driver getName]_$channel" \
       $grandparent "[$parent_net getName]_$channel" $iterms]
     dict set grandparents [$grandparent getName] $grandparent
-    lassign [dict get $channels $channel] group box
-    lassign $box x0 y0 x1 y1
-    set x [clamp $x $x0 [expr { $x1 - [[$twin getMaster] getWidth] }]]
-    set y [clamp $y $y0 [expr { $y1 - [[$twin getMaster] getHeight] }]]
-    $twin setLocation [expr { round($x) }] [expr { round($y) }]
-    $twin setPlacementStatus PLACED
-    $group addInst $twin
+    place_in_channel $twin $x $y $channel $channels
     set twin_net [[$twin findITerm Y] getNet]
     dict set parents [$twin_net getName] $twin_net
     incr parent_twins
