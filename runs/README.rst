@@ -32,7 +32,8 @@ described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
 Sign-off run 2 repeats run 1 on the same layout with ``--record`` and wrote
 runs/signoff.csv. It used the bench of 9e5ad00, because the bench of 1c29f64
-takes about 26 minutes to build, and gave the same figures and verdicts.
+took about 26 minutes to build, and gave the same figures and verdicts. The
+bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst

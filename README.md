@@ -15,10 +15,11 @@ ASAP7 at 1.0 GHz, with about 60,600 standard cells and 20 SRAM macros.
 **Status: the base is signed off.** `make signoff` on a clean checkout of
 `471b48e` built the layout to GDS, reached SIGNOFF PASS with 28 checks passed
 and six with nothing to judge, and passed every project check
-(runs/signoff-4.rst). Its figures are recorded in runs/signoff.csv. Commits
-386cd7e and 79edd23 then moved the layout tool's own clock-tree options into
-tools/ and changed how the post-route step reads its extraction, and the flow
-rebuilt the routed DEF byte for byte the same. Only
+(runs/signoff-4.rst). Its figures are recorded in runs/signoff.csv. Later
+commits moved the layout tool's own clock-tree options into tools/, changed
+how the post-route step reads its extraction and shared one procedure in the
+clock-tree script, and the flow rebuilt the routed DEF byte for byte the same
+each time. Only
 SIGNOFF PASS from the `signoff` command counts as signed off. The
 production-stepping ECO has not been started.
 
