@@ -38,12 +38,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# outline.tcl turns these into DIE_AREA and CORE_AREA. The utilization counts
-# standard cells (flops at their scan size), taps and macros over the core, and
-# the ratio is height over width of the die.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 1.08
+# The outline is fixed. At RTL freeze, 52% starting utilization (standard
+# cells with flops at their scan size, taps and macros, over the core) at a
+# die ratio of 1.6 gave this die of 44,981 um2, and a later synthesis keeps
+# it. The floorplan check holds the floorplan stage to both targets.
+export DIE_AREA  = 0 0 268.272 167.670
+export CORE_AREA = 1.080 1.080 267.192 166.590
+export SLX_START_UTILIZATION = 52
+export SLX_DIE_RATIO         = 1.6
 
 # Width of the pin channel that each mirrored macro pair shares
 export MACRO_CHANNEL = 10
@@ -56,7 +58,6 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 
 export TAP_DISTANCE = 25
 
-export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl

@@ -48,7 +48,7 @@ must_read flow/config.mk {
     }
   }
   close $config
-  foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_CHANNEL MACRO_HALO
+  foreach name {SLX_START_UTILIZATION SLX_DIE_RATIO MACRO_CHANNEL MACRO_HALO
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if { ![dict exists $settings $name] } {
       error "$name is not set"
@@ -89,7 +89,7 @@ puts [format "Design %s, %s stage, die %.3f x %.3f um, core %.3f x %.3f um" \
 # Utilization counts standard cells, taps and macros over the core, and leaves
 # out fill and decap cells.
 set ratio [expr { double([$die dx]) / [$die dy] }]
-set target_ratio [expr { 1.0 / [dict get $settings CORE_ASPECT_RATIO] }]
+set target_ratio [dict get $settings SLX_DIE_RATIO]
 if { abs($ratio - $target_ratio) > 0.005 * $target_ratio } {
   fail [format "outline ratio %.3f, target %.3f" $ratio $target_ratio]
 } else {
@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-set target_utilization [dict get $settings CORE_UTILIZATION]
+set target_utilization [dict get $settings SLX_START_UTILIZATION]
 set message [format "utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
 if { $stage ne "floorplan" } {

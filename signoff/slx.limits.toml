@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 60600
 
 [limits]
 ir_drop_pct = 3
@@ -55,3 +55,7 @@ macro_mw.fakeram7_128x64 = 3.0
 [[goal]]
 figure = "bench_slice_cycles"
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"
+max = 45000
