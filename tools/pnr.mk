@@ -57,7 +57,7 @@ PNR_STAMPS += $(PNR_RESULTS)/.$(1).inputs
 endef
 
 $(eval $(call pnr-stage,1_synth,flow/config.mk tools/pnr.mk))
-$(eval $(call pnr-stage,2_1_floorplan,flow/outline.tcl flow/scan_replace.tcl flow/scan_rules.tcl))
+$(eval $(call pnr-stage,2_1_floorplan,flow/scan_replace.tcl flow/scan_rules.tcl))
 $(eval $(call pnr-stage,2_2_floorplan_macro,flow/macros.tcl flow/pins.tcl))
 $(eval $(call pnr-stage,2_3_floorplan_tapcell,flow/tapcell.tcl))
 $(eval $(call pnr-stage,2_4_floorplan_pdn,flow/pdn.tcl flow/channels.tcl))
