@@ -9,6 +9,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/ci.mk
 include scripts/checks.mk
+include scripts/docs.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench
