@@ -1,0 +1,362 @@
+Sedge-SLX slice extractor: integration notes
+============================================
+
+The slice extractor is the block slx_top, hardened flat on ASAP7 with a
+die of 268.272 x 167.670 um. It takes slices from the beamformer's image
+assembler on an AXI4-Stream slave at the west edge, sends the corrected slices
+to the display compositor on an AXI4-Stream master at the east edge, and
+gives the system controller one pose record per slice, also at the east edge.
+It runs on two asynchronous clocks, clk_core at 1.0 GHz and clk_disp at
+400 MHz, and holds 20 SRAM macros. What the ports do is given in the
+Interface specification. These notes cover what the top level has to provide
+and respect around the block.
+
+Two databases are handed over. The base is the one that engineering samples
+tape out on, and the production-stepping ECO is a script on the routed base
+that signs off against tighter hold and slew rules (see `Base and ECO
+databases`_). Unless a figure is marked otherwise, it was measured on the
+base, and the table in `Runs behind the figures`_ says which run made it.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both databases, into ``build/views/base/``
+and ``build/views/eco/``:
+
+=========  =============================================================
+view       contents
+=========  =============================================================
+GDS        the merged layout
+LEF        the abstract, with pins and obstructions
+Liberty    timing models at the SS, TT and FF corners
+netlist    the final Verilog netlist
+SPEF       extracted parasitics, one file per corner
+SDC        stand-alone constraints, one file per mode (func and shift)
+=========  =============================================================
+
+The pin order for the top level is the table "Pin order of slx_top" in
+``doc/pin_order.rst``. It is generated from the routed DEF by ``make
+pin-order``, and ``make check-pin-order`` fails when the committed table no
+longer matches the DEF. Both databases must share that table, and running the
+check on the ECO's DEF (``PIN_ORDER_DEF=...``) shows that they do. The tools
+behind synthesis, the router and the simulator are listed in
+tools/README.rst.
+
+Pins
+----
+
+Every signal pin sits on the west or the east edge, on M4, one track wide
+(0.024 um) and 0.192 um long. The west edge carries the test inputs, clk_core
+with rst_core_n, and the input stream (90 pins). The east edge carries the
+pose record, clk_disp with rst_disp_n, the output stream and the scan outputs
+(153 pins). The north and south edges carry no pins. Within an edge the pins
+are spread evenly between the macros near that edge, and the top level must
+bring its wires in on M4 from outside the die at the pitch that the pin order
+table gives.
+
+Clocks
+------
+
+=========  ===========  =========  ===============
+clock      frequency    pin edge   shift mode
+=========  ===========  =========  ===============
+clk_core   1.0 GHz      west       100 MHz (10 ns)
+clk_disp   400 MHz      east       100 MHz (10 ns)
+=========  ===========  =========  ===============
+
+The two clocks are asynchronous to each other in functional operation, and
+the block crosses between them itself. In shift mode both run at 10 ns and in
+phase, as the shift constraints assume. Each has its own tree from its pin,
+and every macro hangs on the register tree of clk_core.
+
+The beamformer and the system controller share the source of clk_core, and
+the compositor shares that of clk_disp. Each of them meets the block at a
+synchronous port, so its port registers must be balanced to the block's clock
+arrival. The figure to balance to is the mean arrival of the clock edge at the
+block's registers, counted from the block's clock pin. Treat each clock pin of
+the block as a tree sink with that insertion delay, at each corner:
+
+=========  ======  =================  ==================  =======
+clock      corner  mean arrival (ps)  port-register skew  run
+                                      (ps)
+=========  ======  =================  ==================  =======
+clk_core   SS      297.8              11.5                run 4
+clk_core   TT      218.8              9.5                 route 3
+clk_core   FF      174.5              9.3                 route 3
+clk_disp   SS      88.5               0.9                 route 3
+clk_disp   TT      64.8               1.2                 route 3
+clk_disp   FF      52.2               1.5                 route 3
+=========  ======  =================  ==================  =======
+
+The port-register skew is the largest distance of a register at a
+synchronous port from that mean. The block's sign-off already counts it, so
+the top level need not. The arrivals in shift mode are the same. The spread
+over all clk_core registers is wider, but only the port registers matter for
+the budgets below:
+
+=============================================  ==================================  =======
+figure                                         value                               run
+=============================================  ==================================  =======
+clk_core insertion at every register, SS       276 to 314 ps                       run 4
+clk_core skew, SS                              34.9 ps by sign-off, 38.3 ps by     run 4
+                                               the project's clock check
+=============================================  ==================================  =======
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of the synchronous ports count from the mean clock arrival in the
+table above, so the insertion delay of the block's tree cancels. An input
+budget is the time that the outside may take, after the clock edge at the
+mean arrival, for its clock-to-output delay and the wire to our pin. An
+output budget is the time that the outside needs before the next edge for the
+wire from our pin and its own setup. The block times the rest of the period.
+Every minimum is 0, so an input must not change before the edge at the mean
+arrival, and an output changes no earlier than that edge.
+
+==============================================  =========  ===  =============  ============
+ports                                           clock      dir  func           shift
+==============================================  =========  ===  =============  ============
+s_axis_tdata, s_axis_tuser, s_axis_tlast,       clk_core   in   400 ps         500 ps
+s_axis_tvalid
+s_axis_tready                                   clk_core   out  400 ps         500 ps
+pose_ready                                      clk_core   in   550 ps         500 ps
+pose_data, pose_valid                           clk_core   out  550 ps         500 ps
+m_axis_tready                                   clk_disp   in   1,100 ps       500 ps
+m_axis_tdata, m_axis_tuser, m_axis_tlast,       clk_disp   out  1,100 ps       500 ps
+m_axis_tvalid
+scan_in[14:0]                                   clk_core   in   not timed      2,000 ps
+scan_out[14:0]                                  clk_core   out  not timed      2,000 ps
+scan_in[15]                                     clk_disp   in   not timed      2,000 ps
+scan_out[15]                                    clk_disp   out  not timed      2,000 ps
+test_mode, scan_en                              --         in   held at 0      held at 1
+rst_core_n, rst_disp_n                          --         in   asynchronous   asynchronous
+==============================================  =========  ===  =============  ============
+
+For example, at SS the beamformer's port register must see the clk_core edge
+297.8 ps after our clock pin does. From that edge it has 400 ps to launch a
+beat and carry it to our west pins, and our port register takes the beat at
+the next edge. A beamformer register that sees the edge d ps late has
+400 - d ps left, and one that sees it d ps early needs at least d ps of
+clock-to-output delay and wire, so that the input does not change before the
+edge. For an output the budget lies at the end of the period. The block
+delivers pose_data to its pin within the first 450 ps of the period (less the
+30 ps setup uncertainty), and the controller, which sits across the die, has
+the other 550 ps for the wire and its setup. The output stream leaves the
+compositor 1.1 ns of the 2.5 ns clk_disp period in the same way.
+
+The budgets hold for the neighbouring blocks that the constraints assume: every
+input is driven as by a BUFx4_ASAP7_75t_R, and every output drives 10 fF,
+which stands for a port buffer's input and about 50 um of wire. A weaker
+driver or a longer wire between the blocks takes time out of the outside's
+share. In shift mode the functional ports get a nominal 500 ps, and the tester
+has 2 ns at each end of a scan chain.
+
+Resets
+------
+
+====================  =========  ===========================  ========================
+pin                   domain     kind                         minimum length
+====================  =========  ===========================  ========================
+rst_core_n            clk_core   active low, asynchronous     64 ns (64 core cycles)
+rst_disp_n            clk_disp   active low, asynchronous     64 ns (25 display cycles)
+====================  =========  ===========================  ========================
+
+Both clocks must run for the whole of a reset, whichever reset it is. Each pin
+enters its domain through a synchronizer of its own for both assertion and
+release, so the pins need no timing relation to either clock, and the two
+resets can be asserted and released alone, together or in either order. A
+pulse shorter than 64 ns is outside the specification. Inside the block the
+wire from each pin to its synchronizers is bounded at 1 ns.
+
+The handshake outputs (s_axis_tready, pose_valid and m_axis_tvalid) stay low
+while their domain is in reset, so no transfer completes into logic that is
+being cleared. After rst_core_n rises, the first beat that the beamformer
+sends must be the first beat of a slice or of a configuration packet. The Interface specification, section Resets, gives the
+behaviour cycle by cycle. In shift mode each synchronized reset follows its
+pin directly. The project's scan check shifts with both reset pins held high.
+
+Test mode and scan chains
+-------------------------
+
+==============  ===  ===========================================================
+pin             dir  use
+==============  ===  ===========================================================
+test_mode       in   1 in test: opens every clock gate and bypasses the reset
+                     synchronizers
+scan_en         in   1 while shifting
+scan_in[15:0]   in   chain inputs, west edge
+scan_out[15:0]  out  chain outputs, east edge
+==============  ===  ===========================================================
+
+In functional operation test_mode and scan_en must be 0. To shift, both are
+set to 1 and both clocks run in phase at 10 ns. Chains 0 to 14 shift on
+clk_core and chain 15 on clk_disp, so the tester must clock both pins. The
+scan flop of the kit has only an inverted output, so every stage inverts, and a
+chain of odd length returns its pattern inverted. A chain that starts with
+falling-edge flops (the macro input registers) shifts in one cycle less than
+its length. The block's constraints time two modes, func and shift, and no
+capture mode, so a capture at speed is not covered by the hand-off SDC.
+
+==========  ========  =====  ============  ===============  =======
+chains      clock     flops  shift cycles  pattern returns  run
+==========  ========  =====  ============  ===============  =======
+0, 1, 13    clk_core  908    907           as sent          run 4
+2 to 12     clk_core  908    908           as sent          run 4
+14          clk_core  904    903           as sent          run 4
+15          clk_disp  105    105           inverted         run 4
+==========  ========  =====  ============  ===============  =======
+
+The lengths are those of the chain list that placement wrote for the layout of
+run 4, and the project's scan check passed every chain in that run.
+
+Supply and power grid
+---------------------
+
+The supply pins are VDD and VSS, 25 straps of each on M7, which run from
+south to north over the core at a pitch of 10.8 um. Each VDD strap lies
+0.672 um east of a VSS strap, and the pin order table gives every strap's
+rectangle. The top level's grid connects to them from M8 through V7 vias.
+The block's own grid is laid out by flow/pdn.tcl:
+
+=====  =======================================  ==========  ============  ==========
+layer  use                                      width (um)  VDD to VSS    pitch (um)
+                                                            spacing (um)
+=====  =======================================  ==========  ============  ==========
+M1     rails along the cell rows                0.018       --            row pitch
+M2     rails along the cell rows                0.018       --            row pitch
+M5     straps over the core, every macro and    0.120       0.072         5.4
+       every pin channel
+M6     straps over the core                     0.288       0.096         5.4
+M7     straps over the core, the supply pins    0.544       0.128         10.8
+=====  =======================================  ==========  ============  ==========
+
+The M5 straps are offset so that each pin channel between two macros holds
+one strap of each net, because the macros cut those rows off from the rails on
+both sides. The macros take their supply from their M4 pins through the M5
+straps that cross them.
+
+The specification allows a static drop of 3% per rail, and the drops of the
+block and of the top level add. The block uses about a third of it:
+
+======================================  ==============================  =======
+figure                                  value                           run
+======================================  ==============================  =======
+static IR drop in the block, SS         1.00% (6.3 mV)                  run 4
+left for the top level's grid           2.00% (12.6 mV at 0.63 V)       run 4
+block power on the workload             171.9 mW, 157.1 mW of it in     run 4
+                                        the macros
+======================================  ==============================  =======
+
+So the top level must keep the drop from its supply to the block's M7 straps
+under 2% of the supply. The drop and the power rest on the specification's
+macro power (6 mW for each 256x64 and 3 mW for each 128x64 macro) and on the
+macros' typical-only views, so they are estimates.
+
+Keep-outs and layers
+--------------------
+
+The block routes its signals on M2 to M7, and its grid takes M1, M2 and M5 to
+M7. M8 and M9 carry nothing of the block, so they are free for the top level
+over the whole die.
+
+=========  ===================================================  =======
+layers     over the block                                       run
+=========  ===================================================  =======
+M1 to M7   taken by the block's cells, wires and grid, closed   --
+           to the top level
+M8, M9     free for the top level's wires and grid, with no     route 3
+           wire of the block above M7
+=========  ===================================================  =======
+
+Inside the die every macro has a 2 um keep-out, and the core is inset 1.08 um
+from each die edge, so no cell of the block lies in that margin. Nothing of the
+top level may be placed or routed inside the die below M8. Outside the die the
+block sets no keep-out beyond the design rules against its edge shapes: the
+signal pins reach the west and east edges on M4, and the M7 straps end
+1.071 um inside the north and south edges.
+
+SRAM timing on typical-only views
+---------------------------------
+
+The 16 slice-buffer macros (fakeram_256x64) and the four template macros
+(fakeram7_128x64) have a typical timing view only. That view is loaded at
+every corner, and the constraints derate it by 10% each way instead of the 5%
+used for the rest of the design. Every figure that rests on these views is an
+estimate: the setup and hold slack of paths into and out of the macros, the
+macros' part of the power, and the IR drop. This holds for the Liberty views of
+the block at all three corners.
+
+No port path passes through a macro. The stream inputs go straight into
+registers beside the west pins, the ready inputs reach their registers through
+logic of their own, and every output is driven by a register beside its pin
+(the three handshake outputs through an AND with a reset register). The port
+timing therefore rests on the macros only through the load that their clock
+pins put on the clk_core tree. When corner views of the macros arrive, the
+block must be timed again and its views rebuilt.
+
+Base and ECO databases
+----------------------
+
+Silicon correlation on the previous product raised the hold uncertainty and
+cut the data-net transition limit, so the production stepping signs off under
+tighter rules than the engineering samples:
+
+==============================  ============================  ===================================
+item                            base                          production ECO
+==============================  ============================  ===================================
+use                             engineering samples           production stepping
+hold uncertainty                5 ps                          10 ps at both corners
+data-net transition limit       160 ps                        120 ps
+setup uncertainty, clock-net    as in the specification       the same
+limit, port budgets, IR drop
+RTL, macros, flops, clock tree  the signed-off design         frozen, taken from the base
+changed instances               --                            at most 2% added or resized,
+                                                              existing cells move only to legalize
+hold buffers                    --                            under 10% of the cell area
+SLVT share                      at most 35% of cells          at most 35% of cells
+views                           build/views/base/             build/views/eco/
+==============================  ============================  ===================================
+
+Because the clock tree, the flops and the macros are frozen, the ECO keeps the
+base's clock structure, and the top level's clock balance is expected to carry
+over. The base was repaired with the ECO in view, with these results:
+
+=============================================  ==================================  =======
+base figure                                    value                               run
+=============================================  ==================================  =======
+worst data-net transition, SS                  118.2 ps (ECO limit 120 ps)         run 4
+hold slack, FF, 5 ps uncertainty               +8.1 ps                             run 4
+hold slack, FF, with 10 ps instead             about +3 ps before any ECO repair,  run 4
+                                               an estimate
+=============================================  ==================================  =======
+
+The top level must time the production stepping with the ECO's views and SDC,
+not the base's.
+
+ECO figures
+~~~~~~~~~~~
+
+**The measured figures of the ECO database come from the ECO's own sign-off
+run**, not from the runs of the base. They cover timing in both modes at every
+corner under 10 ps of hold uncertainty, the worst data-net transition against
+120 ps, the instances added or resized, the hold buffers' share of the cell
+area, the SLVT share and the clock arrivals. None of them is given here until
+that run has passed, and until then no ECO timing may be taken from the base's
+figures.
+
+Runs behind the figures
+-----------------------
+
+Each measured figure above names one of these runs. When a newer run
+replaces one, the tables above are where its figures go.
+
+=========  ===========  ==============================================================
+run        commit       what it is
+=========  ===========  ==============================================================
+run 4      471b48e      sign-off run 4: ``make signoff`` on a clean checkout, SIGNOFF
+                        PASS on the base (runs/signoff-4.rst and runs/signoff.csv)
+route 3    1edbc00      the sign-off checks of slack, clocks, electrical rules,
+                        routing, placement and structure on route 3, whose DEF run 4
+                        rebuilt byte for byte (runs/route-3.rst)
+=========  ===========  ==============================================================
