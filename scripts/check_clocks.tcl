@@ -153,7 +153,8 @@ foreach port_name {clk_core clk_disp} {
           }
         }
       } elseif { [get_property $pin is_register_clock] } {
-        lappend registers [list $pin $port_name $inverted [is_falling_register $master]]
+        set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+        lappend registers [list $pin $port_name $inverted [is_falling_register $master] $macro]
       } else {
         lappend others $pin
       }
@@ -205,9 +206,11 @@ foreach clock_name {clk_core clk_disp} {
   set earliest ""
   set latest ""
   set count 0
+  set macros 0
+  set macro_latest ""
   set unclocked {}
   foreach entry $registers {
-    lassign $entry pin port inverted falling
+    lassign $entry pin port inverted falling macro
     if { $port ne $clock_name } {
       continue
     }
@@ -225,6 +228,13 @@ foreach clock_name {clk_core clk_disp} {
       set latest [list $latency [get_full_name $pin]]
     }
     incr count
+    # SRAM clock pins count as sinks, and are named in the output
+    if { $macro } {
+      incr macros
+      if { $macro_latest eq "" || $latency > [lindex $macro_latest 0] } {
+        set macro_latest [list $latency [get_full_name $pin]]
+      }
+    }
   }
   # A register that no edge of its clock reaches in this mode is a miss too
   if { [llength $unclocked] } {
@@ -235,8 +245,14 @@ foreach clock_name {clk_core clk_disp} {
     continue
   }
   set skew [expr { [lindex $latest 0] - [lindex $earliest 0] }]
-  puts [format "clocks: %s %s: %d registers, insertion %.1f to %.1f ps (limit %s), skew %.1f ps (limit %s)" \
+  puts [format "clocks: %s %s: %d sinks, insertion %.1f to %.1f ps (limit %s), skew %.1f ps (limit %s)" \
     $label $clock_name $count [lindex $earliest 0] [lindex $latest 0] $latency_limit $skew $skew_limit]
+  if { $macros } {
+    puts [format "clocks: %s %s: %d of the sinks are SRAM clock pins, latest %.1f ps at %s" \
+      $label $clock_name $macros {*}$macro_latest]
+  } else {
+    puts "clocks: $label $clock_name: no SRAM clock pin among the sinks"
+  }
   if { [lindex $latest 0] > $latency_limit } {
     fail [format "%s %s: insertion delay %.1f ps at %s" $label $clock_name {*}$latest]
   }
