@@ -1,7 +1,8 @@
-# Clock trees of clk_core and clk_disp, with the leaves of the pin channels inside them
+# Clock trees of clk_core and clk_disp, with fixed drivers in the pin channels
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
 # Clock wires
 # The trees are routed on M4 to M7, mostly M5, whose resistance is well below
@@ -9,17 +10,206 @@ set dbu [$block getDbUnitsPerMicron]
 # adding stages that the routed tree does not need.
 set_wire_rc -clock -layer M5
 
+# Pin channel columns
+# Each pin channel region holds the falling-edge registers of the macro
+# inputs, and the macros' clock pins face it. The two channels of a template
+# stack meet end to end and form one column with one mouth.
+set regions {}
+foreach group [$block getGroups] {
+  if { ![string match pin_channel_* [$group getName]] } {
+    continue
+  }
+  set rect [lindex [[$group getRegion] getBoundaries] 0]
+  lappend regions [list $group [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+set regions [lsort -integer -index 2 [lsort -integer -index 1 $regions]]
+
+set columns {}
+foreach region $regions {
+  lassign $region group x0 y0 x1 y1
+  set joined 0
+  for { set index 0 } { $index < [llength $columns] } { incr index } {
+    lassign [lindex $columns $index] groups cx0 cy0 cx1 cy1
+    if { $x0 < $cx1 && $cx0 < $x1 && $y0 - $cy1 < $dbu } {
+      lset columns $index [list [concat $groups $group] [expr { max($x0, $cx0) }] $cy0 \
+        [expr { min($x1, $cx1) }] [expr { max($y1, $cy1) }]]
+      set joined 1
+      break
+    }
+  }
+  if { !$joined } {
+    lappend columns [list [list $group] $x0 $y0 $x1 $y1]
+  }
+}
+
+# Sinks of each column
+# The registers of its regions, and the clock pin of every macro whose pin
+# edge faces it.
+proc box_distance { x0 y0 x1 y1 x y } {
+  set dx [expr { $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0) }]
+  set dy [expr { $y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0) }]
+  return [expr { $dx + $dy }]
+}
+
+set column_registers [lrepeat [llength $columns] {}]
+set column_macros [lrepeat [llength $columns] {}]
+for { set index 0 } { $index < [llength $columns] } { incr index } {
+  foreach group [lindex $columns $index 0] {
+    foreach inst [$group getInsts] {
+      # Repair buffers may join a region too
+      set clock_pin [$inst findITerm CLK]
+      if { $clock_pin ne "NULL" } {
+        lset column_registers $index [concat [lindex $column_registers $index] [list $clock_pin]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
+  set nearest -1
+  set best 0
+  for { set index 0 } { $index < [llength $columns] } { incr index } {
+    set distance [box_distance {*}[lrange [lindex $columns $index] 1 4] $x $y]
+    if { $nearest < 0 || $distance < $best } {
+      set nearest $index
+      set best $distance
+    }
+  }
+  if { $best > 5 * $dbu } {
+    error "the clock pin of [$inst getName] faces no pin channel"
+  }
+  lset column_macros $nearest [concat [lindex $column_macros $nearest] [list $clock_pin]]
+}
+
+# Channel drivers
+# Each column gets a root buffer at its mouth, the end towards the core's
+# middle row, and a row of register drivers along its axis, one every 7 um.
+# Each register hangs on the nearest one. A macro's clock pin takes as much
+# as 40 registers, so it gets a driver of its own beside it. The tree is then
+# built to the root buffers, so that no wire inside a channel depends on
+# placement, and the builder's cells stay outside the channels.
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_pitch [expr { 7.0 * $dbu }]
+set middle [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
+
+proc place_in_column { inst group x0 y0 x1 y1 x y } {
+  set master [$inst getMaster]
+  set x [expr { max($x0, min($x1 - [$master getWidth], $x)) }]
+  set y [expr { max($y0, min($y1 - [$master getHeight], $y)) }]
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+  $group addInst $inst
+}
+
+proc group_at { groups y } {
+  foreach group $groups {
+    set rect [lindex [[$group getRegion] getBoundaries] 0]
+    if { $y >= [$rect yMin] && $y <= [$rect yMax] } {
+      return $group
+    }
+  }
+  return [lindex $groups 0]
+}
+
+proc new_net { block name } {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A driver on the spine at height y, with its own leaf net
+proc add_driver { block master name spine groups x0 y0 x1 y1 x y } {
+  set driver [odb::dbInst_create $block $master $name]
+  set leaf [new_net $block ${name}_net]
+  [$driver findITerm A] connect $spine
+  [$driver findITerm Y] connect $leaf
+  place_in_column $driver [group_at $groups $y] $x0 $y0 $x1 $y1 $x \
+    [expr { $y - [$master getHeight] / 2.0 }]
+  return $leaf
+}
+
+set roots 0
+set drivers 0
+set sinks 0
+for { set index 0 } { $index < [llength $columns] } { incr index } {
+  lassign [lindex $columns $index] groups x0 y0 x1 y1
+  set x [expr { ($x0 + $x1) / 2.0 - [$driver_master getWidth] / 2.0 }]
+  set mouth_low [expr { abs($y0 - $middle) < abs($y1 - $middle) }]
+  set count [expr { max(1, round(($y1 - $y0) / $driver_pitch)) }]
+  set step [expr { double($y1 - $y0) / $count }]
+
+  # Sinks of one column on different clock nets get a root and drivers each
+  set by_net {}
+  foreach sink [concat [lindex $column_registers $index] [lindex $column_macros $index]] {
+    dict lappend by_net [[$sink getNet] getName] $sink
+  }
+  dict for {source_name net_sinks} $by_net {
+    set source [$block findNet $source_name]
+    set prefix "clkchan_${index}_[string trim $source_name _]"
+
+    set root [odb::dbInst_create $block $root_master ${prefix}_root]
+    set spine [new_net $block ${prefix}_spine]
+    [$root findITerm A] connect $source
+    [$root findITerm Y] connect $spine
+    set root_y [expr { $mouth_low ? $y0 : $y1 - [$root_master getHeight] }]
+    place_in_column $root [group_at $groups $root_y] $x0 $y0 $x1 $y1 $x $root_y
+    incr roots
+
+    set leaves {}
+    for { set slot 0 } { $slot < $count } { incr slot } {
+      set y [expr { $y0 + ($slot + 0.5) * $step }]
+      set leaf [add_driver $block $driver_master ${prefix}_drv$slot $spine $groups $x0 $y0 $x1 $y1 $x $y]
+      lappend leaves [list $leaf $y]
+      incr drivers
+    }
+
+    foreach sink $net_sinks {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      if { [[[$sink getInst] getMaster] isBlock] } {
+        set nearest [add_driver $block $driver_master "${prefix}_macro[incr drivers]" $spine $groups \
+          $x0 $y0 $x1 $y1 $x $sink_y]
+      } else {
+        set nearest [lindex $leaves 0 0]
+        set best -1
+        foreach entry $leaves {
+          lassign $entry leaf leaf_y
+          if { $best < 0 || abs($sink_y - $leaf_y) < $best } {
+            set nearest $leaf
+            set best [expr { abs($sink_y - $leaf_y) }]
+          }
+        }
+      }
+      $sink disconnect
+      $sink connect $nearest
+      incr sinks
+    }
+  }
+}
+
+# Channel cells and nets are dont-touch, so the builder keeps them
+foreach inst [$block getInsts] {
+  if { [string match clkchan_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts "Clock tree: [llength $columns] pin channel columns, $roots root buffers, $drivers drivers, $sinks sinks"
+
 # Tree
 # LVT buffers from BUFx4 to BUFx16f, with a BUFx24 at each port. RVT trees
 # came out about 50 ps later at the slow corner, close to the 350 ps limit.
-# The SRAM clock pins stay on the tree as plain sinks, because the builder
-# gives each of them a leaf of the register tree at the registers' depth. The
-# skew bound covers the gated branches, which are balanced against the free
-# ones, and the slew aim leaves room under the 80 ps limit for routing.
-# Without a bound on the distance between tree cells, the builder left nets of
-# over 100 um near the root, whose far loads saw up to 130 ps after routing. A
-# bound of 80 um kept every tree pin under 70 ps, and one of 50 um added a
-# level and 50 ps of insertion delay.
+# The builder stops at the dont-touch channel roots and balances them by the
+# delay behind them. The skew bound covers the gated branches, and the slew
+# aim leaves room under the 80 ps limit for routing. Without a bound on the
+# distance between tree cells, the builder left nets of over 100 um near the
+# root, whose far loads saw up to 130 ps after routing. A bound of 80 um kept
+# every tree pin under 70 ps, and one of 50 um added a level and 50 ps of
+# insertion delay.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # SLX_CTS_BUILD_ARGS adds the slew aim (60 ps) and skew bound (40 ps) in the
@@ -31,203 +221,9 @@ clock_tree_synthesis \
   -apply_ndr half \
   {*}$::env(SLX_CTS_BUILD_ARGS)
 
-# Leaves in the pin channels
-# The builder places no cell inside a region, so the leaves of the channel
-# registers and of the SRAM clock pins stand at the channel mouths and drive
-# up to 42 um of wire, which broke the slew limit. Each such leaf buffer is
-# moved to the middle of its loads, or next to its macro's clock pin, and
-# joins the channel's group, so that legalization keeps it in the channel. A
-# leaf that serves two channels gets a twin on the same parent net for the
-# second one, so both stay at the same depth of the tree.
-proc box_distance { box x y } {
-  lassign $box x0 y0 x1 y1
-  set dx [expr { $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0) }]
-  set dy [expr { $y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0) }]
-  return [expr { $dx + $dy }]
-}
-
-proc clamp { value low high } {
-  return [expr { max($low, min($high, $value)) }]
-}
-
-# Mean position of a set of pins
-proc pin_centre { iterms } {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
-  }
-  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
-}
-
-# A tree buffer placed near a point inside a channel, and held there
-proc place_in_channel { inst x y channel channels } {
-  lassign [dict get $channels $channel] group box
-  lassign $box x0 y0 x1 y1
-  set master [$inst getMaster]
-  set x [clamp $x $x0 [expr { $x1 - [$master getWidth] }]]
-  set y [clamp $y $y0 [expr { $y1 - [$master getHeight] }]]
-  $inst setLocation [expr { round($x) }] [expr { round($y) }]
-  $inst setPlacementStatus PLACED
-  $group addInst $inst
-}
-
-# A copy of a tree buffer on the same input net, which takes over the loads
-proc add_twin { block master name input_net net_name iterms } {
-  set twin [odb::dbInst_create $block $master $name]
-  set twin_net [odb::dbNet_create $block $net_name]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $input_net
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  return $twin
-}
-
-set channels {}
-foreach group [$block getGroups] {
-  if { ![string match pin_channel_* [$group getName]] } {
-    continue
-  }
-  set rect [lindex [[$group getRegion] getBoundaries] 0]
-  dict set channels [$group getName] \
-    [list $group [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
-}
-
-# Channel of a leaf load: its register's group, or the channel beside a macro
-proc load_channel { iterm channels } {
-  set inst [$iterm getInst]
-  if { [$inst getGroup] ne "NULL" } {
-    return [[$inst getGroup] getName]
-  }
-  if { ![[$inst getMaster] isBlock] } {
-    return ""
-  }
-  lassign [$iterm getAvgXY] found x y
-  set name ""
-  set best -1
-  dict for {candidate entry} $channels {
-    set distance [box_distance [lindex $entry 1] $x $y]
-    if { $best < 0 || $distance < $best } {
-      set name $candidate
-      set best $distance
-    }
-  }
-  return $name
-}
-
-# Leaf buffers whose every load stands in a channel, with the loads by channel
-set leaves {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver NULL
-  set by_channel {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-      continue
-    }
-    set channel [load_channel $iterm $channels]
-    if { $channel eq "" } {
-      set by_channel {}
-      break
-    }
-    dict lappend by_channel $channel $iterm
-  }
-  if { $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] && [dict size $by_channel] } {
-    lappend leaves [list $driver $net $by_channel]
-  }
-}
-
-set moved 0
-set twins 0
-set parents {}
-foreach leaf $leaves {
-  lassign $leaf driver net by_channel
-  set master [$driver getMaster]
-  set parent [[$driver findITerm A] getNet]
-  set order [lsort -integer -decreasing -index 1 \
-    [lmap {channel iterms} $by_channel { list $channel [llength $iterms] }]]
-  foreach entry $order {
-    set channel [lindex $entry 0]
-    set iterms [dict get $by_channel $channel]
-    set buffer $driver
-    if { $channel ne [lindex $order 0 0] } {
-      set buffer [add_twin $block $master "[$driver getName]_$channel" $parent \
-        "[$net getName]_$channel" $iterms]
-      incr twins
-    }
-
-    lassign [pin_centre $iterms] x y
-    place_in_channel $buffer $x $y $channel $channels
-    incr moved
-  }
-  dict set parents [$parent getName] $parent
-}
-
-# Parents of the channel leaves
-# A parent at a channel mouth that kept its other leaves far away drove up to
-# 70 um of wire, and its farthest leaves saw 88.8 ps of slew after routing.
-# The leaves of each channel that lie over 20 um from their parent get a twin
-# of the parent of their own, on the grandparent's net and placed among them,
-# so they stay at the same depth of the tree.
-set parent_twins 0
-set grandparents {}
-foreach parent_net [dict values $parents] {
-  set parent_driver NULL
-  set by_channel {}
-  foreach iterm [$parent_net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] } {
-      set parent_driver $inst
-    } elseif { [$inst getGroup] ne "NULL" } {
-      dict lappend by_channel [[$inst getGroup] getName] $iterm
-    }
-  }
-  if { $parent_driver eq "NULL" || ![regexp {^BUF} [[$parent_driver getMaster] getName]] } {
-    continue
-  }
-  set grandparent [[$parent_driver findITerm A] getNet]
-  lassign [$parent_driver getLocation] parent_x parent_y
-  dict for {channel iterms} $by_channel {
-    lassign [pin_centre $iterms] x y
-    if { abs($x - $parent_x) + abs($y - $parent_y) < 20 * $dbu } {
-      continue
-    }
-    set twin [add_twin $block [$parent_driver getMaster] "[$parent_driver getName]_$channel" \
-      $grandparent "[$parent_net getName]_$channel" $iterms]
-    dict set grandparents [$grandparent getName] $grandparent
-    place_in_channel $twin $x $y $channel $channels
-    set twin_net [[$twin findITerm Y] getNet]
-    dict set parents [$twin_net getName] $twin_net
-    incr parent_twins
-  }
-}
-
-# The parents of those leaves were sized for leaves at the mouths, and now
-# drive up to 40 um more wire into the channels. They get the largest buffer
-# of the tree, and so do the grandparents that drive parent twins.
-set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
-foreach net [concat [dict values $parents] [dict values $grandparents]] {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
-      [$iterm getInst] swapMaster $largest
-    }
-  }
-}
-puts "Clock tree: $moved leaf buffers in the pin channels, $twins of them twins for a second channel,\
-  $parent_twins parent twins in the channels, [expr { [dict size $parents] + [dict size $grandparents] }] drivers resized"
-
-# Balance again
-# Moving the leaves shortened the channel branches, and the tree's skew grew
-# from 44 to 72 ps at the slow corner. The leaves are legalized in their
-# channels first, and the tree is then evened out by sizing alone.
+# Balance
+# The channel drivers are legalized in their columns first, and the tree is
+# then evened out by sizing alone.
 detailed_placement
 estimate_parasitics -placement
 source $::env(SLX_CTS_BALANCE_TCL)
