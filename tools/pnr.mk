@@ -14,8 +14,8 @@ PNR_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(PNR_VARIANT)
 
 # laypnr's own clock-tree options and commands. The flow's tree call only
 # keeps the tree that flow/cts.tcl builds, the build adds laypnr's slew aim
-# and skew bound, and the balance after the leaf moves is laypnr's sizing
-# command.
+# and skew bound, and the balance after the channel drivers are legalized is
+# laypnr's sizing command.
 PNR_CTS_ARGS = -keep_tree -apply_ndr half
 PNR_CTS_BUILD_ARGS = -max_slew 60 -max_skew 40
 PNR_CTS_BALANCE_TCL = $(abspath tools/cts_balance.tcl)
