@@ -18,25 +18,25 @@ schedule, arithmetic, clocks, scan, floorplan and timing.
 Units
 -----
 
-=============  ==========================================================  =========
-module         job                                                         clock
-=============  ==========================================================  =========
-slx_top        ports, unit wiring, reset gating of the handshake outputs   both
-slx_in         AXI4-Stream slave, TUSER decode, framing, fill writes       clk_core
-slx_cfg        staged, next and per-buffer configuration sets              clk_core
-slx_ctrl       buffer ownership, track, pose and map order, clock gates    clk_core
-slx_fb         16 bank wrappers, interleave, buffer select, read data      clk_core
-slx_tmem       4 template wrappers, tracker reads and re-cut writes        clk_core
-slx_trk        window fetch, 64 lanes, adder tree, minimum, fit, re-cut    clk_core
-slx_pose       rigid fit, cumulative and corrected pose, record            clk_core
-slx_map        grid walk, inverse map, six-bank read, four interpolators   clk_core
-slx_out        asynchronous FIFO and AXI4-Stream master                    both
-slx_sram_bank  fakeram_256x64 with falling-edge input registers            clk_core
-slx_sram_tmpl  fakeram7_128x64 with falling-edge input registers           clk_core
-slx_clock_gate ICG cell with test enable                                   any
-slx_sync       two-stage synchronizer                                      any
-slx_reset_sync reset synchronizer (assertion and release)                  any
-=============  ==========================================================  =========
+==============  ==========================================================  =========
+module          job                                                         clock
+==============  ==========================================================  =========
+slx_top         ports, unit wiring, reset gating of the handshake outputs   both
+slx_in          AXI4-Stream slave, TUSER decode, framing, fill writes       clk_core
+slx_cfg         staged, next and per-buffer configuration sets              clk_core
+slx_ctrl        buffer ownership, track, pose and map order, clock gates    clk_core
+slx_fb          16 bank wrappers, interleave, buffer select, read data      clk_core
+slx_tmem        4 template wrappers, tracker reads and re-cut writes        clk_core
+slx_trk         window fetch, 64 lanes, adder tree, minimum, fit, re-cut    clk_core
+slx_pose        rigid fit, cumulative and corrected pose, record            clk_core
+slx_map         grid walk, inverse map, six-bank read, four interpolators   clk_core
+slx_out         asynchronous FIFO and AXI4-Stream master                    both
+slx_sram_bank   fakeram_256x64 with falling-edge input registers            clk_core
+slx_sram_tmpl   fakeram7_128x64 with falling-edge input registers           clk_core
+slx_clock_gate  ICG cell with test enable                                   any
+slx_sync        two-stage synchronizer                                      any
+slx_reset_sync  reset synchronizer (assertion and release)                  any
+==============  ==========================================================  =========
 
 The lane count is the parameter ``LANES`` of slx_top (default 64). A lane
 group covers ``LANES/16`` template rows, so a template takes
@@ -196,16 +196,16 @@ Pose filter
 Formats
 ~~~~~~~
 
-==================  ==================  ===========================  =========================
-quantity            unit                width                        range
-==================  ==================  ===========================  =========================
-D_k                 1/16 sample         8 bits signed                [-64, 64]
-angles (theta, M, P)  rad / 65,536      18 bits signed               M: +-(2^17 - 1), P: +-11,438
-offsets (t, M, P)   sample / 256        18 bits signed               M: +-(2^16 - 1), P: +-4,096
-gain g              1/256               9 bits                       [0, 256]
-cos, sin            1/65,536            18 bits signed               cos in [64,540, 65,536]
-mapper coordinates  sample / 65,536     28 bits signed
-==================  ==================  ===========================  =========================
+======================  ==================  ===========================  =========================
+quantity                unit                width                        range
+======================  ==================  ===========================  =========================
+D_k                     1/16 sample         8 bits signed                [-64, 64]
+angles (theta, M, P)    rad / 65,536        18 bits signed               M: +-(2^17 - 1), P: +-11,438
+offsets (t, M, P)       sample / 256        18 bits signed               M: +-(2^16 - 1), P: +-4,096
+gain g                  1/256               9 bits                       [0, 256]
+cos, sin                1/65,536            18 bits signed               cos in [64,540, 65,536]
+mapper coordinates      sample / 65,536     28 bits signed
+======================  ==================  ===========================  =========================
 
 All divisions by a power of two below are arithmetic right shifts, that is
 floor. ``sat(v, m)`` limits ``v`` to ``[-m, m]``.
@@ -325,17 +325,17 @@ state give is computed while template 7 is matched, so after the last minimum
 only the refinement, the last template's terms, the update and the mapper's
 start remain.
 
-========================================================  =======  ==========
-step                                                      unit     cycles
-========================================================  =======  ==========
-fraction of the last minimum, displacement registered     slx_trk  at most 4
+========================================================  ========  ==========
+step                                                      unit      cycles
+========================================================  ========  ==========
+fraction of the last minimum, displacement registered     slx_trk   at most 4
 last template's terms, theta, t, M and P with clamps      slx_pose
-sine and cosine of Ptheta', start of the mapper           slx_pose at most 9
+sine and cosine of Ptheta', start of the mapper           slx_pose  at most 9
 start point of the grid                                   slx_map
-source address, bank interleave, registered request       slx_map  at most 5
-falling-edge launch and macro capture                     slx_fb   1
-total                                                                at most 19
-========================================================  =======  ==========
+source address, bank interleave, registered request       slx_map   at most 5
+falling-edge launch and macro capture                     slx_fb    1
+total                                                               at most 19
+========================================================  ========  ==========
 
 An assertion in slx_top checks the bound of 20 in every simulation.
 
@@ -365,7 +365,7 @@ cfg_commit, cfg_abort                         in     packet ended with tlast, or
 fill_free                                     ctrl   the fill buffer may take a new slice
 fill_buf, proc_buf                            ctrl   buffer indices
 trk_start                                     ctrl   pulse, start processing of the proc buffer
-act_plane, act_pos[111:0], act_new_pos,      cfg    configuration of the proc buffer; act_pos holds
+act_plane, act_pos[111:0], act_new_pos,       cfg    configuration of the proc buffer; act_pos holds
 act_gain[8:0], act_grid_x[6:0],                      template k at [14k+13:14k] as {y[6:0], x[6:0]}
 act_grid_y[6:0], act_width[3:0],                     act_width is W/8 - 1, act_height is H - 1
 act_height[6:0]
@@ -458,15 +458,13 @@ Floorplan and clocking
 
 The outline is 1.6:1 (width to height) at 52% starting utilization, counting
 standard cells, taps and macros over the core as the sign-off figure does. The
-20 macros take 12,680 um2 (16 x 16.72 x 42.0 plus 4 x 16.72 x 21.6). The core
-size is set from synthesis by the floorplan script: flops are counted at the
-size of their scan twins, taps are estimated from the rows that the macros cut,
-and the die height solves ``(H / 0.625 - 2m)(H - 2m) = area / 0.52`` with a
-core margin ``m`` of 1.08 um. For the first full synthesis (60,900 cells, about
-10,900 um2 of cells and taps) that gives a core of about 44,000 um2 and a die
-of 268.3 x 167.7 um. The tap estimate runs a little low, so the placed design
-reads 53.6% rather than 52%, which leaves room for the clock tree, repair and
-the production ECO's cells.
+20 macros take 12,680 um2 (16 x 16.72 x 42.0 plus 4 x 16.72 x 21.6). At RTL
+freeze the first full synthesis (60,900 cells, about 10,900 um2 of cells and
+taps, flops at the size of their scan twins) gave a core of 266.112 x
+165.510 um inside a 1.08 um margin, and a die of 268.272 x 167.670 um
+(44,981 um2, under the 45,000 um2 goal). The outline is now fixed at those
+numbers in the layout settings, so a later synthesis cannot move it, and the
+floorplan check reads 51.8% at the floorplan stage.
 
 Each of the four bank pairs and the template pair is 33.4 um wide, with a
 10 um pin channel, so the north row of macros takes about 220 um of the
@@ -487,9 +485,64 @@ west of the centre                  input unit near the west pins, then tracker
 east of the centre                  pose filter, mapper, FIFO and output registers near the east pins
 ==================================  ====================================================================
 
+The east corners, beyond bank 7 of both rows (x 204 to 267 um, above y 125
+and below y 43 um), hold little logic: 15.8% and 15.1% of their 2,642 um2
+each, against 46.7% in the centre band, at placement. This is where the
+placer leaves the core's spare room. The placement density of 0.60 caps
+every bin, and the 10,860 um2 of placed cells fill only 58% of the room
+outside the macros at that density, so about 13,000 um2 stays free. The
+placer leaves it where wires pull least. Most logic connects to the banks'
+pins and to each other along the centre band, and only the pose filter and
+the output FIFO have ports on the east edge. Their registers already stand
+beside those ports (mean positions x 236, y 107 um and x 250, y 49 um), at
+the inner edges of the two corners.
+
+A placement with a density of 0.55 spread the logic into the corners
+(29.1% and 22.5%) and thinned the centre band to 44.4%, but the wire length
+rose by 2.3%, setup after routing fell from +22.6 to +21.2 ps in the flow's
+report, the cell area grew by 230 um2, and global routing overflowed as much
+(21,365 against 20,712 tracks in the first pass, clean at the end in both).
+Spreading the east units into the corners lengthens their wires to the
+centre without easing it, so the density stays at 0.60 and the corners stay
+free. They are the room for the production ECO's cells.
+
 clk_core enters on the west edge and clk_disp on the east. The tree must keep
 insertion at most 350 ps and skew at most 80 ps, with 80 ps slew on clock
-nets. The macros hang on the register tree.
+nets. The macros hang on the register tree, and their clock pins count as
+sinks for insertion and skew, because the read paths out of the macros have
+no skew to borrow.
+
+The pin channels get a clock structure of their own, placed before the tree
+is built. The two template channels of a stack meet end to end, so the ten
+channel columns are found from the channel regions. Each column gets a root
+buffer (BUFx16f) at its mouth, the end towards the middle row of the core,
+and a spine along its axis with a BUFx12f register driver every 7 um (six to
+a column). Each register hangs on the driver nearest to it. A macro clock pin
+loads about 25 fF, as much as 40 registers, so each gets a BUFx12f of its own
+beside it on the spine. The root buffers are the tree builder's sinks, and
+the builder balances them by the delay behind them, which it reads from these
+dont-touch cells. No wire inside a channel then depends on placement: the
+longest is the spine of about 42 um from a BUFx16f to eight inputs, and a
+driver's leaf net spans at most its 7 um slot and the channel's 6 um width.
+Only the wire from the builder's cell to the root input, one pin at the
+mouth, follows placement, and the builder's slew aim and 80 um distance bound
+hold it.
+
+=======================  ===============  ===============  ===============  ===============
+routed, SS, own check    density 0.60,    density 0.60,    density 0.55,    density 0.55,
+                         leaves moved     channel drivers  leaves moved     channel drivers
+=======================  ===============  ===============  ===============  ===============
+worst tree pin slew      68.6 ps          60.6 ps          72.1 ps          61.0 ps
+insertion                276.0-314.2 ps   246.0-268.0 ps   239.2-292.9 ps   240.5-273.4 ps
+skew                     38.3 ps          22.1 ps          53.7 ps          32.9 ps
+latest SRAM clock pin    299.0 ps         261.8 ps         278.3 ps         267.8 ps
+=======================  ===============  ===============  ===============  ===============
+
+The first placement is that of sign-off run 4. The second, at a placement
+density of 0.55, was made to test the east corners (above), and moves every
+channel register and most of the tree. The channel structure held both under
+the 80 ps limit with about 19 ps to spare, and kept skew lower than the moved
+leaves did on either.
 
 Timing plan
 -----------

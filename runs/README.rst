@@ -20,13 +20,15 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `signoff-3`_          324d9ee         sign-off            +25.7      0        +8.1        1 track      0      23,654
 `route-3`_            1edbc00         GDS                 +25.7      0        +8.1        1 track      0      23,843
 `signoff-4`_          471b48e         sign-off            +25.7      0        +8.1        1 track      0      23,659
+`route-4`_            87935d4         GDS                 +22.6      0        --          1 track      0      23,756
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
 Area is the flow's figure for placement and route rows, and sign-off's (cell
 area and macros) for sign-off rows.
 From route 1 on, timing is sign-off's on extracted parasitics, and overflow is
-that of the flow's own global route.
+that of the flow's own global route. Route 4 was not signed off, so its
+timing is the flow's final report, and its hold was not recorded.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -42,6 +44,7 @@ bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
 .. _signoff-3: signoff-3.rst
 .. _route-3: route-3.rst
 .. _signoff-4: signoff-4.rst
+.. _route-4: route-4.rst
 
 .. image:: place.png
 

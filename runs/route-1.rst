@@ -1,5 +1,5 @@
 Route 1: clock tree, repair and routing to GDS
-=============================================
+==============================================
 
 This run took the design from commit 287142d through the clock tree, timing
 repair, global and detailed routing, fill, the final report and the GDS merge
