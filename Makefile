@@ -7,6 +7,7 @@ all: place
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/views.mk
 include tools/ci.mk
 include scripts/checks.mk
 include scripts/docs.mk
