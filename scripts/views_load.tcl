@@ -7,6 +7,13 @@ proc views_env { name } {
   return $::env($name)
 }
 
+proc views_optional { name } {
+  if { [info exists ::env($name)] } {
+    return $::env($name)
+  }
+  return {}
+}
+
 set platform [views_env FLOW_HOME]/platforms/asap7
 
 # Technology and cells
@@ -16,12 +23,15 @@ foreach flavor {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
+foreach file [views_optional VIEWS_LEFS] {
+  read_lef $file
+}
 
 # Liberty of the corner
 # RVT is read first, so the time unit is the kit's picosecond and not the
 # nanosecond of the macro views. The macros have a typical view only, which
 # stands at every corner.
-if { [info exists ::env(VIEWS_CORNER)] && $::env(VIEWS_CORNER) ne "" } {
+if { [views_optional VIEWS_CORNER] ne "" } {
   set process [string toupper $::env(VIEWS_CORNER)]
   if { $process ni {SS TT FF} } {
     error "unknown corner $::env(VIEWS_CORNER)"
@@ -36,9 +46,17 @@ if { [info exists ::env(VIEWS_CORNER)] && $::env(VIEWS_CORNER) ne "" } {
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 }
+foreach file [views_optional VIEWS_LIBS] {
+  read_liberty $file
+}
 
-# Layout and parasitics
-read_def [views_env VIEWS_DEF]
-if { [info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne "" } {
+# Layout, or only a netlist, and parasitics
+if { [views_optional VIEWS_NETLIST] ne "" } {
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design [views_env VIEWS_TOP]
+} else {
+  read_def [views_env VIEWS_DEF]
+}
+if { [views_optional VIEWS_SPEF] ne "" } {
   read_spef $::env(VIEWS_SPEF)
 }
