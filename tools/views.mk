@@ -1,4 +1,4 @@
-# Hand-off views of the routed databases, written by laypnr one corner a session
+# Hand-off views of the routed databases, written one corner a session
 
 VIEWS_VARIANTS ?= base eco
 VIEWS_CORNERS ?= ss tt ff
@@ -12,6 +12,8 @@ VIEWS_RUN = FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -no_splash -exit -threads 4
 views-files = $(addprefix $(VIEWS_DIR)/$(1)/,slx_top.gds slx_top.v slx_top.lef pin_order.csv \
     $(VIEWS_CORNERS:%=slx_top_%.lib) $(VIEWS_CORNERS:%=slx_top_%.spef) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=slx_$(mode)_%.sdc)))
+
+views-files-sdc = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(1)/slx_$(mode)_%.sdc))
 
 # $(call views-session,SCRIPT,LOG,SETTINGS)
 views-session = $(3) $(VIEWS_RUN) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
@@ -47,15 +49,28 @@ $(VIEWS_DIR)/$(1)/slx_top.lef $(VIEWS_DIR)/$(1)/pin_order.csv &: $(VIEWS_FLOW)/$
 	    VIEWS_DEF=$(VIEWS_FLOW)/$(1)/6_final.def VIEWS_LEF_OUT=$$(@D)/slx_top.lef \
 	    VIEWS_PINS_OUT=$$(@D)/pin_order.csv)
 
-# One stem names the mode and the corner (func_ss)
-$(VIEWS_DIR)/$(1)/slx_%.sdc: $(VIEWS_FLOW)/$(1)/6_final.def $(VIEWS_FLOW)/$(1)/6_final.spef \
+# The constraints are read in openroad, as sign-off reads them: laypnr's
+# copy of sign-off's helper picked a reference register 3 to 4 ps away in
+# shift mode. The corners of a mode run side by side.
+$(call views-files-sdc,$(1)) &: $(VIEWS_FLOW)/$(1)/6_final.def $(VIEWS_FLOW)/$(1)/6_final.spef \
         $(VIEWS_MODES:%=constraints/slx_%.sdc) scripts/views_sdc.tcl scripts/views_load.tcl
-	mkdir -p $$(@D)/logs
-	$$(call views-session,scripts/views_sdc.tcl,$$(@D)/logs/slx_$$*_sdc.log,\
-	    VIEWS_CORNER=$$(lastword $$(subst _, ,$$*)) VIEWS_DEF=$(VIEWS_FLOW)/$(1)/6_final.def \
-	    VIEWS_SPEF=$(VIEWS_FLOW)/$(1)/6_final.spef \
-	    VIEWS_MODE_SDC=constraints/slx_$$(firstword $$(subst _, ,$$*)).sdc VIEWS_SDC_OUT=$$@)
-	tail -n 1 $$(@D)/logs/slx_$$*_sdc.log
+	mkdir -p $(VIEWS_DIR)/$(1)/logs
+	@for mode in $(VIEWS_MODES); do \
+	    sessions=; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        log=$(VIEWS_DIR)/$(1)/logs/slx_$$$${mode}_$$$${corner}_sdc.log; \
+	        VIEWS_CORNER=$$$$corner VIEWS_DEF=$(VIEWS_FLOW)/$(1)/6_final.def VIEWS_SPEF=$(VIEWS_FLOW)/$(1)/6_final.spef \
+	        VIEWS_MODE_SDC=constraints/slx_$$$$mode.sdc VIEWS_SDC_OUT=$(VIEWS_DIR)/$(1)/slx_$$$${mode}_$$$$corner.sdc \
+	        FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -exit -threads 1 scripts/views_sdc.tcl > $$$$log 2>&1 & \
+	        sessions="$$$$sessions $$$$!"; \
+	    done; \
+	    status=0; for session in $$$$sessions; do wait $$$$session || status=1; done; \
+	    for corner in $(VIEWS_CORNERS); do \
+	        log=$(VIEWS_DIR)/$(1)/logs/slx_$$$${mode}_$$$${corner}_sdc.log; \
+	        grep '^Wrote' $$$$log || { tail -n 20 $$$$log; status=1; }; \
+	    done; \
+	    [ $$$$status -eq 0 ] || exit 1; \
+	done
 
 # The models are written in functional mode, from the stand-alone constraints
 # without their driving cells.
