@@ -74,7 +74,24 @@ def lef_view(path, top):
         pins[name] = direction.group(1).lower() if direction else "none"
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
     layers = set(re.findall(r"LAYER\s+(\S+)", obstruction.group(1))) if obstruction else set()
-    return group_bits(pins), supplies, layers
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    if not size:
+        raise ValueError(f"macro {top} of {path} has no size")
+    return group_bits(pins), supplies, layers, (float(size.group(1)), float(size.group(2)))
+
+
+# GDS
+def gds_outline(path, top):
+    """Width and height of the only top cell, which must be named as the block."""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(path)
+    names = [cell.name for cell in layout.top_cells()]
+    if names != [top]:
+        raise ValueError(f"{path} has the top cells {names}, not {top} alone")
+    box = layout.top_cell().dbbox()
+    return (box.left, box.bottom, box.right, box.top)
 
 
 # Liberty
@@ -181,7 +198,8 @@ def compare_ports(reference, other, label):
 def check_pins(arguments):
     try:
         netlist = netlist_ports(arguments.netlist, arguments.top)
-        lef, supplies, layers = lef_view(arguments.lef, arguments.top)
+        lef, supplies, layers, size = lef_view(arguments.lef, arguments.top)
+        outline = gds_outline(arguments.gds, arguments.top) if arguments.gds else None
         libraries = {path: liberty_view(path, arguments.top) for path in arguments.liberty}
     except (OSError, ValueError, IndexError) as error:
         return fail(f"cannot read the views: {error}")
@@ -197,6 +215,10 @@ def check_pins(arguments):
         failures += fail(f"LEF {arguments.lef}: no obstruction on {' '.join(missing)}")
     print(f"views: LEF: {len(lef)} signal ports, supplies {' '.join(sorted(supplies))}, "
           f"obstructions on {' '.join(layer for layer in ROUTING_LAYERS if layer in layers)}")
+    if outline is not None:
+        if any(abs(got - want) > 0.001 for got, want in zip(outline, (0.0, 0.0) + size)):
+            failures += fail(f"GDS {arguments.gds}: outline {outline}, the LEF's size {size}")
+        print(f"views: GDS {arguments.gds}: top cell {arguments.top}, {outline[2]:.3f} by {outline[3]:.3f} um")
     clocks = {name for name, (direction, width) in netlist.items() if direction == "input" and not width}
     for path, (ports, related, arcs) in libraries.items():
         failures += compare_ports(netlist, ports, f"Liberty {path}")
@@ -285,6 +307,7 @@ def main():
     pins.add_argument("--netlist", required=True)
     pins.add_argument("--lef", required=True)
     pins.add_argument("--liberty", nargs="+", required=True)
+    pins.add_argument("--gds")
     pins.add_argument("--top", default="slx_top")
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("--netlist", required=True)

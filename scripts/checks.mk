@@ -172,10 +172,11 @@ check-cells-case:
 	    $(CHECKS_DIR)/cells-case/floorplan_off.log,^cells: FAIL floorplan utilization)
 
 # Hand-off views
-# The LEF and every Liberty are read against the netlist's ports. At each
-# corner the model, in a wrapper, and the block, as netlist and SPEF, are then
-# timed in openroad under the stand-alone constraints, and so is the block
-# under the project's own constraints, and their port slacks are compared.
+# The LEF and every Liberty are read against the netlist's ports, and the
+# GDS's outline against the LEF. At each corner the model, in a wrapper, and
+# the block, as netlist and SPEF, are then timed in openroad under the
+# stand-alone constraints, and so is the block under the project's own
+# constraints, and their port slacks are compared.
 # Each session is a file target, so that the sub-make runs four at a time.
 VIEWS_VARIANTS ?= base eco
 VIEWS_CORNERS ?= ss tt ff
@@ -219,7 +220,7 @@ check-views:
 	rm -rf $(VIEWS_CHECK_RUN)
 	@status=0; for variant in $(VIEWS_VARIANTS); do \
 	    views=$(VIEWS_DIR)/$$variant; run=$(VIEWS_CHECK_RUN)/$$variant; mkdir -p $$run; \
-	    python3 scripts/check_views.py pins --netlist $$views/slx_top.v --lef $$views/slx_top.lef \
+	    python3 scripts/check_views.py pins --netlist $$views/slx_top.v --lef $$views/slx_top.lef --gds $$views/slx_top.gds \
 	        --liberty $(VIEWS_CORNERS:%=$$views/slx_top_%.lib) || status=1; \
 	    for sdc in $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$$views/slx_$(mode)_%.sdc)); do \
 	        if [ ! -s $$sdc ]; then echo "views: FAIL no $$sdc"; status=1; \
