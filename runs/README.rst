@@ -36,6 +36,8 @@ Sign-off run 2 repeats run 1 on the same layout with ``--record`` and wrote
 runs/signoff.csv. It used the bench of 9e5ad00, because the bench of 1c29f64
 took about 26 minutes to build, and gave the same figures and verdicts. The
 bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
+The hand-off views of route 3 were written and read back in `views-1`_, which
+changes no layout and so has no row.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -45,6 +47,7 @@ bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
 .. _route-3: route-3.rst
 .. _signoff-4: signoff-4.rst
 .. _route-4: route-4.rst
+.. _views-1: views-1.rst
 
 .. image:: place.png
 
