@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Read back the hand-off views: pins of the LEF and Liberty against the
-netlist, a wrapper netlist for the model, and port slacks of model and block."""
+"""Read-back of the hand-off views."""
 
 import argparse
 import math
