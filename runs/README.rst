@@ -21,6 +21,7 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `route-3`_            1edbc00         GDS                 +25.7      0        +8.1        1 track      0      23,843
 `signoff-4`_          471b48e         sign-off            +25.7      0        +8.1        1 track      0      23,659
 `route-4`_            87935d4         GDS                 +22.6      0        --          1 track      0      23,756
+`signoff-5`_          4932f4d         sign-off            +31.0      0        +9.7        1 track      0      23,574
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -47,6 +48,7 @@ changes no layout and so has no row.
 .. _route-3: route-3.rst
 .. _signoff-4: signoff-4.rst
 .. _route-4: route-4.rst
+.. _signoff-5: signoff-5.rst
 .. _views-1: views-1.rst
 
 .. image:: place.png
@@ -55,4 +57,4 @@ The picture is placement 1 after detailed placement, drawn from its DEF.
 
 .. image:: route.png
 
-The picture is route 3, the final layout, drawn from its DEF.
+The picture is the layout of sign-off run 5, drawn from its DEF.
