@@ -1,6 +1,7 @@
 # Synthesis (gatesyn) and equivalence (eqcheck)
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
