@@ -11,6 +11,7 @@ include tools/views.mk
 include tools/ci.mk
 include scripts/checks.mk
 include scripts/docs.mk
+include eco/eco.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -1,0 +1,50 @@
+# Production-stepping ECO: a flow variant of its own, made from the routed base
+
+ECO_VARIANT = eco
+ECO_BASE = $(abspath $(PNR_WORK))/results/asap7/slx/base
+ECO_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(ECO_VARIANT)
+ECO_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(ECO_VARIANT)
+ECO_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(ECO_VARIANT)
+ECO_DIR = $(BUILD)/eco
+ECO_START_DEF = $(ECO_DIR)/start.def
+ECO_SDC = eco/slx_eco_flow.sdc
+ECO_INPUTS = eco/slx_eco.tcl $(ECO_SDC) eco/slx_eco_func.sdc eco/slx_eco_shift.sdc \
+    constraints/slx_flow.sdc constraints/slx_func.sdc constraints/slx_shift.sdc
+
+.PHONY: eco eco-layout
+
+# The base's flow runs first and remakes only what its inputs changed. The
+# ECO then runs as its own variant in a second make, so that the flow's
+# results, reports and logs all go to the variant's folders.
+eco: pnr-inputs
+	$(PNR_MAKE) finish
+	$(MAKE) --no-print-directory PNR_VARIANT=$(ECO_VARIANT) eco-layout
+	grep '^ECO' $(ECO_LOGS)/6_1_slx_eco.log
+
+eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_START_DEF)
+
+# The routed base, copied in
+$(ECO_RESULTS)/6_0_start.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $< $@
+
+# Sign-off compares the ECO's layout with this copy of the base's
+$(ECO_START_DEF): $(ECO_BASE)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_start.odb $(ECO_INPUTS)
+	rm -f $@
+	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) $(call PNR_RUN,eco/slx_eco.tcl,6_1) > /dev/null || { \
+	    tail -n 30 $(ECO_LOGS)/6_1_slx_eco.log; exit 1; }
+	test -f $@
+
+# The flow's own final report and GDS merge on the ECO's database
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(PNR_MAKE) do-6_report > /dev/null || { tail -n 30 $(ECO_LOGS)/6_report.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(PNR_MAKE) do-gds > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(ECO_LOGS)/6_gds.log; exit 1; }
+

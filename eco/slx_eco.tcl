@@ -1,0 +1,174 @@
+# Production-stepping ECO on the routed base: hold with 10 ps of uncertainty and data slew at 120 ps
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+
+# The ECO's constraints replace the base's. They are read with the tree
+# built, so that the port budgets follow it.
+set ::clock_tree_built 1
+read_sdc $::env(SLX_ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# Frozen clock tree, flops and macros
+set clock_nets 0
+set tree_cells 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch] } {
+      [$iterm getInst] setDoNotTouch 1
+      incr tree_cells
+    }
+  }
+}
+puts "ECO: $clock_nets clock nets and $tree_cells tree cells held"
+
+# Flops and macros are not held by dont_touch, because that would also bar
+# hold buffers in front of their inputs. No flop master may be chosen
+# instead, so none is resized, and macros have no other size.
+set_dont_use [get_lib_cells -quiet {*/DFF* */SDF* */DHL* */DLL* */ICG*}]
+
+# Extraction
+# The same rules serve both corners, but the SPEF is read for each, because
+# one read for both left fast-corner hold a few ps off sign-off's.
+proc read_extraction { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst setup and hold at each corner, and the worst slew pins at the slow one
+proc report_eco_figures { label } {
+  foreach corner {slow fast} {
+    foreach {check min_max} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $min_max -scenes $corner \
+        -group_path_count 1 -sort_by_slack] 0]
+      puts [format "ECO %s: %s %s %.1f ps" $label $check $corner [get_property $path slack]]
+    }
+  }
+  report_check_types -max_slew -scenes slow -max_count 3 -digits 1
+}
+
+define_process_corner -ext_model_index 0 X
+read_extraction $::env(RESULTS_DIR)/6_0_start.spef
+report_eco_figures before
+
+# Pins and their places, by signal net
+proc net_pins { block } {
+  set pins {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# Fill cells make way for new cells and come back after routing
+remove_fillers
+
+set pins_before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Routing layers and capacity as in the flow's global route
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Repair
+# The timer read the base's worst data slew 2 ps below sign-off's and its
+# worst hold 1 ps above, so slew is repaired to 2% under the limit and hold
+# to 2 ps over it.
+global_route -start_incremental
+repair_design -slew_margin 2 -cap_margin 0
+repair_timing -hold -hold_margin 2
+
+set added 0
+set resized 0
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] } {
+    incr added
+    continue
+  }
+  lassign [dict get $masters_before $name] master status
+  if { $master ne [[$inst getMaster] getName] } {
+    incr resized
+  } elseif { $status eq "PLACED" } {
+    lappend held $inst
+  }
+}
+set removed [expr { [dict size $masters_before] + $added - [llength [$block getInsts]] }]
+puts "ECO: $added cells added, $resized resized, $removed removed"
+
+# Only new and resized cells move in legalization
+if { $added || $resized } {
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Wires of the nets whose pins changed are taken off for the router
+set rerouted 0
+set pins_after [net_pins $block]
+dict for {name places} $pins_after {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $places } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental
+puts "ECO: $rerouted nets to route again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args OR_SEED -or_seed 1
+if { $rerouted } {
+  detailed_route {*}$route_args
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+read_extraction $::env(RESULTS_DIR)/6_0_eco.spef
+report_eco_figures after
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
