@@ -11,7 +11,7 @@ ECO_SDC = eco/slx_eco_flow.sdc
 ECO_INPUTS = eco/slx_eco.tcl $(ECO_SDC) eco/slx_eco_func.sdc eco/slx_eco_shift.sdc \
     constraints/slx_flow.sdc constraints/slx_func.sdc constraints/slx_shift.sdc
 
-.PHONY: eco eco-layout
+.PHONY: eco eco-layout check-eco check-eco-case
 
 # The base's flow runs first and remakes only what its inputs changed. The
 # ECO then runs as its own variant in a second make, so that the flow's
@@ -48,3 +48,26 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(PNR_MAKE) do-gds > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(ECO_LOGS)/6_gds.log; exit 1; }
 
+# Project checks on the ECO
+# The budget script counts cells added and resized against the base, and
+# hold-buffer area against cell area. The other project checks then run on
+# the ECO's netlist, layout and constraints.
+ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+ECO_LEFS = $(foreach flavor,R L SL,$(ECO_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+    $(ECO_LEF_DIR)/fakeram_256x64.lef $(ECO_LEF_DIR)/fakeram7_128x64.lef
+ECO_CHANGE_LIMIT_PCT ?= 2
+HOLD_AREA_LIMIT_PCT ?= 10
+
+eco-budget = python3 scripts/check_eco.py --start $(1) --final $(2) --lef $(ECO_LEFS) \
+    --change-limit $(ECO_CHANGE_LIMIT_PCT) --hold-limit $(HOLD_AREA_LIMIT_PCT)
+
+check-eco:
+	$(call eco-budget,$(ECO_START_DEF),$(ECO_RESULTS)/6_final.def)
+	$(CHECKS_MAKE) -k checks NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(CHECKS_DIR)/eco \
+	    CLOCKS_DEF=$(ECO_RESULTS)/6_final.def CLOCKS_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    CLOCKS_SDC_PATTERN=eco/slx_eco_%.sdc
+
+check-eco-case:
+	mkdir -p $(CHECKS_DIR)/eco-case
+	@$(call expect-failure,$(call eco-budget,tests/cases/eco/start.def,tests/cases/eco/too_many.def),check-eco-case too_many,\
+	    $(CHECKS_DIR)/eco-case/too_many.log,^eco: FAIL .*added or resized)

@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""ECO budget: cells added and resized against the base, and hold-buffer area."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+FLOP_MASTERS = ("DFF*", "SDF*", "DHL*", "DLL*", "ICG*")
+
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)\b")
+COUNT = re.compile(r"^COMPONENTS (\d+) ;")
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_lef_masters(paths):
+    """Class and area in um2 of every master in the LEF files"""
+    masters = {}
+    for path in paths:
+        name = None
+        kind = None
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error.strerror}")
+        for line in lines:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                kind = None
+            elif name and words[:1] == ["CLASS"]:
+                kind = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["SIZE"] and len(words) >= 4:
+                masters[name] = (kind, float(words[1]) * float(words[3]))
+            elif name and words == ["END", name]:
+                if name not in masters or kind is None:
+                    raise CheckError(f"{path}: no SIZE or CLASS for {name}")
+                masters[name] = (kind, masters[name][1])
+                name = None
+    if not masters:
+        raise CheckError("no masters in the LEF files")
+    return masters
+
+
+def read_components(path):
+    """Master of every component in a DEF, by instance name"""
+    components = {}
+    expected = None
+    try:
+        file = open(path)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    with file:
+        for line in file:
+            if expected is None:
+                match = COUNT.match(line)
+                if match:
+                    expected = int(match.group(1))
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = COMPONENT.match(line)
+            if match:
+                components[match.group(1)] = match.group(2)
+            elif line.strip() and not line.lstrip().startswith("+"):
+                raise CheckError(f"{path}: cannot parse component line: {line.strip()}")
+    if expected is None:
+        raise CheckError(f"{path}: no COMPONENTS section")
+    if len(components) != expected:
+        raise CheckError(f"{path}: {len(components)} components read, {expected} declared")
+    return components
+
+
+def kind_of(master, masters, path):
+    if master not in masters:
+        raise CheckError(f"{path}: master {master} is in no LEF file")
+    return masters[master][0]
+
+
+def is_physical(kind):
+    return kind.startswith("CORE ") and kind != "CORE"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True, help="DEF of the routed base")
+    parser.add_argument("--final", required=True, help="DEF of the ECO")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of cells and macros")
+    parser.add_argument("--change-limit", type=float, default=2.0,
+                        help="cells added and resized, in percent of the base's instances")
+    parser.add_argument("--hold-limit", type=float, default=10.0,
+                        help="hold-buffer area, in percent of the standard-cell area")
+    parser.add_argument("--hold-pattern", default="hold*", help="instance names of hold buffers")
+    args = parser.parse_args()
+
+    try:
+        masters = read_lef_masters(args.lef)
+        start = read_components(args.start)
+        final = read_components(args.final)
+    except CheckError as error:
+        print(f"eco: FAIL {error}")
+        return 1
+
+    failures = []
+    try:
+        # Fill, decap and tap cells are left out of every count
+        base = {name: master for name, master in start.items()
+                if not is_physical(kind_of(master, masters, args.start))}
+        eco = {name: master for name, master in final.items()
+               if not is_physical(kind_of(master, masters, args.final))}
+    except CheckError as error:
+        print(f"eco: FAIL {error}")
+        return 1
+
+    added = sorted(set(eco) - set(base))
+    removed = sorted(set(base) - set(eco))
+    resized = sorted(name for name in set(base) & set(eco) if base[name] != eco[name])
+    changed = len(added) + len(resized)
+    share = 100.0 * changed / len(base)
+    print(f"eco: {len(base)} base instances, {len(added)} added, {len(resized)} resized, "
+          f"{len(removed)} removed")
+    print(f"eco: {changed} added or resized, {share:.2f}% of the base (limit {args.change_limit:g}%)")
+    if share > args.change_limit:
+        failures.append(f"{changed} cells added or resized, {share:.2f}% of the base, "
+                        f"over {args.change_limit:g}%")
+    if removed:
+        failures.append(f"{len(removed)} base cells removed, such as {removed[0]}")
+
+    # Flops and macros keep their size
+    for name in resized:
+        master = base[name]
+        if masters[master][0] == "BLOCK" or any(fnmatch.fnmatch(master, p) for p in FLOP_MASTERS):
+            failures.append(f"{name} resized from {master} to {eco[name]}")
+
+    # Hold buffers against the standard-cell area, macros aside
+    cell_area = sum(masters[master][1] for master in eco.values() if masters[master][0] == "CORE")
+    hold = [name for name in eco if fnmatch.fnmatch(name, args.hold_pattern)]
+    hold_area = sum(masters[eco[name]][1] for name in hold)
+    hold_share = 100.0 * hold_area / cell_area
+    new_hold = sum(1 for name in added if fnmatch.fnmatch(name, args.hold_pattern))
+    print(f"eco: {len(hold)} hold buffers ({new_hold} new), {hold_area:.1f} um2 of {cell_area:.1f} um2 "
+          f"of standard cells, {hold_share:.2f}% (limit {args.hold_limit:g}%)")
+    if hold_share > args.hold_limit:
+        failures.append(f"hold buffers take {hold_share:.2f}% of the cell area, over {args.hold_limit:g}%")
+
+    for failure in failures:
+        print(f"eco: FAIL {failure}")
+    if failures:
+        return 1
+    print("eco: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
