@@ -90,8 +90,6 @@ reason = "FIFO words are read only below the synchronized write pointer, so a wo
 [frozen]
 start = "build/eco/start.def"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out before the repair and placed again after routing, so the gaps that take new cells are filled anew"
 
 # The specification's budget for the ECO: 2% of the planned 60,600 cells
 [[goal]]
