@@ -98,7 +98,8 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 # Repair
 # The timer read the base's worst data slew 2 ps below sign-off's and its
 # worst hold 1 ps above, so slew is repaired to 2% under the limit and hold
-# to 2 ps over it.
+# to 2 ps over it. With a margin of zero or more, the hold repair also pads
+# endpoints that meet hold by only a few ps, and we keep that padding.
 global_route -start_incremental
 repair_design -slew_margin 2 -cap_margin 0
 repair_timing -hold -hold_margin 2
