@@ -81,7 +81,7 @@ def kind_of(master, masters, path):
 
 
 def is_physical(kind):
-    return kind.startswith("CORE ") and kind != "CORE"
+    return kind in ("CORE SPACER", "CORE WELLTAP")
 
 
 def main():
@@ -136,7 +136,7 @@ def main():
             failures.append(f"{name} resized from {master} to {eco[name]}")
 
     # Hold buffers against the standard-cell area, macros aside
-    cell_area = sum(masters[master][1] for master in eco.values() if masters[master][0] == "CORE")
+    cell_area = sum(masters[master][1] for master in eco.values() if masters[master][0] != "BLOCK")
     hold = [name for name in eco if fnmatch.fnmatch(name, args.hold_pattern)]
     hold_area = sum(masters[eco[name]][1] for name in hold)
     hold_share = 100.0 * hold_area / cell_area
