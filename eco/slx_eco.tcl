@@ -1,4 +1,4 @@
-# Production-stepping ECO on the routed base: hold with 10 ps of uncertainty and data slew at 120 ps
+# Production-stepping ECO on the routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
@@ -12,7 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
-# Frozen clock tree, flops and macros
+# Frozen clock tree
 set clock_nets 0
 set tree_cells 0
 foreach net [$block getNets] {
@@ -37,7 +37,7 @@ set_dont_use [get_lib_cells -quiet {*/DFF* */SDF* */DHL* */DLL* */ICG*}]
 
 # Extraction
 # The same rules serve both corners, but the SPEF is read for each, because
-# one read for both left fast-corner hold a few ps off sign-off's.
+# a single read for both can leave fast-corner hold a few ps off sign-off's.
 proc read_extraction { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
