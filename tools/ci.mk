@@ -51,23 +51,32 @@ ci-floorplan:
 	cat $(PNR_REPORTS)/$(CI_STAGE)_check.rpt
 
 # Sign-off
-# make signoff builds the layout from synthesis to GDS, runs every check of
-# sign-off on it, and then the project's own checks on the final netlist. The
-# project checks run even when sign-off fails, and either failure fails the
-# target. The floorplan target comes first for its check report, which the
-# cell check reads for the starting utilization.
+# make signoff builds the base from synthesis to GDS, the production ECO on
+# it and the hand-off views of both. It then runs every check of sign-off on
+# the base, the project's own checks and equivalence on its final netlist,
+# the same on the ECO, and the read-back of the views. Every step runs even
+# when an earlier one fails, and any failure fails the target. The floorplan
+# target comes first for its check report, which the cell check reads for
+# the starting utilization.
 SIGNOFF_DIR = $(BUILD)/signoff/slx
+SIGNOFF_ECO_DIR = $(BUILD)/signoff/slx_eco
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 
 .PHONY: signoff-run
 
-signoff: floorplan final
+signoff: floorplan final eco views
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_DIR))
-	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
+	status=0; \
+	    signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    $(MAKE) --no-print-directory -k checks NETLIST=$(FINAL_NETLIST) || status=1; \
+	    $(MAKE) --no-print-directory eqcheck NETLIST=$(FINAL_NETLIST) || status=1; \
+	    signoff run signoff/slx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_DIR) || status=1; \
+	    $(MAKE) --no-print-directory -k check-eco || status=1; \
+	    $(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	    $(MAKE) --no-print-directory check-views || status=1; \
 	    exit $$status
