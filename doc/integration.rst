@@ -80,12 +80,12 @@ the block as a tree sink with that insertion delay, at each corner:
 clock      corner  mean arrival (ps)  port-register skew  run
                                       (ps)
 =========  ======  =================  ==================  =======
-clk_core   SS      297.8              11.5                run 4
-clk_core   TT      218.8              9.5                 route 3
-clk_core   FF      174.5              9.3                 route 3
-clk_disp   SS      88.5               0.9                 route 3
-clk_disp   TT      64.8               1.2                 route 3
-clk_disp   FF      52.2               1.5                 route 3
+clk_core   SS      253.1              10.1                run 5
+clk_core   TT      189.2              8.3                 run 5
+clk_core   FF      153.9              7.4                 run 5
+clk_disp   SS      88.6               0.8                 run 5
+clk_disp   TT      64.9               1.0                 run 5
+clk_disp   FF      52.3               1.3                 run 5
 =========  ======  =================  ==================  =======
 
 The port-register skew is the largest distance of a register at a
@@ -97,8 +97,9 @@ the budgets below:
 =============================================  ==================================  =======
 figure                                         value                               run
 =============================================  ==================================  =======
-clk_core insertion at every register, SS       276 to 314 ps                       run 4
-clk_core skew, SS                              34.9 ps by sign-off, 38.3 ps by     run 4
+clk_core insertion at every sink, SS           246 to 268 ps, the 20 SRAM clock    run 5
+                                               pins included (latest 261.8 ps)
+clk_core skew, SS                              22.9 ps by sign-off, 22.1 ps by     run 5
                                                the project's clock check
 =============================================  ==================================  =======
 
@@ -134,7 +135,7 @@ rst_core_n, rst_disp_n                          --         in   asynchronous   a
 ==============================================  =========  ===  =============  ============
 
 For example, at SS the beamformer's port register must see the clk_core edge
-297.8 ps after our clock pin does. From that edge it has 400 ps to launch a
+253.1 ps after our clock pin does. From that edge it has 400 ps to launch a
 beat and carry it to our west pins, and our port register takes the beat at
 the next edge. A beamformer register that sees the edge d ps late has
 400 - d ps left, and one that sees it d ps early needs at least d ps of
@@ -201,14 +202,14 @@ capture mode, so a capture at speed is not covered by the hand-off SDC.
 ==========  ========  =====  ============  ===============  =======
 chains      clock     flops  shift cycles  pattern returns  run
 ==========  ========  =====  ============  ===============  =======
-0, 1, 13    clk_core  908    907           as sent          run 4
-2 to 12     clk_core  908    908           as sent          run 4
-14          clk_core  904    903           as sent          run 4
-15          clk_disp  105    105           inverted         run 4
+0, 1, 13    clk_core  908    907           as sent          run 5
+2 to 12     clk_core  908    908           as sent          run 5
+14          clk_core  904    903           as sent          run 5
+15          clk_disp  105    105           inverted         run 5
 ==========  ========  =====  ============  ===============  =======
 
 The lengths are those of the chain list that placement wrote for the layout of
-run 4, and the project's scan check passed every chain in that run.
+run 5, and the project's scan check passed every chain in that run.
 
 Supply and power grid
 ---------------------
@@ -242,9 +243,9 @@ block and of the top level add. The block uses about a third of it:
 ======================================  ==============================  =======
 figure                                  value                           run
 ======================================  ==============================  =======
-static IR drop in the block, SS         1.00% (6.3 mV)                  run 4
-left for the top level's grid           2.00% (12.6 mV at 0.63 V)       run 4
-block power on the workload             171.9 mW, 157.1 mW of it in     run 4
+static IR drop in the block, SS         1.00% (6.3 mV)                  run 5
+left for the top level's grid           2.00% (12.6 mV at 0.63 V)       run 5
+block power on the workload             171.6 mW, 157.1 mW of it in     run 5
                                         the macros
 ======================================  ==============================  =======
 
@@ -265,7 +266,7 @@ layers     over the block                                       run
 =========  ===================================================  =======
 M1 to M7   taken by the block's cells, wires and grid, closed   --
            to the top level
-M8, M9     free for the top level's wires and grid, with no     route 3
+M8, M9     free for the top level's wires and grid, with no     run 5
            wire of the block above M7
 =========  ===================================================  =======
 
@@ -275,6 +276,27 @@ top level may be placed or routed inside the die below M8. Outside the die the
 block sets no keep-out beyond the design rules against its edge shapes: the
 signal pins reach the west and east edges on M4, and the M7 straps end
 1.071 um inside the north and south edges.
+
+Timing models
+-------------
+
+The Liberty models are written from the routed and extracted block, one corner
+a session, in functional mode. Their setup and hold arcs hold the block's own
+5% derates, but their clock-to-output arcs are nominal, so the top level must
+derate the block's instance by 5% like its own cells. Read back that way, the
+model stays within 4 ps of the block's own timing at every port and corner
+(runs/views-1.rst). The model is slightly pessimistic for setup and up to 3 ps
+optimistic for hold at the stream inputs, so the top level should keep 3 ps of
+hold margin at s_axis_tdata.
+
+The reset pins are bounded inside the block by a maximum delay that ignores
+the clock latency. A model can only keep that as a setup arc to the clock,
+which is 42 to 67 ps optimistic, so the top level must bound rst_core_n and
+rst_disp_n with its own maximum delay of 1 ns from the pin. The models cover
+no shift mode, and the top level times shift with the netlist, the SPEF and
+the shift SDC. The platform's extraction rules hold one set of resistance and
+capacitance, so the three SPEF files are the same extraction, and the corners
+differ only in the cells' Liberty.
 
 SRAM timing on typical-only views
 ---------------------------------

@@ -22,6 +22,7 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `signoff-4`_          471b48e         sign-off            +25.7      0        +8.1        1 track      0      23,659
 `route-4`_            87935d4         GDS                 +22.6      0        --          1 track      0      23,756
 `signoff-5`_          4932f4d         sign-off            +31.0      0        +9.7        1 track      0      23,574
+`eco-1`_              4347fbf         ECO, partial        +25.7      0        +3.1        --           0      --
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -29,7 +30,9 @@ Area is the flow's figure for placement and route rows, and sign-off's (cell
 area and macros) for sign-off rows.
 From route 1 on, timing is sign-off's on extracted parasitics, and overflow is
 that of the flow's own global route. Route 4 was not signed off, so its
-timing is the flow's final report, and its hold was not recorded.
+timing is the flow's final report, and its hold was not recorded. ECO 1
+applied the production ECO to the base of run 4 and ran every sign-off check
+on it in partial runs, with the ECO's 10 ps of hold uncertainty.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -50,6 +53,7 @@ changes no layout and so has no row.
 .. _route-4: route-4.rst
 .. _signoff-5: signoff-5.rst
 .. _views-1: views-1.rst
+.. _eco-1: eco-1.rst
 
 .. image:: place.png
 

@@ -14,7 +14,7 @@ slew and hold. New and resized cells are legalized with every other cell
 locked, only the nets whose pins changed are routed again, and the fill is
 placed again. The flow's own final report and GDS merge then write
 ``6_final.{odb,def,v,spef,sdc,gds}`` under the variant. On the built base this
-takes under a minute. In a fresh clone of 33c6a67 with an empty build folder,
+takes under a minute. In a fresh clone of bac9181 with an empty build folder,
 ``make eco`` ran synthesis, the whole base layout and the ECO in 4 minutes,
 and both final DEFs came out byte for byte equal to the working tree's. The
 GDS files differ only in their time stamps.
@@ -75,8 +75,8 @@ the extra 5 ps of uncertainty, as expected.
 Checks
 ------
 
-The figures come from the ECO database that ``make eco`` built at 4dd28f3.
-Its DEF and netlist are byte for byte the ones that dc5e257 first built,
+The figures come from the ECO database that ``make eco`` built at 4347fbf.
+Its DEF and netlist are byte for byte the ones that 3c2d31b first built,
 because later commits changed only comments, checks and the sign-off
 configuration. Every check below passed.
 
@@ -110,7 +110,7 @@ slack,electrical                                under the ECO's limits)
 
 The first run held an exception for fill cells in the frozen table, and
 failed only because nothing matched it, since the frozen check does not count
-fill. The exception was taken out (646d3b4) and the frozen check then passed
+fill. The exception was taken out (da806d7) and the frozen check then passed
 alone. Every other sign-off run used that configuration. The lock check has
 no locked copy to compare from this checkout. In a clone placed beside the
 locked files, ``signoff lock`` and the lock check of this configuration

@@ -6,7 +6,7 @@ models and SPEF at SS, TT and FF, and stand-alone constraints for each mode
 and corner. ``make views VIEWS_VARIANTS=base`` wrote them from the final
 results of route 3 into ``build/views/base/`` in 2 minutes 32 seconds, and
 ``make check-views VIEWS_VARIANTS=base`` read them back in 3 minutes 28
-seconds, both on 4 cores at 8c5fb0b. Commit 908b650 adds the GDS to the check
+seconds, both on 4 cores at c510486. Commit 41be11f adds the GDS to the check
 and gave the same figures. The check passed, and ``make check-views-case``
 failed on both of its bad inputs, as it must.
 
@@ -64,12 +64,12 @@ The first stand-alone constraints counted each budget from the mean clock
 arrival. They stood about 24 ps from the project's own at SS, on every port
 and in both directions, because the timer takes the late arrival of sign-off's
 reference register with ``-max`` and the early one with ``-min``. The
-constraints now carry both arrivals of that register (719685d).
+constraints now carry both arrivals of that register (de84a1b).
 
 Written by the router's own timer, the constraints still stood 3 to 4 ps off
 in shift mode, because its copy of sign-off's helper picked another reference
 register there. They are now written in openroad, as sign-off reads them
-(8c5fb0b).
+(c510486).
 
 The model's setup and hold arcs hold the block's derates, but its
 clock-to-output arcs are nominal. Read back with no derate on the instance,
