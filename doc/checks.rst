@@ -5,7 +5,9 @@ The sign-off command judges function, timing, layout and the physical decks.
 A few targets of the specification are outside what it measures, so we check
 them with short scripts of our own. Each is a make target that exits non-zero
 on a miss, and each fails when its input cannot be read. ``make checks`` runs
-all four.
+the first four. ``check-eco`` runs the ECO budget and then those four on the
+ECO's netlist and layout, and ``make signoff`` runs ``checks``, ``check-eco``
+and ``check-views``.
 
 ========================  ==========================================  ===================  ===============================================
 target                    measures                                    on                   limit
@@ -17,6 +19,13 @@ target                    measures                                    on        
 ``check-clocks``          skew between the registers of one clock     final layout, SPEF   80 ps
 ``check-cells``           SLVT share of the standard cells            netlist              35%
 ``check-cells``           starting utilization                        floorplan            52%, within one point
+``check-eco``             cells added and resized by the ECO          base and ECO DEFs    2% of the base's instances
+``check-eco``             hold buffers' share of the cell area        ECO DEF              10%
+``check-views``           LEF, Liberty and GDS ports against the      hand-off views       every port, name, direction and width
+                          netlist
+``check-views``           view SDC and model slacks against the       hand-off views       2 ps for the SDC, 5 ps for the model
+                          block's own timing
+``check-pin-order``       committed pin order table                   final DEF            equal to a fresh one
 ========================  ==========================================  ===================  ===============================================
 
 The netlist is the placed one by default. ``NETLIST=FILE`` on the make
@@ -128,4 +137,10 @@ target                      planted fault
                             behind 16 buffers
 ``check-cells-case``        a small netlist with four SLVT cells of ten, and a floorplan
                             check whose utilization is off its target
+``check-eco-case``          a small ECO DEF that adds and resizes more than 2% of its
+                            base's instances
+``check-views-case``        a netlist with a bus narrowed and turned round against its LEF
+                            and Liberty, and a model output 12 ps off the block's
+``check-pin-order-case``    DEFs with a pin without placement, a pin without layer, and no
+                            PINS section
 ==========================  ===============================================================

@@ -80,12 +80,12 @@ the block as a tree sink with that insertion delay, at each corner:
 clock      corner  mean arrival (ps)  port-register skew  run
                                       (ps)
 =========  ======  =================  ==================  =======
-clk_core   SS      253.1              10.1                run 5
-clk_core   TT      189.2              8.3                 run 5
-clk_core   FF      153.9              7.4                 run 5
-clk_disp   SS      88.6               0.8                 run 5
-clk_disp   TT      64.9               1.0                 run 5
-clk_disp   FF      52.3               1.3                 run 5
+clk_core   SS      253.1              10.1                run 6
+clk_core   TT      189.2              8.3                 run 6
+clk_core   FF      153.9              7.4                 run 6
+clk_disp   SS      88.6               0.8                 run 6
+clk_disp   TT      64.9               1.0                 run 6
+clk_disp   FF      52.3               1.3                 run 6
 =========  ======  =================  ==================  =======
 
 The port-register skew is the largest distance of a register at a
@@ -97,9 +97,9 @@ the budgets below:
 =============================================  ==================================  =======
 figure                                         value                               run
 =============================================  ==================================  =======
-clk_core insertion at every sink, SS           246 to 268 ps, the 20 SRAM clock    run 5
+clk_core insertion at every sink, SS           246 to 268 ps, the 20 SRAM clock    run 6
                                                pins included (latest 261.8 ps)
-clk_core skew, SS                              22.9 ps by sign-off, 22.1 ps by     run 5
+clk_core skew, SS                              22.9 ps by sign-off, 22.1 ps by     run 6
                                                the project's clock check
 =============================================  ==================================  =======
 
@@ -202,14 +202,14 @@ capture mode, so a capture at speed is not covered by the hand-off SDC.
 ==========  ========  =====  ============  ===============  =======
 chains      clock     flops  shift cycles  pattern returns  run
 ==========  ========  =====  ============  ===============  =======
-0, 1, 13    clk_core  908    907           as sent          run 5
-2 to 12     clk_core  908    908           as sent          run 5
-14          clk_core  904    903           as sent          run 5
-15          clk_disp  105    105           inverted         run 5
+0, 1, 13    clk_core  908    907           as sent          run 6
+2 to 12     clk_core  908    908           as sent          run 6
+14          clk_core  904    903           as sent          run 6
+15          clk_disp  105    105           inverted         run 6
 ==========  ========  =====  ============  ===============  =======
 
 The lengths are those of the chain list that placement wrote for the layout of
-run 5, and the project's scan check passed every chain in that run.
+run 6, and the project's scan check passed every chain in that run.
 
 Supply and power grid
 ---------------------
@@ -243,9 +243,9 @@ block and of the top level add. The block uses about a third of it:
 ======================================  ==============================  =======
 figure                                  value                           run
 ======================================  ==============================  =======
-static IR drop in the block, SS         1.00% (6.3 mV)                  run 5
-left for the top level's grid           2.00% (12.6 mV at 0.63 V)       run 5
-block power on the workload             171.6 mW, 157.1 mW of it in     run 5
+static IR drop in the block, SS         1.00% (6.3 mV)                  run 6
+left for the top level's grid           2.00% (12.6 mV at 0.63 V)       run 6
+block power on the workload             171.6 mW, 157.1 mW of it in     run 6
                                         the macros
 ======================================  ==============================  =======
 
@@ -266,7 +266,7 @@ layers     over the block                                       run
 =========  ===================================================  =======
 M1 to M7   taken by the block's cells, wires and grid, closed   --
            to the top level
-M8, M9     free for the top level's wires and grid, with no     run 5
+M8, M9     free for the top level's wires and grid, with no     run 6
            wire of the block above M7
 =========  ===================================================  =======
 
@@ -285,9 +285,9 @@ a session, in functional mode. Their setup and hold arcs hold the block's own
 5% derates, but their clock-to-output arcs are nominal, so the top level must
 derate the block's instance by 5% like its own cells. Read back that way, the
 model stays within 4 ps of the block's own timing at every port and corner
-(runs/views-1.rst). The model is slightly pessimistic for setup and up to 3 ps
-optimistic for hold at the stream inputs, so the top level should keep 3 ps of
-hold margin at s_axis_tdata.
+(sign-off run 6, on both databases). The model is slightly pessimistic for
+setup and up to 3.3 ps optimistic for hold at the stream inputs, so the top
+level should keep 3.3 ps of hold margin at s_axis_tdata.
 
 The reset pins are bounded inside the block by a maximum delay that ignores
 the clock latency. A model can only keep that as a setup arc to the clock,
@@ -341,31 +341,29 @@ views                           build/views/base/             build/views/eco/
 ==============================  ============================  ===================================
 
 Because the clock tree, the flops and the macros are frozen, the ECO keeps the
-base's clock structure, and the top level's clock balance is expected to carry
-over. The base was repaired with the ECO in view, with these results:
+base's clock structure, and the clock arrivals, skews and port-register skews
+above hold for both databases. The ECO changed 105 of the base's 71,868
+instances: 100 hold buffers were added and 5 earlier hold buffers resized, in
+the rows where they stood, and 210 nets were routed again. No port, pin,
+macro, flop or clock cell moved, so the LEF, the pin order and the clock
+figures are the same for both.
 
-=============================================  ==================================  =======
-base figure                                    value                               run
-=============================================  ==================================  =======
-worst data-net transition, SS                  118.2 ps (ECO limit 120 ps)         run 4
-hold slack, FF, 5 ps uncertainty               +8.1 ps                             run 4
-hold slack, FF, with 10 ps instead             about +3 ps before any ECO repair,  run 4
-                                               an estimate
-=============================================  ==================================  =======
+======================================  =======================  =======================  =======
+figure                                  base                     production ECO           run
+======================================  =======================  =======================  =======
+setup, func, SS                         +31.0 ps                 +31.0 ps                 run 6
+hold, FF, 10 ps uncertainty             --                       +7.0 ps                  run 6
+hold, SS, 10 ps uncertainty             --                       +22.0 ps                 run 6
+worst data-net transition, SS           114.2 ps                 114.2 ps (limit 120 ps)  run 6
+cells added or resized                  --                       105, 0.15% (limit 2%)    run 6
+hold buffers' share of the cell area    --                       0.41% (limit 10%)        run 6
+SLVT share                              4.8%                     4.7% (limit 35%)         run 6
+======================================  =======================  =======================  =======
 
-The top level must time the production stepping with the ECO's views and SDC,
-not the base's.
-
-ECO figures
-~~~~~~~~~~~
-
-**The measured figures of the ECO database come from the ECO's own sign-off
-run**, not from the runs of the base. They cover timing in both modes at every
-corner under 10 ps of hold uncertainty, the worst data-net transition against
-120 ps, the instances added or resized, the hold buffers' share of the cell
-area, the SLVT share and the clock arrivals. None of them is given here until
-that run has passed, and until then no ECO timing may be taken from the base's
-figures.
+Timed with the ECO's constraints before the ECO, in a partial sign-off run of
+slack and electrical rules on the same base, the base had +4.7 ps of hold at
+FF and +17.9 ps at SS. Under its own 5 ps it has +9.7 ps at FF. The top level must time the production stepping with
+the ECO's views and SDC, not the base's.
 
 Runs behind the figures
 -----------------------
@@ -376,9 +374,7 @@ replaces one, the tables above are where its figures go.
 =========  ===========  ==============================================================
 run        commit       what it is
 =========  ===========  ==============================================================
-run 4      471b48e      sign-off run 4: ``make signoff`` on a clean checkout, SIGNOFF
-                        PASS on the base (runs/signoff-4.rst and runs/signoff.csv)
-route 3    1edbc00      the sign-off checks of slack, clocks, electrical rules,
-                        routing, placement and structure on route 3, whose DEF run 4
-                        rebuilt byte for byte (runs/route-3.rst)
+run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SIGNOFF
+                        PASS on the base and on the ECO, with every project check
+                        (runs/signoff-6.rst and runs/signoff.csv)
 =========  ===========  ==============================================================

@@ -23,6 +23,8 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `route-4`_            87935d4         GDS                 +22.6      0        --          1 track      0      23,756
 `signoff-5`_          4932f4d         sign-off            +31.0      0        +9.7        1 track      0      23,574
 `eco-1`_              4347fbf         ECO, partial        +25.7      0        +3.1        --           0      --
+`signoff-6`_          ffb4382         sign-off, base      +31.0      0        +9.7        1 track      0      23,574
+`signoff-6`_          ffb4382         sign-off, ECO       +31.0      0        +7.0        --           0      23,581
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -32,7 +34,10 @@ From route 1 on, timing is sign-off's on extracted parasitics, and overflow is
 that of the flow's own global route. Route 4 was not signed off, so its
 timing is the flow's final report, and its hold was not recorded. ECO 1
 applied the production ECO to the base of run 4 and ran every sign-off check
-on it in partial runs, with the ECO's 10 ps of hold uncertainty.
+on it in partial runs, with the ECO's 10 ps of hold uncertainty. Sign-off
+run 6 has a row for each database. The ECO's hold is with 10 ps of
+uncertainty, and its overflow is that of no global route, since only the
+changed nets were routed again.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -52,6 +57,7 @@ changes no layout and so has no row.
 .. _signoff-4: signoff-4.rst
 .. _route-4: route-4.rst
 .. _signoff-5: signoff-5.rst
+.. _signoff-6: signoff-6.rst
 .. _views-1: views-1.rst
 .. _eco-1: eco-1.rst
 
@@ -61,4 +67,5 @@ The picture is placement 1 after detailed placement, drawn from its DEF.
 
 .. image:: route.png
 
-The picture is the layout of sign-off run 5, drawn from its DEF.
+The picture is the base of sign-off runs 5 and 6, drawn from its DEF. The
+ECO adds 100 buffers to it and looks the same at this scale.

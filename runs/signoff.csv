@@ -13,3 +13,18 @@ slx,setup_slack_ns,0.031002
 slx,synth_cells,60568
 slx,timed_endpoints,58178
 slx,wire_length_um,571419
+slx_eco,bench_slice_cycles,7723
+slx_eco,cell_area_um2,10900.6
+slx_eco,core_area_um2,44044.2
+slx_eco,die_area_um2,44981.2
+slx_eco,eco_cells_changed,105
+slx_eco,excepted_endpoints,5134
+slx_eco,exceptions,30
+slx_eco,hold_slack_ns,0.006973
+slx_eco,max_delays_ns,1
+slx_eco,period_ns,1
+slx_eco,power_mw,171.645
+slx_eco,setup_slack_ns,0.031002
+slx_eco,synth_cells,60568
+slx_eco,timed_endpoints,58178
+slx_eco,wire_length_um,571469
