@@ -25,6 +25,8 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `eco-1`_              4347fbf         ECO, partial        +25.7      0        +3.1        --           0      --
 `signoff-6`_          ffb4382         sign-off, base      +31.0      0        +9.7        1 track      0      23,574
 `signoff-6`_          ffb4382         sign-off, ECO       +31.0      0        +7.0        --           0      23,581
+`release-1`_          ac86340         release, base       +31.0      0        +9.7        1 track      0      23,574
+`release-1`_          ac86340         release, ECO        +31.0      0        +7.0        --           0      23,581
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -37,7 +39,8 @@ applied the production ECO to the base of run 4 and ran every sign-off check
 on it in partial runs, with the ECO's 10 ps of hold uncertainty. Sign-off
 run 6 has a row for each database. The ECO's hold is with 10 ps of
 uncertainty, and its overflow is that of no global route, since only the
-changed nets were routed again.
+changed nets were routed again. The release runs repeat run 6's checks on
+its layouts with the release bars.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -58,6 +61,7 @@ changes no layout and so has no row.
 .. _route-4: route-4.rst
 .. _signoff-5: signoff-5.rst
 .. _signoff-6: signoff-6.rst
+.. _release-1: release-1.rst
 .. _views-1: views-1.rst
 .. _eco-1: eco-1.rst
 

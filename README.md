@@ -12,16 +12,16 @@ ASAP7 at 1.0 GHz, with about 60,600 standard cells and 20 SRAM macros.
 
 ![Routed layout](runs/route.png)
 
-**Status: the base and the production-stepping ECO are signed off.** One
-`make signoff` on a clean checkout of `ffb4382` built the base (the
-engineering samples' database) to GDS, the ECO on it and the hand-off views
-of both, and reached SIGNOFF PASS on each: 28 checks passed on the base and
-29 on the ECO, and the rest had nothing to judge (sign-off run 6,
-runs/signoff-6.rst). Every project check passed on both, and eqcheck proved
-both final netlists equal to the RTL. Only SIGNOFF PASS from the `signoff`
-command counts as signed off, and signoff/pending is empty. The release runs
-(`signoff run --release` on both configurations) follow on the commit that
-records run 6.
+**Release 1.0 is commit `ac86340`.** The base (the engineering samples'
+database) and the production-stepping ECO on it are both signed off. One
+`make signoff` on a clean checkout of `ffb4382` built the base to GDS, the ECO
+on it and the hand-off views of both, and reached SIGNOFF PASS on each, with
+every project check passed and eqcheck proving both final netlists equal to
+the RTL (sign-off run 6, runs/signoff-6.rst). `signoff run --release` then
+passed on both configurations at `ac86340`, which holds run 6's record
+(runs/release-1.rst). Later commits add only run records and a CI time. Only SIGNOFF
+PASS from the `signoff` command counts as signed off, and signoff/pending is
+empty.
 
 **RTL freeze.** The RTL (rtl/, models/ and design.json) is frozen at
 `1c29f64`, the last commit that changed it. The ECO changed no RTL and needs
