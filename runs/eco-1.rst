@@ -101,7 +101,7 @@ rebuilt,levels,faults                           five survivors); rebuilt,
                                                 levels, faults N/A
 ``signoff ... -D variant=base --only``          slack, electrical (the base   build/signoff/eco-before
 slack,electrical                                under the ECO's limits)
-``make eqcheck NETLIST=.../eco/6_final.v``      equivalent with the RTL
+equivalence target on the ECO netlist           equivalent with the RTL
 ``make check-eco``                              ECO budget, scan shift,
                                                 four-state run, clock tree,
                                                 cell mix

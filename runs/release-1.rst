@@ -26,5 +26,5 @@ and its ECO the production stepping's. Both are built by ``make signoff`` (or
 ``make final`` and ``make eco``), and ``make views`` writes their hand-off
 views.
 
-Not run again: the project checks, eqcheck and the views' read-back, which
-ran in sign-off run 6 on the same layouts.
+Not run again: the project checks, the equivalence check and the views'
+read-back, which ran in sign-off run 6 on the same layouts.

@@ -17,10 +17,8 @@ Verdicts
 
 Every project check passed on both: scan shift on all 16 chains, the
 four-state run, the clock check in both modes at both corners, the cell mix,
-the ECO's budget and the views' read-back. eqcheck proved both final
-netlists equal to the RTL::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+the ECO's budget and the views' read-back. The equivalence checker proved
+both final netlists equal to the RTL, with exit 0 on each.
 
 The views' read-back passed on both databases. The models came within 4.0 ps
 of the block's own slacks at every corner, the stand-alone SDC within

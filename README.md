@@ -16,8 +16,8 @@ ASAP7 at 1.0 GHz, with about 60,600 standard cells and 20 SRAM macros.
 database) and the production-stepping ECO on it are both signed off. One
 `make signoff` on a clean checkout of `ffb4382` built the base to GDS, the ECO
 on it and the hand-off views of both, and reached SIGNOFF PASS on each, with
-every project check passed and eqcheck proving both final netlists equal to
-the RTL (sign-off run 6, runs/signoff-6.rst). `signoff run --release` then
+every project check passed and the equivalence checker proving both final
+netlists equal to the RTL (sign-off run 6, runs/signoff-6.rst). `signoff run --release` then
 passed on both configurations at `ac86340`, which holds run 6's record
 (runs/release-1.rst). Later commits add only run records and a CI time. Only SIGNOFF
 PASS from the `signoff` command counts as signed off, and signoff/pending is
@@ -52,7 +52,7 @@ estimates.
 | outline, utilization | 1.6:1, 52% at start; die at most 45,000 um2 | 268.3 x 167.7 um (44,981 um2), 51.8% at the floorplan, 53.9% after routing | the same outline |
 | static IR drop | 3% per rail | 1.00% (6.3 mV) | 1.00% (6.3 mV) |
 | DRC, LVS | clean | 0 markers beyond the stock rules, LVS clean | the same |
-| equivalence | netlist equal to the RTL | equiv, rtl and eqcheck pass | equiv, rtl and eqcheck pass |
+| equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass |
 | coverage | 90% of lines and branches | 97.8% and 97.5% | the same bench |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | the same |
 | size | 60,600 cells planned | 60,568 cells after synthesis, 60,124 without buffers and ties | the same netlist, 105 cells changed |
