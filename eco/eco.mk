@@ -8,7 +8,7 @@ ECO_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(ECO_VARIANT)
 ECO_DIR = $(BUILD)/eco
 ECO_START_DEF = $(ECO_DIR)/start.def
 ECO_SDC = eco/slx_eco_flow.sdc
-ECO_INPUTS = eco/slx_eco.tcl $(ECO_SDC) eco/slx_eco_func.sdc eco/slx_eco_shift.sdc \
+ECO_INPUTS = eco/slx_eco.tcl flow/incremental.tcl $(ECO_SDC) eco/slx_eco_func.sdc eco/slx_eco_shift.sdc \
     constraints/slx_flow.sdc constraints/slx_func.sdc constraints/slx_shift.sdc
 
 .PHONY: eco eco-layout check-eco check-eco-case

@@ -62,32 +62,13 @@ define_process_corner -ext_model_index 0 X
 read_extraction $::env(RESULTS_DIR)/6_0_start.spef
 report_eco_figures before
 
-# Pins and their places, by signal net
-proc net_pins { block } {
-  set pins {}
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set places {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-        [[$inst getMaster] getName]]
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
+source $::env(FLOW_DIR)/incremental.tcl
 
 # Fill cells make way for new cells and come back after routing
 remove_fillers
 
 set pins_before [net_pins $block]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
+set masters_before [cell_masters $block]
 
 # Routing layers and capacity as in the flow's global route
 source $::env(FASTROUTE_TCL)
@@ -106,48 +87,22 @@ repair_timing -hold -hold_margin 2
 
 set added 0
 set resized 0
-set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters_before $name] } {
     incr added
-    continue
-  }
-  lassign [dict get $masters_before $name] master status
-  if { $master ne [[$inst getMaster] getName] } {
+  } elseif { [lindex [dict get $masters_before $name] 0] ne [[$inst getMaster] getName] } {
     incr resized
-  } elseif { $status eq "PLACED" } {
-    lappend held $inst
   }
 }
 set removed [expr { [dict size $masters_before] + $added - [llength [$block getInsts]] }]
 puts "ECO: $added cells added, $resized resized, $removed removed"
 
-# Only new and resized cells move in legalization
 if { $added || $resized } {
-  foreach inst $held {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changed [unchanged_cells $block $masters_before]
   check_placement -verbose
 }
-
-# Wires of the nets whose pins changed are taken off for the router
-set rerouted 0
-set pins_after [net_pins $block]
-dict for {name places} $pins_after {
-  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $places } {
-    continue
-  }
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [destroy_changed_wires $block $pins_before]
 global_route -end_incremental
 puts "ECO: $rerouted nets to route again"
 
