@@ -63,7 +63,7 @@ $(eval $(call pnr-stage,2_3_floorplan_tapcell,flow/tapcell.tcl))
 $(eval $(call pnr-stage,2_4_floorplan_pdn,flow/pdn.tcl flow/channels.tcl))
 $(eval $(call pnr-stage,3_1_place_gp_skip_io,flow/regions.tcl flow/channels.tcl flow/scan_stitch.tcl flow/scan_rules.tcl))
 $(eval $(call pnr-stage,4_1_cts,flow/cts.tcl flow/post_cts.tcl tools/cts_balance.tcl constraints/slx_flow.sdc constraints/slx_func.sdc))
-$(eval $(call pnr-stage,5_2_route,flow/post_route.tcl))
+$(eval $(call pnr-stage,5_2_route,flow/post_route.tcl flow/incremental.tcl))
 
 pnr-inputs: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_STAMPS)
 
