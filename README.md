@@ -19,7 +19,9 @@ on it and the hand-off views of both, and reached SIGNOFF PASS on each, with
 every project check passed and the equivalence checker proving both final
 netlists equal to the RTL (sign-off run 6, runs/signoff-6.rst). `signoff run --release` then
 passed on both configurations at `ac86340`, which holds run 6's record
-(runs/release-1.rst). Later commits add only run records and a CI time. Only SIGNOFF
+(runs/release-1.rst). Later commits add run records and a CI time, and
+share the incremental-repair procedures between the post-route step and the
+ECO, after which both rebuilt DEFs were byte for byte those of run 6. Only SIGNOFF
 PASS from the `signoff` command counts as signed off, and signoff/pending is
 empty.
 
