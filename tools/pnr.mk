@@ -6,6 +6,8 @@ OPENROAD ?= openroad
 
 PNR_NETLIST ?= $(BUILD)/synth/slx_top.v
 PNR_SDC ?= constraints/slx_func.sdc
+PNR_FLOW_SDC ?= constraints/slx_flow.sdc
+PNR_CONFIG ?= flow/config.mk
 PNR_VARIANT ?= base
 PNR_WORK ?= $(BUILD)/flow
 PNR_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(PNR_VARIANT)
@@ -23,11 +25,12 @@ PNR_CTS_BALANCE_TCL = $(abspath tools/cts_balance.tcl)
 # The netlist and constraints are copied in by the rules below, so the flow is
 # told never to remake its own synthesis outputs.
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(PNR_VARIANT) \
+    DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) FLOW_VARIANT=$(PNR_VARIANT) \
     WORK_HOME=$(abspath $(PNR_WORK)) OPENROAD_EXE=$(LAYPNR) \
     "CTS_ARGS=$(PNR_CTS_ARGS)" "SLX_CTS_BUILD_ARGS=$(PNR_CTS_BUILD_ARGS)" \
     SLX_CTS_BALANCE_TCL=$(PNR_CTS_BALANCE_TCL) \
     SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
+    SLX_FLOW_SDC_FILE=$(abspath $(PNR_FLOW_SDC)) \
     -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # Runs one of our scripts in the flow's setting: STAGE names the saved database
@@ -56,13 +59,13 @@ $(PNR_RESULTS)/.$(1).inputs: $(2)
 PNR_STAMPS += $(PNR_RESULTS)/.$(1).inputs
 endef
 
-$(eval $(call pnr-stage,1_synth,flow/config.mk tools/pnr.mk))
+$(eval $(call pnr-stage,1_synth,flow/config.mk $(PNR_CONFIG) tools/pnr.mk))
 $(eval $(call pnr-stage,2_1_floorplan,flow/scan_replace.tcl flow/scan_rules.tcl))
 $(eval $(call pnr-stage,2_2_floorplan_macro,flow/macros.tcl flow/pins.tcl))
 $(eval $(call pnr-stage,2_3_floorplan_tapcell,flow/tapcell.tcl))
 $(eval $(call pnr-stage,2_4_floorplan_pdn,flow/pdn.tcl flow/channels.tcl))
 $(eval $(call pnr-stage,3_1_place_gp_skip_io,flow/regions.tcl flow/channels.tcl flow/scan_stitch.tcl flow/scan_rules.tcl))
-$(eval $(call pnr-stage,4_1_cts,flow/cts.tcl flow/post_cts.tcl tools/cts_balance.tcl constraints/slx_flow.sdc constraints/slx_func.sdc))
+$(eval $(call pnr-stage,4_1_cts,flow/cts.tcl flow/post_cts.tcl tools/cts_balance.tcl constraints/slx_flow.sdc constraints/slx_func.sdc $(PNR_FLOW_SDC)))
 $(eval $(call pnr-stage,5_2_route,flow/post_route.tcl flow/incremental.tcl))
 
 pnr-inputs: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_STAMPS)
