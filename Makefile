@@ -12,6 +12,7 @@ include tools/ci.mk
 include scripts/checks.mk
 include scripts/docs.mk
 include eco/eco.mk
+include fast/fast.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -1,7 +1,11 @@
 # slx_top in functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# A speed grade sets its own core period before it sources this file.
+if {![info exists slx_core_period]} {
+    set slx_core_period 1000
+}
+create_clock -name clk_core -period $slx_core_period [get_ports clk_core]
 create_clock -name clk_disp -period 2500 [get_ports clk_disp]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
@@ -88,7 +92,7 @@ set_max_transition -clock_path 80 [all_clocks]
 # Both pins are asynchronous and enter only reset synchronizers. One core
 # period bounds the wire from each pin, so that the reset reaches every
 # synchronizer well within its minimum length.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_disp_n}]
+set_max_delay -ignore_clock_latency $slx_core_period -from [get_ports {rst_core_n rst_disp_n}]
 # No hold check on an asynchronous pin
 set_false_path -hold -from [get_ports {rst_core_n rst_disp_n}]
 
@@ -98,28 +102,28 @@ set_false_path -hold -from [get_ports {rst_core_n rst_disp_n}]
 # been stable for over a clk_disp period when the read mux selects it. One core
 # period keeps the path well inside that.
 set fifo_words [get_cells u_out.storage*]
-set_max_delay -ignore_clock_latency 1000 -from $fifo_words -to [get_clocks clk_disp]
+set_max_delay -ignore_clock_latency $slx_core_period -from $fifo_words -to [get_clocks clk_disp]
 # No hold check on words that are stable when read
 set_false_path -hold -from $fifo_words -to [get_clocks clk_disp]
 
 # FIFO pointers
 # Gray coded, so one bit changes a step and the synchronizer sees either the old
 # or the new pointer. One core period keeps the bits from skewing past a step.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells u_out.wr_gray*] -to [get_cells u_out.u_wr_gray_sync.first*]
+set_max_delay -ignore_clock_latency $slx_core_period -from [get_cells u_out.wr_gray*] -to [get_cells u_out.u_wr_gray_sync.first*]
 # No hold check into the write pointer's synchronizer
 set_false_path -hold -from [get_cells u_out.wr_gray*] -to [get_cells u_out.u_wr_gray_sync.first*]
 # Gray coded read pointer, bounded for the same reason
-set_max_delay -ignore_clock_latency 1000 -from [get_cells u_out.rd_gray*] -to [get_cells u_out.u_rd_gray_sync.first*]
+set_max_delay -ignore_clock_latency $slx_core_period -from [get_cells u_out.rd_gray*] -to [get_cells u_out.u_rd_gray_sync.first*]
 # No hold check into the read pointer's synchronizer
 set_false_path -hold -from [get_cells u_out.rd_gray*] -to [get_cells u_out.u_rd_gray_sync.first*]
 
 # FIFO reset acknowledgements
 # Each side's halted flag changes only at a FIFO reset and then holds until the
 # other side has seen it, so one core period is ample.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells u_out.wr_halted*] -to [get_cells u_out.u_wr_halted_sync.first*]
+set_max_delay -ignore_clock_latency $slx_core_period -from [get_cells u_out.wr_halted*] -to [get_cells u_out.u_wr_halted_sync.first*]
 # No hold check into the synchronizer of the write side's flag
 set_false_path -hold -from [get_cells u_out.wr_halted*] -to [get_cells u_out.u_wr_halted_sync.first*]
 # The read side's flag, bounded for the same reason
-set_max_delay -ignore_clock_latency 1000 -from [get_cells u_out.rd_halted*] -to [get_cells u_out.u_rd_halted_sync.first*]
+set_max_delay -ignore_clock_latency $slx_core_period -from [get_cells u_out.rd_halted*] -to [get_cells u_out.u_rd_halted_sync.first*]
 # No hold check into the synchronizer of the read side's flag
 set_false_path -hold -from [get_cells u_out.rd_halted*] -to [get_cells u_out.u_rd_halted_sync.first*]

@@ -1,0 +1,26 @@
+# 1.1 GHz speed grade: a flow variant of its own, from the base's netlist and outline
+
+FAST_VARIANT = fast
+FAST_SETTINGS = PNR_VARIANT=$(FAST_VARIANT) PNR_CONFIG=fast/config.mk \
+    PNR_SDC=fast/slx_fast_func.sdc PNR_FLOW_SDC=fast/slx_fast_flow.sdc
+FAST_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(FAST_VARIANT)
+FAST_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(FAST_VARIANT)
+FAST_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(FAST_VARIANT)
+
+.PHONY: fast fast-layout fast-place fast-route
+
+# The grade runs in a second make, so that the flow's results, reports and
+# logs all go to the variant's folders.
+fast:
+	$(MAKE) --no-print-directory $(FAST_SETTINGS) fast-layout
+
+fast-place fast-route:
+	$(MAKE) --no-print-directory $(FAST_SETTINGS) $(@:fast-%=%)
+
+fast-layout: pnr-inputs
+	$(PNR_MAKE) finish
+	$(call pnr-report,6_final,6_final.sdc)
+	PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$(PNR_REPORTS)/6_final.png FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
+	    > $(PNR_LOGS)/6_final_picture.log 2>&1
+	convert $(PNR_REPORTS)/6_final.png -colors 16 PNG8:$(PNR_REPORTS)/6_final_small.png

@@ -1,0 +1,8 @@
+# slx_top for the grade's layout flow: functional mode with the test pins free
+
+set slx_core_period 909
+source [file join [file dirname [info script]] .. constraints slx_flow.sdc]
+
+# Production rules, as in the grade's mode constraints
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 120 [current_design]

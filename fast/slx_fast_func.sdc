@@ -1,0 +1,11 @@
+# slx_top in functional mode for the 1.1 GHz speed grade (ps, fF)
+
+set slx_core_period 909
+source [file join [file dirname [info script]] .. constraints slx_func.sdc]
+
+# Production rules
+# The grade ships on the production stepping, so it takes the silicon
+# correlation of the production ECO: 10 ps of hold uncertainty and 120 ps on
+# data nets. The clock-path limit of 80 ps stays as it is.
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 120 [current_design]
