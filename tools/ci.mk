@@ -52,31 +52,35 @@ ci-floorplan:
 
 # Sign-off
 # make signoff builds the base from synthesis to GDS, the production ECO on
-# it and the hand-off views of both. It then runs every check of sign-off on
-# the base, the project's own checks and equivalence on its final netlist,
-# the same on the ECO, and the read-back of the views. Every step runs even
-# when an earlier one fails, and any failure fails the target. The floorplan
-# target comes first for its check report, which the cell check reads for
-# the starting utilization.
+# it, the 1.1 GHz speed grade beside it and the hand-off views of all three.
+# On each database it then runs every check of sign-off, the project's own
+# checks, equivalence on its final netlist and the pin order check, and last
+# the read-back of the views. Every step runs even when an earlier one fails,
+# and any failure fails the target. The floorplan target comes first for its
+# check report, which the cell check reads for the starting utilization.
+#
+# The recipe calls make through SIGNOFF_MAKE and never names $(MAKE) itself,
+# so that make -n prints it and does not start a run.
 SIGNOFF_DIR = $(BUILD)/signoff/slx
 SIGNOFF_ECO_DIR = $(BUILD)/signoff/slx_eco
+SIGNOFF_FAST_DIR = $(BUILD)/signoff/slx_fast
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_MAKE = $(CHECKS_MAKE)
 FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 
-.PHONY: signoff-run
+# $(call signoff-database,CONFIG,OUT,CHECK_TARGET,NETLIST,DEF,NAME)
+signoff-database = \
+    signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) || status=1; \
+    $(SIGNOFF_MAKE) -k $(3) || status=1; \
+    $(SIGNOFF_MAKE) eqcheck NETLIST=$(4) || status=1; \
+    $(SIGNOFF_MAKE) check-pin-order PIN_ORDER_DEF=$(5) DOCS_RUN=$(BUILD)/docs/$(6) || status=1
 
-signoff: floorplan final eco views
-	$(MAKE) --no-print-directory signoff-run
-
-signoff-run:
+signoff: floorplan final eco fast views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
-	    signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	    $(MAKE) --no-print-directory -k checks NETLIST=$(FINAL_NETLIST) || status=1; \
-	    $(MAKE) --no-print-directory eqcheck NETLIST=$(FINAL_NETLIST) || status=1; \
-	    signoff run signoff/slx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_DIR) || status=1; \
-	    $(MAKE) --no-print-directory -k check-eco || status=1; \
-	    $(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
-	    $(MAKE) --no-print-directory check-views || status=1; \
+	    $(call signoff-database,signoff/slx.toml,$(SIGNOFF_DIR),checks NETLIST=$(FINAL_NETLIST),$(FINAL_NETLIST),$(FINAL_DEF),base); \
+	    $(call signoff-database,signoff/slx_eco.toml,$(SIGNOFF_ECO_DIR),check-eco,$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.def,eco); \
+	    $(call signoff-database,signoff/slx_fast.toml,$(SIGNOFF_FAST_DIR),check-fast,$(FAST_RESULTS)/6_final.v,$(FAST_RESULTS)/6_final.def,fast); \
+	    $(SIGNOFF_MAKE) check-views || status=1; \
 	    exit $$status
