@@ -7,12 +7,13 @@ FAST_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(FAST_VARIANT)
 FAST_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(FAST_VARIANT)
 FAST_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(FAST_VARIANT)
 
-.PHONY: fast fast-layout fast-place fast-route
+.PHONY: fast fast-layout fast-place fast-route check-fast
 
 # The grade runs in a second make, so that the flow's results, reports and
-# logs all go to the variant's folders.
+# logs all go to the variant's folders. The floorplan target writes the
+# floorplan check report that the cell check reads.
 fast:
-	$(MAKE) --no-print-directory $(FAST_SETTINGS) fast-layout
+	$(MAKE) --no-print-directory $(FAST_SETTINGS) floorplan fast-layout
 
 fast-place fast-route:
 	$(MAKE) --no-print-directory $(FAST_SETTINGS) $(@:fast-%=%)
@@ -24,3 +25,12 @@ fast-layout: pnr-inputs
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 flow/picture.tcl \
 	    > $(PNR_LOGS)/6_final_picture.log 2>&1
 	convert $(PNR_REPORTS)/6_final.png -colors 16 PNG8:$(PNR_REPORTS)/6_final_small.png
+
+# Project checks on the grade
+# The grade has its own placement, scan chains and tree, so every check reads
+# the grade's results, and the clock check its constraints.
+check-fast:
+	$(CHECKS_MAKE) -k checks NETLIST=$(FAST_RESULTS)/6_final.v CHECKS_DIR=$(CHECKS_DIR)/fast \
+	    CHECK_RESULTS=$(FAST_RESULTS) CHECK_REPORTS=$(FAST_REPORTS) \
+	    CLOCKS_DEF=$(FAST_RESULTS)/6_final.def CLOCKS_SPEF=$(FAST_RESULTS)/6_final.spef \
+	    CLOCKS_SDC_PATTERN=fast/slx_fast_%.sdc
