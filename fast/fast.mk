@@ -34,3 +34,22 @@ check-fast:
 	    CHECK_RESULTS=$(FAST_RESULTS) CHECK_REPORTS=$(FAST_REPORTS) \
 	    CLOCKS_DEF=$(FAST_RESULTS)/6_final.def CLOCKS_SPEF=$(FAST_RESULTS)/6_final.spef \
 	    CLOCKS_SDC_PATTERN=fast/slx_fast_%.sdc
+
+# Setup slack by path class
+# make path-classes CLASSES_VARIANT=base times the released base under the
+# grade's constraints, and CLASSES_VARIANT=fast the grade itself.
+CLASSES_VARIANT ?= fast
+CLASSES_SDC ?= fast/slx_fast_func.sdc
+CLASSES_CORNER ?= ss
+CLASSES_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(CLASSES_VARIANT)
+CLASSES_REPORT = $(BUILD)/fast/classes/$(CLASSES_VARIANT)_$(CLASSES_CORNER).csv
+
+.PHONY: path-classes
+
+path-classes:
+	mkdir -p $(dir $(CLASSES_REPORT))
+	VIEWS_CORNER=$(CLASSES_CORNER) VIEWS_DEF=$(CLASSES_RESULTS)/6_final.def VIEWS_SPEF=$(CLASSES_RESULTS)/6_final.spef \
+	    CLASSES_SDC=$(CLASSES_SDC) CLASSES_REPORT=$(CLASSES_REPORT) CLASSES_SLACK_BOUND=150 FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_splash -exit -threads 4 scripts/path_classes.tcl > $(CLASSES_REPORT:.csv=.log) 2>&1 || { \
+	    tail -n 20 $(CLASSES_REPORT:.csv=.log); exit 1; }
+	cat $(CLASSES_REPORT)
