@@ -21,7 +21,7 @@ MACRO_MODELS := $(wildcard models/*.sv)
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: checks check-cases check-scan check-scan-case check-xprop check-xprop-case \
-        check-clocks check-clocks-case check-cells check-cells-case check-views check-views-case
+        check-clocks check-clocks-case check-cells check-cells-case check-views check-views-case shift-paths
 
 checks: check-scan check-xprop check-clocks check-cells
 
@@ -153,6 +153,22 @@ check-clocks-case:
 	    CLOCKS_DEF=$(CHECKS_DIR)/clocks-case/long_tree.def CLOCKS_SDC_PATTERN=tests/cases/clocks/long_tree.sdc \
 	    CLOCKS_ESTIMATE=1 CLOCKS_RUN=$(CHECKS_DIR)/clocks-case/run,check-clocks-case long_tree,\
 	    $(CHECKS_DIR)/clocks-case/make.log,^clocks: FAIL .*insertion delay)
+
+# Shift paths
+# A report without a limit, for the run records: the worst setup and hold
+# paths of each path group in shift mode, at one corner of the final layout.
+SHIFT_DEF ?= $(CHECK_RESULTS)/6_final.def
+SHIFT_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+SHIFT_CORNER ?= ss
+SHIFT_RUN ?= $(CHECKS_DIR)/shift
+
+shift-paths:
+	mkdir -p $(SHIFT_RUN)
+	@FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$(SHIFT_CORNER) VIEWS_DEF=$(SHIFT_DEF) VIEWS_SPEF=$(SHIFT_SPEF) \
+	    SHIFT_SDC=constraints/slx_shift.sdc SHIFT_REPORT=$(SHIFT_RUN)/paths_$(SHIFT_CORNER).rpt \
+	    $(OPENROAD) -no_splash -exit -threads 4 scripts/shift_paths.tcl > $(SHIFT_RUN)/paths_$(SHIFT_CORNER).log 2>&1 \
+	    || { tail -n 20 $(SHIFT_RUN)/paths_$(SHIFT_CORNER).log; exit 1; }
+	@grep -E '^(shift:|worst slack)' $(SHIFT_RUN)/paths_$(SHIFT_CORNER).log
 
 # Cell mix and utilization
 # The utilization is the figure that the floorplan check already judges at
