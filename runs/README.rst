@@ -27,6 +27,7 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `signoff-6`_          ffb4382         sign-off, ECO       +31.0      0        +7.0        --           0      23,581
 `release-1`_          ac86340         release, base       +31.0      0        +9.7        1 track      0      23,574
 `release-1`_          ac86340         release, ECO        +31.0      0        +7.0        --           0      23,581
+`shift-1`_            4932f4d         shift timing        +272.2     0        +11.9       --           --     --
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -41,6 +42,9 @@ run 6 has a row for each database. The ECO's hold is with 10 ps of
 uncertainty, and its overflow is that of no global route, since only the
 changed nets were routed again. The release runs repeat run 6's checks on
 its layouts with the release bars.
+Shift 1 times the base of run 5 in shift mode alone with our own script,
+so its WNS and hold are shift figures, and it compares them with a rebuild of
+run 4's layout.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -64,6 +68,7 @@ changes no layout and so has no row.
 .. _release-1: release-1.rst
 .. _views-1: views-1.rst
 .. _eco-1: eco-1.rst
+.. _shift-1: shift-1.rst
 
 .. image:: place.png
 
