@@ -53,3 +53,23 @@ path-classes:
 	    $(OPENROAD) -no_splash -exit -threads 4 scripts/path_classes.tcl > $(CLASSES_REPORT:.csv=.log) 2>&1 || { \
 	    tail -n 20 $(CLASSES_REPORT:.csv=.log); exit 1; }
 	cat $(CLASSES_REPORT)
+
+# Static IR drop with the macros at 1.1 GHz
+# The specification counts 6 mW a 256x64 macro and 3 mW a 128x64 macro, and
+# the grade's sign-off takes those figures. This run scales them by the clock,
+# to 6.6 and 3.3 mW, in a copy of the configuration under build/, and runs
+# only the power and IR checks.
+FAST_IR_DIR = $(BUILD)/fast/ir
+
+.PHONY: fast-ir-macros
+
+fast-ir-macros:
+	rm -rf $(FAST_IR_DIR)
+	mkdir -p $(FAST_IR_DIR)
+	sed -E -e 's/^(macro_mw\.fakeram_256x64 = )6\.0$$/\16.6/' -e 's/^(macro_mw\.fakeram7_128x64 = )3\.0$$/\13.3/' \
+	    signoff/slx.limits.toml > $(FAST_IR_DIR)/slx_macros.limits.toml
+	[ $$(grep -cE '^macro_mw\.(fakeram_256x64 = 6\.6|fakeram7_128x64 = 3\.3)$$' $(FAST_IR_DIR)/slx_macros.limits.toml) -eq 2 ] || { \
+	    echo "fast-ir-macros: the macro power lines were not found"; exit 1; }
+	sed 's|"signoff/slx.limits.toml"|"$(FAST_IR_DIR)/slx_macros.limits.toml"|' signoff/slx_fast.toml \
+	    > $(FAST_IR_DIR)/slx_fast_macros.toml
+	signoff run $(FAST_IR_DIR)/slx_fast_macros.toml -j $(SIGNOFF_JOBS) --only power,ir --out $(FAST_IR_DIR)/run
