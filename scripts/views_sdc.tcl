@@ -29,59 +29,92 @@ foreach clock [all_clocks] {
 # budget plus that arrival at an input and minus it at an output. Anything
 # else that still needs the helper stops the script, so a new use of it is
 # never copied half-translated.
-set input [open $source_sdc]
-set lines [split [string trimright [read $input] \n] \n]
-close $input
-
+#
+# A variant's constraints source the base files of the project, which are
+# copied in where they are sourced, so that the result needs no file of ours.
+# A file from outside the project is taken for the sign-off helper only if it
+# defines at_mean_arrival, and anything else sourced from outside stops the
+# script.
+set project [file normalize [file join [file dirname [info script]] ..]]
 set output {}
 set references {}
-set first 1
-foreach line $lines {
-  if { $first } {
+set helper_done 0
+
+proc translate { path nested } {
+  global arrival corner output references helper_done project source_sdc
+  set input [open $path]
+  set lines [split [string trimright [read $input] \n] \n]
+  close $input
+  set title [lindex $lines 0]
+  if { $nested } {
+    lappend output "# [string range $path [string length $project/] end]: [string trimleft $title {# }]"
+  } else {
+    lappend output $title
+    lappend output "# Written for the $corner corner by scripts/views_sdc.tcl from $source_sdc,"
+    lappend output "# with the project's files that it sources copied in"
+  }
+
+  foreach line [lrange $lines 1 end] {
+    if { [regexp {^\s*source\s+(.+?)\s*$} $line -> argument] } {
+      set script_path [list $path]
+      if { [catch { subst [string map [list {[info script]} $script_path] $argument] } sourced] } {
+        error "cannot resolve the file of '$line' in $path: $sourced"
+      }
+      set sourced [file normalize $sourced]
+      if { [string first $project/ $sourced] == 0 } {
+        translate $sourced 1
+        continue
+      }
+      set helper [open $sourced]
+      set text [read $helper]
+      close $helper
+      if { ![regexp {proc\s+at_mean_arrival\s} $text] } {
+        error "$path sources $sourced, which is outside the project and no sign-off helper"
+      }
+      if { !$helper_done } {
+        lappend output "# Each port delay below holds the clock's arrival at a reference register,"
+        lappend output "# the one nearest the mean arrival at $corner on the routed design. It is added"
+        lappend output "# at inputs and taken off at outputs, the late arrival with -max and the early"
+        lappend output "# one with -min (ps):"
+        dict for {name times} $arrival {
+          lappend output "#   $name: mean [dict get $times mean], early [dict get $times min],\
+            late [dict get $times max] at [dict get $times register]"
+        }
+        lappend output "set_propagated_clock \[all_clocks\]"
+        set helper_done 1
+      }
+      continue
+    }
+    if { [regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock] } {
+      if { ![dict exists $arrival $clock] } {
+        error "no clock $clock in $source_sdc"
+      }
+      dict set references $variable $clock
+      continue
+    }
+    while { [regexp {\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)} $line whole variable side budget] } {
+      if { ![dict exists $references $variable] } {
+        error "\$$variable is no clock reference: $line"
+      }
+      set clock [dict get $references $variable]
+      set time [dict get $arrival $clock $side]
+      if { [regexp {^\s*set_input_delay\s} $line] } {
+        set total [format %.1f [expr { $budget + $time }]]
+      } elseif { [regexp {^\s*set_output_delay\s} $line] } {
+        set total [format %.1f [expr { $budget - $time }]]
+      } else {
+        error "a clock reference outside a port delay: $line"
+      }
+      set line [string map [list $whole "-clock $clock -$side $total"] $line]
+    }
+    if { [regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|^\s*source\s|info\s+script} $line] } {
+      error "cannot write without the helper or the project's files: $line"
+    }
     lappend output $line
-    lappend output "# Written for the $corner corner by scripts/views_sdc.tcl from $source_sdc"
-    set first 0
-    continue
   }
-  if { [regexp {^\s*source\s} $line] } {
-    lappend output "# Each port delay below holds the clock's arrival at a reference register,"
-    lappend output "# the one nearest the mean arrival at $corner on the routed design. It is added"
-    lappend output "# at inputs and taken off at outputs, the late arrival with -max and the early"
-    lappend output "# one with -min (ps):"
-    dict for {name times} $arrival {
-      lappend output "#   $name: mean [dict get $times mean], early [dict get $times min],\
-        late [dict get $times max] at [dict get $times register]"
-    }
-    lappend output "set_propagated_clock \[all_clocks\]"
-    continue
-  }
-  if { [regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock] } {
-    if { ![dict exists $arrival $clock] } {
-      error "no clock $clock in $source_sdc"
-    }
-    dict set references $variable $clock
-    continue
-  }
-  while { [regexp {\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)} $line whole variable side budget] } {
-    if { ![dict exists $references $variable] } {
-      error "\$$variable is no clock reference: $line"
-    }
-    set clock [dict get $references $variable]
-    set time [dict get $arrival $clock $side]
-    if { [regexp {^\s*set_input_delay\s} $line] } {
-      set total [format %.1f [expr { $budget + $time }]]
-    } elseif { [regexp {^\s*set_output_delay\s} $line] } {
-      set total [format %.1f [expr { $budget - $time }]]
-    } else {
-      error "a clock reference outside a port delay: $line"
-    }
-    set line [string map [list $whole "-clock $clock -$side $total"] $line]
-  }
-  if { [regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|^\s*source\s} $line] } {
-    error "cannot write without the helper: $line"
-  }
-  lappend output $line
 }
+
+translate [file normalize $source_sdc] 0
 
 set file [open [views_env VIEWS_SDC_OUT] w]
 puts $file [join $output \n]
