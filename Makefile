@@ -5,6 +5,18 @@ BUILD ?= build
 
 all: place
 
+# Mode constraints of each variant, for its hand-off views and their check.
+# The variants' files source the base's, so those are listed as well.
+VIEWS_SDC_base_func ?= constraints/slx_func.sdc
+VIEWS_SDC_base_shift ?= constraints/slx_shift.sdc
+VIEWS_SDC_eco_func ?= eco/slx_eco_func.sdc
+VIEWS_SDC_eco_shift ?= eco/slx_eco_shift.sdc
+VIEWS_SDC_fast_func ?= fast/slx_fast_func.sdc
+VIEWS_SDC_fast_shift ?= fast/slx_fast_shift.sdc
+VIEWS_SDC_SOURCES ?= constraints/slx_func.sdc constraints/slx_shift.sdc
+# Margin of every model arc against the block, towards the pessimistic side
+VIEWS_MARGIN_PS ?= 5
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/views.mk

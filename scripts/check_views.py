@@ -258,19 +258,22 @@ def read_slacks(path):
     return slacks
 
 
+def port_group(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
 def compare_slacks(arguments):
+    """Fails where the other slack is larger by more than --above or smaller by more than --below."""
     try:
         reference = read_slacks(arguments.reference)
         other = read_slacks(arguments.other)
     except (OSError, ValueError) as error:
         return fail(f"cannot read the slacks: {error}")
     failures = 0
-    worst = {}
     compared = 0
+    worst = {}
+    groups = {}
     for name in sorted(set(reference) | set(other)):
-        if name in arguments.exempt:
-            print(f"views: {arguments.label}: {name} not compared")
-            continue
         if name not in reference or name not in other:
             failures += fail(f"{arguments.label}: port {name} is in one table only")
             continue
@@ -283,19 +286,32 @@ def compare_slacks(arguments):
                 continue
             compared += 1
             difference = second - first
-            if abs(difference) > abs(worst.get(check, ("", 0.0))[1]):
+            key = (port_group(name), reference[name][0], check)
+            low, high = groups.get(key, (difference, difference))
+            groups[key] = (min(low, difference), max(high, difference))
+            if difference > worst.get(check, ("", -math.inf))[1]:
                 worst[check] = (name, difference)
-            if abs(difference) > arguments.tolerance:
-                failures += 1
-                if failures <= 10:
-                    fail(f"{arguments.label}: {check} slack at {name} is {second:.1f} ps, "
-                         f"against {first:.1f} ({difference:+.1f})")
-    summary = ", ".join(f"{check} {name} {difference:+.1f} ps" for check, (name, difference) in sorted(worst.items()))
-    print(f"views: {arguments.label}: {compared} slacks compared, largest difference {summary or 'none'}")
+            if difference > arguments.above:
+                side = "optimistic"
+            elif -difference > arguments.below:
+                side = "pessimistic"
+            else:
+                continue
+            failures += 1
+            if failures <= 10:
+                fail(f"{arguments.label}: {check} slack at {name} is {second:.2f} ps, "
+                     f"against {first:.2f} ({difference:+.2f}, {side})")
+    summary = ", ".join(f"{check} {name} {difference:+.2f} ps" for check, (name, difference) in sorted(worst.items()))
+    print(f"views: {arguments.label}: {compared} slacks compared, largest excess {summary or 'none'}")
     if failures > 10:
         fail(f"{arguments.label}: {failures} ports or slacks off, the first 10 listed")
     if not compared:
         failures += fail(f"{arguments.label}: no slack compared")
+    if arguments.groups:
+        with open(arguments.groups, "w") as file:
+            file.write("group\tdirection\tcheck\tlowest\thighest\n")
+            for (group, direction, check), (low, high) in sorted(groups.items()):
+                file.write(f"{group}\t{direction}\t{check}\t{low:+.2f}\t{high:+.2f}\n")
     return failures
 
 
@@ -317,8 +333,9 @@ def main():
     slacks.add_argument("--reference", required=True)
     slacks.add_argument("--other", required=True)
     slacks.add_argument("--label", required=True)
-    slacks.add_argument("--tolerance", type=float, required=True)
-    slacks.add_argument("--exempt", nargs="*", default=[])
+    slacks.add_argument("--above", type=float, required=True)
+    slacks.add_argument("--below", type=float, required=True)
+    slacks.add_argument("--groups")
     arguments = parser.parse_args()
     if arguments.command == "pins":
         return 1 if check_pins(arguments) else 0

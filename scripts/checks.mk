@@ -189,24 +189,25 @@ check-cells-case:
 
 # Hand-off views
 # The LEF and every Liberty are read against the netlist's ports, and the
-# GDS's outline against the LEF. At each corner the model, in a wrapper, and
-# the block, as netlist and SPEF, are then timed in openroad under the
-# stand-alone constraints, and so is the block under the project's own
-# constraints, and their port slacks are compared.
-# Each session is a file target, so that the sub-make runs four at a time.
-VIEWS_VARIANTS ?= base eco
+# GDS's outline against the LEF. In each mode at each corner the model, in a
+# wrapper, and the block, as netlist and SPEF, are then timed in openroad
+# under the stand-alone constraints, and so is the block under the variant's
+# own constraints, and their port slacks are compared. The model fails where
+# its slack is larger than the block's by more than VIEWS_MODEL_OPTIMISM_PS,
+# in either check, and where it is smaller by more than
+# VIEWS_MODEL_PESSIMISM_PS.
+# Each session is a file target, so that the sub-make runs three at a time.
+VIEWS_VARIANTS ?= base eco fast
 VIEWS_CORNERS ?= ss tt ff
 VIEWS_MODES ?= func shift
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECK_RUN ?= $(CHECKS_DIR)/views
-VIEWS_MODEL_TOLERANCE_PS ?= 5
+VIEWS_CHECK_JOBS ?= 3
+VIEWS_MODEL_OPTIMISM_PS ?= 0
+VIEWS_MODEL_PESSIMISM_PS ?= 20
 # sign-off's helper and the view's writer may pick different reference
 # registers, about 1 ps apart in arrival
 VIEWS_SDC_TOLERANCE_PS ?= 2
-# The reset pins are bounded by set_max_delay -ignore_clock_latency, which a
-# Liberty setup arc can only hold against the clock edge, so the model's arc
-# differs from the block by the register's clock latency.
-VIEWS_MODEL_EXEMPT ?= rst_core_n rst_disp_n
 
 # $(VIEWS_CHECK_RUN)/VARIANT/ROLE_MODE_CORNER.tsv
 views-part = $(word $(1),$(subst _, ,$(notdir $(2))))
@@ -216,20 +217,22 @@ $(VIEWS_CHECK_RUN)/%.tsv:
 	corner=$(call views-part,3,$*); views=$(VIEWS_DIR)/$$variant; \
 	if [ $$role = model ]; then \
 	    design="VIEWS_NETLIST=$(@D)/wrapper.v VIEWS_TOP=slx_view VIEWS_LEFS=$$views/slx_top.lef \
-	        VIEWS_LIBS=$$views/slx_top_$$corner.lib"; \
+	        VIEWS_LIBS=$$views/slx_top_$${mode}_$$corner.lib"; \
 	else \
 	    design="VIEWS_NETLIST=$$views/slx_top.v VIEWS_TOP=slx_top VIEWS_SPEF=$$views/slx_top_$$corner.spef"; \
 	fi; \
-	if [ $$role = source ]; then sdc=constraints/slx_$$mode.sdc; else sdc=$$views/slx_$${mode}_$$corner.sdc; fi; \
-	env FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$$corner $$design VIEWS_CHECK_ROLE=$$role VIEWS_CHECK_SDC=$$sdc \
+	if [ $$role = source ]; then sdc=$(VIEWS_SDC_$(patsubst %/,%,$(dir $*))_$(call views-part,2,$*)); \
+	else sdc=$$views/slx_$${mode}_$$corner.sdc; fi; \
+	constants=$$(sed -n 's/^set_case_analysis [01] \[get_ports \([^]]*\)\]$$/\1/p' $$views/slx_$${mode}_$$corner.sdc); \
+	env FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$$corner $$design VIEWS_CHECK_ROLE=$$role VIEWS_CHECK_MODE=$$mode \
+	    VIEWS_CHECK_SDC=$$sdc VIEWS_CHECK_CONSTANTS="$$constants" \
 	    VIEWS_CHECK_OUT=$@ timeout 900 $(OPENROAD) -no_splash -exit -threads 1 scripts/check_views.tcl \
 	    > $(@:.tsv=.log) 2>&1; status=$$?; \
 	grep '^views:' $(@:.tsv=.log) || tail -n 20 $(@:.tsv=.log); \
 	[ $$status -eq 0 ] && [ -s $@ ] || { rm -f $@; exit 1; }
 
 views-sessions = $(foreach variant,$(VIEWS_VARIANTS),$(foreach corner,$(VIEWS_CORNERS),\
-    $(VIEWS_CHECK_RUN)/$(variant)/model_func_$(corner).tsv \
-    $(foreach mode,$(VIEWS_MODES),$(foreach role,block source,\
+    $(foreach mode,$(VIEWS_MODES),$(foreach role,model block source,\
         $(VIEWS_CHECK_RUN)/$(variant)/$(role)_$(mode)_$(corner).tsv))))
 
 check-views:
@@ -237,7 +240,7 @@ check-views:
 	@status=0; for variant in $(VIEWS_VARIANTS); do \
 	    views=$(VIEWS_DIR)/$$variant; run=$(VIEWS_CHECK_RUN)/$$variant; mkdir -p $$run; \
 	    python3 scripts/check_views.py pins --netlist $$views/slx_top.v --lef $$views/slx_top.lef --gds $$views/slx_top.gds \
-	        --liberty $(VIEWS_CORNERS:%=$$views/slx_top_%.lib) || status=1; \
+	        --liberty $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$$views/slx_top_$(mode)_%.lib)) || status=1; \
 	    for sdc in $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$$views/slx_$(mode)_%.sdc)); do \
 	        if [ ! -s $$sdc ]; then echo "views: FAIL no $$sdc"; status=1; \
 	        elif grep -nE '^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival' $$sdc; then \
@@ -245,18 +248,17 @@ check-views:
 	    done; \
 	    python3 scripts/check_views.py wrapper --netlist $$views/slx_top.v --out $$run/wrapper.v || status=1; \
 	done; \
-	$(CHECKS_MAKE) -j 4 $(views-sessions) || status=1; \
-	for variant in $(VIEWS_VARIANTS); do for corner in $(VIEWS_CORNERS); do \
+	$(CHECKS_MAKE) -j $(VIEWS_CHECK_JOBS) $(views-sessions) || status=1; \
+	for variant in $(VIEWS_VARIANTS); do for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    run=$(VIEWS_CHECK_RUN)/$$variant; \
-	    python3 scripts/check_views.py slacks --label "$$variant func $$corner, model against block" \
-	        --reference $$run/block_func_$$corner.tsv --other $$run/model_func_$$corner.tsv \
-	        --tolerance $(VIEWS_MODEL_TOLERANCE_PS) --exempt $(VIEWS_MODEL_EXEMPT) || status=1; \
-	    for mode in $(VIEWS_MODES); do \
-	        python3 scripts/check_views.py slacks --label "$$variant $$mode $$corner, view SDC against own" \
-	            --reference $$run/source_$${mode}_$$corner.tsv --other $$run/block_$${mode}_$$corner.tsv \
-	            --tolerance $(VIEWS_SDC_TOLERANCE_PS) || status=1; \
-	    done; \
-	done; done; \
+	    python3 scripts/check_views.py slacks --label "$$variant $$mode $$corner, model against block" \
+	        --reference $$run/block_$${mode}_$$corner.tsv --other $$run/model_$${mode}_$$corner.tsv \
+	        --above $(VIEWS_MODEL_OPTIMISM_PS) --below $(VIEWS_MODEL_PESSIMISM_PS) \
+	        --groups $$run/groups_model_$${mode}_$$corner.tsv || status=1; \
+	    python3 scripts/check_views.py slacks --label "$$variant $$mode $$corner, view SDC against own" \
+	        --reference $$run/source_$${mode}_$$corner.tsv --other $$run/block_$${mode}_$$corner.tsv \
+	        --above $(VIEWS_SDC_TOLERANCE_PS) --below $(VIEWS_SDC_TOLERANCE_PS) || status=1; \
+	done; done; done; \
 	if [ $$status -eq 0 ]; then echo "views: $(VIEWS_VARIANTS) passed"; else echo "views: FAIL"; fi; \
 	exit $$status
 
@@ -265,6 +267,11 @@ check-views-case:
 	@$(call expect-failure,python3 scripts/check_views.py pins --netlist tests/cases/views/narrow_bus.v \
 	    --lef tests/cases/views/narrow_bus.lef --liberty tests/cases/views/narrow_bus.lib,\
 	    check-views-case narrow_bus,$(CHECKS_DIR)/views-case/narrow_bus.log,^views: FAIL .*port data is input of width 3)
-	@$(call expect-failure,python3 scripts/check_views.py slacks --label late_output --tolerance $(VIEWS_MODEL_TOLERANCE_PS) \
+	@$(call expect-failure,python3 scripts/check_views.py slacks --label late_output \
+	    --above $(VIEWS_MODEL_OPTIMISM_PS) --below $(VIEWS_MODEL_PESSIMISM_PS) \
 	    --reference tests/cases/views/late_output_block.tsv --other tests/cases/views/late_output_model.tsv,\
 	    check-views-case late_output,$(CHECKS_DIR)/views-case/late_output.log,^views: FAIL .*slack at ready)
+	@$(call expect-failure,python3 scripts/check_views.py slacks --label optimistic_hold \
+	    --above $(VIEWS_MODEL_OPTIMISM_PS) --below $(VIEWS_MODEL_PESSIMISM_PS) \
+	    --reference tests/cases/views/optimistic_hold_block.tsv --other tests/cases/views/optimistic_hold_model.tsv,\
+	    check-views-case optimistic_hold,$(CHECKS_DIR)/views-case/optimistic_hold.log,^views: FAIL .*hold slack at s_axis_tdata\[51\] .*optimistic)
