@@ -23,8 +23,10 @@ target                    measures                                    on        
 ``check-eco``             hold buffers' share of the cell area        ECO DEF              10%
 ``check-views``           LEF, Liberty and GDS ports against the      hand-off views       every port, name, direction and width
                           netlist
-``check-views``           view SDC and model slacks against the       hand-off views       2 ps for the SDC, 5 ps for the model
-                          block's own timing
+``check-views``           view SDC slacks against the variant's own   hand-off views       2 ps either way
+                          constraints
+``check-views``           model slacks against the block's, both      hand-off views       never larger, at most 20 ps smaller
+                          modes, every corner
 ``check-pin-order``       committed pin order table                   final DEF            equal to a fresh one
 ========================  ==========================================  ===================  ===============================================
 
@@ -119,6 +121,36 @@ over the core). Its verdict is read from that report rather than computed a
 second time, so both checks always agree, and a missing report fails. The
 report is written by ``make floorplan``, which ``make signoff`` runs first.
 
+Hand-off views
+--------------
+
+The read-back times each variant's views in openroad, in both modes at the
+three corners. The model sits as one instance in a wrapper netlist, under
+the stand-alone constraints without the lines on inner cells, and its
+instance gets a derate of 1.0, because its arcs hold the block's derates
+already. The block is timed as its netlist and SPEF under the same
+constraints, and again under the variant's own constraints with the tree
+built. Ports that the mode holds constant (test_mode, scan_en) are left out.
+
+A model stands in for the block at the top, so it must never be optimistic.
+The check fails where the model's setup or hold slack at a port is larger
+than the block's by any amount (``VIEWS_MODEL_OPTIMISM_PS``, 0 ps), and where
+it is smaller by more than 20 ps (``VIEWS_MODEL_PESSIMISM_PS``), which would
+point to a lost clock latency or a derate counted twice. For example, a model
+hold slack of 42.1 ps at s_axis_tdata[51] against the block's 40.8 ps fails,
+and 38.0 ps passes. The stand-alone SDC must give the same slacks as the
+variant's own constraints within 2 ps either way. Each comparison writes the
+lowest and highest difference of every port group to
+``groups_model_MODE_CORNER.tsv`` beside its tables.
+
+In shift mode test_mode holds every clock gate open, and the timer then
+passes no edge through the gate, so the registers behind the pose, mapper
+and tracker gates go untimed. Under the mode's own constraints only 161 of
+the 243 ports were timed in views 2 (see the run record Views 2). The check
+lifts the case analysis on test_mode in the block, as the clock check does,
+and 240 are then timed. The model's writer
+passes edges through the open gates by itself.
+
 Bad inputs
 ----------
 
@@ -140,7 +172,8 @@ target                      planted fault
 ``check-eco-case``          a small ECO DEF that adds and resizes more than 2% of its
                             base's instances
 ``check-views-case``        a netlist with a bus narrowed and turned round against its LEF
-                            and Liberty, and a model output 12 ps off the block's
+                            and Liberty, a model output 12 ps off the block's, and a model
+                            1.3 ps optimistic for hold at one stream input
 ``check-pin-order-case``    DEFs with a pin without placement, a pin without layer, and no
                             PINS section
 ==========================  ===============================================================

@@ -14,31 +14,54 @@ and respect around the block.
 Two databases are handed over. The base is the one that engineering samples
 tape out on, and the production-stepping ECO is a script on the routed base
 that signs off against tighter hold and slew rules (see `Base and ECO
-databases`_). Unless a figure is marked otherwise, it was measured on the
-base, and the table in `Runs behind the figures`_ says which run made it.
+databases`_). A third, the 1.1 GHz speed grade (fast), is a layout of its own
+from the base's netlist and outline under the production rules, and gets its
+views in the same way once its database exists. Unless a figure is marked
+otherwise, it was measured on the base, and the table in `Runs behind the
+figures`_ says which run made it.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both databases, into ``build/views/base/``
-and ``build/views/eco/``:
+``make views`` builds the views of every variant, into ``build/views/base/``,
+``build/views/eco/`` and ``build/views/fast/``, and ``make views-base`` (or
+``views-eco``, ``views-fast``) builds those of one:
 
 =========  =============================================================
 view       contents
 =========  =============================================================
 GDS        the merged layout
 LEF        the abstract, with pins and obstructions
-Liberty    timing models at the SS, TT and FF corners
+Liberty    timing models of func and shift at the SS, TT and FF corners
+           (``slx_top_func_ss.lib`` and so on)
 netlist    the final Verilog netlist
 SPEF       extracted parasitics, one file per corner
-SDC        stand-alone constraints, one file per mode (func and shift)
+SDC        stand-alone constraints of func and shift at each corner
+           (``slx_func_ss.sdc`` and so on)
 =========  =============================================================
+
+Each variant's SDC and models come from its own mode constraints, which the
+make variables ``VIEWS_SDC_VARIANT_MODE`` name:
+
+=======  ===========================  =============================
+variant  func                         shift
+=======  ===========================  =============================
+base     constraints/slx_func.sdc     constraints/slx_shift.sdc
+eco      eco/slx_eco_func.sdc         eco/slx_eco_shift.sdc
+fast     fast/slx_fast_func.sdc       fast/slx_fast_shift.sdc
+=======  ===========================  =============================
+
+The ECO's and the grade's files source the base's. The stand-alone SDC has
+those files copied in, and the port budgets, which the project's constraints
+count from the mean clock arrival through the sign-off helper, written as
+plain numbers for the corner. It reads in any timer without a file of ours.
 
 The pin order for the top level is the table "Pin order of slx_top" in
 ``doc/pin_order.rst``. It is generated from the routed DEF by ``make
 pin-order``, and ``make check-pin-order`` fails when the committed table no
-longer matches the DEF. Both databases must share that table, and running the
-check on the ECO's DEF (``PIN_ORDER_DEF=...``) shows that they do. The tools
+longer matches the DEF. Every database must share that table. Running the
+check on the ECO's DEF (``PIN_ORDER_DEF=...``) shows that the ECO does, and
+the grade's DEF must be checked in the same way. The tools
 behind synthesis, the router and the simulator are listed in
 tools/README.rst.
 
@@ -280,23 +303,79 @@ signal pins reach the west and east edges on M4, and the M7 straps end
 Timing models
 -------------
 
-The Liberty models are written from the routed and extracted block, one corner
-a session, in functional mode. Their setup and hold arcs hold the block's own
-5% derates, but their clock-to-output arcs are nominal, so the top level must
-derate the block's instance by 5% like its own cells. Read back that way, the
-model stays within 4 ps of the block's own timing at every port and corner
-(sign-off run 6, on both databases). The model is slightly pessimistic for
-setup and up to 3.3 ps optimistic for hold at the stream inputs, so the top
-level should keep 3.3 ps of hold margin at s_axis_tdata.
+The Liberty models are written from the routed and extracted block, one for
+each mode and corner, under the variant's stand-alone constraints without
+their driving cells. Every arc holds the on-chip variation of the mode's
+constraints (5% early and late on cells and nets, 10% on the macros):
 
-The reset pins are bounded inside the block by a maximum delay that ignores
-the clock latency. A model can only keep that as a setup arc to the clock,
-which is 42 to 67 ps optimistic, so the top level must bound rst_core_n and
-rst_disp_n with its own maximum delay of 1 ns from the pin. The models cover
-no shift mode, and the top level times shift with the netlist, the SPEF and
-the shift SDC. The platform's extraction rules hold one set of resistance and
-capacitance, so the three SPEF files are the same extraction, and the corners
-differ only in the cells' Liberty.
+===============  =============================================================
+arcs             how they hold the derates
+===============  =============================================================
+setup, hold      the writer times them with the derates, the macros' included
+clock-to-output  each arc comes as a late copy and an early copy (the timing
+                 group with an ``sdf_cond``), which the writer leaves nominal,
+                 so the late copy is scaled by 1.05 and the early one by 0.95
+clock tree       the max path is scaled by 1.05 and the min path by 0.95
+===============  =============================================================
+
+No port path passes through a macro, and the model script stops if one
+does, because such an arc would need the macros' 10%. On top of the derates,
+every setup and hold arc is made 5 ps longer, every late delay 5 ps longer
+and every early delay 5 ps shorter (``VIEWS_MARGIN_PS``). A Liberty pin has
+a lumped capacitance where the block has an RC net, and the top interpolates
+between the tables' index points, so without the margin the models came out
+up to 3.3 ps optimistic for hold at the stream inputs and 0.1 ps for setup
+at pose_data (views 2). The clock tree arcs get no margin, because the top
+balances its tree to them.
+
+Because the arcs carry the derates, the top level must not derate the
+block's instance again. Its cell derate is set to 1.0 on the instance, for
+example::
+
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_slx]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_slx]
+
+A top that leaves the instance under its own 5% only times the block more
+pessimistically.
+
+The reset pins are bounded inside the block by a maximum delay of one core
+period that ignores the clock latency. The writer keeps that bound as a
+setup arc to each clock and takes the register's clock latency off it, which
+made the release models 42 to 67 ps optimistic there. The model script adds
+back the latest early arrival of the clock at any of its flops (231.2 ps for
+clk_core and 58.9 ps for clk_disp at SS on the base, views 2), so each arc
+is at least as long as the block's own path. The top can then time the pins
+against the clock or bound them with its own maximum delay of 1 ns.
+
+The shift models let the top level time scan without the flat netlist. Like
+the shift constraints, they hold test_mode and scan_en at 1, and they carry
+the scan_in setup and hold arcs, the scan_out clock-to-output arcs and the
+functional ports under the shift budgets. test_mode and scan_en have no arcs
+in either mode, because the block's constraints hold them constant, so the
+top must hold them with the same case analysis.
+
+The read-back times each model against the block's netlist and SPEF under
+the same stand-alone constraints. Model slack minus block slack, over every
+timed port and the three corners, in ps:
+
+=======  =====  =============  ============  =======
+variant  mode   setup          hold          run
+=======  =====  =============  ============  =======
+base     func   -14.1 to -4.9  -5.9 to -1.7  views 2
+base     shift  -18.0 to -4.9  -5.9 to -1.7  views 2
+eco      func   -14.1 to -4.9  -5.9 to -1.7  views 2
+eco      shift  -18.0 to -4.9  -5.9 to -1.7  views 2
+=======  =====  =============  ============  =======
+
+No model slack is larger than the block's, so the models are pessimistic at
+every port, in both checks, at every corner. The largest differences are at
+the reset pins, where the added clock arrival is that of the latest flop,
+not of the synchronizer. The grade's models have not been read back, because
+its database did not exist at views 2.
+
+The platform's extraction rules hold one set of resistance and capacitance,
+so the three SPEF files are the same extraction, and the corners differ only
+in the cells' Liberty.
 
 SRAM timing on typical-only views
 ---------------------------------
@@ -377,4 +456,6 @@ run        commit       what it is
 run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SIGNOFF
                         PASS on the base and on the ECO, with every project check
                         (runs/signoff-6.rst and runs/signoff.csv)
+views 2    6861438      ``make views-base views-eco`` and ``make check-views`` on the
+                        base and the ECO, models of both modes (runs/views-2.rst)
 =========  ===========  ==============================================================

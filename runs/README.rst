@@ -52,8 +52,9 @@ Sign-off run 2 repeats run 1 on the same layout with ``--record`` and wrote
 runs/signoff.csv. It used the bench of 9e5ad00, because the bench of 1c29f64
 took about 26 minutes to build, and gave the same figures and verdicts. The
 bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
-The hand-off views of route 3 were written and read back in `views-1`_, which
-changes no layout and so has no row.
+The hand-off views of route 3 were written and read back in `views-1`_, and
+those of sign-off run 6's base and of the ECO on it, with models of both
+modes, in `views-2`_. Neither changes a layout, so neither has a row.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -67,6 +68,7 @@ changes no layout and so has no row.
 .. _signoff-6: signoff-6.rst
 .. _release-1: release-1.rst
 .. _views-1: views-1.rst
+.. _views-2: views-2.rst
 .. _eco-1: eco-1.rst
 .. _shift-1: shift-1.rst
 
