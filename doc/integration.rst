@@ -15,8 +15,8 @@ Two databases are handed over. The base is the one that engineering samples
 tape out on, and the production-stepping ECO is a script on the routed base
 that signs off against tighter hold and slew rules (see `Base and ECO
 databases`_). A third, the 1.1 GHz speed grade (fast), is a layout of its own
-from the base's netlist and outline under the production rules, and gets its
-views in the same way once its database exists. Unless a figure is marked
+from the base's netlist and outline under the production rules, and its views
+are built in the same way. It has not been signed off. Unless a figure is marked
 otherwise, it was measured on the base, and the table in `Runs behind the
 figures`_ says which run made it.
 
@@ -358,20 +358,22 @@ The read-back times each model against the block's netlist and SPEF under
 the same stand-alone constraints. Model slack minus block slack, over every
 timed port and the three corners, in ps:
 
-=======  =====  =============  ============  =======
-variant  mode   setup          hold          run
-=======  =====  =============  ============  =======
-base     func   -14.1 to -4.9  -5.9 to -1.7  views 2
-base     shift  -18.0 to -4.9  -5.9 to -1.7  views 2
-eco      func   -14.1 to -4.9  -5.9 to -1.7  views 2
-eco      shift  -18.0 to -4.9  -5.9 to -1.7  views 2
-=======  =====  =============  ============  =======
+=======  =====  =============  =============  =======
+variant  mode   setup          hold           run
+=======  =====  =============  =============  =======
+base     func   -14.1 to -4.9  -5.9 to -1.7   views 2
+base     shift  -18.0 to -4.9  -5.9 to -1.7   views 2
+eco      func   -14.1 to -4.9  -5.9 to -1.7   views 2
+eco      shift  -18.0 to -4.9  -5.9 to -1.7   views 2
+fast     func   -11.7 to -4.3  -11.3 to -3.2  views 2
+fast     shift  -18.5 to -4.3  -11.3 to -2.9  views 2
+=======  =====  =============  =============  =======
 
 No model slack is larger than the block's, so the models are pessimistic at
 every port, in both checks, at every corner. The largest differences are at
 the reset pins, where the added clock arrival is that of the latest flop,
-not of the synchronizer. The grade's models have not been read back, because
-its database did not exist at views 2.
+not of the synchronizer. The grade's database had no sign-off run behind it
+when its views were read back.
 
 The platform's extraction rules hold one set of resistance and capacitance,
 so the three SPEF files are the same extraction, and the corners differ only
@@ -456,6 +458,6 @@ run        commit       what it is
 run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SIGNOFF
                         PASS on the base and on the ECO, with every project check
                         (runs/signoff-6.rst and runs/signoff.csv)
-views 2    6861438      ``make views-base views-eco`` and ``make check-views`` on the
-                        base and the ECO, models of both modes (runs/views-2.rst)
+views 2    6861438,     ``make views`` and ``make check-views`` on the base, the ECO
+           5530ea5      and the grade, models of both modes (runs/views-2.rst)
 =========  ===========  ==============================================================

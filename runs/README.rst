@@ -53,8 +53,8 @@ runs/signoff.csv. It used the bench of 9e5ad00, because the bench of 1c29f64
 took about 26 minutes to build, and gave the same figures and verdicts. The
 bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
 The hand-off views of route 3 were written and read back in `views-1`_, and
-those of sign-off run 6's base and of the ECO on it, with models of both
-modes, in `views-2`_. Neither changes a layout, so neither has a row.
+those of sign-off run 6's base, of the ECO on it and of the 1.1 GHz grade,
+with models of both modes, in `views-2`_. Neither changes a layout, so neither has a row.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst

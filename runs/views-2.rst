@@ -6,7 +6,8 @@ had nominal clock-to-output arcs, so the top had to derate the block's
 instance by 5%. They were 42 to 67 ps optimistic at the reset pins and up to
 3.3 ps optimistic for hold at the stream inputs, and they covered functional
 mode only. This run closes those points and builds the views of each variant
-from its own mode constraints. The changes are in faaa133 (the stand-alone
+from its own mode constraints, for the base, the ECO and the 1.1 GHz grade.
+The changes are in faaa133 (the stand-alone
 SDC copies in the project files that a variant's constraints source),
 da5fc9b (models and read-back) and 6861438 (the make rules).
 
@@ -27,6 +28,16 @@ command                                                        wall time
 ``make check-views-case``                                      1 s
 =============================================================  ==========
 
+The grade's database appeared during the run, and at 5530ea5 its views were
+built and read back as well (DEF md5 812be48bff8513a2ca3d4c48512650e9):
+
+=============================================================  ==========
+command                                                        wall time
+=============================================================  ==========
+``make views-fast`` (every view, from an empty folder)         2 min 54 s
+``make check-views VIEWS_VARIANTS=fast``                       5 min 2 s
+=============================================================  ==========
+
 ``VIEWS_FLOW`` named the folder of the two databases on each command line.
 The read-back passed on both variants. Its lines for the models at SS, where
 "largest excess" is the model slack minus the block's at the port where that
@@ -37,6 +48,12 @@ difference is largest::
     views: eco func ss, model against block: 412 slacks compared, largest excess hold s_axis_tdata[51] -1.68 ps, setup pose_data[14] -4.89 ps
     views: eco shift ss, model against block: 476 slacks compared, largest excess hold s_axis_tdata[51] -1.68 ps, setup pose_data[14] -4.89 ps
     views: base eco passed
+
+and for the grade::
+
+    views: fast func ss, model against block: 412 slacks compared, largest excess hold s_axis_tdata[36] -3.25 ps, setup s_axis_tdata[59] -4.86 ps
+    views: fast shift ss, model against block: 476 slacks compared, largest excess hold s_axis_tdata[36] -3.25 ps, setup s_axis_tdata[59] -4.86 ps
+    views: fast passed
 
 The three cases of ``check-views-case`` failed on their planted faults, the
 new one with::
@@ -148,11 +165,13 @@ s_axis_tready  hold   -0.1 to -0.1    -5.1 to -5.1    0.0 to 0.0      -5.0 to -5
 =============  =====  ==============  ==============  ==============  ==============  ==============  ==============
 
 Every variant, mode and corner of this run, lowest to highest over all
-timed ports. The ECO's differences are within 0.01 ps of the base's:
+timed ports. The ECO's differences are within 0.01 ps of the base's. The
+grade's widest hold difference is at pose_ready (-11.3 ps at SS), and its
+reset arcs hold 243.7 ps of clk_core and 57.1 ps of clk_disp at SS:
 
-=======  =====  ======  =============  ============
+=======  =====  ======  =============  =============
 variant  mode   corner  setup          hold
-=======  =====  ======  =============  ============
+=======  =====  ======  =============  =============
 base     func   SS      -11.4 to -4.9  -5.8 to -1.7
 base     func   TT      -13.0 to -5.0  -5.9 to -1.9
 base     func   FF      -14.1 to -4.9  -5.9 to -2.2
@@ -165,16 +184,22 @@ eco      func   FF      -14.1 to -4.9  -5.9 to -2.2
 eco      shift  SS      -18.0 to -4.9  -5.8 to -1.7
 eco      shift  TT      -14.0 to -5.0  -5.9 to -1.9
 eco      shift  FF      -15.7 to -4.9  -5.9 to -2.2
-=======  =====  ======  =============  ============
+fast     func   SS      -11.7 to -4.9  -11.3 to -3.2
+fast     func   TT      -10.5 to -4.8  -9.0 to -3.5
+fast     func   FF      -10.8 to -4.3  -6.2 to -3.7
+fast     shift  SS      -18.5 to -4.9  -11.3 to -3.2
+fast     shift  TT      -16.1 to -4.8  -9.0 to -3.3
+fast     shift  FF      -14.8 to -4.3  -6.2 to -2.9
+=======  =====  ======  =============  =============
 
 Not run
 -------
 
-The fast database did not exist yet, so no view of the speed grade was
-built or read back. Sign-off was not run, and the views were not compared
-with what sign-off's own timer reports. ``make signoff`` builds the base and
-the ECO but not the grade, while ``make views`` now builds all three
-variants, so it needs the grade's database, or ``VIEWS_VARIANTS="base eco"``,
-until sign-off builds the grade as well. Pin capacitance, slew limits and the
-clock tree arcs of the models were not compared with the block, and the
-reset pins' arcs were compared only through each pin's worst slack.
+Sign-off was not run, on any variant, and the views were not compared with
+what sign-off's own timer reports. The grade's database had no sign-off run
+behind it. ``make signoff`` builds the base and the ECO but not the grade,
+while ``make views`` now builds all three variants, so it needs the grade's
+database, or ``VIEWS_VARIANTS="base eco"``, until sign-off builds the grade
+as well. Pin capacitance, slew limits and the clock tree arcs of the models
+were not compared with the block, and the reset pins' arcs were compared
+only through each pin's worst slack.
