@@ -15,25 +15,23 @@ write_timing_model -library_name slx_top_${mode}_$corner -cell_name slx_top $raw
 
 # Derates of the mode
 # The writer puts the derates into the setup and hold arcs, but writes the
-# clock-to-output, combinational and clock tree delays nominal. We scale the
-# late copy of each of those by the larger of the late cell and net derates,
-# and the early copy (the group with an sdf_cond) by the smaller of the early
-# ones. A derate of any other form stops the script, because we could not
-# carry it into the arcs.
+# clock-to-output and clock tree delays nominal. We scale the late copy of
+# each of those by the larger of the late cell and net derates, and the early
+# copy (the group with an sdf_cond) by the smaller of the early ones. The macros' own derates reach only the setup and hold arcs, which the
+# writer times. A derate of any other form stops the script, because we could
+# not carry it into the arcs.
 set input [open $sdc]
 set sdc_lines [split [read $input] \n]
 close $input
-set derates {early {} late {} macro_early {} macro_late {}}
+set derates {early {} late {}}
 foreach line $sdc_lines {
   if { ![regexp {^\s*set_timing_derate\s} $line] } {
     continue
   }
   if { [regexp {^\s*set_timing_derate\s+-(early|late)\s+-(?:cell|net)_delay\s+([0-9.]+)\s*$} $line -> side factor] } {
     dict lappend derates $side $factor
-  } elseif { [regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([0-9.]+)\s+\[get_lib_cells\s+\*/fakeram\*\]\s*$} \
-                $line -> side factor] } {
-    dict lappend derates macro_$side $factor
-  } else {
+  } elseif { ![regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+[0-9.]+\s+\[get_lib_cells\s+\*/fakeram\*\]\s*$} \
+                  $line] } {
     error "cannot carry this derate into the model: $line"
   }
 }
