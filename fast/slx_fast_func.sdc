@@ -1,7 +1,9 @@
 # slx_top in functional mode for the 1.1 GHz speed grade (ps, fF)
 
 set slx_core_period 909
-source [file join [file dirname [info script]] .. constraints slx_func.sdc]
+# The path counts from the project's root, where sign-off and the flow run,
+# because the flow reads a copy of this file from its results folder.
+source constraints/slx_func.sdc
 
 # Production rules
 # The grade ships on the production stepping, so it takes the silicon

@@ -1,6 +1,8 @@
 # slx_top in scan shift mode for the 1.1 GHz speed grade (ps, fF)
 
-source [file join [file dirname [info script]] .. constraints slx_shift.sdc]
+# The path counts from the project's root, where sign-off and the flow run,
+# because the flow reads a copy of this file from its results folder.
+source constraints/slx_shift.sdc
 
 # Production rules, as in functional mode
 set_clock_uncertainty -hold 10 [all_clocks]
