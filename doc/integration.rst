@@ -458,6 +458,6 @@ run        commit       what it is
 run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SIGNOFF
                         PASS on the base and on the ECO, with every project check
                         (runs/signoff-6.rst and runs/signoff.csv)
-views 2    6861438,     ``make views`` and ``make check-views`` on the base, the ECO
-           5530ea5      and the grade, models of both modes (runs/views-2.rst)
+views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
+           46b31c1      and the grade, models of both modes (runs/views-2.rst)
 =========  ===========  ==============================================================

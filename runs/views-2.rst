@@ -7,14 +7,14 @@ instance by 5%. They were 42 to 67 ps optimistic at the reset pins and up to
 3.3 ps optimistic for hold at the stream inputs, and they covered functional
 mode only. This run closes those points and builds the views of each variant
 from its own mode constraints, for the base, the ECO and the 1.1 GHz grade.
-The changes are in faaa133 (the stand-alone
+The changes are in d706d89 (the stand-alone
 SDC copies in the project files that a variant's constraints source),
-da5fc9b (models and read-back) and 6861438 (the make rules).
+008c845 (models and read-back) and fdd37e2 (the make rules).
 
 What was run
 ------------
 
-At 6861438, with the routed base of sign-off run 6 (DEF md5
+At fdd37e2, with the routed base of sign-off run 6 (DEF md5
 47b233be140845118eb17cfb7abb6622) and the ECO on it (DEF md5
 303ea8c900900864d96b5e49c4c9ba1a):
 
@@ -28,7 +28,7 @@ command                                                        wall time
 ``make check-views-case``                                      1 s
 =============================================================  ==========
 
-The grade's database appeared during the run, and at 5530ea5 its views were
+The grade's database appeared during the run, and at 46b31c1 its views were
 built and read back as well (DEF md5 812be48bff8513a2ca3d4c48512650e9):
 
 =============================================================  ==========
