@@ -1,4 +1,4 @@
-# Sedge-SLX layout settings for the 1.1 GHz speed grade, on top of the base's
+# Sedge-SLX layout settings for the speed grade, on top of the base's
 
 include $(dir $(DESIGN_CONFIG))../flow/config.mk
 

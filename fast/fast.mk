@@ -1,4 +1,4 @@
-# 1.1 GHz speed grade: a flow variant of its own, from the base's netlist and outline
+# Speed grade: a flow variant of its own, from the base's netlist and outline
 
 FAST_VARIANT = fast
 FAST_SETTINGS = PNR_VARIANT=$(FAST_VARIANT) PNR_CONFIG=fast/config.mk \
@@ -54,11 +54,11 @@ path-classes:
 	    tail -n 20 $(CLASSES_REPORT:.csv=.log); exit 1; }
 	cat $(CLASSES_REPORT)
 
-# Static IR drop with the macros at 1.1 GHz
-# The specification counts 6 mW a 256x64 macro and 3 mW a 128x64 macro, and
-# the grade's sign-off takes those figures. This run scales them by the clock,
-# to 6.6 and 3.3 mW, in a copy of the configuration under build/, and runs
-# only the power and IR checks.
+# Static IR drop with the macros at the grade's clock
+# The specification counts 6 mW a 256x64 macro and 3 mW a 128x64 macro at
+# 1.0 GHz, and the grade's sign-off takes those figures. This run scales them
+# to 1.1 GHz, 6.6 and 3.3 mW, which bounds the grade's 1.09 GHz, in a copy of
+# the configuration under build/, and runs only the power and IR checks.
 FAST_IR_DIR = $(BUILD)/fast/ir
 
 .PHONY: fast-ir-macros

@@ -1,6 +1,9 @@
-# slx_top in functional mode for the 1.1 GHz speed grade (ps, fF)
+# slx_top in functional mode for the speed grade (ps, fF)
 
-set slx_core_period 909
+# 915 ps (1.09 GHz) is the shortest period at which the output port still
+# takes a slice in 8,192 core cycles.
+set slx_core_period 915
+
 # The path counts from the project's root, where sign-off and the flow run,
 # because the flow reads a copy of this file from its results folder.
 source constraints/slx_func.sdc

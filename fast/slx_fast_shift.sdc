@@ -1,4 +1,4 @@
-# slx_top in scan shift mode for the 1.1 GHz speed grade (ps, fF)
+# slx_top in scan shift mode for the speed grade (ps, fF)
 
 # The path counts from the project's root, where sign-off and the flow run,
 # because the flow reads a copy of this file from its results folder.

@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/slx/$variant/6_final.gds"
 # The workload's run gives the activity for power and IR drop, with clk_core
 # at the grade's period. The bench takes the first period_ns it is given.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload +period_ns=0.915"
 
 [[mode]]
 name = "func"
