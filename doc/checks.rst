@@ -6,8 +6,10 @@ A few targets of the specification are outside what it measures, so we check
 them with short scripts of our own. Each is a make target that exits non-zero
 on a miss, and each fails when its input cannot be read. ``make checks`` runs
 the first four. ``check-eco`` runs the ECO budget and then those four on the
-ECO's netlist and layout, and ``make signoff`` runs ``checks``, ``check-eco``
-and ``check-views``.
+ECO's netlist and layout, and ``check-fast`` runs them on the speed grade's
+netlist, layout, chains and constraints. ``make signoff`` runs ``checks``,
+``check-eco``, ``check-fast``, ``check-pin-order`` on each of the three final
+DEFs, and ``check-views``.
 
 ========================  ==========================================  ===================  ===============================================
 target                    measures                                    on                   limit

@@ -11,12 +11,13 @@ It runs on two asynchronous clocks, clk_core at 1.0 GHz and clk_disp at
 Interface specification. These notes cover what the top level has to provide
 and respect around the block.
 
-Two databases are handed over. The base is the one that engineering samples
-tape out on, and the production-stepping ECO is a script on the routed base
-that signs off against tighter hold and slew rules (see `Base and ECO
-databases`_). A third, the 1.1 GHz speed grade (fast), is a layout of its own
-from the base's netlist and outline under the production rules, and its views
-are built in the same way. It has not been signed off. Unless a figure is marked
+Three databases are handed over. The base is the one that engineering
+samples tape out on, and the production-stepping ECO is a script on the
+routed base that signs off against tighter hold and slew rules (see `Base and
+ECO databases`_). The speed grade (fast) is a layout of its own from the
+base's netlist, on the same outline, macros, pins and supply straps, for the
+product bin that runs clk_core faster. It signs off at 915 ps (1.09 GHz)
+under the production rules (see `Speed grade`_). Unless a figure is marked
 otherwise, it was measured on the base, and the table in `Runs behind the
 figures`_ says which run made it.
 
@@ -59,9 +60,8 @@ plain numbers for the corner. It reads in any timer without a file of ours.
 The pin order for the top level is the table "Pin order of slx_top" in
 ``doc/pin_order.rst``. It is generated from the routed DEF by ``make
 pin-order``, and ``make check-pin-order`` fails when the committed table no
-longer matches the DEF. Every database must share that table. Running the
-check on the ECO's DEF (``PIN_ORDER_DEF=...``) shows that the ECO does, and
-the grade's DEF must be checked in the same way. The tools
+longer matches the DEF. Every database must share that table, so ``make
+signoff`` runs the check on the final DEF of each of the three. The tools
 behind synthesis, the router and the simulator are listed in
 tools/README.rst.
 
@@ -446,6 +446,65 @@ slack and electrical rules on the same base, the base had +4.7 ps of hold at
 FF and +17.9 ps at SS. Under its own 5 ps it has +9.7 ps at FF. The top level must time the production stepping with
 the ECO's views and SDC, not the base's.
 
+Speed grade
+-----------
+
+The speed grade is a third database of the same RTL and netlist, for the
+product bin that runs clk_core faster. It keeps the die, the macro places,
+the pin positions and the supply straps of the base, so its LEF and pin order
+are those of the base and the top level can take it in place of the
+production ECO's database without a change outside the block. Its cells,
+repair buffers and clock tree are its own, because its flow repairs to its
+own period:
+
+==============================  ======================  ======================  ======================
+item                            base                    production ECO          speed grade
+==============================  ======================  ======================  ======================
+clk_core                        1.0 GHz (1,000 ps)      1.0 GHz (1,000 ps)      1.09 GHz (915 ps)
+clk_disp, shift                 400 MHz, 10 ns          the same                the same
+hold uncertainty                5 ps                    10 ps                   10 ps
+data-net transition limit       160 ps                  120 ps                  120 ps
+port budgets                    as in `Port budgets`_   the same                the same absolute
+                                                                                figures
+LEF, pin order, straps          doc/pin_order.rst       the same                the same
+Liberty, SDC, SPEF, netlist,    build/views/base/       build/views/eco/        build/views/fast/
+GDS
+==============================  ======================  ======================  ======================
+
+The top level must take the grade's Liberty and SDC with its database,
+because the arcs and the clock arrivals differ from the base's. The figures
+to balance the top's tree to, and the grade's own results, at SS unless
+stated:
+
+======================================  =====================  ========
+figure                                  speed grade            run
+======================================  =====================  ========
+mean clk_core arrival, SS, TT, FF       250.6, 187.8, 152.9    run 7
+                                        ps
+mean clk_disp arrival, SS, TT, FF       91.9, 67.4, 54.5 ps    run 7
+clk_core insertion at every sink        243.9 to 284.9 ps,     run 7
+                                        skew 41.0 ps (project
+                                        check)
+setup, func                             +17.1 ps               run 7
+hold, FF and SS, 10 ps uncertainty      +5.5 ps, +19.0 ps      run 7
+setup, shift                            +309.8 ps              run 7
+workload, core cycles a slice           8,191 (limit 8,192)    run 7
+power on the workload                   177.5 mW               run 7
+static IR drop                          1.03%                  run 7
+static IR drop, macros at 1.1 GHz       1.10%                  run 7
+SLVT share                              7.8% (limit 35%)       run 7
+======================================  =====================  ========
+
+The grade was asked for at 1.1 GHz (909 ps). At that period every timing
+check passes, but the workload takes 8,225 core cycles a slice, over the
+8,192 of the specification. The mapper makes pixels faster than the 400 MHz
+output port takes them, so it waits on the port for a fixed time, and the
+next slice is tracked only when it ends. In core cycles that wait grows with
+the clock, and 915 ps is the shortest period at which a slice still takes
+8,192 cycles or fewer (runs/fast-2.rst). A deeper output FIFO would come
+close to 1.1 GHz, at the cost of an RTL change in all three databases and
+about a point of starting utilization.
+
 Runs behind the figures
 -----------------------
 
@@ -460,4 +519,8 @@ run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SI
                         (runs/signoff-6.rst and runs/signoff.csv)
 views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
            46b31c1      and the grade, models of both modes (runs/views-2.rst)
+run 7      4ecc778      sign-off run 7: every check on the speed grade at 915 ps,
+                        SIGNOFF PASS, with the project checks, the equivalence
+                        checker and the pin order check on its layout
+                        (runs/signoff-7.rst and runs/signoff.csv)
 =========  ===========  ==============================================================

@@ -28,6 +28,10 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-1`_          ac86340         release, base       +31.0      0        +9.7        1 track      0      23,574
 `release-1`_          ac86340         release, ECO        +31.0      0        +7.0        --           0      23,581
 `shift-1`_            4932f4d         shift timing        +272.2     0        +11.9       --           --     --
+`fast-0`_             8edd26f         base at 909 ps      -64.3      --       --          --           --     --
+`fast-1`_             925d22a         GDS, grade 909 ps   +17.6      0        +5.4        2 tracks     --     24,738
+`fast-2`_             4ecc778         GDS, grade 915 ps   +17.1      0        +5.5        1 track      --     24,402
+`signoff-7`_          4ecc778         sign-off, grade     +17.1      0        +5.5        1 track      0      24,219
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -45,6 +49,11 @@ its layouts with the release bars.
 Shift 1 times the base of run 5 in shift mode alone with our own script,
 so its WNS and hold are shift figures, and it compares them with a rebuild of
 run 4's layout.
+The grade's rows (fast 0 to 2) time the speed grade with its own constraints,
+10 ps of hold uncertainty included. Fast 0 is the released base under the
+grade's constraints with the flow's extraction, and fast 1 and 2 are sign-off's
+timing group on the grade's layouts. Fast 1's full sign-off run failed only
+on the workload's throughput, which set the grade's period (`fast-2`_).
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -53,7 +62,7 @@ runs/signoff.csv. It used the bench of 9e5ad00, because the bench of 1c29f64
 took about 26 minutes to build, and gave the same figures and verdicts. The
 bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
 The hand-off views of route 3 were written and read back in `views-1`_, and
-those of sign-off run 6's base, of the ECO on it and of the 1.1 GHz grade,
+those of sign-off run 6's base, of the ECO on it and of the speed grade,
 with models of both modes, in `views-2`_. Neither changes a layout, so neither has a row.
 
 .. _place-1: place-1.rst
@@ -71,6 +80,10 @@ with models of both modes, in `views-2`_. Neither changes a layout, so neither h
 .. _views-2: views-2.rst
 .. _eco-1: eco-1.rst
 .. _shift-1: shift-1.rst
+.. _fast-0: fast-0.rst
+.. _fast-1: fast-1.rst
+.. _fast-2: fast-2.rst
+.. _signoff-7: signoff-7.rst
 
 .. image:: place.png
 
@@ -80,3 +93,8 @@ The picture is placement 1 after detailed placement, drawn from its DEF.
 
 The picture is the base of sign-off runs 5 and 6, drawn from its DEF. The
 ECO adds 100 buffers to it and looks the same at this scale.
+
+.. image:: fast.png
+
+The picture is the speed grade of fast 2 and sign-off run 7, drawn from its DEF.
+It keeps the base's macros, pins and channel clock structure.
