@@ -28,7 +28,7 @@ target                    measures                                    on        
 ``check-views``           view SDC slacks against the variant's own   hand-off views       2 ps either way
                           constraints
 ``check-views``           model slacks against the block's, both      hand-off views       never larger, at most 20 ps smaller
-                          modes, every corner
+                          modes, every corner                                              (80 ps at the reset pins)
 ``check-pin-order``       committed pin order table                   final DEF            equal to a fresh one
 ========================  ==========================================  ===================  ===============================================
 

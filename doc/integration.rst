@@ -365,15 +365,20 @@ base     func   -14.1 to -4.9  -5.9 to -1.7   views 2
 base     shift  -18.0 to -4.9  -5.9 to -1.7   views 2
 eco      func   -14.1 to -4.9  -5.9 to -1.7   views 2
 eco      shift  -18.0 to -4.9  -5.9 to -1.7   views 2
-fast     func   -11.7 to -4.3  -11.3 to -3.2  views 2
-fast     shift  -18.5 to -4.3  -11.3 to -2.9  views 2
+fast     func   -31.0 to -4.7  -11.5 to -3.3  run 7
+fast     shift  -36.6 to -4.7  -11.5 to -3.3  run 7
 =======  =====  =============  =============  =======
 
 No model slack is larger than the block's, so the models are pessimistic at
 every port, in both checks, at every corner. The largest differences are at
 the reset pins, where the added clock arrival is that of the latest flop,
-not of the synchronizer. The grade's database had no sign-off run behind it
-when its views were read back.
+not of the synchronizer. Their pessimism therefore grows with the clock
+skew, and on the grade's layout at 915 ps, whose tree is skewed by 41 ps, it
+reaches 36.6 ps at SS in shift mode (run 7's layout). The read-back allows
+the reset pins up to 80 ps of pessimism, the specification's skew limit, and
+every other port 20 ps. The grade's rows come from ``make views-fast`` and
+``make check-views VIEWS_VARIANTS=fast`` on the layout of sign-off run 7, at
+the commit that adds the reset pins' bound.
 
 The platform's extraction rules hold one set of resistance and capacitance,
 so the three SPEF files are the same extraction, and the corners differ only

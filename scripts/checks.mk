@@ -205,6 +205,9 @@ VIEWS_CHECK_RUN ?= $(CHECKS_DIR)/views
 VIEWS_CHECK_JOBS ?= 3
 VIEWS_MODEL_OPTIMISM_PS ?= 0
 VIEWS_MODEL_PESSIMISM_PS ?= 20
+# The reset pins' arcs hold the latest clock arrival at any flop, so their
+# pessimism grows with the clock skew, which the specification bounds at 80 ps.
+VIEWS_RESET_PESSIMISM_PS ?= 80
 # sign-off's helper and the view's writer may pick different reference
 # registers, about 1 ps apart in arrival
 VIEWS_SDC_TOLERANCE_PS ?= 2
@@ -254,6 +257,7 @@ check-views:
 	    python3 scripts/check_views.py slacks --label "$$variant $$mode $$corner, model against block" \
 	        --reference $$run/block_$${mode}_$$corner.tsv --other $$run/model_$${mode}_$$corner.tsv \
 	        --above $(VIEWS_MODEL_OPTIMISM_PS) --below $(VIEWS_MODEL_PESSIMISM_PS) \
+	        --below-at rst_core_n=$(VIEWS_RESET_PESSIMISM_PS) rst_disp_n=$(VIEWS_RESET_PESSIMISM_PS) \
 	        --groups $$run/groups_model_$${mode}_$$corner.tsv || status=1; \
 	    python3 scripts/check_views.py slacks --label "$$variant $$mode $$corner, view SDC against own" \
 	        --reference $$run/source_$${mode}_$$corner.tsv --other $$run/block_$${mode}_$$corner.tsv \
