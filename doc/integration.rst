@@ -528,4 +528,8 @@ run 7      4ecc778      sign-off run 7: every check on the speed grade at 915 ps
                         SIGNOFF PASS, with the project checks, the equivalence
                         checker and the pin order check on its layout
                         (runs/signoff-7.rst and runs/signoff.csv)
+release 2  15d3075      ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout:
+                        the release run of each database passed on the same
+                        layouts, with every project check and the views' read-back
+                        (runs/release-2.rst)
 =========  ===========  ==============================================================

@@ -32,6 +32,9 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `fast-1`_             925d22a         GDS, grade 909 ps   +17.6      0        +5.4        2 tracks     --     24,738
 `fast-2`_             4ecc778         GDS, grade 915 ps   +17.1      0        +5.5        1 track      --     24,402
 `signoff-7`_          4ecc778         sign-off, grade     +17.1      0        +5.5        1 track      0      24,219
+`release-2`_          15d3075         release, base       +31.0      0        +9.7        1 track      0      23,574
+`release-2`_          15d3075         release, ECO        +31.0      0        +7.0        --           0      23,581
+`release-2`_          15d3075         release, grade      +17.1      0        +5.5        1 track      0      24,219
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -45,7 +48,8 @@ on it in partial runs, with the ECO's 10 ps of hold uncertainty. Sign-off
 run 6 has a row for each database. The ECO's hold is with 10 ps of
 uncertainty, and its overflow is that of no global route, since only the
 changed nets were routed again. The release runs repeat run 6's checks on
-its layouts with the release bars.
+its layouts with the release bars, and release 2 repeats runs 6 and 7 in one
+``make signoff`` from a clean checkout.
 Shift 1 times the base of run 5 in shift mode alone with our own script,
 so its WNS and hold are shift figures, and it compares them with a rebuild of
 run 4's layout.
@@ -84,6 +88,7 @@ with models of both modes, in `views-2`_. Neither changes a layout, so neither h
 .. _fast-1: fast-1.rst
 .. _fast-2: fast-2.rst
 .. _signoff-7: signoff-7.rst
+.. _release-2: release-2.rst
 
 .. image:: place.png
 

@@ -20,14 +20,19 @@ The base and the ECO are unchanged since. Rebuilt from later commits, both
 final DEFs are byte for byte those of release 1.0 (md5 47b233be... and
 303ea8c9...), so `ac86340` and every later commit build release 1.0 exactly.
 
-**Release 1.1 is in progress.** It adds a third database, the speed grade
-(variant `fast`), and closes the findings on the hand-off views. The grade
-signed off at 915 ps (1.09 GHz) under the production rules in sign-off run 7
-(commit `4ecc778`, runs/signoff-7.rst). It was asked for at 1.1 GHz, where
-timing closes but the workload misses the 8,192 core cycles a slice, so the
-miss stands in signoff/pending (runs/fast-2.rst). The release run of all
-three configurations has not run yet. Only SIGNOFF PASS from the `signoff`
-command counts as signed off.
+**Release 1.1 is commit `15d3075`.** It adds a third database, the speed
+grade (variant `fast`), and closes the findings on the hand-off views. One
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `15d3075` built
+the base, the ECO and the grade from synthesis with their views, and reached
+SIGNOFF PASS in the release run of each configuration, with every project
+check, the equivalence checker and the pin order check passed on each and
+the views of all three read back (runs/release-2.rst). The grade's record
+comes from sign-off run 7 (commit `4ecc778`, runs/signoff-7.rst). The grade
+was asked for at 1.1 GHz, where timing closes but the workload misses the
+8,192 core cycles a slice, so it signs off at 915 ps (1.09 GHz) and the miss
+stands in signoff/pending (runs/fast-2.rst). Later commits add only run
+records, CI times and wording. Only SIGNOFF PASS from the `signoff` command
+counts as signed off.
 
 | database | build | supports | views |
 |---|---|---|---|
@@ -46,7 +51,8 @@ grade changed it.
 
 Base and ECO figures come from sign-off run 6 (`make signoff` on a clean
 checkout of `ffb4382`), and the speed grade's from sign-off run 7 (commit
-`4ecc778`). The ECO and the grade are timed with the production rules: 10 ps
+`4ecc778`). The release runs of `15d3075` (runs/release-2.rst) repeated all
+three within the record's 2%. The ECO and the grade are timed with the production rules: 10 ps
 of hold uncertainty and a 120 ps data-net limit. Timing, power and IR drop
 rest on the SRAM macros' typical-only views and the specification's macro
 power, so they are estimates.
@@ -106,7 +112,6 @@ Open:
   but it is an RTL change to all three databases and takes the starting
   utilization to about 53% (runs/fast-2.rst). The miss stands in
   signoff/pending.
-- The release run of all three configurations, which states release 1.1.
 
 Known weaknesses, seen and left as they are:
 
@@ -118,9 +123,13 @@ Known weaknesses, seen and left as they are:
   have left the base unchanged. The padding is kept, as margin for the top
   level's own hold figures.
 - The timing models hold a fixed 5 ps margin on top of the derates, chosen
-  from the measured differences rather than derived, and the read-back also
-  fails a model more than 20 ps pessimistic, which the grade's shift models
-  come within 2 ps of (runs/views-2.rst).
+  from the measured differences rather than derived. Their reset-pin arcs
+  add the latest clock arrival at any flop, so they are up to 36.6 ps
+  pessimistic on the grade, whose tree is skewed by 41 ps. The read-back
+  allows the reset pins 80 ps of pessimism and every other port 20 ps
+  (doc/integration.rst, Timing models).
+- The grade's tree at 915 ps is skewed by 41 ps, against 17 ps in its first
+  layout at 909 ps. It is under the 80 ps limit, and the cause was not traced.
 - The three SPEF files of each database are one extraction, because the
   platform's rules hold one set of resistance and capacitance.
 - With test_mode held at 1, OpenROAD passes no edge through the three clock
