@@ -21,7 +21,8 @@ MACRO_MODELS := $(wildcard models/*.sv)
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: checks check-cases check-scan check-scan-case check-xprop check-xprop-case \
-        check-clocks check-clocks-case check-cells check-cells-case check-views check-views-case shift-paths
+        check-clocks check-clocks-case check-cells check-cells-case check-views check-views-case shift-paths \
+        path-classes
 
 checks: check-scan check-xprop check-clocks check-cells
 
@@ -169,6 +170,24 @@ shift-paths:
 	    $(OPENROAD) -no_splash -exit -threads 4 scripts/shift_paths.tcl > $(SHIFT_RUN)/paths_$(SHIFT_CORNER).log 2>&1 \
 	    || { tail -n 20 $(SHIFT_RUN)/paths_$(SHIFT_CORNER).log; exit 1; }
 	@grep -E '^(shift:|worst slack)' $(SHIFT_RUN)/paths_$(SHIFT_CORNER).log
+
+# Setup slack by path class
+# Also a report for the run records, at one corner of a routed variant under
+# the given constraints. CLASSES_VARIANT=base with the grade's constraints
+# times the released base at the grade's period.
+CLASSES_VARIANT ?= fast
+CLASSES_SDC ?= fast/slx_fast_func.sdc
+CLASSES_CORNER ?= ss
+CLASSES_RESULTS = $(BUILD)/flow/results/asap7/slx/$(CLASSES_VARIANT)
+CLASSES_REPORT = $(CHECKS_DIR)/classes/$(CLASSES_VARIANT)_$(CLASSES_CORNER).csv
+
+path-classes:
+	mkdir -p $(dir $(CLASSES_REPORT))
+	@FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$(CLASSES_CORNER) VIEWS_DEF=$(CLASSES_RESULTS)/6_final.def \
+	    VIEWS_SPEF=$(CLASSES_RESULTS)/6_final.spef CLASSES_SDC=$(CLASSES_SDC) CLASSES_REPORT=$(CLASSES_REPORT) \
+	    CLASSES_SLACK_BOUND=150 $(OPENROAD) -no_splash -exit -threads 4 scripts/path_classes.tcl \
+	    > $(CLASSES_REPORT:.csv=.log) 2>&1 || { tail -n 20 $(CLASSES_REPORT:.csv=.log); exit 1; }
+	@cat $(CLASSES_REPORT)
 
 # Cell mix and utilization
 # The utilization is the figure that the floorplan check already judges at
