@@ -52,7 +52,7 @@ ci-floorplan:
 
 # Sign-off
 # make signoff builds the base from synthesis to GDS, the production ECO on
-# it, the 1.1 GHz speed grade beside it and the hand-off views of all three.
+# it, the speed grade beside it and the hand-off views of all three.
 # On each database it then runs every check of sign-off, the project's own
 # checks, equivalence on its final netlist and the pin order check, and last
 # the read-back of the views. Every step runs even when an earlier one fails,
