@@ -29,7 +29,8 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-1`_          ac86340         release, ECO        +31.0      0        +7.0        --           0      23,581
 `shift-1`_            4932f4d         shift timing        +272.2     0        +11.9       --           --     --
 `fast-0`_             8edd26f         base at 909 ps      -64.3      --       --          --           --     --
-`fast-1`_             925d22a         GDS, grade 909 ps   +17.6      0        +5.4        2 tracks     --     24,738
+`fast-1`_             cf28448         GDS, grade 909 ps   +17.6      0        +5.4        2 tracks     --     24,738
+`fast-2`_             925d22a         sign-off 909, fail  +17.6      0        +5.4        2 tracks     0      24,554
 `fast-2`_             4ecc778         GDS, grade 915 ps   +17.1      0        +5.5        1 track      --     24,402
 `signoff-7`_          4ecc778         sign-off, grade     +17.1      0        +5.5        1 track      0      24,219
 `release-2`_          15d3075         release, base       +31.0      0        +9.7        1 track      0      23,574
@@ -56,8 +57,9 @@ run 4's layout.
 The grade's rows (fast 0 to 2) time the speed grade with its own constraints,
 10 ps of hold uncertainty included. Fast 0 is the released base under the
 grade's constraints with the flow's extraction, and fast 1 and 2 are sign-off's
-timing group on the grade's layouts. Fast 1's full sign-off run failed only
-on the workload's throughput, which set the grade's period (`fast-2`_).
+timing group on the grade's layouts. The whole sign-off run on fast 1's layout
+failed only power and IR drop, on the workload's throughput, which set the
+grade's period (`fast-2`_), and its row is marked fail.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.

@@ -7,8 +7,11 @@ changes three inputs. The functional and flow constraints set clk_core to
 909 ps, with 10 ps of hold uncertainty and a 120 ps data-net limit. The hold
 margin of the repair drops from 10 to 5 ps, so that hold is still repaired to
 15 ps in all. Every repair step after placement, the tree and global routing
-then works to the faster clock. Run on commit 925d22a, 3 minutes for the
-whole flow on 4 threads.
+then works to the faster clock. The whole flow took 3 minutes on 4 threads.
+It ran from the working tree of 925d22a, whose grade constraints found the
+base files only from their own folder, and cf28448 commits the form that
+the flow reads. Rebuilt at cf28448, the DEF was byte for byte the same (md5
+812be48bff8513a2ca3d4c48512650e9).
 
 Fast 0 showed that no class needed more than 65 ps and that the misses sat
 inside single units, so the first attempt gave the flow's timing repair the

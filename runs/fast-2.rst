@@ -1,8 +1,8 @@
 Fast 2: the output port sets the grade's period
 ===============================================
 
-Fast 1 closed timing at 909 ps, but its sign-off run (every check on the
-grade's layout of commit 750aa2a, DEF md5 812be48b...) failed power and IR
+Fast 1 closed timing at 909 ps, but a whole sign-off run on its layout (DEF
+md5 812be48b..., run from the working tree of 925d22a) failed power and IR
 drop on the workload. Sign-off runs the workload at the grade's period, and
 on the final netlist the locked testbench stopped with::
 

@@ -203,3 +203,24 @@ database, or ``VIEWS_VARIANTS="base eco"``, until sign-off builds the grade
 as well. Pin capacitance, slew limits and the clock tree arcs of the models
 were not compared with the block, and the reset pins' arcs were compared
 only through each pin's worst slack.
+
+Later, on the grade at 915 ps
+-----------------------------
+
+The tables above are the grade's first layout at 909 ps. Its layout at
+915 ps (fast 2, a tree skewed by 41 ps against 17 ps) was read back at
+fc4da63 with ``make views-fast`` and ``make check-views VIEWS_VARIANTS=fast``,
+and failed. No model slack was larger than the block's, but the reset pins'
+setup was up to 36.6 ps pessimistic (shift, SS), over the 20 ps bound:
+
+::
+
+    views: FAIL fast shift ss, model against block: setup slack at rst_core_n is 270.64 ps, against 307.26 (-36.62, pessimistic)
+
+The reset arcs add the latest clock arrival at any flop, so their pessimism
+grows with the skew. 15d3075 bounds the reset pins' pessimism at 80 ps, the
+specification's skew limit, and keeps 20 ps at every other port and 0 ps of
+optimism everywhere. The read-back then passed on the grade, and on all
+three variants in release 2. Making the reset arcs exact, from the block's
+own slack at each pin, was not tried. Since release 2, ``make signoff``
+builds the grade, so the note above on ``VIEWS_VARIANTS`` no longer applies.

@@ -30,9 +30,11 @@ the views of all three read back (runs/release-2.rst). The grade's record
 comes from sign-off run 7 (commit `4ecc778`, runs/signoff-7.rst). The grade
 was asked for at 1.1 GHz, where timing closes but the workload misses the
 8,192 core cycles a slice, so it signs off at 915 ps (1.09 GHz) and the miss
-stands in signoff/pending (runs/fast-2.rst). Later commits add only run
-records, CI times and wording. Only SIGNOFF PASS from the `signoff` command
-counts as signed off.
+stands in signoff/pending (runs/fast-2.rst). Later commits add run records,
+CI times and wording, and `7ccce4f` has `make fast` reuse the base's layout
+targets and moves the path-class report. It changes no input of a layout,
+and the grade's DEF rebuilt after it is unchanged. Only SIGNOFF PASS from the
+`signoff` command counts as signed off.
 
 | database | build | supports | views |
 |---|---|---|---|
