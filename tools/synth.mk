@@ -4,8 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+# The design description gives the sources. Revision B has its own, which
+# names patched copies in the build folder.
+DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"] or []))')
 
 # Slow corner, every threshold flavor. RVT comes first because the first library
 # sets the units, and the macros come last because their views are in ns and pF.
@@ -14,7 +17,7 @@ SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
               $(ASAP7_LIB)/fakeram_256x64.lib \
               $(ASAP7_LIB)/fakeram7_128x64.lib
 
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/slx_top.v
 SYNTH_SDC := constraints/slx_func.sdc
 
@@ -22,7 +25,7 @@ SYNTH_SDC := constraints/slx_func.sdc
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
+$(SYNTH_NETLIST): $(DESIGN) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	@echo "gatesyn tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
