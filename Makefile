@@ -25,6 +25,7 @@ include scripts/checks.mk
 include scripts/docs.mk
 include eco/eco.mk
 include fast/fast.mk
+include eco/revb/revb.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -73,8 +73,8 @@ address    register                      value bits                             
            plane 1 (k = address - 8)
 0x10       gain, plane 0                 8:0 g in 1/256; values above 256 read as 256     64
 0x11       gain, plane 1                 as above                                         64
-0x12       output grid                   6:0 origin x, 14:8 origin y, 19:16 W/8 - 1,      origin (0, 0), 128 x 128
-                                         30:24 H - 1
+0x12       output grid                   6:0 origin x, 14:8 origin y, 19:16 W/8 - 1,      origin (0, 0), 128 x 128,
+                                         30:24 H - 1, 31 edge mode (revision B only)      edge mode 0
 other      none                          the write is ignored
 =========  ============================  ===============================================  ==========================
 
@@ -85,8 +85,16 @@ mark goes with the next slice of the plane to be processed. That slice matches
 its old templates at their old positions and then cuts them at the new
 positions, so no motion is lost across the change.
 
-The grid origin plus the grid size may exceed the slice. Points outside it
-give zero pixels.
+The grid origin plus the grid size may exceed the slice. In revision A, and in
+revision B with the edge mode at 0, a source point outside the slice gives a
+zero pixel. In revision B with the edge mode at 1, the source point is clamped
+to the slice before the pixel is formed, X to [0, 127 x 65,536] and Y likewise
+(Mapper in the plan gives the formula), so a point beyond an edge or a corner
+takes that edge's or corner's samples and no pixel is zero for lying outside.
+Revision A ignores bit 31. The edge mode is staged and taken by a slice like
+the rest of the configuration, so a packet that changes it while a slice is in
+flight acts from the next slice on, and a core reset clears it. The output
+stream's timing and the pose loop are the same in both modes.
 
 Back-pressure
 ~~~~~~~~~~~~~

@@ -306,6 +306,31 @@ with ``xr = min(xi + 1, 127)`` and ``yb = min(yi + 1, 127)``. A neighbour
 beyond the last row or column is read from that row or column, so the
 identity pose reproduces the slice exactly, its last row and column included.
 
+Revision B adds an edge mode, bit 31 of the output-grid register. With it at 1
+the source point is clamped first::
+
+    X' = min(max(X, 0), 127*65,536)        Y' = min(max(Y, 0), 127*65,536)
+
+and the pixel is the interpolation above at ``(X', Y')``, never the zero case.
+A point left of the slice therefore reads column 0 with ``fx = 0``, and one
+beyond the last column reads column 127. With the mode at 0 every pixel is as
+in revision A.
+
+The read window is still placed from the unclamped points. Its first word is
+saturated to [-1, 15] and its first row to [-1, 127], and only each point's own
+column, row and weights are clamped. A clamped point then lies at the window's
+edge column or row, inside the ten samples that its pixel selects from. For
+example, with no rotation and the first point of a group at X = -1.5 samples,
+the points are -1.5, -0.5, 0.5 and 1.5, the window starts at word -1, and the
+clamped points 0, 0, 0.5 and 1.5 lie at window columns 8, 8, 8 and 9. Had the
+points been clamped before the window was placed, the window would start at
+word 0 and pixels 2 and 3 would fall left of their selects. The bank requests
+gain only the saturation, and a group whose points are all clamped reads the
+banks like any other group. The clamp reuses the range tests that decide the
+zero pixels of revision A, and the mapper keeps its own copy of the mode,
+loaded when it starts a slice, so the mode has a whole cycle from the
+configuration registers.
+
 Four adjacent output pixels are made per cycle. At most 10 degrees of rotation
 keeps the four source points and their neighbours within three rows and two
 adjacent words, so one cycle reads six banks. The read words pass a 48-to-16
