@@ -31,3 +31,69 @@ REVB_SYNTH_DIR = $(BUILD)/revb/synth
 
 revb-synth: revb-sources
 	$(MAKE) --no-print-directory DESIGN=$(REVB_DESIGN) SYNTH_DIR=$(REVB_SYNTH_DIR) synth
+
+# Layout: a flow variant of its own, made from the production ECO's database
+REVB_VARIANT = revb
+REVB_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(REVB_VARIANT)
+REVB_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(REVB_VARIANT)
+REVB_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(REVB_VARIANT)
+REVB_START = $(abspath $(PNR_WORK))/results/asap7/slx/$(ECO_VARIANT)
+REVB_PATCH = $(BUILD)/revb/patch
+REVB_START_DEF = $(BUILD)/revb/start.def
+REVB_INPUTS = flow/incremental.tcl $(ECO_SDC) eco/slx_eco_func.sdc eco/slx_eco_shift.sdc \
+    constraints/slx_flow.sdc constraints/slx_func.sdc constraints/slx_shift.sdc
+REVB_LIBERTY = $(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(SYNTH_LIBS))
+
+.PHONY: revb revb-layout
+
+# The production ECO is made first, in its own make, and revision B then
+# runs as its own variant.
+revb: revb-synth eco
+	$(MAKE) --no-print-directory PNR_VARIANT=$(REVB_VARIANT) revb-layout
+	grep -h '^REVB' $(REVB_LOGS)/6_1_slx_revb_patch.log $(REVB_LOGS)/6_1_slx_revb_repair.log
+
+revb-layout: $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/scan_chains.txt $(REVB_START_DEF)
+
+$(REVB_RESULTS)/6_0_start.odb: $(REVB_START)/6_final.odb $(REVB_START)/6_final.sdc
+	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
+	cp $(REVB_START)/6_final.sdc $(REVB_RESULTS)/6_0_start.sdc
+	cp $< $@
+
+# Sign-off compares revision B's layout with this copy of the ECO's
+$(REVB_START_DEF): $(REVB_START)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+# The patch: cells, nets and chain places from the two netlists
+$(REVB_PATCH)/edits.tcl $(REVB_PATCH)/scan_chains.txt $(REVB_PATCH)/removals.txt &: $(REVB_START)/6_final.v $(REVB_SYNTH_DIR)/slx_top.v \
+        $(abspath $(PNR_WORK))/results/asap7/slx/base/scan_chains.txt scripts/eco_patch.py scripts/eco_netlist.py
+	mkdir -p $(REVB_PATCH)
+	python3 scripts/eco_patch.py --routed $(REVB_START)/6_final.v --new $(REVB_SYNTH_DIR)/slx_top.v \
+	    --liberty $(REVB_LIBERTY) --chains $(abspath $(PNR_WORK))/results/asap7/slx/base/scan_chains.txt \
+	    --prefix revb --edits $(REVB_PATCH)/edits.tcl --chains-out $(REVB_PATCH)/scan_chains.txt \
+	    --report $(REVB_PATCH)/report.txt --removals-out $(REVB_PATCH)/removals.txt
+
+$(REVB_RESULTS)/scan_chains.txt: $(REVB_PATCH)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# The patch is placed and routed first, and repaired from its own
+# extraction in a second stage.
+$(REVB_RESULTS)/6_1_patch.odb: $(REVB_RESULTS)/6_0_start.odb $(REVB_PATCH)/edits.tcl eco/revb/slx_revb_patch.tcl $(REVB_INPUTS)
+	rm -f $@
+	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_EDITS=$(abspath $(REVB_PATCH)/edits.tcl) \
+	    $(call PNR_RUN,eco/revb/slx_revb_patch.tcl,6_1) > /dev/null || { tail -n 30 $(REVB_LOGS)/6_1_slx_revb_patch.log; exit 1; }
+	test -f $@
+
+$(REVB_RESULTS)/6_1_fill.odb: $(REVB_RESULTS)/6_1_patch.odb eco/revb/slx_revb_repair.tcl $(REVB_INPUTS)
+	rm -f $@
+	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_PREFIX=revb \
+	    $(call PNR_RUN,eco/revb/slx_revb_repair.tcl,6_1) > /dev/null || { tail -n 30 $(REVB_LOGS)/6_1_slx_revb_repair.log; exit 1; }
+	test -f $@
+
+$(REVB_RESULTS)/6_final.odb: $(REVB_RESULTS)/6_1_fill.odb
+	$(PNR_MAKE) do-6_report > /dev/null || { tail -n 30 $(REVB_LOGS)/6_report.log; exit 1; }
+	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
+	$(PNR_MAKE) do-gds > $(REVB_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(REVB_LOGS)/6_gds.log; exit 1; }

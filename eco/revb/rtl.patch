@@ -105,7 +105,7 @@
      assign origin_x = (rotated_x >>> 1) + SLICE_CENTRE + (28'($signed(map_tx)) <<< 8);
      assign origin_y = (rotated_y >>> 1) + SLICE_CENTRE + (28'($signed(map_ty)) <<< 8);
  
-@@ -162,11 +175,15 @@
+@@ -162,13 +175,17 @@
      // Along the group x grows by at most 3 samples and y moves by less than one, so rows
      // base to base + 2 and words word to word + 1 hold all sixteen neighbours. Pixel n
      // lies between columns n - 1 and n + 7 of the window and selects from the ten samples
@@ -117,12 +117,16 @@
          return (n == 0) ? 4'd0 : 4'(n - 1);
      endfunction
  
+-    logic signed [11:0] base_row;
+-    logic signed [8:0]  base_word;
 +    logic signed [11:0] first_row;
 +    logic signed [8:0]  first_word;
-     logic signed [11:0] base_row;
-     logic signed [8:0]  base_word;
++    logic [1:0]         base_row_phase;
++    logic               base_word_odd;
      logic [3:0]         in_slice;
-@@ -177,24 +194,70 @@
+     logic [5:0]         weight_x [4];
+     logic [5:0]         weight_y [4];
+@@ -177,24 +194,69 @@
      logic               row_top [4];
      logic [1:0]         row_bottom [4];
  
@@ -131,22 +135,21 @@
 +    assign first_row = map_sin[17] ? point_y[3][27:16] : point_y[0][27:16];
 +    assign first_word = point_x[0][27:19];
 +
-+    always_comb begin
-+        if (first_row < -12'sd1) begin
-+            base_row = -12'sd1;
-+        end else if (first_row > 12'sd127) begin
-+            base_row = 12'sd127;
-+        end else begin
-+            base_row = first_row;
-+        end
-+        if (first_word < -9'sd1) begin
-+            base_word = -9'sd1;
-+        end else if (first_word > 9'sd15) begin
-+            base_word = 9'sd15;
-+        end else begin
-+            base_word = first_word;
-+        end
-+    end
++    // Window saturation
++    logic row_low;
++    logic row_high;
++    logic word_low;
++    logic word_high;
++
++    assign row_low = first_row < -12'sd1;
++    assign row_high = first_row > 12'sd127;
++    assign word_low = first_word < -9'sd1;
++    assign word_high = first_word > 9'sd15;
++
++    // Both saturated rows (-1 and 127) are 3 modulo 4, and both saturated words
++    // (-1 and 15) are odd.
++    assign base_row_phase = (row_low || row_high) ? 2'd3 : first_row[1:0];
++    assign base_word_odd = word_low || word_high || first_word[0];
 +
 +    // Source points, clamped in edge mode
 +    logic signed [27:0] source_x [4];
@@ -187,7 +190,7 @@
 -            column = point_x[n][19:16] - {base_word[0], 3'b000};
 +            weight_x[n] = source_x[n][15:10];
 +            weight_y[n] = source_y[n][15:10];
-+            column = source_x[n][19:16] - {base_word[0], 3'b000};
++            column = source_x[n][19:16] - {base_word_odd, 3'b000};
              column_left[n] = column - sample_base(n);
 -            if (point_x[n][27:16] == 12'sd127) begin
 +            if (source_x[n][27:16] == 12'sd127) begin
@@ -197,26 +200,77 @@
              end
 -            row_top[n] = point_y[n][16] ^ base_row[0];
 -            if (point_y[n][27:16] == 12'sd127) begin
-+            row_top[n] = source_y[n][16] ^ base_row[0];
++            row_top[n] = source_y[n][16] ^ base_row_phase[0];
 +            if (source_y[n][27:16] == 12'sd127) begin
                  row_bottom[n] = {1'b0, row_top[n]};
              end else begin
                  row_bottom[n] = {1'b0, row_top[n]} + 2'd1;
-@@ -204,9 +267,10 @@
+@@ -204,22 +266,51 @@
  
      // Bank requests
      // Bank pair p holds the window row whose index is p modulo 4. Rows and words outside
 -    // the slice are not read, and neither is a group with no pixel inside. The first group
 -    // of a slice reads every bank even so, so that the pose loop always ends on a read
 -    // within the same number of cycles, whatever the grid.
+-    logic [7:0]  bank_used;
+-    logic [7:0]  bank_address [8];
 +    // the slice are not read, and neither is a group with no pixel inside unless the edge
 +    // mode forms its pixels from the edge samples. The first group of a slice reads every
 +    // bank even so, so that the pose loop always ends on a read within the same number of
 +    // cycles, whatever the grid.
-     logic [7:0]  bank_used;
-     logic [7:0]  bank_address [8];
++    // A saturated window has fixed rows and words, so each bank's row and word are
++    // worked out from the unsaturated window as before and then replaced by the fixed
++    // ones. The saturation then adds one select to this path rather than a compare and
++    // a select ahead of the row and word arithmetic.
++    function automatic logic [5:0] window_row(input int k, input logic signed [11:0] first);
++        logic [1:0]         offset;
++        logic signed [11:0] row;
++        offset = 2'(k / 2) - first[1:0];
++        row = first + 12'(offset);
++        return {offset != 2'd3 && row >= 0 && row <= 12'sd127, row[6:2]};
++    endfunction
++
++    function automatic logic [3:0] window_word(input int k, input logic signed [8:0] first);
++        logic signed [8:0] word;
++        word = (k % 2 == int'(first[0])) ? first : first + 9'sd1;
++        return {word >= 0 && word <= 9'sd15, word[3:1]};
++    endfunction
++
++    logic [7:0] bank_used;
++    logic [7:0] bank_address [8];
  
-@@ -231,7 +295,7 @@
+     always_comb begin
+         for (int k = 0; k < 8; k++) begin
+-            logic [1:0]         row_offset;
+-            logic signed [11:0] row;
+-            logic signed [8:0]  word;
+-            row_offset = 2'(k / 2) - base_row[1:0];
+-            row = base_row + 12'(row_offset);
+-            word = (k % 2 == int'(base_word[0])) ? base_word : base_word + 9'sd1;
+-            bank_used[k] = row_offset != 2'd3 && row >= 0 && row <= 12'sd127 && word >= 0 && word <= 9'sd15;
+-            bank_address[k] = {row[6:2], word[3:1]};
++            logic [5:0] row;
++            logic [3:0] word;
++            if (row_low) begin
++                row = window_row(k, -12'sd1);
++            end else if (row_high) begin
++                row = window_row(k, 12'sd127);
++            end else begin
++                row = window_row(k, first_row);
++            end
++            if (word_low) begin
++                word = window_word(k, -9'sd1);
++            end else if (word_high) begin
++                word = window_word(k, 9'sd15);
++            end else begin
++                word = window_word(k, first_word);
++            end
++            bank_used[k] = row[5] && word[3];
++            bank_address[k] = {row[4:0], word[2:0]};
+         end
+     end
+ 
+@@ -231,7 +322,7 @@
              if (rst) begin
                  map_bank_en[k] <= 1'b0;
                  map_bank_addr[8*k +: 8] <= '0;
@@ -225,16 +279,20 @@
                  map_bank_en[k] <= 1'b1;
                  map_bank_addr[8*k +: 8] <= bank_address[k];
              end else begin
-@@ -265,7 +329,7 @@
+@@ -263,9 +354,9 @@
+     always_comb begin
+         group_issued.odd = point_odd;
          group_issued.last = point_last;
-         group_issued.word_odd = base_word[0];
-         group_issued.row_phase = base_row[1:0];
+-        group_issued.word_odd = base_word[0];
+-        group_issued.row_phase = base_row[1:0];
 -        group_issued.in_slice = in_slice;
++        group_issued.word_odd = base_word_odd;
++        group_issued.row_phase = base_row_phase;
 +        group_issued.in_slice = edge_mode ? 4'b1111 : in_slice;
          for (int n = 0; n < 4; n++) begin
              group_issued.weight_x[6*n +: 6] = weight_x[n];
              group_issued.weight_y[6*n +: 6] = weight_y[n];
-@@ -500,7 +564,7 @@
+@@ -500,7 +591,7 @@
                  else $error("map_start while the previous slice is still being mapped");
          end
          for (int n = 0; n < 4; n++) begin

@@ -1,0 +1,134 @@
+# Revision B: timing, slew and hold repair of the routed patch
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_patch.odb 6_1_patch.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(SLX_ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells -quiet {*/DFF* */SDF* */DHL* */DLL* */ICG*}]
+
+set block [ord::get_db_block]
+
+proc read_extraction { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_figures { label } {
+  foreach corner {slow fast} {
+    foreach {check min_max} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $min_max -scenes $corner \
+        -group_path_count 1 -sort_by_slack] 0]
+      puts [format "REVB %s: %s %s %.1f ps" $label $check $corner [get_property $path slack]]
+    }
+  }
+  report_check_types -max_slew -scenes slow -max_count 3 -digits 1
+}
+
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_patch.spef
+}
+report_figures patched
+
+source $::env(FLOW_DIR)/incremental.tcl
+
+# Cells the repair may size: the patch's own, and the start cells that drive
+# a net of the patch, whose load it changed. Every other cell is held for
+# the repair and released afterwards, so that the repair stays in the cone
+# and the database keeps only the production ECO's own holds.
+set patch_prefix $::env(SLX_REVB_PREFIX)
+set open_cells {}
+foreach inst [$block getInsts] {
+  if { ![string match ${patch_prefix}_* [$inst getName]] } {
+    continue
+  }
+  dict set open_cells [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        dict set open_cells [[$other getInst] getName] 1
+      }
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $open_cells [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "REVB: [dict size $open_cells] cells open to the repair, [llength $held] held"
+
+remove_fillers
+set pins_before [net_pins $block]
+set masters_before [cell_masters $block]
+
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Setup first, then slew and hold with the production ECO's margins
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_design -slew_margin 2 -cap_margin 0
+repair_timing -hold -hold_margin 2 -skip_buffer_removal
+
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] } {
+    incr added
+  } elseif { [lindex [dict get $masters_before $name] 0] ne [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+set removed [expr { [dict size $masters_before] + $added - [llength [$block getInsts]] }]
+puts "REVB: repair added $added cells, resized $resized, removed $removed"
+
+if { $added || $resized } {
+  legalize_changed [unchanged_cells $block $masters_before]
+  check_placement -verbose
+}
+set rerouted [destroy_changed_wires $block $pins_before]
+global_route -end_incremental
+puts "REVB: $rerouted nets to route again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_repair_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args OR_SEED -or_seed 1
+if { $rerouted } {
+  detailed_route {*}$route_args
+}
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_1_revb_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+read_extraction $::env(RESULTS_DIR)/6_1_revb.spef
+report_figures after
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
