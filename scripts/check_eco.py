@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""ECO budget: cells added and resized against the base, and hold-buffer area."""
+"""ECO budget: cells added and resized against the base, and hold-buffer area.
+
+With --removals, a functional ECO's budget: cells removed count as changes
+too, every removed cell must be on the patch's own list, and every added
+register must be a scan flop."""
 
 import argparse
 import fnmatch
@@ -94,6 +98,7 @@ def main():
     parser.add_argument("--hold-limit", type=float, default=10.0,
                         help="hold-buffer area, in percent of the standard-cell area")
     parser.add_argument("--hold-pattern", default="hold*", help="instance names of hold buffers")
+    parser.add_argument("--removals", help="cells that the patch removes, one name a line")
     args = parser.parse_args()
 
     try:
@@ -119,14 +124,33 @@ def main():
     removed = sorted(set(base) - set(eco))
     resized = sorted(name for name in set(base) & set(eco) if base[name] != eco[name])
     changed = len(added) + len(resized)
+    kinds = "added or resized"
+    if args.removals:
+        changed += len(removed)
+        kinds = "added, resized or removed"
     share = 100.0 * changed / len(base)
     print(f"eco: {len(base)} base instances, {len(added)} added, {len(resized)} resized, "
           f"{len(removed)} removed")
-    print(f"eco: {changed} added or resized, {share:.2f}% of the base (limit {args.change_limit:g}%)")
+    print(f"eco: {changed} {kinds}, {share:.2f}% of the base (limit {args.change_limit:g}%)")
     if share > args.change_limit:
-        failures.append(f"{changed} cells added or resized, {share:.2f}% of the base, "
+        failures.append(f"{changed} cells {kinds}, {share:.2f}% of the base, "
                         f"over {args.change_limit:g}%")
-    if removed:
+    if args.removals:
+        try:
+            listed = {line.strip().replace("\\", "") for line in open(args.removals) if line.strip()}
+        except OSError as error:
+            print(f"eco: FAIL cannot read {args.removals}: {error.strerror}")
+            return 1
+        unlisted = [name for name in removed if name.replace("\\", "") not in listed]
+        if unlisted:
+            failures.append(f"{len(unlisted)} base cells removed outside the patch, such as {unlisted[0]}")
+        print(f"eco: {len(removed)} removed, {len(removed) - len(unlisted)} of them on the patch's list "
+              f"of {len(listed)}")
+        for name in added:
+            master = eco[name]
+            if any(fnmatch.fnmatch(master, p) for p in FLOP_MASTERS) and not fnmatch.fnmatch(master, "SDF*"):
+                failures.append(f"added register {name} is a {master}, not a scan flop")
+    elif removed:
         failures.append(f"{len(removed)} base cells removed, such as {removed[0]}")
 
     # Flops and macros keep their size
