@@ -10,7 +10,7 @@ CI_DEF = $(PNR_RESULTS)/$(CI_STAGE).def
 CI_NETLIST = $(PNR_RESULTS)/$(CI_STAGE).v
 EARLY_DIR = $(BUILD)/signoff/early
 
-.PHONY: ci ci-bench ci-eqcheck ci-early ci-floorplan
+.PHONY: ci ci-bench ci-bench-revb ci-eqcheck ci-early ci-floorplan
 
 # Each step appends its wall time to times.txt.
 ci_step = @start=$$(date +%s); echo "== ci: $(1)"; \
@@ -21,6 +21,7 @@ ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	$(call ci_step,ci-bench)
+	$(call ci_step,ci-bench-revb)
 	$(call ci_step,synth)
 	$(call ci_step,ci-flow)
 	$(call ci_step,ci-eqcheck)
@@ -31,6 +32,11 @@ ci:
 ci-bench:
 	mkdir -p $(CI_DIR)
 	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/bench
+
+# Revision B's bench runs on its patched copies of the RTL, model and bench
+ci-bench-revb: revb-sources
+	mkdir -p $(CI_DIR)
+	signoff run signoff/slx_revb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-revb
 
 ci-eqcheck:
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(CI_NETLIST)
@@ -52,7 +58,8 @@ ci-floorplan:
 
 # Sign-off
 # make signoff builds the base from synthesis to GDS, the production ECO on
-# it, the speed grade beside it and the hand-off views of all three.
+# it, revision B on the ECO, the speed grade beside the base, and the
+# hand-off views of all four.
 # On each database it then runs every check of sign-off, the project's own
 # checks, equivalence on its final netlist and the pin order check, and last
 # the read-back of the views. Every step runs even when an earlier one fails,
@@ -64,23 +71,25 @@ ci-floorplan:
 SIGNOFF_DIR = $(BUILD)/signoff/slx
 SIGNOFF_ECO_DIR = $(BUILD)/signoff/slx_eco
 SIGNOFF_FAST_DIR = $(BUILD)/signoff/slx_fast
+SIGNOFF_REVB_DIR = $(BUILD)/signoff/slx_revb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(CHECKS_MAKE)
 FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 
-# $(call signoff-database,CONFIG,OUT,CHECK_TARGET,NETLIST,DEF,NAME)
+# $(call signoff-database,CONFIG,OUT,CHECK_TARGET,EQCHECK_TARGET,DEF,NAME)
 signoff-database = \
     signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) || status=1; \
     $(SIGNOFF_MAKE) -k $(3) || status=1; \
-    $(SIGNOFF_MAKE) eqcheck NETLIST=$(4) || status=1; \
+    $(SIGNOFF_MAKE) $(4) || status=1; \
     $(SIGNOFF_MAKE) check-pin-order PIN_ORDER_DEF=$(5) DOCS_RUN=$(BUILD)/docs/$(6) || status=1
 
-signoff: floorplan final eco fast views
+signoff: floorplan final eco revb fast views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
-	    $(call signoff-database,signoff/slx.toml,$(SIGNOFF_DIR),checks NETLIST=$(FINAL_NETLIST),$(FINAL_NETLIST),$(FINAL_DEF),base); \
-	    $(call signoff-database,signoff/slx_eco.toml,$(SIGNOFF_ECO_DIR),check-eco,$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.def,eco); \
-	    $(call signoff-database,signoff/slx_fast.toml,$(SIGNOFF_FAST_DIR),check-fast,$(FAST_RESULTS)/6_final.v,$(FAST_RESULTS)/6_final.def,fast); \
+	    $(call signoff-database,signoff/slx.toml,$(SIGNOFF_DIR),checks NETLIST=$(FINAL_NETLIST),eqcheck NETLIST=$(FINAL_NETLIST),$(FINAL_DEF),base); \
+	    $(call signoff-database,signoff/slx_eco.toml,$(SIGNOFF_ECO_DIR),check-eco,eqcheck NETLIST=$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.def,eco); \
+	    $(call signoff-database,signoff/slx_revb.toml,$(SIGNOFF_REVB_DIR),check-revb,eqcheck-revb,$(REVB_RESULTS)/6_final.def,revb); \
+	    $(call signoff-database,signoff/slx_fast.toml,$(SIGNOFF_FAST_DIR),check-fast,eqcheck NETLIST=$(FAST_RESULTS)/6_final.v,$(FAST_RESULTS)/6_final.def,fast); \
 	    $(SIGNOFF_MAKE) check-views || status=1; \
 	    exit $$status
