@@ -4,10 +4,10 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. A second reading of the plan added cases S1 to S5. Every
-finding below held for the plan as it then stood, and the specification now
-carries its fix. The last column names the bench run (``+test=NAME``) or
-sign-off check that covers it.
+design's own hazards. A second reading of the plan added cases S1 to S5, and
+the reading of revision B added R14 to R17. Every finding below held for the
+plan as it then stood, and the specification now carries its fix. The last
+column names the bench run (``+test=NAME``) or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,46 @@ sign-off check that covers it.
        M is updated as usual, then the templates are cut at the new
        positions. Only the first slice after reset reports no motion.
      - config (new positions during motion, M against the model)
+   * - R14
+     - Edge mode, no rotation, offset -1.5 samples, grid origin x = 0. The
+       first group of a line has X = -1.5, -0.5, 0.5 and 1.5. Clamped before
+       the window is placed, the window starts at word 0 instead of -1, and
+       pixels 2 and 3 fall left of their ten-sample selects, so they come out
+       dark on every line although pixel 3 lies inside the slice.
+     - high
+     - The window is placed from the unclamped points, with its first word
+       saturated to [-1, 15] and its first row to [-1, 127]. Only each
+       point's own column, row and weights are clamped.
+     - edge_points (groups from -3 to -1 samples in x and in y, every edge
+       and corner), edge_pose
+   * - R15
+     - A range test on all eight coordinates and a select ahead of the
+       window would sit in the bank-request path, which starts at the
+       configuration and pose registers, where an ECO can only size and
+       buffer.
+     - high
+     - The bank requests gain only the saturation, as a final select of
+       fixed rows and words. The per-point clamp reuses the range tests of
+       the zero pixels, and the mapper keeps its own copy of the mode,
+       loaded when it starts a slice.
+     - setup by path class before and after revision B (run record Revision B 1)
+   * - R16
+     - The production ECO holds every clock net and tree cell, the [frozen]
+       clock-tree and placement keeps fail on new sinks and removed cells,
+       the ECO's budget check rejects any removal, and revision A's chain
+       list is one stage short on a chain that gains a flop.
+     - medium
+     - The leaf nets that the new registers join are freed and held again,
+       the new sinks and removed cells are named under the [frozen]
+       exceptions with a reason, start cells are locked while the patch is
+       legalized, revision B has its own chain list, and its budget check
+       counts removals against the patch's own list.
+     - sign-off frozen check, make check-revb (budget and scan shift)
+   * - R17
+     - Editing the RTL and the locked testbench in place, behind a define,
+       changes the frozen design and breaks the lock.
+     - high
+     - rtl/ and tb/ stay as released. The RTL, model and bench changes of
+       revision B are patches that make applies to copies, which revision
+       B's design description names.
+     - sign-off lock check, and the released databases rebuilt byte for byte

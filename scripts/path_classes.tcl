@@ -28,7 +28,9 @@ set classes {
   recut        {end u_trk.u_cut.*}                   "template re-cut"
   tracker      {end u_trk.*}                         "tracker control"
   pose         {end u_pose.*}                        "pose filter"
-  mapper       {end u_map.*}                         "mapper addresses and weights"
+  map_banks    {end u_map.map_bank_*}                "mapper bank requests"
+  map_window   {end u_map.group_delay*}              "mapper window and weights"
+  mapper       {end u_map.*}                         "mapper walk and output queue"
   fifo         {end u_out.*}                         "output FIFO"
   other        {end *}                               "input and configuration and control and slice buffers"
 }

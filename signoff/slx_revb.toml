@@ -1,9 +1,10 @@
-include = ["signoff/slx_revb.limits.toml", "signoff/slx.limits.toml", "signoff/slx_common.toml"]
+include = ["signoff/slx_revb.limits.toml", "signoff/slx.limits.toml", "signoff/slx_common.toml",
+           "signoff/slx_revb_frozen.toml"]
 design = "eco/revb/design.json"
 
 # Revision B is a flow variant made from the production ECO's routed
-# database. -D variant=eco reads that database under the same constraints,
-# for the figures before the change.
+# database. Its [frozen] table, with the patch's new registers and removed
+# cells, is generated into signoff/slx_revb_frozen.toml.
 [vars]
 variant = "revb"
 
@@ -19,11 +20,6 @@ sdc = ["eco/slx_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["eco/slx_eco_shift.sdc"]
-
-# The production ECO's routed database, copied by make revb
-[frozen]
-start = "build/revb/start.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # The specification's budget for the ECO, removals included: 2% of the
 # planned 60,600 cells

@@ -97,3 +97,53 @@ $(REVB_RESULTS)/6_final.odb: $(REVB_RESULTS)/6_1_fill.odb
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 	$(PNR_MAKE) do-gds > $(REVB_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(REVB_LOGS)/6_gds.log; exit 1; }
+
+# Project checks on revision B
+# The budget counts removals, which must all be the patch's own, and the
+# scan check reads revision B's chain list.
+.PHONY: check-revb check-revb-case eqcheck-revb
+
+REVB_CHECKS_DIR = $(CHECKS_DIR)/revb
+
+check-revb: check-revb-frozen
+	$(call eco-budget,$(REVB_START_DEF),$(REVB_RESULTS)/6_final.def) --removals $(REVB_PATCH)/removals.txt
+	$(CHECKS_MAKE) -k checks NETLIST=$(REVB_RESULTS)/6_final.v CHECKS_DIR=$(REVB_CHECKS_DIR) \
+	    SCAN_CHAINS=$(REVB_RESULTS)/scan_chains.txt XPROP_ROOT=$(REVB_SOURCES) \
+	    CLOCKS_DEF=$(REVB_RESULTS)/6_final.def CLOCKS_SPEF=$(REVB_RESULTS)/6_final.spef \
+	    CLOCKS_SDC_PATTERN=eco/slx_eco_%.sdc
+
+check-revb-case:
+	mkdir -p $(CHECKS_DIR)/revb-case
+	@$(call expect-failure,$(call eco-budget,tests/cases/eco/start.def,tests/cases/eco/unlisted_removal.def) \
+	    --removals tests/cases/eco/removals.txt,check-revb-case unlisted_removal,\
+	    $(CHECKS_DIR)/revb-case/unlisted_removal.log,^eco: FAIL .*removed outside the patch)
+	@$(call expect-failure,$(call eco-budget,tests/cases/eco/start.def,tests/cases/eco/plain_register.def) \
+	    --removals tests/cases/eco/removals.txt,check-revb-case plain_register,\
+	    $(CHECKS_DIR)/revb-case/plain_register.log,^eco: FAIL .*not a scan flop)
+	@$(call expect-failure,$(CHECKS_MAKE) check-revb-frozen REVB_FROZEN=tests/cases/eco/stale_frozen.toml \
+	    REVB_CHECKS_DIR=$(CHECKS_DIR)/revb-case/frozen,check-revb-case stale_frozen,\
+	    $(CHECKS_DIR)/revb-case/stale_frozen.log,^revb: FAIL .*differs from the patch)
+
+# Equivalence of revision B's final netlist with its RTL
+eqcheck-revb:
+	$(MAKE) --no-print-directory DESIGN=$(REVB_DESIGN) SYNTH_DIR=$(REVB_SYNTH_DIR) \
+	    NETLIST=$(REVB_RESULTS)/6_final.v eqcheck
+
+# The [frozen] table of revision B's configuration names the patch's new
+# registers and removed cells. It is generated from the patch, committed,
+# and compared with a fresh copy by check-revb-frozen.
+REVB_FROZEN = signoff/slx_revb_frozen.toml
+revb-frozen-table = python3 scripts/eco_frozen.py --report $(REVB_PATCH)/report.txt \
+    --removals $(REVB_PATCH)/removals.txt --start $(REVB_START_DEF) --out $(1)
+
+.PHONY: revb-frozen check-revb-frozen
+
+revb-frozen: $(REVB_PATCH)/edits.tcl
+	$(call revb-frozen-table,$(REVB_FROZEN))
+
+check-revb-frozen: $(REVB_PATCH)/edits.tcl
+	mkdir -p $(REVB_CHECKS_DIR)
+	$(call revb-frozen-table,$(REVB_CHECKS_DIR)/slx_revb_frozen.toml)
+	@diff -u $(REVB_FROZEN) $(REVB_CHECKS_DIR)/slx_revb_frozen.toml > $(REVB_CHECKS_DIR)/frozen.diff \
+	    && echo "revb: $(REVB_FROZEN) matches the patch" \
+	    || { head -n 20 $(REVB_CHECKS_DIR)/frozen.diff; echo "revb: FAIL $(REVB_FROZEN) differs from the patch"; exit 1; }

@@ -38,27 +38,14 @@ report_figures patched
 
 source $::env(FLOW_DIR)/incremental.tcl
 
-# Cells the repair may size: the patch's own, and the start cells that drive
-# a net of the patch, whose load it changed. Every other cell is held for
-# the repair and released afterwards, so that the repair stays in the cone
+# Only the patch's own cells may be sized. Every start cell is held for the
+# repair and released afterwards, so that no start cell changes size or place
 # and the database keeps only the production ECO's own holds.
 set patch_prefix $::env(SLX_REVB_PREFIX)
 set open_cells {}
 foreach inst [$block getInsts] {
-  if { ![string match ${patch_prefix}_* [$inst getName]] } {
-    continue
-  }
-  dict set open_cells [$inst getName] 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        dict set open_cells [[$other getInst] getName] 1
-      }
-    }
+  if { [string match ${patch_prefix}_* [$inst getName]] } {
+    dict set open_cells [$inst getName] 1
   }
 }
 set held {}
