@@ -99,6 +99,7 @@ def main():
                         help="hold-buffer area, in percent of the standard-cell area")
     parser.add_argument("--hold-pattern", default="hold*", help="instance names of hold buffers")
     parser.add_argument("--removals", help="cells that the patch removes, one name a line")
+    parser.add_argument("--changes-out", help="file to list the added and resized cells in, for a picture")
     args = parser.parse_args()
 
     try:
@@ -123,6 +124,11 @@ def main():
     added = sorted(set(eco) - set(base))
     removed = sorted(set(base) - set(eco))
     resized = sorted(name for name in set(base) & set(eco) if base[name] != eco[name])
+    if args.changes_out:
+        with open(args.changes_out, "w") as out:
+            out.writelines(f"added {name}\n" for name in added)
+            out.writelines(f"resized {name}\n" for name in resized)
+
     changed = len(added) + len(resized)
     kinds = "added or resized"
     if args.removals:

@@ -147,3 +147,17 @@ check-revb-frozen: $(REVB_PATCH)/edits.tcl
 	@diff -u $(REVB_FROZEN) $(REVB_CHECKS_DIR)/slx_revb_frozen.toml > $(REVB_CHECKS_DIR)/frozen.diff \
 	    && echo "revb: $(REVB_FROZEN) matches the patch" \
 	    || { head -n 20 $(REVB_CHECKS_DIR)/frozen.diff; echo "revb: FAIL $(REVB_FROZEN) differs from the patch"; exit 1; }
+
+# Picture of revision B with the added and resized cells marked
+.PHONY: revb-picture
+
+revb-picture:
+	mkdir -p $(REVB_CHECKS_DIR)
+	$(call eco-budget,$(REVB_START_DEF),$(REVB_RESULTS)/6_final.def) --removals $(REVB_PATCH)/removals.txt \
+	    --changes-out $(REVB_CHECKS_DIR)/changes.txt
+	PICTURE_DEF=$(REVB_RESULTS)/6_final.def PICTURE_CHANGES=$(REVB_CHECKS_DIR)/changes.txt \
+	    PICTURE_PNG=$(REVB_REPORTS)/6_final_changes.png FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 eco/revb/picture.tcl \
+	    > $(REVB_LOGS)/6_final_picture.log 2>&1 || { tail -n 20 $(REVB_LOGS)/6_final_picture.log; exit 1; }
+	grep '^picture' $(REVB_LOGS)/6_final_picture.log
+	convert $(REVB_REPORTS)/6_final_changes.png -colors 16 PNG8:$(REVB_REPORTS)/6_final_changes_small.png

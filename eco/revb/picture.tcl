@@ -1,0 +1,33 @@
+# Layout picture of revision B with the cells that the ECO added or resized
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/fakeram_256x64.lef
+read_lef $platform/fakeram7_128x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Added cells in the first highlight colour, resized ones in the second
+set block [ord::get_db_block]
+set marked 0
+set changes [open $::env(PICTURE_CHANGES)]
+foreach line [split [read $changes] \n] {
+  if { [llength $line] != 2 } {
+    continue
+  }
+  lassign $line kind name
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "no instance $name in the picture's DEF"
+  }
+  gui::highlight_inst [$inst getName] [expr { $kind eq "added" ? 0 : 1 }]
+  incr marked
+}
+close $changes
+puts "picture: $marked cells marked"
+
+save_image -resolution 0.25 -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} $::env(PICTURE_PNG)
