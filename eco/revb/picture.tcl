@@ -18,7 +18,7 @@ foreach line [split [read $changes] \n] {
     continue
   }
   lassign $line kind name
-  set inst [$block findInst $name]
+  set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
   if { $inst eq "NULL" } {
     error "no instance $name in the picture's DEF"
   }
@@ -28,6 +28,12 @@ foreach line [split [read $changes] \n] {
 close $changes
 puts "picture: $marked cells marked"
 
-save_image -resolution 0.25 -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} $::env(PICTURE_PNG)
+# Wires, supplies and fill are left out, so that the marked cells stand out
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr { double($value) / $dbu } }]
+save_image -area $area -width 1600 $::env(PICTURE_PNG)
+exit

@@ -157,7 +157,7 @@ revb-picture:
 	    --changes-out $(REVB_CHECKS_DIR)/changes.txt
 	PICTURE_DEF=$(REVB_RESULTS)/6_final.def PICTURE_CHANGES=$(REVB_CHECKS_DIR)/changes.txt \
 	    PICTURE_PNG=$(REVB_REPORTS)/6_final_changes.png FLOW_HOME=$(FLOW_HOME) \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 eco/revb/picture.tcl \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -threads 4 eco/revb/picture.tcl \
 	    > $(REVB_LOGS)/6_final_picture.log 2>&1 || { tail -n 20 $(REVB_LOGS)/6_final_picture.log; exit 1; }
 	grep '^picture' $(REVB_LOGS)/6_final_picture.log
 	convert $(REVB_REPORTS)/6_final_changes.png -colors 16 PNG8:$(REVB_REPORTS)/6_final_changes_small.png
