@@ -114,7 +114,7 @@
 +    return (value < 0) ? 0 : (value > EDGE) ? 2 : 1;
 +  endfunction
 +
-+  function automatic bit early(longint value);
++  function automatic bit before_edge(longint value);
 +    return value >= -3 * 65536 && value <= -65536;
 +  endfunction
 +
@@ -142,9 +142,9 @@
 +        x = r.x0 + i * r.cosine - j * r.sine;
 +        y = r.y0 + i * r.sine + j * r.cosine;
 +        region_seen[region(y)][region(x)] = 1;
-+        if (i % 4 == 0 && early(x))
++        if (i % 4 == 0 && before_edge(x))
 +          early_group_x = 1;
-+        if (i % 4 == 0 && early(y))
++        if (i % 4 == 0 && before_edge(y))
 +          early_group_y = 1;
 +        if (result_pixel(r, i, j) == 0)
 +          fail($sformatf("model pixel (%0d, %0d) of an edge-mode slice is zero", i, j));
@@ -260,7 +260,7 @@
    // Tests
  
    // Sustained run: alternating planes, sub-sample drift and slow rotation
-@@ -1374,6 +1515,197 @@
+@@ -1374,6 +1515,199 @@
      wait_drain(30000.0);
    endtask
  
@@ -378,6 +378,8 @@
 +    bit mode_of[8] = '{1, 0, 1, 0, 1, 1, 0, 0};
 +    int first;
 +    start_up();
++
++    // Mode per slice, planes interleaved
 +    for (int n = 0; n < 8; n++) begin
 +      config_write(8'h12, grid(112, 120, 32, 16, mode_of[n]), 1);
 +      send_slice(make_slice(plane_of[n], 0.0, 64.0, 64.0, 0.3 * n, 0.2 * n));
@@ -450,7 +452,7 @@
 +      if (taken_results[n].edge_mode)
 +        fail("model kept the edge mode through the core reset");
 +      if (outside_points(taken_results[n]) == 0)
-+        fail($sformatf("slice after the reset has no source point outside the slice"));
++        fail("a slice after the reset has no source point outside the slice");
 +    end
 +    wait_drain(40000.0);
 +  endtask
@@ -458,7 +460,7 @@
    // Clocks, watchdog and test selection
    // Assertions in the design are off until both resets have acted. Their
    // disable condition is the synchronized reset, which is unknown or random
-@@ -1416,6 +1748,9 @@
+@@ -1416,6 +1750,9 @@
        "reset_core": test_reset_core();
        "reset_disp": test_reset_disp();
        "reset_both": test_reset_both();
