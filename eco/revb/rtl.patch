@@ -279,8 +279,23 @@
                  map_bank_en[k] <= 1'b1;
                  map_bank_addr[8*k +: 8] <= bank_address[k];
              end else begin
-@@ -263,9 +354,9 @@
+@@ -242,7 +333,11 @@
+     end
+ 
+     // Group details, delayed to the read data
++    // Pixel 0's column needs a fourth bit only in edge mode, for a point clamped
++    // to column 0 of a window that starts at word -1. The bit is the first field,
++    // so that the fields of revision A keep their places.
+     typedef struct packed {
++        logic        column_left_high;
+         logic        odd;
+         logic        last;
+         logic        word_odd;
+@@ -261,11 +356,12 @@
+     logic [2:0] delay_valid;
+ 
      always_comb begin
++        group_issued.column_left_high = column_left[0][3];
          group_issued.odd = point_odd;
          group_issued.last = point_last;
 -        group_issued.word_odd = base_word[0];
@@ -292,7 +307,16 @@
          for (int n = 0; n < 4; n++) begin
              group_issued.weight_x[6*n +: 6] = weight_x[n];
              group_issued.weight_y[6*n +: 6] = weight_y[n];
-@@ -500,7 +591,7 @@
+@@ -326,7 +422,7 @@
+                 default: bottom_line = window_line[2][8*sample_base(n) +: 80];
+             endcase
+             if (n == 0) begin
+-                left = {1'b0, group_read.column_left[2:0]};
++                left = {group_read.column_left_high, group_read.column_left[2:0]};
+             end else begin
+                 left = group_read.column_left[4*n-1 +: 4];
+             end
+@@ -500,7 +596,7 @@
                  else $error("map_start while the previous slice is still being mapped");
          end
          for (int n = 0; n < 4; n++) begin
