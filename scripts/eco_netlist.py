@@ -245,9 +245,10 @@ class Simulator:
 
 
 def leaf_values(width, seed):
-    """Random boundary values: mostly uniform bits, and for multi-bit registers
-    some small signed values and values near a power of two, where the
-    comparisons of the datapath change."""
+    """Random boundary values. A multi-bit register gets word values at many
+    scales (a small signed integer shifted left, with random bits below it),
+    so that compares against constants and sums change outcome often; single
+    bits and ports are uniform."""
     generator = random.Random(seed)
     cache = {}
     words = {}
@@ -256,16 +257,13 @@ def leaf_values(width, seed):
         if word not in words:
             values = []
             for _ in range(width):
-                choice = generator.random()
-                if choice < 0.5:
+                if generator.random() < 0.25:
                     values.append(generator.getrandbits(WORD_BITS))
-                elif choice < 0.75:
-                    magnitude = generator.randint(1, 32)
-                    values.append(generator.getrandbits(magnitude) - (1 << (magnitude - 1)))
-                else:
-                    high = generator.randint(1, 32)
-                    low = generator.randint(0, high)
-                    values.append((1 << high) - (1 << low) + generator.randint(-2, 2))
+                    continue
+                shift = generator.randint(0, 32)
+                magnitude = generator.randint(0, 10)
+                integer = generator.randint(-(1 << magnitude), 1 << magnitude)
+                values.append((integer << shift) | generator.getrandbits(shift) if shift else integer)
             words[word] = [value & ((1 << WORD_BITS) - 1) for value in values]
         return words[word]
 

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--removals-out", required=True, help="list of the removed cells to write")
     parser.add_argument("--scan-out", default="scan_out", help="output ports that the chains drive")
     parser.add_argument("--width", type=int, default=2048)
+    parser.add_argument("--checks", type=int, default=4, help="fresh pattern sets that validate the patch")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -61,6 +62,7 @@ def main():
 
     # Endpoints
     changed = []
+    unchanged = []
     new_registers = []
     compared = 0
     for name, (cell, pins) in sorted(new.instances.items()):
@@ -85,6 +87,8 @@ def main():
             compared += 1
             if new_sim.value(net) != routed_sim.value(routed_pins[pin]):
                 changed.append((routed_name, pin, net))
+            else:
+                unchanged.append((routed_name, pin, net))
     for port in new.outputs:
         if re.match(re.escape(args.scan_out) + r"(\[\d+\])?$", port):
             continue
@@ -111,94 +115,139 @@ def main():
             by_value[value] = net
             rank[value] = preference
 
-    edits = []
-    added = collections.Counter()
-    counter = [0]
+    def build(refused):
+        """The patch, taking no routed twin for the new netlist's nets in refused."""
+        local = dict(by_value)
+        reuses = []
+        edits = []
+        added = collections.Counter()
+        counter = [0]
 
-    def fresh(kind):
-        counter[0] += 1
-        return f"{args.prefix}_{kind}_{counter[0]}"
+        def fresh(kind):
+            counter[0] += 1
+            return f"{args.prefix}_{kind}_{counter[0]}"
 
-    # New registers first, so that cones may read them
-    register_nets = {}
-    register_plan = []
-    for name in new_registers:
-        cell, pins = new.instances[name]
-        match = re.match(r"^(DFFHQN|DFFLQN)(x\d+_ASAP7_75t_[A-Z]+)$", cell)
-        if not match:
-            sys.exit(f"eco_patch: new register {name} is a {cell}, which has no scan twin")
-        master = SCAN_TWIN[match.group(1)] + match.group(2)
-        output = fresh("net")
-        register_nets[new.resolve(pins["QN"])] = output
-        register_plan.append((name, master, pins, output))
-
-    copies = {}
-    realized = {}
-    ties = {}
-
-    def tie(constant):
-        if constant not in ties:
-            master, pin = ("TIELOx1_ASAP7_75t_R", "L") if constant == "1'b0" else ("TIEHIx1_ASAP7_75t_R", "H")
-            ties[constant] = fresh("net")
-            edits.append(("create", fresh("cell"), master, {pin: ties[constant]}))
-            added[cell_base(master)] += 1
-        return ties[constant]
-
-    def realize(net):
-        """Routed or new net carrying the value of the new netlist's net."""
-        net = new.resolve(net)
-        if net in realized:
-            return realized[net]
-        if net in register_nets:
-            return register_nets[net]
-        if net in ("1'b0", "1'b1"):
-            return tie(net)
-        value = new_sim.value(net)
-        # A net that no pattern toggled is copied cell by cell, since its value
-        # says too little to pick a twin.
-        if value not in (0, mask) and value in by_value:
-            realized[net] = by_value[value]
-            return realized[net]
-        name, pin = new_graph.driver[net]
-        if new_graph.is_boundary(name):
-            sys.exit(f"eco_patch: boundary net {net} ({name}/{pin}) has no routed twin")
-        inverse = value ^ mask
-        if value not in (0, mask) and inverse in by_value:
+        # New registers first, so that cones may read them
+        register_nets = {}
+        register_plan = []
+        for name in new_registers:
+            cell, pins = new.instances[name]
+            match = re.match(r"^(DFFHQN|DFFLQN)(x\d+_ASAP7_75t_[A-Z]+)$", cell)
+            if not match:
+                sys.exit(f"eco_patch: new register {name} is a {cell}, which has no scan twin")
+            master = SCAN_TWIN[match.group(1)] + match.group(2)
             output = fresh("net")
-            instance = fresh("cell")
-            edits.append(("create", instance, "INVx1_ASAP7_75t_R", {"A": by_value[inverse], "Y": output}))
-            added["INVx1"] += 1
-            realized[net] = output
-            by_value[value] = output
-            return output
-        cell, pins = new.instances[name]
-        if name not in copies:
-            instance = fresh("cell")
-            outputs = new_graph.output_pins(cell, pins)
-            connections = {}
-            output_nets = {}
-            for output_pin in sorted(outputs):
-                if output_pin in pins:
-                    output_nets[output_pin] = fresh("net")
-                    connections[output_pin] = output_nets[output_pin]
-            copies[name] = output_nets
-            for output_pin, output_net in output_nets.items():
-                realized[new.resolve(pins[output_pin])] = output_net
-            for input_pin, input_net in sorted(pins.items()):
-                if input_pin not in outputs:
-                    connections[input_pin] = realize(input_net)
-            edits.append(("create", instance, cell, connections))
-            added[cell_base(cell)] += 1
-        return copies[name][pin]
+            register_nets[new.resolve(pins["QN"])] = output
+            register_plan.append((name, master, pins, output))
 
-    for name, master, pins, output in register_plan:
-        connections = {"QN": output, "D": realize(pins["D"])}
-        edits.append(("register", name, master, connections))
-        added[cell_base(master)] += 1
+        copies = {}
+        realized = {}
+        ties = {}
 
-    reconnect = []
-    for routed_name, pin, net in changed:
-        reconnect.append((routed_name, pin, realize(net)))
+        def tie(constant):
+            if constant not in ties:
+                master, pin = ("TIELOx1_ASAP7_75t_R", "L") if constant == "1'b0" else ("TIEHIx1_ASAP7_75t_R", "H")
+                ties[constant] = fresh("net")
+                edits.append(("create", fresh("cell"), master, {pin: ties[constant]}))
+                added[cell_base(master)] += 1
+            return ties[constant]
+
+        def realize(net):
+            """Routed or new net carrying the value of the new netlist's net."""
+            net = new.resolve(net)
+            if net in realized:
+                return realized[net]
+            if net in register_nets:
+                return register_nets[net]
+            if net in ("1'b0", "1'b1"):
+                return tie(net)
+            value = new_sim.value(net)
+            # A net that no pattern toggled is copied cell by cell, since its value
+            # says too little to pick a twin.
+            if value not in (0, mask) and value in local and net not in refused:
+                realized[net] = local[value]
+                reuses.append((net, local[value], False))
+                return realized[net]
+            name, pin = new_graph.driver[net]
+            if new_graph.is_boundary(name):
+                sys.exit(f"eco_patch: boundary net {net} ({name}/{pin}) has no routed twin")
+            inverse = value ^ mask
+            if value not in (0, mask) and inverse in local and net not in refused:
+                reuses.append((net, local[inverse], True))
+                output = fresh("net")
+                instance = fresh("cell")
+                edits.append(("create", instance, "INVx1_ASAP7_75t_R", {"A": local[inverse], "Y": output}))
+                added["INVx1"] += 1
+                realized[net] = output
+                local[value] = output
+                return output
+            cell, pins = new.instances[name]
+            if name not in copies:
+                instance = fresh("cell")
+                outputs = new_graph.output_pins(cell, pins)
+                connections = {}
+                output_nets = {}
+                for output_pin in sorted(outputs):
+                    if output_pin in pins:
+                        output_nets[output_pin] = fresh("net")
+                        connections[output_pin] = output_nets[output_pin]
+                copies[name] = output_nets
+                for output_pin, output_net in output_nets.items():
+                    realized[new.resolve(pins[output_pin])] = output_net
+                for input_pin, input_net in sorted(pins.items()):
+                    if input_pin not in outputs:
+                        connections[input_pin] = realize(input_net)
+                edits.append(("create", instance, cell, connections))
+                added[cell_base(cell)] += 1
+            return copies[name][pin]
+
+        for name, master, pins, output in register_plan:
+            connections = {"QN": output, "D": realize(pins["D"])}
+            edits.append(("register", name, master, connections))
+            added[cell_base(master)] += 1
+
+        reconnect = []
+        for routed_name, pin, net in changed:
+            reconnect.append((routed_name, pin, realize(net)))
+
+        return edits, added, register_plan, reconnect, reuses
+
+    # Validation
+    # Every endpoint judged unchanged and every twin taken is simulated again
+    # from fresh patterns. A mismatch marks the endpoint changed or refuses
+    # the twin, and the patch is made again until none is left.
+    checks = []
+    for seed in range(args.seed + 1, args.seed + 1 + args.checks):
+        values = leaf_values(args.width, seed)
+        checks.append((Simulator(routed_graph, args.width, values), Simulator(new_graph, args.width, values)))
+    changed_pins = {(routed_name, pin) for routed_name, pin, _ in changed}
+    for routed_name, pin, net in unchanged:
+        routed_net = routed.instances[routed_name][1][pin]
+        if any(check_new.value(net) != check_routed.value(routed_net) for check_routed, check_new in checks):
+            changed.append((routed_name, pin, net))
+            changed_pins.add((routed_name, pin))
+    refused = set()
+    rounds = 0
+    while True:
+        rounds += 1
+        edits, added, register_plan, reconnect, reuses = build(refused)
+        wrong = set()
+        for net, twin, inverted in reuses:
+            if twin not in routed_graph.driver:
+                continue
+            for check_routed, check_new in checks:
+                expected = check_new.value(net)
+                if inverted:
+                    expected ^= mask
+                if check_routed.value(twin) != expected:
+                    wrong.add(net)
+                    break
+        print(f"eco_patch: round {rounds}, {len(reuses)} twins taken, {len(wrong)} refused")
+        if not wrong:
+            break
+        refused |= wrong
+        if rounds >= 30:
+            sys.exit("eco_patch: twins still refused after 30 rounds")
 
     # Clock and chain place of each new register: after a routed register on
     # the same clock, the nearest in name
