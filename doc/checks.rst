@@ -7,8 +7,11 @@ them with short scripts of our own. Each is a make target that exits non-zero
 on a miss, and each fails when its input cannot be read. ``make checks`` runs
 the first four. ``check-eco`` runs the ECO budget and then those four on the
 ECO's netlist and layout, and ``check-fast`` runs them on the speed grade's
-netlist, layout, chains and constraints. ``make signoff`` runs ``checks``,
-``check-eco``, ``check-fast``, ``check-pin-order`` on each of the three final
+netlist, layout, chains and constraints. ``check-revb`` runs the budget of a
+functional ECO, which counts removals as well, a comparison of revision B's
+[frozen] table with its patch, and then the four on revision B's netlist,
+layout, chain list and RTL. ``make signoff`` runs ``checks``, ``check-eco``,
+``check-revb``, ``check-fast``, ``check-pin-order`` on each of the four final
 DEFs, and ``check-views``.
 
 ========================  ==========================================  ===================  ===============================================
@@ -23,6 +26,10 @@ target                    measures                                    on        
 ``check-cells``           starting utilization                        floorplan            52%, within one point
 ``check-eco``             cells added and resized by the ECO          base and ECO DEFs    2% of the base's instances
 ``check-eco``             hold buffers' share of the cell area        ECO DEF              10%
+``check-revb``            cells added, resized and removed by         production ECO and   2% of the start's instances, every removal on
+                          revision B                                  revision B DEFs      the patch's list, new registers scan flops
+``check-revb``            [frozen] table of revision B's              patch                equal to a fresh one
+                          configuration
 ``check-views``           LEF, Liberty and GDS ports against the      hand-off views       every port, name, direction and width
                           netlist
 ``check-views``           view SDC slacks against the variant's own   hand-off views       2 ps either way
