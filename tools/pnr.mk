@@ -19,8 +19,14 @@ PNR_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(PNR_VARIANT)
 # and skew bound, and the balance after the channel drivers are legalized is
 # laypnr's sizing command.
 PNR_CTS_ARGS = -keep_tree -apply_ndr half
-PNR_CTS_BUILD_ARGS = -max_slew 60 -max_skew 40
+PNR_CTS_BUILD_ARGS = $(strip -max_slew 60 -max_skew 40 $(PNR_CTS_BUILD_ARGS_$(PNR_VARIANT)))
 PNR_CTS_BALANCE_TCL = $(abspath tools/cts_balance.tcl)
+
+# The speed grade's tree is built without regard to the data paths. On the
+# grade's placement the timing-driven build kept most registers early and
+# left the two gated template channels about 20 ps behind, inside the skew
+# bound, and sizing could not bring them back (run record Skew 1).
+PNR_CTS_BUILD_ARGS_fast = -no_timing
 
 # The netlist and constraints are copied in by the rules below, so the flow is
 # told never to remake its own synthesis outputs.
