@@ -7,7 +7,7 @@ FAST_SETTINGS = PNR_VARIANT=$(FAST_VARIANT) PNR_CONFIG=fast/config.mk \
 FAST_RESULTS = $(abspath $(PNR_WORK))/results/asap7/slx/$(FAST_VARIANT)
 FAST_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(FAST_VARIANT)
 
-.PHONY: fast fast-place fast-route check-fast
+.PHONY: fast fast-place fast-cts fast-route check-fast
 
 # The grade runs the base's layout targets in a second make, so that the
 # flow's results, reports and logs all go to the variant's folders and its
@@ -16,7 +16,7 @@ FAST_REPORTS = $(abspath $(PNR_WORK))/reports/asap7/slx/$(FAST_VARIANT)
 fast:
 	$(MAKE) --no-print-directory $(FAST_SETTINGS) floorplan final
 
-fast-place fast-route:
+fast-place fast-cts fast-route:
 	$(MAKE) --no-print-directory $(FAST_SETTINGS) $(@:fast-%=%)
 
 # Project checks on the grade

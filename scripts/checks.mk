@@ -22,7 +22,7 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: checks check-cases check-scan check-scan-case check-xprop check-xprop-case \
         check-clocks check-clocks-case check-cells check-cells-case check-views check-views-case shift-paths \
-        path-classes
+        path-classes clock-branches
 
 checks: check-scan check-xprop check-clocks check-cells
 
@@ -188,6 +188,25 @@ path-classes:
 	    CLASSES_SLACK_BOUND=150 $(OPENROAD) -no_splash -exit -threads 4 scripts/path_classes.tcl \
 	    > $(CLASSES_REPORT:.csv=.log) 2>&1 || { tail -n 20 $(CLASSES_REPORT:.csv=.log); exit 1; }
 	@cat $(CLASSES_REPORT)
+
+# Clock arrival by branch
+# A report for the run records: clk_core's insertion at SS by clock gate and
+# pin-channel column, with the earliest and latest sinks and the tree cells
+# above them. Without BRANCHES_SPEF a stage before routing is estimated from
+# placement. BRANCHES_STAGE=4_cts reads the DEF that the stage report writes.
+BRANCHES_VARIANT ?= base
+BRANCHES_STAGE ?= 6_final
+BRANCHES_SDC ?= constraints/slx_func.sdc
+BRANCHES_RESULTS = $(BUILD)/flow/results/asap7/slx/$(BRANCHES_VARIANT)
+BRANCHES_SPEF ?= $(if $(filter 6_final,$(BRANCHES_STAGE)),$(BRANCHES_RESULTS)/6_final.spef)
+BRANCHES_REPORT = $(CHECKS_DIR)/branches/$(BRANCHES_VARIANT)_$(BRANCHES_STAGE).txt
+
+clock-branches:
+	mkdir -p $(dir $(BRANCHES_REPORT))
+	@FLOW_HOME=$(FLOW_HOME) BRANCHES_DEF=$(BRANCHES_RESULTS)/$(BRANCHES_STAGE).def BRANCHES_SPEF=$(BRANCHES_SPEF) \
+	    BRANCHES_SDC=$(BRANCHES_SDC) $(OPENROAD) -no_splash -exit -threads 4 scripts/clock_branches.tcl \
+	    > $(BRANCHES_REPORT) 2>&1 || { tail -n 20 $(BRANCHES_REPORT); exit 1; }
+	@sed -n '/^branches: clk/,$$p' $(BRANCHES_REPORT)
 
 # Cell mix and utilization
 # The utilization is the figure that the floorplan check already judges at

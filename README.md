@@ -162,6 +162,7 @@ simulation and equivalence tools, whose use is described in
 | `make checks` | the project's own checks: scan shift, unknowns after reset, clock tree, cell mix |
 | `make check-eco`, `make check-fast`, `make check-views` | the ECO's budget and the project checks on the ECO, the project checks on the grade, and the views' read-back |
 | `make path-classes`, `make shift-paths` | setup slack by path class of a routed variant, and the worst shift paths |
+| `make clock-branches` | clk_core's insertion at SS by clock gate and pin-channel column, with the earliest and latest sinks, of a routed variant or of its tree stage (`BRANCHES_STAGE=4_cts`, from `make cts` or `make fast-cts`) |
 | `make pin-order`, `make check-pin-order` | the pin order table from the routed DEF, and its comparison with the committed one |
 | `make bench` | the testbench on the RTL through the sign-off command |
 
