@@ -569,6 +569,12 @@ channel register and most of the tree. The channel structure held both under
 the 80 ps limit with about 19 ps to spare, and kept skew lower than the moved
 leaves did on either.
 
+The builder balances the tree without looking at the data paths on the speed
+grade. On the grade's placement, a build that timed the data paths kept most
+registers early and left the two template columns about 20 ps behind, for
+41 ps of routed skew, where the build without them gives 22.1 ps (run record
+Skew 1). The base keeps the build of sign-off run 6.
+
 Timing plan
 -----------
 

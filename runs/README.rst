@@ -36,6 +36,7 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-2`_          15d3075         release, base       +31.0      0        +9.7        1 track      0      23,574
 `release-2`_          15d3075         release, ECO        +31.0      0        +7.0        --           0      23,581
 `release-2`_          15d3075         release, grade      +17.1      0        +5.5        1 track      0      24,219
+`skew-1`_             4949eef         GDS, grade 915 ps   +24.7      0        +5.3        1 track      --     24,650
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -59,7 +60,9 @@ The grade's rows (fast 0 to 2) time the speed grade with its own constraints,
 grade's constraints with the flow's extraction, and fast 1 and 2 are sign-off's
 timing group on the grade's layouts. The whole sign-off run on fast 1's layout
 failed only power and IR drop, on the workload's throughput, which set the
-grade's period (`fast-2`_), and its row is marked fail.
+grade's period (`fast-2`_), and its row is marked fail. `skew-1`_ rebuilt
+the grade with its clock tree built without regard to the data paths, and
+its timing is that of sign-off's timing group alone.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -91,6 +94,7 @@ with models of both modes, in `views-2`_. Neither changes a layout, so neither h
 .. _fast-2: fast-2.rst
 .. _signoff-7: signoff-7.rst
 .. _release-2: release-2.rst
+.. _skew-1: skew-1.rst
 
 .. image:: place.png
 

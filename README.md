@@ -33,7 +33,8 @@ was asked for at 1.1 GHz, where timing closes but the workload misses the
 stands in signoff/pending (runs/fast-2.rst). Later commits add run records,
 CI times and wording, and `7ccce4f` has `make fast` reuse the base's layout
 targets and moves the path-class report. It changes no input of a layout,
-and the grade's DEF rebuilt after it is unchanged. Only SIGNOFF PASS from the
+and the grade's DEF rebuilt after it is unchanged. `4949eef` does change
+the grade's layout, as the known weaknesses below describe. Only SIGNOFF PASS from the
 `signoff` command counts as signed off.
 
 | database | build | supports | views |
@@ -130,8 +131,15 @@ Known weaknesses, seen and left as they are:
   pessimistic on the grade, whose tree is skewed by 41 ps. The read-back
   allows the reset pins 80 ps of pessimism and every other port 20 ps
   (doc/integration.rst, Timing models).
-- The grade's tree at 915 ps is skewed by 41 ps, against 17 ps in its first
-  layout at 909 ps. It is under the 80 ps limit, and the cause was not traced.
+- The released grade's tree at 915 ps is skewed by 41 ps, against 17 ps in
+  its first layout at 909 ps. On the grade's placement the tree builder,
+  which timed the data paths while it built, left the two template
+  pin-channel columns about 20 ps behind the rest. From `4949eef` the grade's
+  tree is built without regard to the data paths, and `make fast` gives a
+  layout with 22.1 ps of skew and +24.7 ps of setup at SS (run record
+  Skew 1). That layout has had only sign-off's timing group, the project
+  checks and the equivalence checker, so it is not signed off, and release
+  1.1 keeps the 41 ps tree.
 - The three SPEF files of each database are one extraction, because the
   platform's rules hold one set of resistance and capacitance.
 - With test_mode held at 1, OpenROAD passes no edge through the three clock
