@@ -196,7 +196,7 @@ path-classes:
 # placement. BRANCHES_STAGE=4_cts reads the DEF that the stage report writes.
 BRANCHES_VARIANT ?= base
 BRANCHES_STAGE ?= 6_final
-BRANCHES_SDC ?= constraints/slx_func.sdc
+BRANCHES_SDC ?= $(VIEWS_SDC_$(BRANCHES_VARIANT)_func)
 BRANCHES_RESULTS = $(BUILD)/flow/results/asap7/slx/$(BRANCHES_VARIANT)
 BRANCHES_SPEF ?= $(if $(filter 6_final,$(BRANCHES_STAGE)),$(BRANCHES_RESULTS)/6_final.spef)
 BRANCHES_REPORT = $(CHECKS_DIR)/branches/$(BRANCHES_VARIANT)_$(BRANCHES_STAGE).txt
