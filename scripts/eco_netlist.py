@@ -7,7 +7,7 @@ import re
 
 BOUNDARY = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram|TAPCELL|FILLER|DECAP)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
-WORD_BITS = 128
+WORD_BITS = 1024
 
 
 # Kit cells
@@ -257,13 +257,24 @@ def leaf_values(width, seed):
         if word not in words:
             values = []
             for _ in range(width):
-                if generator.random() < 0.25:
+                choice = generator.random()
+                if choice < 0.2:
                     values.append(generator.getrandbits(WORD_BITS))
-                    continue
-                shift = generator.randint(0, 32)
-                magnitude = generator.randint(0, 10)
-                integer = generator.randint(-(1 << magnitude), 1 << magnitude)
-                values.append((integer << shift) | generator.getrandbits(shift) if shift else integer)
+                elif choice < 0.6:
+                    shift = generator.randint(0, 32)
+                    magnitude = generator.randint(0, 10)
+                    integer = generator.randint(-(1 << magnitude), 1 << magnitude)
+                    values.append((integer << shift) | generator.getrandbits(shift) if shift else integer)
+                else:
+                    # Runs of ones, such as 127 x 65,536, and their neighbours,
+                    # so that compares against such constants see equality
+                    value = 0
+                    for _ in range(generator.randint(1, 2)):
+                        start = generator.randint(0, 31)
+                        value |= ((1 << generator.randint(1, 12)) - 1) << start
+                    low = generator.choice((0, 0, 0, 1, -1, generator.getrandbits(generator.randint(1, 16))))
+                    value += low
+                    values.append(-value if generator.random() < 0.3 else value)
             words[word] = [value & ((1 << WORD_BITS) - 1) for value in values]
         return words[word]
 
@@ -272,7 +283,7 @@ def leaf_values(width, seed):
             return cache[key]
         name, pin = key
         match = re.match(r"(.*)\[(\d+)\]$", name)
-        if match and name != "port":
+        if match and name != "port" and int(match.group(2)) < WORD_BITS:
             word, bit = match.group(1), int(match.group(2))
             values = word_pattern(word)
             result = 0

@@ -19,6 +19,7 @@ import re
 import sys
 
 from eco_netlist import Graph, Netlist, Simulator, cell_base, leaf_values, read_functions, register_key
+from eco_prove import ProofError, prove
 
 SCAN_TWIN = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out", help="output ports that the chains drive")
     parser.add_argument("--width", type=int, default=2048)
     parser.add_argument("--checks", type=int, default=4, help="fresh pattern sets that validate the patch")
+    parser.add_argument("--work", help="folder for the proofs")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -95,6 +97,14 @@ def main():
         compared += 1
         if new_sim.value(port) != routed_sim.value(port):
             sys.exit(f"eco_patch: output port {port} changes, which this script does not patch")
+
+    # Boundary nets of the routed netlist by register, macro or port name
+    routed_leaf = {}
+    for net, (name, pin) in routed_graph.driver.items():
+        if name == "port":
+            routed_leaf[("port", pin)] = net
+        elif routed_graph.is_boundary(name):
+            routed_leaf[(register_key(name), pin)] = net
 
     # Nets of the routed netlist by simulated value. A net driven by logic is
     # preferred to one behind a buffer or delay cell, and both to a port.
@@ -161,6 +171,13 @@ def main():
                 return register_nets[net]
             if net in ("1'b0", "1'b1"):
                 return tie(net)
+            name, pin = new_graph.driver[net]
+            if new_graph.is_boundary(name):
+                key = ("port", pin) if name == "port" else (register_key(name), pin)
+                if key not in routed_leaf:
+                    sys.exit(f"eco_patch: boundary net {net} ({name}/{pin}) is not in the routed netlist")
+                realized[net] = routed_leaf[key]
+                return realized[net]
             value = new_sim.value(net)
             # A net that no pattern toggled is copied cell by cell, since its value
             # says too little to pick a twin.
@@ -168,9 +185,6 @@ def main():
                 realized[net] = local[value]
                 reuses.append((net, local[value], False))
                 return realized[net]
-            name, pin = new_graph.driver[net]
-            if new_graph.is_boundary(name):
-                sys.exit(f"eco_patch: boundary net {net} ({name}/{pin}) has no routed twin")
             inverse = value ^ mask
             if value not in (0, mask) and inverse in local and net not in refused:
                 reuses.append((net, local[inverse], True))
@@ -227,6 +241,7 @@ def main():
             changed.append((routed_name, pin, net))
             changed_pins.add((routed_name, pin))
     refused = set()
+    proved = set()
     rounds = 0
     while True:
         rounds += 1
@@ -242,7 +257,21 @@ def main():
                 if check_routed.value(twin) != expected:
                     wrong.add(net)
                     break
-        print(f"eco_patch: round {rounds}, {len(reuses)} twins taken, {len(wrong)} refused")
+        if not wrong:
+            # Simulation agrees, so the twins go to the solver. A twin that it
+            # refuses is taken out, and the patch is made again.
+            pairs = [(net, twin, inverted) for net, twin, inverted in reuses
+                     if twin in routed_graph.driver and (net, twin, inverted) not in proved]
+            try:
+                failed = prove(pairs, new_graph, routed_graph, args.liberty, work=args.work)
+            except ProofError as error:
+                sys.exit(f"eco_patch: {error}")
+            wrong = {pairs[index][0] for index in failed}
+            proved.update(pair for index, pair in enumerate(pairs) if index not in failed)
+            print(f"eco_patch: round {rounds}, {len(reuses)} twins taken, {len(pairs)} sent to the solver, "
+                  f"{len(wrong)} refused by it")
+        else:
+            print(f"eco_patch: round {rounds}, {len(reuses)} twins taken, {len(wrong)} refused by simulation")
         if not wrong:
             break
         refused |= wrong

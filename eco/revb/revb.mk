@@ -66,12 +66,12 @@ $(REVB_START_DEF): $(REVB_START)/6_final.def
 
 # The patch: cells, nets and chain places from the two netlists
 $(REVB_PATCH)/edits.tcl $(REVB_PATCH)/scan_chains.txt $(REVB_PATCH)/removals.txt &: $(REVB_START)/6_final.v $(REVB_SYNTH_DIR)/slx_top.v \
-        $(abspath $(PNR_WORK))/results/asap7/slx/base/scan_chains.txt scripts/eco_patch.py scripts/eco_netlist.py
+        $(abspath $(PNR_WORK))/results/asap7/slx/base/scan_chains.txt scripts/eco_patch.py scripts/eco_netlist.py scripts/eco_prove.py
 	mkdir -p $(REVB_PATCH)
 	python3 scripts/eco_patch.py --routed $(REVB_START)/6_final.v --new $(REVB_SYNTH_DIR)/slx_top.v \
 	    --liberty $(REVB_LIBERTY) --chains $(abspath $(PNR_WORK))/results/asap7/slx/base/scan_chains.txt \
 	    --prefix revb --edits $(REVB_PATCH)/edits.tcl --chains-out $(REVB_PATCH)/scan_chains.txt \
-	    --report $(REVB_PATCH)/report.txt --removals-out $(REVB_PATCH)/removals.txt
+	    --report $(REVB_PATCH)/report.txt --removals-out $(REVB_PATCH)/removals.txt --work $(REVB_PATCH)/proof
 
 $(REVB_RESULTS)/scan_chains.txt: $(REVB_PATCH)/scan_chains.txt
 	mkdir -p $(@D)
