@@ -51,11 +51,14 @@ foreach cell [get_cells [get_fanin -to [all_outputs] -flat -only_cells]] {
 
 # Inputs bounded without a clock
 # The reset pins are bounded by set_max_delay -ignore_clock_latency, but the
-# writer turns that bound into a setup arc to the clock and so takes the
-# register's clock latency off it. We add back the latest early arrival of
-# the clock's active edge at any of its flops, which makes the arc at least
-# as long as the block's own path. The macros are left out, because no reset
-# pin reaches one.
+# writer turns that bound into a setup arc to each clock and takes the
+# capturing register's clock latency off it. The arcs of these pins are
+# therefore rewritten from the block's own paths: for each clock, check, clock
+# edge and pin edge, the longest path to a register plus its setup or recovery
+# time, with the pin and the clock ideal as in this session. That is the point
+# at which both of the table's slews are 0. The block's bound does not move
+# with the clock's slew, so every row of the table takes the largest value of
+# its column.
 set clock_names [lmap clock [all_clocks] { get_name $clock }]
 set unclocked {}
 foreach port [get_ports -filter {direction == input}] {
@@ -68,22 +71,30 @@ foreach port [get_ports -filter {direction == input}] {
     lappend unclocked $name
   }
 }
-set latency {}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set half [expr { [get_property $clock period] / 2.0 }]
-  set latest 0.0
-  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
-    if { ![get_property [get_cells -of_objects $pin] is_macro] } {
-      set latest [tcl::mathfunc::max $latest [get_property $pin arrival_min_rise]]
+
+set path_limit 1000000
+set required {}
+foreach name $unclocked {
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -${edge}_from [get_ports $name] -path_delay max \
+                -group_path_count $path_limit -endpoint_path_count 1]
+    if { [llength $ends] >= $path_limit } {
+      error "$name reaches $path_limit endpoints or more, and some may be missing"
+    }
+    foreach end $ends {
+      set clock [get_property $end endpoint_clock]
+      if { $clock eq "" } {
+        continue
+      }
+      set role [$end check_role]
+      set clock_edge [expr { [[$end target_clk_edge] transition] eq "^" ? "rising" : "falling" }]
+      set key [list $name [get_name $clock] ${role}_$clock_edge $edge]
+      set time [expr { ([$end data_arrival_time] + [$end margin]) * 1e12 }]
+      if { ![dict exists $required $key] || $time > [dict get $required $key] } {
+        dict set required $key $time
+      }
     }
   }
-  foreach pin [all_registers -fall_clock $name -edge_triggered -clock_pins] {
-    if { ![get_property [get_cells -of_objects $pin] is_macro] } {
-      set latest [tcl::mathfunc::max $latest [expr { [get_property $pin arrival_min_fall] - $half }]]
-    }
-  }
-  dict set latency $name $latest
 }
 
 # Margin against the top
@@ -103,6 +114,7 @@ set input [open $raw_lib]
 set lines [split [string trimright [read $input] \n] \n]
 close $input
 
+set number {-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?}
 set output {}
 set pin {}
 set attributes {}
@@ -110,14 +122,25 @@ set factor {}
 set offset {}
 set in_values 0
 set twins {}
+set templates {}
+set template {}
+set reset_key {}
+set reset_rows {}
+set written {}
 foreach line $lines {
-  if { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name] } {
+  if { [regexp {^\s*lu_table_template\((\w+)\)\s*\{} $line -> name] } {
+    set template $name
+  } elseif { $template ne "" && [regexp {^\s*(index_[12])\("\s*([-0-9.eE+]+)} $line -> index first] } {
+    dict set templates $template $index $first
+  } elseif { $template ne "" && [regexp {^\s*\}\s*$} $line] } {
+    set template {}
+  } elseif { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name] } {
     set pin $name
   } elseif { [regexp {^\s*timing\(\)\s*\{} $line] } {
     set attributes {timing_type combinational sdf_cond {} related_pin {}}
   } elseif { [regexp {^\s*(timing_type|sdf_cond|related_pin)\s*:\s*"?([^";]*)"?\s*;} $line -> key value] } {
     dict set attributes $key $value
-  } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w*\)\s*\{} $line -> table] } {
+  } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w*)\)\s*\{} $line -> table table_template] } {
     set type [dict get $attributes timing_type]
     set clock [dict get $attributes related_pin]
     set early_copy [expr { [dict get $attributes sdf_cond] ne "" || $type eq "min_clock_tree_path" }]
@@ -138,7 +161,17 @@ foreach line $lines {
       set factor 1.0
       set offset $margin
       if { $pin in $unclocked && [regexp {^(setup|recovery)_} $type] } {
-        set offset [expr { $offset + [dict get $latency $clock] }]
+        set reset_key [list $pin $clock $type [lindex [split $table _] 0]]
+        if { ![dict exists $required $reset_key] } {
+          error "the model has a $type arc from $pin to $clock that no path of the block explains"
+        }
+        if { ![dict exists $templates $table_template index_2]
+             || [dict get $templates $table_template index_1] != 0.0
+             || [dict get $templates $table_template index_2] != 0.0 } {
+          error "the $type table of $pin to $clock has no two slew indices that start at 0"
+        }
+        dict set written $reset_key 1
+        set reset_rows {}
       }
     }
   }
@@ -146,8 +179,43 @@ foreach line $lines {
   if { $factor ne "" && [regexp {values\(} $line] } {
     set in_values 1
   }
+  # Table of a reset pin, rewritten whole
+  if { $in_values && $reset_key ne "" } {
+    lappend reset_rows $line
+    if { ![regexp {\);\s*$} $line] } {
+      continue
+    }
+    set columns {}
+    foreach row $reset_rows {
+      set index 0
+      foreach value [regexp -all -inline -- $number $row] {
+        if { [llength $columns] <= $index } {
+          lappend columns $value
+        } elseif { $value > [lindex $columns $index] } {
+          lset columns $index $value
+        }
+        incr index
+      }
+    }
+    set ideal [lindex [regexp -inline -- $number [lindex $reset_rows 0]] 0]
+    set shift [expr { [dict get $required $reset_key] - $ideal + $margin }]
+    foreach row $reset_rows {
+      set ranges [regexp -all -inline -indices -- $number $row]
+      for { set index [expr { [llength $ranges] - 1 }] } { $index >= 0 } { incr index -1 } {
+        lassign [lindex $ranges $index] first last
+        set value [expr { ceil(([lindex $columns $index] + $shift) * 100.0) / 100.0 }]
+        set row [string replace $row $first $last [format %.2f $value]]
+      }
+      lappend output $row
+    }
+    set in_values 0
+    set factor {}
+    set offset {}
+    set reset_key {}
+    continue
+  }
   if { $in_values } {
-    set ranges [regexp -all -inline -indices -- {-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?} $line]
+    set ranges [regexp -all -inline -indices -- $number $line]
     foreach range [lreverse $ranges] {
       lassign $range first last
       set value [expr { ([string range $line $first $last] * $factor + $offset) * 100.0 }]
@@ -169,9 +237,24 @@ foreach line $lines {
     lappend output "/* Rewritten by scripts/views_liberty.tcl from $sdc: delays x$late late and\
       x$early early, checks and delays $margin ps towards the pessimistic side. */"
     foreach name $unclocked {
-      lappend output "/* Setup arcs of $name hold the clock latency again:\
-        [join [lmap {clock time} $latency { format "%s +%.2f ps" $clock $time }] {, }]. */"
+      set longest {}
+      dict for {key time} $required {
+        lassign $key pin_name clock
+        if { $pin_name eq $name && (![dict exists $longest $clock] || $time > [dict get $longest $clock]) } {
+          dict set longest $clock $time
+        }
+      }
+      lappend output "/* Setup arcs of $name are the block's own paths with no clock latency, at most\
+        [join [lmap clock [lsort [dict keys $longest]] { format "%.2f ps to %s" [dict get $longest $clock] $clock }] {, }]\
+        for an ideal pin. */"
     }
+  }
+}
+
+# Every check that the block makes from such a pin must stand in the model
+dict for {key time} $required {
+  if { ![dict exists $written $key] } {
+    error "the model has no [lindex $key 2] arc from [lindex $key 0] to [lindex $key 1] ([lindex $key 3])"
   }
 }
 
