@@ -264,13 +264,6 @@ def port_group(name):
 
 def compare_slacks(arguments):
     """Fails where the other slack is larger by more than --above or smaller by more than --below."""
-    below_at = {}
-    for entry in arguments.below_at or []:
-        name, _, bound = entry.partition("=")
-        try:
-            below_at[name] = float(bound)
-        except ValueError:
-            return fail(f"cannot read the bound {entry}")
     try:
         reference = read_slacks(arguments.reference)
         other = read_slacks(arguments.other)
@@ -300,7 +293,7 @@ def compare_slacks(arguments):
                 worst[check] = (name, difference)
             if difference > arguments.above:
                 side = "optimistic"
-            elif -difference > below_at.get(name, arguments.below):
+            elif -difference > arguments.below:
                 side = "pessimistic"
             else:
                 continue
@@ -342,7 +335,6 @@ def main():
     slacks.add_argument("--label", required=True)
     slacks.add_argument("--above", type=float, required=True)
     slacks.add_argument("--below", type=float, required=True)
-    slacks.add_argument("--below-at", nargs="*", metavar="PORT=PS")
     slacks.add_argument("--groups")
     arguments = parser.parse_args()
     if arguments.command == "pins":

@@ -243,9 +243,6 @@ VIEWS_CHECK_RUN ?= $(CHECKS_DIR)/views
 VIEWS_CHECK_JOBS ?= 3
 VIEWS_MODEL_OPTIMISM_PS ?= 0
 VIEWS_MODEL_PESSIMISM_PS ?= 20
-# The reset pins' arcs hold the latest clock arrival at any flop, so their
-# pessimism grows with the clock skew, which the specification bounds at 80 ps.
-VIEWS_RESET_PESSIMISM_PS ?= 80
 # sign-off's helper and the view's writer may pick different reference
 # registers, about 1 ps apart in arrival
 VIEWS_SDC_TOLERANCE_PS ?= 2
@@ -295,7 +292,6 @@ check-views:
 	    python3 scripts/check_views.py slacks --label "$$variant $$mode $$corner, model against block" \
 	        --reference $$run/block_$${mode}_$$corner.tsv --other $$run/model_$${mode}_$$corner.tsv \
 	        --above $(VIEWS_MODEL_OPTIMISM_PS) --below $(VIEWS_MODEL_PESSIMISM_PS) \
-	        --below-at rst_core_n=$(VIEWS_RESET_PESSIMISM_PS) rst_disp_n=$(VIEWS_RESET_PESSIMISM_PS) \
 	        --groups $$run/groups_model_$${mode}_$$corner.tsv || status=1; \
 	    python3 scripts/check_views.py slacks --label "$$variant $$mode $$corner, view SDC against own" \
 	        --reference $$run/source_$${mode}_$$corner.tsv --other $$run/block_$${mode}_$$corner.tsv \
@@ -317,3 +313,7 @@ check-views-case:
 	    --above $(VIEWS_MODEL_OPTIMISM_PS) --below $(VIEWS_MODEL_PESSIMISM_PS) \
 	    --reference tests/cases/views/optimistic_hold_block.tsv --other tests/cases/views/optimistic_hold_model.tsv,\
 	    check-views-case optimistic_hold,$(CHECKS_DIR)/views-case/optimistic_hold.log,^views: FAIL .*hold slack at s_axis_tdata\[51\] .*optimistic)
+	@$(call expect-failure,python3 scripts/check_views.py slacks --label pessimistic_reset \
+	    --above $(VIEWS_MODEL_OPTIMISM_PS) --below $(VIEWS_MODEL_PESSIMISM_PS) \
+	    --reference tests/cases/views/pessimistic_reset_block.tsv --other tests/cases/views/pessimistic_reset_model.tsv,\
+	    check-views-case pessimistic_reset,$(CHECKS_DIR)/views-case/pessimistic_reset.log,^views: FAIL .*setup slack at rst_core_n .*pessimistic)
