@@ -34,8 +34,8 @@ target                    measures                                    on        
                           netlist
 ``check-views``           view SDC slacks against the variant's own   hand-off views       2 ps either way
                           constraints
-``check-views``           model slacks against the block's, both      hand-off views       never larger, at most 20 ps smaller
-                          modes, every corner                                              (80 ps at the reset pins)
+``check-views``           model slacks against the block's, both      hand-off views       never larger, at most 20 ps smaller,
+                          modes, every corner                                              at every port
 ``check-pin-order``       committed pin order table                   final DEF            equal to a fresh one
 ========================  ==========================================  ===================  ===============================================
 
@@ -144,10 +144,12 @@ built. Ports that the mode holds constant (test_mode, scan_en) are left out.
 A model stands in for the block at the top, so it must never be optimistic.
 The check fails where the model's setup or hold slack at a port is larger
 than the block's by any amount (``VIEWS_MODEL_OPTIMISM_PS``, 0 ps), and where
-it is smaller by more than 20 ps (``VIEWS_MODEL_PESSIMISM_PS``), which would
-point to a lost clock latency or a derate counted twice. For example, a model
-hold slack of 42.1 ps at s_axis_tdata[51] against the block's 40.8 ps fails,
-and 38.0 ps passes. The stand-alone SDC must give the same slacks as the
+it is smaller by more than 20 ps (``VIEWS_MODEL_PESSIMISM_PS``) at any port,
+the reset pins included. Such a gap points to a lost clock latency, a derate
+counted twice, or a clock arrival added to a reset arc that the block bounds
+without one, which left the grade's reset pins 36.6 ps pessimistic before
+views 3. For example, a model hold slack of 42.1 ps at s_axis_tdata[51]
+against the block's 40.8 ps fails, and 38.0 ps passes. The stand-alone SDC must give the same slacks as the
 variant's own constraints within 2 ps either way. Each comparison writes the
 lowest and highest difference of every port group to
 ``groups_model_MODE_CORNER.tsv`` beside its tables.
@@ -181,8 +183,9 @@ target                      planted fault
 ``check-eco-case``          a small ECO DEF that adds and resizes more than 2% of its
                             base's instances
 ``check-views-case``        a netlist with a bus narrowed and turned round against its LEF
-                            and Liberty, a model output 12 ps off the block's, and a model
-                            1.3 ps optimistic for hold at one stream input
+                            and Liberty, a model output 12 ps off the block's, a model
+                            1.3 ps optimistic for hold at one stream input, and a model
+                            36.6 ps pessimistic for setup at rst_core_n
 ``check-pin-order-case``    DEFs with a pin without placement, a pin without layer, and no
                             PINS section
 ==========================  ===============================================================

@@ -340,12 +340,23 @@ pessimistically.
 
 The reset pins are bounded inside the block by a maximum delay of one core
 period that ignores the clock latency. The writer keeps that bound as a
-setup arc to each clock and takes the register's clock latency off it, which
-made the release models 42 to 67 ps optimistic there. The model script adds
-back the latest early arrival of the clock at any of its flops (231.2 ps for
-clk_core and 58.9 ps for clk_disp at SS on the base, views 2), so each arc
-is at least as long as the block's own path. The top can then time the pins
-against the clock or bound them with its own maximum delay of 1 ns.
+setup arc to each clock and takes the capturing register's clock latency
+off it, which made the release models 42 to 67 ps optimistic there. The
+model script therefore writes these arcs from the block's own timing. For
+each clock, the arc is the longest path from the pin to a register of that
+clock plus the register's setup time, with no clock latency, as the block's
+bound counts it. The arc keeps the writer's slope along the pin's slew, does
+not change with the clock's slew, and holds the 5 ps margin like every
+other check. At SS on the base, for example, rst_core_n needs 208.8 ps to
+clk_core in func, where it reaches only its synchronizers, and 713.3 ps in
+shift, where it also reaches the registers through the synchronizers'
+bypass (views 3).
+
+The top should bound the reset pins as the block does, with its own maximum
+delay of 1 ns that ignores the clock latency. Timed against the clock
+instead, the arcs are pessimistic by the block's clock latency at those
+registers (about 210 to 250 ps at SS), because they already hold the whole
+path.
 
 The shift models let the top level time scan without the flat netlist. Like
 the shift constraints, they hold test_mode and scan_en at 1, and they carry
@@ -361,24 +372,20 @@ timed port and the three corners, in ps:
 =======  =====  =============  =============  =======
 variant  mode   setup          hold           run
 =======  =====  =============  =============  =======
-base     func   -14.1 to -4.9  -5.9 to -1.7   views 2
-base     shift  -18.0 to -4.9  -5.9 to -1.7   views 2
-eco      func   -14.1 to -4.9  -5.9 to -1.7   views 2
-eco      shift  -18.0 to -4.9  -5.9 to -1.7   views 2
-fast     func   -31.0 to -4.7  -11.5 to -3.3  run 7
-fast     shift  -36.6 to -4.7  -11.5 to -3.3  run 7
+base     func   -9.0 to -4.9   -5.9 to -1.7   views 3
+base     shift  -9.0 to -4.7   -5.9 to -1.7   views 3
+eco      func   -9.0 to -4.9   -5.9 to -1.7   views 3
+eco      shift  -9.0 to -4.7   -5.9 to -1.7   views 3
+fast     func   -8.3 to -4.7   -11.5 to -3.3  views 3
+fast     shift  -8.4 to -4.7   -11.5 to -3.3  views 3
 =======  =====  =============  =============  =======
 
 No model slack is larger than the block's, so the models are pessimistic at
-every port, in both checks, at every corner. The largest differences are at
-the reset pins, where the added clock arrival is that of the latest flop,
-not of the synchronizer. Their pessimism therefore grows with the clock
-skew, and on the grade's layout at 915 ps, whose tree is skewed by 41 ps, it
-reaches 36.6 ps at SS in shift mode (run 7's layout). The read-back allows
-the reset pins up to 80 ps of pessimism, the specification's skew limit, and
-every other port 20 ps. The grade's rows come from ``make views-fast`` and
-``make check-views VIEWS_VARIANTS=fast`` on the layout of sign-off run 7, at
-the commit that adds the reset pins' bound.
+every port, in both checks, at every corner. The reset pins come within 4.7
+to 5.7 ps of the block, which is the margin, and the largest difference is
+the grade's hold check at pose_ready (11.5 ps at SS). The read-back fails a
+model that is more than 20 ps pessimistic at any port, the reset pins
+included.
 
 The platform's extraction rules hold one set of resistance and capacitance,
 so the three SPEF files are the same extraction, and the corners differ only
@@ -524,6 +531,9 @@ run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SI
                         (runs/signoff-6.rst and runs/signoff.csv)
 views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
            46b31c1      and the grade, models of both modes (runs/views-2.rst)
+views 3    c2dec7e      ``make views`` and ``make check-views`` on the base, the ECO
+                        and the grade of release 2, reset arcs from the block's own
+                        paths (runs/views-3.rst)
 run 7      4ecc778      sign-off run 7: every check on the speed grade at 915 ps,
                         SIGNOFF PASS, with the project checks, the equivalence
                         checker and the pin order check on its layout

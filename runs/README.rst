@@ -70,9 +70,11 @@ Sign-off run 2 repeats run 1 on the same layout with ``--record`` and wrote
 runs/signoff.csv. It used the bench of 9e5ad00, because the bench of 1c29f64
 took about 26 minutes to build, and gave the same figures and verdicts. The
 bench of 9018c14 builds in about a minute, and runs 3 and 4 used it.
-The hand-off views of route 3 were written and read back in `views-1`_, and
+The hand-off views of route 3 were written and read back in `views-1`_,
 those of sign-off run 6's base, of the ECO on it and of the speed grade,
-with models of both modes, in `views-2`_. Neither changes a layout, so neither has a row.
+with models of both modes, in `views-2`_, and those of release 2's three
+databases with the reset arcs taken from the block's own paths in `views-3`_.
+None of them changes a layout, so none has a row.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -87,6 +89,7 @@ with models of both modes, in `views-2`_. Neither changes a layout, so neither h
 .. _release-1: release-1.rst
 .. _views-1: views-1.rst
 .. _views-2: views-2.rst
+.. _views-3: views-3.rst
 .. _eco-1: eco-1.rst
 .. _shift-1: shift-1.rst
 .. _fast-0: fast-0.rst

@@ -33,8 +33,10 @@ was asked for at 1.1 GHz, where timing closes but the workload misses the
 stands in signoff/pending (runs/fast-2.rst). Later commits add run records,
 CI times and wording, and `7ccce4f` has `make fast` reuse the base's layout
 targets and moves the path-class report. It changes no input of a layout,
-and the grade's DEF rebuilt after it is unchanged. `4949eef` does change
-the grade's layout, as the known weaknesses below describe. Only SIGNOFF PASS from the
+and the grade's DEF rebuilt after it is unchanged. `4949eef` changes the
+grade's layout, as the known weaknesses below describe, and `962e7ac` writes
+the timing models' reset arcs from the block's own paths (runs/views-3.rst),
+which changes the Liberty views and no database. Only SIGNOFF PASS from the
 `signoff` command counts as signed off.
 
 | database | build | supports | views |
@@ -100,7 +102,8 @@ clock tree with its designed pin-channel structure, routing, GDS, every
 sign-off check in both modes at every corner on the base, on the ECO and on
 the speed grade at 915 ps, the project checks on all three, the hand-off
 views of all three with models of both modes that are never optimistic
-against the block (`make views`, `make check-views`, runs/views-2.rst), the
+against the block and at most 20 ps pessimistic at any port (`make views`,
+`make check-views`, runs/views-2.rst and runs/views-3.rst), the
 pin order table (doc/pin_order.rst) and its check in `make signoff` on every
 database, the integration notes (doc/integration.rst), the worst shift paths
 and the cause of the shift-setup change between runs 4 and 5
@@ -126,20 +129,15 @@ Known weaknesses, seen and left as they are:
   have left the base unchanged. The padding is kept, as margin for the top
   level's own hold figures.
 - The timing models hold a fixed 5 ps margin on top of the derates, chosen
-  from the measured differences rather than derived. Their reset-pin arcs
-  add the latest clock arrival at any flop, so they are up to 36.6 ps
-  pessimistic on the grade, whose tree is skewed by 41 ps. The read-back
-  allows the reset pins 80 ps of pessimism and every other port 20 ps
-  (doc/integration.rst, Timing models).
+  from the measured differences rather than derived (doc/integration.rst,
+  Timing models).
 - The released grade's tree at 915 ps is skewed by 41 ps, against 17 ps in
   its first layout at 909 ps. On the grade's placement the tree builder,
   which timed the data paths while it built, left the two template
   pin-channel columns about 20 ps behind the rest. From `4949eef` the grade's
   tree is built without regard to the data paths, and `make fast` gives a
   layout with 22.1 ps of skew and +24.7 ps of setup at SS (run record
-  Skew 1). That layout has had only sign-off's timing group, the project
-  checks and the equivalence checker, so it is not signed off, and release
-  1.1 keeps the 41 ps tree.
+  Skew 1).
 - The three SPEF files of each database are one extraction, because the
   platform's rules hold one set of resistance and capacitance.
 - With test_mode held at 1, OpenROAD passes no edge through the three clock
