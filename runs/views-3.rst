@@ -164,6 +164,20 @@ The reset pins now sit within 0.7 ps of the 5 ps margin everywhere. The
 closest to the block is rst_disp_n on the base and the ECO in shift at SS,
 4.7 ps pessimistic. No model slack is larger than the block's anywhere.
 
+A second layout of the grade
+----------------------------
+
+Near the end of the run the grade's final results were replaced by another
+layout (DEF md5 bc701036087013517b9d4dea0028a702), which no run record
+describes yet. Its DEF, netlist, SPEF and GDS were copied into the build
+folder, and ``make views-fast`` (3 min 31 s) and ``make check-views
+VIEWS_VARIANTS=fast`` (5 min 9 s) ran on the copy at 4bb6173, with
+``VIEWS_FLOW`` and ``VIEWS_DIR`` pointing there. The read-back passed. The
+reset pins came out 5.1 to 6.3 ps pessimistic, and over every port and
+corner of both modes the model was 2.8 to 9.2 ps pessimistic for setup and
+2.9 to 12.3 ps for hold, the widest again at pose_ready. The views in
+``build/views/fast/`` remain those of release 2's grade.
+
 Not checked
 -----------
 
