@@ -36,7 +36,7 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-2`_          15d3075         release, base       +31.0      0        +9.7        1 track      0      23,574
 `release-2`_          15d3075         release, ECO        +31.0      0        +7.0        --           0      23,581
 `release-2`_          15d3075         release, grade      +17.1      0        +5.5        1 track      0      24,219
-`skew-1`_             4949eef         GDS, grade 915 ps   +24.7      0        +5.3        1 track      --     24,650
+`skew-1`_             c7c42cc         GDS, grade 915 ps   +24.7      0        +5.3        1 track      --     24,650
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.

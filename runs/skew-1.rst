@@ -15,7 +15,7 @@ released DEF again (md5 8fc30a87...), and the base's DEF there is the
 released one (md5 47b233be...). Fast 1 was read from the saved results of
 its run (md5 812be48b...). The layout tool writes a database that OpenROAD
 cannot read, so each stage was read as the DEF that the flow writes from it.
-``make clock-branches`` (076375c) reads such a DEF with the SS libraries and
+``make clock-branches`` (b042740) reads such a DEF with the SS libraries and
 the variant's constraints, with extracted parasitics after routing or
 placement estimates at the tree stage, and without derates, as the project
 clock check does. It prints the insertion of every clock gate and
@@ -108,7 +108,7 @@ same placement, it balanced the template columns with the rest.
 Fix
 ---
 
-The grade's tree is now built without regard to the data paths (4949eef, in
+The grade's tree is now built without regard to the data paths (c7c42cc, in
 the layout tool's settings, for the variant ``fast`` only). Three trials on
 fast 2's placement, each through routing:
 
@@ -125,9 +125,9 @@ A tighter balance step (a 25 ps target and four rounds) undid its first
 round as before and left 46.8 ps. The kept setting costs about 24 ps of mean
 insertion, which stays well under 350 ps, and setup rose with it. Why setup
 gained was not looked into. The tools README (section Steps) gives the
-setting and the builder's messages. ``make fast`` at 4949eef rebuilt the
+setting and the builder's messages. ``make fast`` at c7c42cc rebuilt the
 grade from synthesis in about four minutes (DEF md5
-bc701036087013517b9d4dea0028a702, the same as the trial). Rebuilt at 4949eef
+bc701036087013517b9d4dea0028a702, the same as the trial). Rebuilt at c7c42cc
 in the same folder, the base and the ECO kept their DEFs byte for byte (md5
 47b233be... and 303ea8c9...). The figures below come from that folder's
 results of the variant ``fast`` and from sign-off's output folder.

@@ -6,8 +6,8 @@ pessimism, because their model arcs added the latest clock arrival at any
 flop and so grew with the skew of the tree. On the grade's layout at 915 ps
 they came out 36.6 ps pessimistic. This run writes those arcs from the
 block's own timing and holds every port, the reset pins included, to the
-20 ps bound again. The change is in 962e7ac (model script), 71af591 (read-back
-and its new bad input) and c2dec7e (tools notes).
+20 ps bound again. The change is in 5794e46 (model script), bb5b34b (read-back
+and its new bad input) and 9c2dd95 (tools notes).
 
 The databases are those of release 2, unchanged:
 
@@ -99,16 +99,16 @@ command                                                       commit          wa
 ============================================================  ==============  ==========
 ``make views``, release 2's model script                      9eee523         10 min 48 s
 ``make check-views``, release 2's models                      9eee523         16 min 23 s
-``make views``, every view again                              962e7ac draft   6 min 50 s
-``make check-views``                                          71af591         16 min 11 s
-``make views``, the 18 models again                           c2dec7e         2 min 5 s
-``make check-views``                                          c2dec7e         14 min 43 s
-``make check-views-case``                                     c2dec7e         1 s
+``make views``, every view again                              5794e46 draft   6 min 50 s
+``make check-views``                                          bb5b34b         16 min 11 s
+``make views``, the 18 models again                           9c2dd95         2 min 5 s
+``make check-views``                                          9c2dd95         14 min 43 s
+``make check-views-case``                                     9c2dd95         1 s
 ============================================================  ==============  ==========
 
 The first check ran with the release's 80 ps at the reset pins. Its slack
 tables were also compared at 20 ps, which gives the failures above. The
-draft of 962e7ac wrote the model header's clocks in the order the paths came,
+draft of 5794e46 wrote the model header's clocks in the order the paths came,
 and the committed script sorts them. The 18 models of the two builds are the
 same apart from those comment lines, and both checks gave the same figures.
 The last check passed on all three variants::
@@ -171,7 +171,7 @@ Near the end of the run the grade's final results were replaced by another
 layout (DEF md5 bc701036087013517b9d4dea0028a702), which no run record
 describes yet. Its DEF, netlist, SPEF and GDS were copied into the build
 folder, and ``make views-fast`` (3 min 31 s) and ``make check-views
-VIEWS_VARIANTS=fast`` (5 min 9 s) ran on the copy at 4bb6173, with
+VIEWS_VARIANTS=fast`` (5 min 9 s) ran on the copy at d60e36b, with
 ``VIEWS_FLOW`` and ``VIEWS_DIR`` pointing there. The read-back passed. The
 reset pins came out 5.1 to 6.3 ps pessimistic, and over every port and
 corner of both modes the model was 2.8 to 9.2 ps pessimistic for setup and

@@ -33,8 +33,8 @@ was asked for at 1.1 GHz, where timing closes but the workload misses the
 stands in signoff/pending (runs/fast-2.rst). Later commits add run records,
 CI times and wording, and `7ccce4f` has `make fast` reuse the base's layout
 targets and moves the path-class report. It changes no input of a layout,
-and the grade's DEF rebuilt after it is unchanged. `4949eef` changes the
-grade's layout, as the known weaknesses below describe, and `962e7ac` writes
+and the grade's DEF rebuilt after it is unchanged. `c7c42cc` changes the
+grade's layout, as the known weaknesses below describe, and `5794e46` writes
 the timing models' reset arcs from the block's own paths (runs/views-3.rst),
 which changes the Liberty views and no database. Only SIGNOFF PASS from the
 `signoff` command counts as signed off.
@@ -134,7 +134,7 @@ Known weaknesses, seen and left as they are:
 - The released grade's tree at 915 ps is skewed by 41 ps, against 17 ps in
   its first layout at 909 ps. On the grade's placement the tree builder,
   which timed the data paths while it built, left the two template
-  pin-channel columns about 20 ps behind the rest. From `4949eef` the grade's
+  pin-channel columns about 20 ps behind the rest. From `c7c42cc` the grade's
   tree is built without regard to the data paths, and `make fast` gives a
   layout with 22.1 ps of skew and +24.7 ps of setup at SS (run record
   Skew 1).
