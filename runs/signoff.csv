@@ -29,16 +29,16 @@ slx_eco,synth_cells,60568
 slx_eco,timed_endpoints,58178
 slx_eco,wire_length_um,571469
 slx_fast,bench_slice_cycles,7723
-slx_fast,cell_area_um2,11539.1
+slx_fast,cell_area_um2,11787
 slx_fast,core_area_um2,44044.2
 slx_fast,die_area_um2,44981.2
-slx_fast,excepted_endpoints,5134
+slx_fast,excepted_endpoints,5136
 slx_fast,exceptions,30
-slx_fast,hold_slack_ns,0.005474
+slx_fast,hold_slack_ns,0.005254
 slx_fast,max_delays_ns,1.915
 slx_fast,period_ns,0.915
-slx_fast,power_mw,177.5
-slx_fast,setup_slack_ns,0.017121
+slx_fast,power_mw,177.712
+slx_fast,setup_slack_ns,0.02465
 slx_fast,synth_cells,60568
-slx_fast,timed_endpoints,58178
-slx_fast,wire_length_um,593512
+slx_fast,timed_endpoints,58179
+slx_fast,wire_length_um,613829
