@@ -329,7 +329,9 @@ gain only the saturation, and a group whose points are all clamped reads the
 banks like any other group. The clamp reuses the range tests that decide the
 zero pixels of revision A, and the mapper keeps its own copy of the mode,
 loaded when it starts a slice, so the mode has a whole cycle from the
-configuration registers.
+configuration registers. Pixel 0's window column needs a fourth bit in edge
+mode (column 8 for a point clamped to column 0 of a window that starts at
+word -1), which is carried beside the group's other details.
 
 Four adjacent output pixels are made per cycle. At most 10 degrees of rotation
 keeps the four source points and their neighbours within three rows and two
