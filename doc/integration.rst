@@ -376,14 +376,16 @@ base     func   -9.0 to -4.9   -5.9 to -1.7   views 3
 base     shift  -9.0 to -4.7   -5.9 to -1.7   views 3
 eco      func   -9.0 to -4.9   -5.9 to -1.7   views 3
 eco      shift  -9.0 to -4.7   -5.9 to -1.7   views 3
-fast     func   -8.3 to -4.7   -11.5 to -3.3  views 3
-fast     shift  -8.4 to -4.7   -11.5 to -3.3  views 3
+fast     func   -9.2 to -3.0   -12.3 to -2.9  views 4
+fast     shift  -9.2 to -2.8   -12.3 to -2.9  views 4
+revb     func   -9.0 to -4.9   -5.9 to -1.7   views 4
+revb     shift  -9.0 to -4.7   -5.9 to -1.7   views 4
 =======  =====  =============  =============  =======
 
 No model slack is larger than the block's, so the models are pessimistic at
 every port, in both checks, at every corner. The reset pins come within 4.7
-to 5.7 ps of the block, which is the margin, and the largest difference is
-the grade's hold check at pose_ready (11.5 ps at SS). The read-back fails a
+to 6.3 ps of the block, about the margin, and the largest difference is the
+grade's hold check at pose_ready (12.3 ps at SS). The read-back fails a
 model that is more than 20 ps pessimistic at any port, the reset pins
 included.
 
@@ -491,20 +493,20 @@ stated:
 ======================================  =====================  ========
 figure                                  speed grade            run
 ======================================  =====================  ========
-mean clk_core arrival, SS, TT, FF       250.6, 187.8, 152.9    run 7
+mean clk_core arrival, SS, TT, FF       274.6, 204.0, 164.8    run 8
                                         ps
-mean clk_disp arrival, SS, TT, FF       91.9, 67.4, 54.5 ps    run 7
-clk_core insertion at every sink        243.9 to 284.9 ps,     run 7
-                                        skew 41.0 ps (project
+mean clk_disp arrival, SS, TT, FF       91.7, 67.4, 54.5 ps    run 8
+clk_core insertion at every sink        268.1 to 290.2 ps,     run 8
+                                        skew 22.1 ps (project
                                         check)
-setup, func                             +17.1 ps               run 7
-hold, FF and SS, 10 ps uncertainty      +5.5 ps, +19.0 ps      run 7
-setup, shift                            +309.8 ps              run 7
+setup, func                             +24.7 ps               run 8
+hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 8
+setup, shift                            +354.6 ps              run 8
 workload, core cycles a slice           8,191 (limit 8,192)    run 7
-power on the workload                   177.5 mW               run 7
-static IR drop                          1.03%                  run 7
+power on the workload                   177.7 mW               run 8
+static IR drop                          1.03%                  run 8
 static IR drop, macros at 1.1 GHz       1.10%                  run 7
-SLVT share                              7.8% (limit 35%)       run 7
+SLVT share                              6.7% (limit 35%)       run 8
 ======================================  =====================  ========
 
 The grade was asked for at 1.1 GHz (909 ps). At that period every timing
@@ -516,6 +518,57 @@ the clock, and 915 ps is the shortest period at which a slice still takes
 8,192 cycles or fewer (runs/fast-2.rst). A deeper output FIFO would come
 close to 1.1 GHz, at the cost of an RTL change in all three databases and
 about a point of starting utilization.
+
+Revision B
+----------
+
+Production parts ship revision B, which adds the edge mode: bit 31 of the
+output-grid register (0x12), reset value 0. With the bit at 0 the block
+behaves as revision A. With it at 1, a source point outside the slice is
+clamped to the slice's edge before the pixel is formed, so rotated or shifted
+slices have no dark wedges at their edges (doc/interface.rst, Configuration).
+Software that leaves the bit at 0 sees no difference, and revision A ignores
+the bit.
+
+Revision B is a fourth database, made by a functional ECO on the routed
+production-stepping database. It keeps the die, the macros, the pins and
+their order, the supply straps and the clock tree's cells and places, so its
+LEF and pin order are those of the other three. Its netlist differs in the
+mapper and the configuration registers, and the top level must take its own
+Liberty, SDC, netlist and SPEF:
+
+==============================  ======================  ======================  ======================  ======================
+item                            base                    production ECO          speed grade             revision B
+==============================  ======================  ======================  ======================  ======================
+product                         engineering samples     production stepping,    production stepping,    production stepping,
+                                                        revision A              revision A, fast bin    revision B
+function                        revision A              revision A              revision A              revision B (edge mode)
+clk_core                        1.0 GHz                 1.0 GHz                 1.09 GHz (915 ps)       1.0 GHz
+hold uncertainty                5 ps                    10 ps                   10 ps                   10 ps
+data-net transition limit       160 ps                  120 ps                  120 ps                  120 ps
+LEF, pin order, straps          doc/pin_order.rst       the same                the same                the same
+Liberty, SDC, SPEF, netlist,    build/views/base/       build/views/eco/        build/views/fast/       build/views/revb/
+GDS
+==============================  ======================  ======================  ======================  ======================
+
+The ECO added eight registers, each a new sink of an existing leaf net of the
+tree, and 13,660 clk_core sinks now see the same insertion and skew as the
+production ECO's 13,652 (246.3 to 268.1 ps at SS, skew 21.8 ps, project
+check). Revision B's scan chains 8, 10 and 12 are one to three flops longer,
+so the test program needs revision B's chain list (``scan_chains.txt`` in the
+variant's results).
+
+======================================  =====================  =========
+figure                                  revision B             run
+======================================  =====================  =========
+setup, func, SS                         +19.4 ps               run 9
+hold, FF and SS, 10 ps uncertainty      +6.7 ps, +22.0 ps      run 9
+worst data-net transition, SS           114.3 ps (limit 120)   run 9
+cells added, resized or removed         797, 1.11% (limit 2%)  run 9
+SLVT share                              4.7% (limit 35%)       run 9
+power on the workload                   171.7 mW               run 9
+static IR drop                          1.00%                  run 9
+======================================  =====================  =========
 
 Runs behind the figures
 -----------------------
@@ -531,9 +584,17 @@ run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SI
                         (runs/signoff-6.rst and runs/signoff.csv)
 views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
            46b31c1      and the grade, models of both modes (runs/views-2.rst)
-views 3    c2dec7e      ``make views`` and ``make check-views`` on the base, the ECO
+views 3    9c2dd95      ``make views`` and ``make check-views`` on the base, the ECO
                         and the grade of release 2, reset arcs from the block's own
                         paths (runs/views-3.rst)
+run 9      d46a46f      sign-off run 9: every check on revision B, SIGNOFF PASS, with
+                        the project checks and the equivalence checker
+                        (runs/revb-1.rst and runs/signoff.csv)
+views 4    68d289b      ``make views`` and ``make check-views`` on all four databases,
+                        the grade's rebuilt tree and revision B included
+                        (runs/signoff-8.rst)
+run 8      f2d9d8f      sign-off run 8: every check on the speed grade with its
+                        rebuilt tree, SIGNOFF PASS (runs/signoff-8.rst)
 run 7      4ecc778      sign-off run 7: every check on the speed grade at 915 ps,
                         SIGNOFF PASS, with the project checks, the equivalence
                         checker and the pin order check on its layout

@@ -37,6 +37,9 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-2`_          15d3075         release, ECO        +31.0      0        +7.0        --           0      23,581
 `release-2`_          15d3075         release, grade      +17.1      0        +5.5        1 track      0      24,219
 `skew-1`_             c7c42cc         GDS, grade 915 ps   +24.7      0        +5.3        1 track      --     24,650
+`signoff-8`_          f2d9d8f         sign-off, grade     +24.7      0        +5.3        1 track      0      24,467
+`revb-1`_             f2d9d8f         revision B ECO      +6.4       0        +7.4        --           0      --
+`revb-1`_             d46a46f         sign-off, rev. B    +19.4      0        +6.7        --           0      23,612
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -62,7 +65,12 @@ timing group on the grade's layouts. The whole sign-off run on fast 1's layout
 failed only power and IR drop, on the workload's throughput, which set the
 grade's period (`fast-2`_), and its row is marked fail. `skew-1`_ rebuilt
 the grade with its clock tree built without regard to the data paths, and
-its timing is that of sign-off's timing group alone.
+its timing is that of sign-off's timing group alone, and sign-off run 8
+(`signoff-8`_) ran every check on that layout.
+Revision B's first row is the flow's own figures after its patch and repair
+stages on the production ECO's database, and its second is sign-off run 9 on
+that layout. Like the ECO's, its overflow is that of no global route, since
+only the changed nets were routed.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -98,6 +106,8 @@ None of them changes a layout, so none has a row.
 .. _signoff-7: signoff-7.rst
 .. _release-2: release-2.rst
 .. _skew-1: skew-1.rst
+.. _signoff-8: signoff-8.rst
+.. _revb-1: revb-1.rst
 
 .. image:: place.png
 
@@ -112,3 +122,9 @@ ECO adds 100 buffers to it and looks the same at this scale.
 
 The picture is the speed grade of fast 2 and sign-off run 7, drawn from its DEF.
 It keeps the base's macros, pins and channel clock structure.
+
+.. image:: revb.png
+
+The picture is revision B of sign-off run 9, drawn from its DEF, with the 547
+cells that the ECO added marked in green (no start cell was resized). They
+lie in the mapper's region between the two rows of frame-buffer macros.

@@ -6,9 +6,10 @@ taken as a scripted ECO on the routed database of the production-stepping
 ECO, not as a new layout: ``make revb`` synthesizes the patched RTL with the
 same script, works out the patch from the two netlists, places and routes it
 with every start cell locked (``6_1_patch.odb``), and repairs it with only the
-patch's own cells open (``6_1_fill.odb``). The figures below are from commit
-@COMMIT@, the layout of ``make revb`` and sign-off run revb-2 on it
-(``signoff run signoff/slx_revb.toml --record``).
+patch's own cells open (``6_1_fill.odb``). The layout below is that of
+``make revb`` at commit f2d9d8f (DEF md5 34cb5132aaee3d2385424fe59457c2e5),
+and sign-off run 9 (``signoff run signoff/slx_revb.toml --record``, at
+d46a46f, recorded in 2e0e4ae) ran every check on it.
 
 The patch
 ---------
@@ -107,15 +108,42 @@ Before and after
 ==================================  =====================  =====================
 figure                              production ECO         revision B
 ==================================  =====================  =====================
-setup, func, SS                     +31.0 ps (run 6)       @SETUP@
-hold, FF, 10 ps uncertainty         +7.0 ps (run 6)        @HOLD_FF@
-hold, SS                            +22.0 ps (run 6)       @HOLD_SS@
-worst data-net transition, SS       114.2 ps (run 6)       @SLEW@
+setup, func, SS                     +31.0 ps (run 6)       +19.4 ps (run 9)
+hold, FF, 10 ps uncertainty         +7.0 ps (run 6)        +6.7 ps (run 9)
+hold, SS                            +22.0 ps (run 6)       +22.0 ps (run 9)
+worst data-net transition, SS       114.2 ps (run 6)       114.3 ps (run 9)
 worst clock-tree pin, SS            60.6 ps                60.6 ps (project check)
-clk_core skew, SS, all sinks        22.1 ps                21.9 ps (project check)
+clk_core skew, SS, all sinks        22.1 ps                21.8 ps (project check)
 clk_core sinks                      13,652                 13,660
-SLVT share                          4.7%                   @SLVT@
+SLVT share                          4.7%                   4.7% (project check)
 ==================================  =====================  =====================
+
+Sign-off run 9 ended ``SIGNOFF PASS slx_revb: 29 passed`` in 36 minutes, with
+every check of revision B's bench (twelve runs), gate-level runs, coverage and
+mutants on its patched copies:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 164 s
+    PASS  equiv        6 of 6 items passed, 398 s
+    PASS  slack        36 of 36 items passed, 669 s
+    PASS  bench        16 of 16 items passed, 1556 s
+    PASS  gatesim      24 of 24 items passed, 1691 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS slx_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Coverage on revision B is 98.5% of lines and 98.3% of branches. The mutant
+draw caught 27 of 30 (one more proved equivalent) and 17 of 20 in control
+logic, against bars of 26 and 14. Six mutants survive: the five of revision
+A, and 26, which makes the bottom row of a point at row 127 the window's
+second row. A point at row 127 has a vertical weight of 0 in both modes, so by
+reasoning no pixel shows it. No proof was run. Power on the workload is
+171.7 mW, static IR drop 1.00%, and the equivalence checker proved the final
+netlist equal to revision B's RTL.
+
+Flow and sign-off differ on the closest path. The path-class report, on the
+flow's extraction with its own timer, gives the mapper's pipeline +6.3 ps,
+and sign-off's worst setup at SS is +19.4 ps.
 
 The picture (runs/revb.png) marks the added cells, which lie in the mapper's
 region east of the die's middle, between the top and bottom rows of frame
