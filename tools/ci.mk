@@ -89,7 +89,7 @@ signoff: floorplan final eco revb fast views
 	status=0; \
 	    $(call signoff-database,signoff/slx.toml,$(SIGNOFF_DIR),checks NETLIST=$(FINAL_NETLIST),eqcheck NETLIST=$(FINAL_NETLIST),$(FINAL_DEF),base); \
 	    $(call signoff-database,signoff/slx_eco.toml,$(SIGNOFF_ECO_DIR),check-eco,eqcheck NETLIST=$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.def,eco); \
-	    $(call signoff-database,signoff/slx_revb.toml,$(SIGNOFF_REVB_DIR),check-revb,eqcheck-revb,$(REVB_RESULTS)/6_final.def,revb); \
+	    $(call signoff-database,signoff/slx_revb.toml,$(SIGNOFF_REVB_DIR),check-revb,revb-equivalence,$(REVB_RESULTS)/6_final.def,revb); \
 	    $(call signoff-database,signoff/slx_fast.toml,$(SIGNOFF_FAST_DIR),check-fast,eqcheck NETLIST=$(FAST_RESULTS)/6_final.v,$(FAST_RESULTS)/6_final.def,fast); \
 	    $(SIGNOFF_MAKE) check-views || status=1; \
 	    exit $$status

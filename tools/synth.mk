@@ -64,3 +64,11 @@ eqcheck: $(NETLIST) $(SYNTH_NETLIST)
 	@echo "eqcheck --config $(EQ_RUN)/job.yaml"
 	@cd $$(realpath $(EQ_RUN)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep Verdict eqcheck.out || tail -n 20 eqcheck.out; exit $$status; }
+
+# Revision B's final netlist against revision B's RTL, with its own synthesis
+# stages as hints
+.PHONY: revb-equivalence
+
+revb-equivalence:
+	$(MAKE) --no-print-directory DESIGN=$(REVB_DESIGN) SYNTH_DIR=$(REVB_SYNTH_DIR) \
+	    NETLIST=$(REVB_RESULTS)/6_final.v eqcheck
