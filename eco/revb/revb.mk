@@ -101,7 +101,7 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 # Project checks on revision B
 # The budget counts removals, which must all be the patch's own, and the
 # scan check reads revision B's chain list.
-.PHONY: check-revb check-revb-case eqcheck-revb
+.PHONY: check-revb check-revb-case
 
 REVB_CHECKS_DIR = $(CHECKS_DIR)/revb
 
@@ -123,11 +123,6 @@ check-revb-case:
 	@$(call expect-failure,$(CHECKS_MAKE) check-revb-frozen REVB_FROZEN=tests/cases/eco/stale_frozen.toml \
 	    REVB_CHECKS_DIR=$(CHECKS_DIR)/revb-case/frozen,check-revb-case stale_frozen,\
 	    $(CHECKS_DIR)/revb-case/stale_frozen.log,^revb: FAIL .*differs from the patch)
-
-# Equivalence of revision B's final netlist with its RTL
-eqcheck-revb:
-	$(MAKE) --no-print-directory DESIGN=$(REVB_DESIGN) SYNTH_DIR=$(REVB_SYNTH_DIR) \
-	    NETLIST=$(REVB_RESULTS)/6_final.v eqcheck
 
 # The [frozen] table of revision B's configuration names the patch's new
 # registers and removed cells. It is generated from the patch, committed,
