@@ -9,8 +9,11 @@ copied in, and each net of that cone that already exists in the routed netlist
 instead. Registers that only the new netlist has are added as scan flops, each
 on the clock net of a register that shares its clock, and inserted after it in
 its scan chain. Cells of the routed netlist that drive nothing afterwards are
-removed. The result is an edit script for the layout database and a chain
-list. Simulation only proposes the patch; equivalence checking proves it.
+removed. Every endpoint judged unchanged and every routed net taken is
+simulated again from fresh patterns, and every routed net taken is proved by
+a SAT miter (eco_prove.py). The result is an edit script for the layout
+database and a chain list, and the equivalence checks on the final netlist
+prove the whole patch.
 """
 
 import argparse
