@@ -587,6 +587,8 @@ views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the
 views 3    9c2dd95      ``make views`` and ``make check-views`` on the base, the ECO
                         and the grade of release 2, reset arcs from the block's own
                         paths (runs/views-3.rst)
+release 3  2e0e4ae      ``signoff run --release`` on all four configurations, on the
+                        layouts of runs 6, 8 and 9 (runs/release-3.rst)
 run 9      d46a46f      sign-off run 9: every check on revision B, SIGNOFF PASS, with
                         the project checks and the equivalence checker
                         (runs/revb-1.rst and runs/signoff.csv)

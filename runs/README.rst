@@ -40,6 +40,10 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `signoff-8`_          f2d9d8f         sign-off, grade     +24.7      0        +5.3        1 track      0      24,467
 `revb-1`_             f2d9d8f         revision B ECO      +6.4       0        +7.4        --           0      --
 `revb-1`_             d46a46f         sign-off, rev. B    +19.4      0        +6.7        --           0      23,612
+`release-3`_          2e0e4ae         release, base       +31.0      0        +9.7        1 track      0      23,574
+`release-3`_          2e0e4ae         release, ECO        +31.0      0        +7.0        --           0      23,581
+`release-3`_          2e0e4ae         release, grade      +24.7      0        +5.3        1 track      0      24,467
+`release-3`_          2e0e4ae         release, rev. B     +19.4      0        +6.7        --           0      23,612
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -70,7 +74,8 @@ its timing is that of sign-off's timing group alone, and sign-off run 8
 Revision B's first row is the flow's own figures after its patch and repair
 stages on the production ECO's database, and its second is sign-off run 9 on
 that layout. Like the ECO's, its overflow is that of no global route, since
-only the changed nets were routed.
+only the changed nets were routed. Release 3 repeats runs 6, 8 and 9 with
+the release bars.
 The second placement failed the floorplan check on five scan chains and is
 described with the fix in `place-1`_. Placement 2 repeats placement 1 after the
 change to new template positions (c1b0e7f) and needs no record of its own.
@@ -108,6 +113,7 @@ None of them changes a layout, so none has a row.
 .. _skew-1: skew-1.rst
 .. _signoff-8: signoff-8.rst
 .. _revb-1: revb-1.rst
+.. _release-3: release-3.rst
 
 .. image:: place.png
 
