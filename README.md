@@ -21,12 +21,15 @@ rebuilds the speed grade's clock tree, writes the timing models' reset arcs
 from the block's own paths, and puts the configurations' shared entries into
 one include. The release run of each of the four configurations passed at
 `2e0e4ae` (runs/release-3.rst), on the layouts of sign-off runs 6 (base and
-ECO), 8 (grade) and 9 (revision B), with their views read back (views 4).
-The base and the ECO are unchanged since release 1.0: their final DEFs are
-still 47b233be... and 303ea8c9.... The grade's DEF is bc701036... (release
-1.1 had 8fc30a87..., with 41 ps of clock skew), and revision B's is
-34cb5132.... A clean checkout of `2e0e4ae` rebuilt all four byte for byte. Only SIGNOFF PASS from the `signoff` command counts as signed
-off. Release 1.0 is commit `ac86340` (base and ECO, runs/release-1.rst), and
+ECO), 8 (grade) and 9 (revision B), with their views read back (views 4). The
+base and the ECO are unchanged since release 1.0: their final DEFs are still
+47b233be... and 303ea8c9.... The grade's DEF is bc701036... (release 1.1 had
+8fc30a87..., with 41 ps of clock skew), and revision B's is 34cb5132.... A
+clean checkout of `2e0e4ae` rebuilt all four byte for byte. Later commits
+change no input of a layout or of a release run, only documents, the header of
+revision B's patch script, its sources rule and the name of its equivalence
+target. Only SIGNOFF PASS from the `signoff` command counts as signed off.
+Release 1.0 is commit `ac86340` (base and ECO, runs/release-1.rst), and
 release 1.1 is commit `15d3075` (with the first grade, runs/release-2.rst).
 
 | database | build | supports | views |
