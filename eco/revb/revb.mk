@@ -39,7 +39,7 @@ REVB_LOGS = $(abspath $(PNR_WORK))/logs/asap7/slx/$(REVB_VARIANT)
 REVB_START = $(abspath $(PNR_WORK))/results/asap7/slx/$(ECO_VARIANT)
 REVB_PATCH = $(BUILD)/revb/patch
 REVB_START_DEF = $(BUILD)/revb/start.def
-REVB_INPUTS = flow/incremental.tcl $(ECO_SDC) eco/slx_eco_func.sdc eco/slx_eco_shift.sdc \
+REVB_INPUTS = eco/revb/revb_stage.tcl flow/incremental.tcl $(ECO_SDC) eco/slx_eco_func.sdc eco/slx_eco_shift.sdc \
     constraints/slx_flow.sdc constraints/slx_func.sdc constraints/slx_shift.sdc
 REVB_LIBERTY = $(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(SYNTH_LIBS))
 
@@ -80,13 +80,13 @@ $(REVB_RESULTS)/scan_chains.txt: $(REVB_PATCH)/scan_chains.txt
 # extraction in a second stage.
 $(REVB_RESULTS)/6_1_patch.odb: $(REVB_RESULTS)/6_0_start.odb $(REVB_PATCH)/edits.tcl eco/revb/slx_revb_patch.tcl $(REVB_INPUTS)
 	rm -f $@
-	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_EDITS=$(abspath $(REVB_PATCH)/edits.tcl) \
+	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_STAGE_TCL=$(abspath eco/revb/revb_stage.tcl) SLX_REVB_EDITS=$(abspath $(REVB_PATCH)/edits.tcl) \
 	    $(call PNR_RUN,eco/revb/slx_revb_patch.tcl,6_1) > /dev/null || { tail -n 30 $(REVB_LOGS)/6_1_slx_revb_patch.log; exit 1; }
 	test -f $@
 
 $(REVB_RESULTS)/6_1_fill.odb: $(REVB_RESULTS)/6_1_patch.odb eco/revb/slx_revb_repair.tcl $(REVB_INPUTS)
 	rm -f $@
-	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_PREFIX=revb \
+	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_STAGE_TCL=$(abspath eco/revb/revb_stage.tcl) SLX_REVB_PREFIX=revb \
 	    $(call PNR_RUN,eco/revb/slx_revb_repair.tcl,6_1) > /dev/null || { tail -n 30 $(REVB_LOGS)/6_1_slx_revb_repair.log; exit 1; }
 	test -f $@
 

@@ -3,34 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_patch.odb 6_1_patch.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(SLX_ECO_SDC_FILE)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use [get_lib_cells -quiet {*/DFF* */SDF* */DHL* */DLL* */ICG*}]
+source $::env(SLX_REVB_STAGE_TCL)
 
 set block [ord::get_db_block]
 
-proc read_extraction { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_figures { label } {
-  foreach corner {slow fast} {
-    foreach {check min_max} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $min_max -scenes $corner \
-        -group_path_count 1 -sort_by_slack] 0]
-      puts [format "REVB %s: %s %s %.1f ps" $label $check $corner [get_property $path slack]]
-    }
-  }
-  report_check_types -max_slew -scenes slow -max_count 3 -digits 1
-}
-
-define_process_corner -ext_model_index 0 X
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_1_patch.spef
 }
@@ -97,11 +73,7 @@ set rerouted [destroy_changed_wires $block $pins_before]
 global_route -end_incremental
 puts "REVB: $rerouted nets to route again"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_repair_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append_env_var route_args OR_SEED -or_seed 1
+set route_args [route_arguments $::env(REPORTS_DIR)/6_1_repair_drc.rpt]
 if { $rerouted } {
   detailed_route {*}$route_args
 }
