@@ -38,6 +38,8 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-2`_          15d3075         release, grade      +17.1      0        +5.5        1 track      0      24,219
 `skew-1`_             c7c42cc         GDS, grade 915 ps   +24.7      0        +5.3        1 track      --     24,650
 `signoff-8`_          f2d9d8f         sign-off, grade     +24.7      0        +5.3        1 track      0      24,467
+`revb-1`_             061f26f         sign-off rev. B,    --         --       --          --           --     --
+                                      fail
 `revb-1`_             f2d9d8f         revision B ECO      +6.4       0        +7.4        --           0      --
 `revb-1`_             d46a46f         sign-off, rev. B    +19.4      0        +6.7        --           0      23,612
 `release-3`_          2e0e4ae         release, base       +31.0      0        +9.7        1 track      0      23,574
@@ -71,8 +73,12 @@ grade's period (`fast-2`_), and its row is marked fail. `skew-1`_ rebuilt
 the grade with its clock tree built without regard to the data paths, and
 its timing is that of sign-off's timing group alone, and sign-off run 8
 (`signoff-8`_) ran every check on that layout.
-Revision B's first row is the flow's own figures after its patch and repair
-stages on the production ECO's database, and its second is sign-off run 9 on
+Revision B's first row is the sign-off run on a patch that simulation alone
+had checked. It failed equiv (51 registers) and the gate-level edge runs, was
+stopped there, and led to the proof of every routed net that a patch takes.
+Its slack check passed, but its figures were not kept. The next row is the
+flow's own figures after its patch and repair
+stages on the production ECO's database, and the third is sign-off run 9 on
 that layout. Like the ECO's, its overflow is that of no global route, since
 only the changed nets were routed. Release 3 repeats runs 6, 8 and 9 with
 the release bars.
