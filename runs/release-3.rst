@@ -50,6 +50,8 @@ the grade and revision B in the working build on the same layouts
 2, whose layouts these are. ``make signoff`` as one target was not run on a
 clean checkout for this release.
 
-Later commits change no input of a layout or of a release run: the patch
-script's header and the sources rule of revision B's make file, the name of
-revision B's equivalence target, and documents.
+Later commits change no input of a release run: the patch script's header
+and the sources rule of revision B's make file, the name of revision B's
+equivalence target, documents, and one file for the settings that revision
+B's two layout stages share. Both stages, rerun with it from the production
+ECO's database in the clean checkout's build, gave revision B's DEF above.

@@ -26,9 +26,10 @@ base and the ECO are unchanged since release 1.0: their final DEFs are still
 47b233be... and 303ea8c9.... The grade's DEF is bc701036... (release 1.1 had
 8fc30a87..., with 41 ps of clock skew), and revision B's is 34cb5132.... A
 clean checkout of `2e0e4ae` rebuilt all four byte for byte. Later commits
-change no input of a layout or of a release run, only documents, the header of
-revision B's patch script, its sources rule and the name of its equivalence
-target. Only SIGNOFF PASS from the `signoff` command counts as signed off.
+change no input of a release run, only documents, the header of revision B's
+patch script, its sources rule, the name of its equivalence target, and one
+file for the settings its two layout stages share (both stages rerun with it
+gave the same DEF). Only SIGNOFF PASS from the `signoff` command counts as signed off.
 Release 1.0 is commit `ac86340` (base and ECO, runs/release-1.rst), and
 release 1.1 is commit `15d3075` (with the first grade, runs/release-2.rst).
 
