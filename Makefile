@@ -28,6 +28,7 @@ include scripts/docs.mk
 include eco/eco.mk
 include fast/fast.mk
 include eco/revb/revb.mk
+include eco/revc/revc.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench
