@@ -28,5 +28,5 @@ $(REVC_TB) &: tb/slx_model.sv tb/slx_tb.sv eco/revb/tb.patch eco/revc/tb.patch
 # Synthesis of revision C, with the same script and constraints as revision A
 REVC_SYNTH_DIR = $(BUILD)/revc/synth
 
-revc-synth: revc-sources
+revc-synth: $(REVC_RTL)
 	$(MAKE) --no-print-directory DESIGN=$(REVC_DESIGN) SYNTH_DIR=$(REVC_SYNTH_DIR) synth
