@@ -169,6 +169,37 @@ bits    field
 63:56   processed slices since the core reset, this one included, modulo 256 (the first record carries 1)
 ======  ======================================================================
 
+In revisions A and B the flags of a dropped record are lost with it, so a
+controller that misses records cannot tell that the pose of a dropped slice
+was clamped or its fit failed. In revision C each plane carries a clamped flag
+and a fit-error flag. A dropped record sets the carried flags of its plane
+where its own bits 49 and 50 would have been 1. The next record of that plane
+to be loaded reports each of bits 49 and 50 as its own flag ORed with the
+carried one, and clears both carried flags of its plane. A record of the
+other plane neither reports nor clears them, and a core reset clears all four.
+A carried flag stays set across any number of drops, beyond the drop count's
+saturation at 15 too. A pending record that is taken at the edge at which the
+newer one is ready makes no drop, so the newer one is loaded with its own
+flags and nothing is carried. Bits 55:52 and every other bit are the same in
+all revisions.
+
+======  ==================================  =====================================================
+bit     revisions A and B                   revision C
+======  ==================================  =====================================================
+49      clamped, of this slice              clamped, of this slice or of a record of the same
+                                            plane dropped since that plane's last loaded record
+50      fit error, of this slice            fit error, likewise
+======  ==================================  =====================================================
+
+For example, take a pending record A of plane 0 and pose_ready low. The next
+record B, of plane 0, was clamped and is dropped, and record C, of plane 1,
+has a fit error and is dropped too. The controller then takes A. Record D, of
+plane 1 and with no flag of its own, is loaded with bits 50 and 49 at 1 and 0
+and a drop count of 2, and clears plane 1's carried flags. The controller
+takes D. Plane 0's clamped flag stayed carried across D, so record E, of plane
+0 and with no flag of its own, is loaded with bits 50 and 49 at 0 and 1 and a
+drop count of 0.
+
 Shared resources and ordering
 -----------------------------
 
@@ -181,7 +212,9 @@ tracker fetch against re-cut, on the banks           the fetch has priority and 
                                                      remaining cycles; templates are the same in any order
 tracker against re-cut, on the template macros       never the same macro (template k+1 against k)
 mapper against the last re-cut, on the banks         the re-cut's reads end before the mapper's first read
-new pose record against a pending one                the new record is dropped and counted in the next one
+new pose record against a pending one                the new record is dropped and counted in the next one,
+                                                     and in revision C its flags go to the next record of
+                                                     its plane
 configuration packet against slices in flight        the packet applies to the first slice that starts
                                                      after its last beat; slices in flight keep theirs
 two writes to one register                           the later one wins (packet order, then packet order)
@@ -204,9 +237,10 @@ is accepted and then lost with the slice in flight. From the second edge on,
 s_axis_tready and pose_valid are low until the reset ends. The core logic,
 both slice buffers' state, the configuration (back to its reset values), the
 templates' valid bits, the pose state ``M`` and ``P`` of both planes, the pose
-record and the FIFO are cleared. On the output side, a slice in flight is
-finished with zero pixels and correct framing up to its tlast, at the rate
-that m_axis_tready allows, and the output then waits for the next slice. After
+record (in revision C with its carried flags) and the FIFO are cleared. On the
+output side, a slice in flight is finished with zero pixels and correct
+framing up to its tlast, at the rate that m_axis_tready allows, and the output
+then waits for the next slice. After
 rst_core_n rises, s_axis_tready rises no later than the fourth rising clk_core
 edge, and the first beat accepted must be the first beat of a slice or a
 configuration packet.

@@ -280,6 +280,64 @@ With ``a = Ptheta'`` (at most 0.1745 rad, where the dropped terms are below
 For example ``a = 11,438`` gives ``a2 = 1,996``, ``a4 = 60`` and
 ``cos = 64,540`` (0.98480).
 
+Carried record flags (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last stage of the pose pipeline (stage_valid[7]) decides what happens to
+the slice's record. A record that finds the previous one still pending is
+dropped (``record_drop = stage_valid[7] & pose_valid & !pose_ready``), and any
+other is loaded (``record_load = stage_valid[7] & !record_drop``), so a
+pending record taken at that very edge makes room for the new one. In revisions A and B a dropped
+record is only counted, and its clamped and fit-error flags are lost.
+
+Revision C keeps those flags per plane, in four registers of slx_pose. A drop
+ORs the record's own flags into its plane's carried flags. A load reports each
+flag ORed with its plane's carried one in bits 49 and 50, and clears its
+plane's carried flags. With ``p`` the slice's plane (``plane``), for the
+clamped flag::
+
+    on a core reset:    carried_clamped[0], carried_clamped[1] = 0
+    on record_drop:     carried_clamped[p] = carried_clamped[p] | angle_clamped | offset_clamped
+    on record_load:     pose_data[49]      = angle_clamped | offset_clamped | carried_clamped[p]
+                        carried_clamped[p] = 0
+
+and the fit-error flag likewise with ``fit_error``, ``carried_fit_error`` and
+bit 50. The flags are kept per plane because a record of one plane that
+reported the other plane's flags would make the controller act on the wrong
+plane, and would show a good fit as failed. The drop count, every other bit,
+the port timing, the throughput and the pose loop are unchanged.
+
+=========================  =====  =============================================  ==============================
+register                   width  set by                                         cleared by
+=========================  =====  =============================================  ==============================
+``carried_clamped[p]``     2      a dropped record of plane ``p`` that clamped   a loaded record of plane
+                                                                                 ``p``, a core reset
+``carried_fit_error[p]``   2      a dropped record of plane ``p`` with a fit     as above
+                                  error
+=========================  =====  =============================================  ==============================
+
+The change reuses ``record_drop``, ``record_load``, ``plane``, the clamp
+signals and ``fit_error`` as they are. Besides the four registers it adds, for
+each flag, the set and clear terms selected by the plane, and an OR of the
+carried flag into the D input of pose_data[49] and pose_data[50]. Synthesis of
+revision C gives about 20 gates for the four registers and the two bits,
+against 4 for the two bits in revision B. The cone is kept this small
+because revision C is taken as a metal-only change on the spare cells that
+revision B placed beside the pose record. Note that ``record_drop`` carries pose_ready,
+whose 550 ps of input delay leaves the least time of any path into the new
+registers, which is why those spares sit by the pose record.
+
+The four registers are on ``clk`` of slx_pose, the pose filter's gated clock,
+and are reset like the other record registers. They must share that clock
+with the registers that decide them (stage_valid[7], pose_valid and
+``plane``). With the gate shut and stage_valid[7] high, a state that the
+equivalence check must consider, a flop on the free-running clock would act
+on the held stage_valid[7] at every edge and change a carried flag that the
+RTL holds, so revision C could not be proved equivalent to its RTL (design
+review R18). The gate is
+open at every edge at which a flag can change, because it opens while a record
+is pending, while the pose filter runs and during a reset.
+
 Mapper
 ------
 
