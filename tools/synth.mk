@@ -72,3 +72,7 @@ eqcheck: $(NETLIST) $(SYNTH_NETLIST)
 revb-equivalence:
 	$(MAKE) --no-print-directory DESIGN=$(REVB_DESIGN) SYNTH_DIR=$(REVB_SYNTH_DIR) \
 	    NETLIST=$(REVB_RESULTS)/6_final.v eqcheck
+
+# Timing-driven mapping of a metal-only patch's cone onto the free spares'
+# cells, with the cone's inputs and endpoints as port delays
+SPARE_REMAP = gatesyn --top cone --lib {lib} --sdc {sdc} -o {out} {src}
