@@ -84,6 +84,16 @@ def kind_of(master, masters, path):
     return masters[master][0]
 
 
+def listed_names(path, cache={}):
+    """Names in a file, one a line"""
+    if path not in cache:
+        try:
+            cache[path] = {line.strip().replace("\\", "") for line in open(path) if line.strip()}
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error.strerror}")
+    return cache[path]
+
+
 def is_physical(kind):
     return kind in ("CORE SPACER", "CORE WELLTAP")
 
@@ -100,6 +110,11 @@ def main():
     parser.add_argument("--hold-pattern", default="hold*", help="instance names of hold buffers")
     parser.add_argument("--removals", help="cells that the patch removes, one name a line")
     parser.add_argument("--changes-out", help="file to list the added and resized cells in, for a picture")
+    parser.add_argument("--change-max", type=int, help="most cells added, resized and removed")
+    parser.add_argument("--reserve", type=int, default=0, help="changes to keep in hand below --change-max")
+    parser.add_argument("--kind", action="append", default=[], metavar="NAME=PATTERN",
+                        help="kind of the added cells whose names match (@FILE: names listed in FILE); the "
+                        "first match counts, and cells of no kind, with the resized ones, are the repair's")
     args = parser.parse_args()
 
     try:
@@ -138,6 +153,37 @@ def main():
     print(f"eco: {len(base)} base instances, {len(added)} added, {len(resized)} resized, "
           f"{len(removed)} removed")
     print(f"eco: {changed} {kinds}, {share:.2f}% of the base (limit {args.change_limit:g}%)")
+    if args.kind:
+        kinds_of = []
+        for entry in args.kind:
+            name, _, pattern = entry.partition("=")
+            if not pattern:
+                print(f"eco: FAIL kind {entry} has no pattern")
+                return 1
+            kinds_of.append((name, pattern))
+        counts = {name: 0 for name, _ in kinds_of}
+        counts["repair"] = len(resized)
+
+        def matches(cell, pattern):
+            if pattern.startswith("@"):
+                return cell.replace("\\", "") in listed_names(pattern[1:])
+            return fnmatch.fnmatch(cell, pattern)
+
+        try:
+            for cell in added:
+                kind = next((name for name, pattern in kinds_of if matches(cell, pattern)), "repair")
+                counts[kind] += 1
+        except CheckError as error:
+            print(f"eco: FAIL {error}")
+            return 1
+        counts["removed"] = len(removed)
+        print("eco: by kind: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+    if args.change_max is not None:
+        room = args.change_max - changed
+        print(f"eco: {changed} of at most {args.change_max} changes, {room} in hand (at least {args.reserve})")
+        if room < args.reserve:
+            failures.append(f"{changed} changes leave {room} of {args.change_max} in hand, "
+                            f"fewer than {args.reserve}")
     if share > args.change_limit:
         failures.append(f"{changed} cells {kinds}, {share:.2f}% of the base, "
                         f"over {args.change_limit:g}%")

@@ -2,6 +2,7 @@
 """The [frozen] table of a functional ECO's sign-off configuration, from its patch."""
 
 import argparse
+import csv
 import re
 
 
@@ -10,6 +11,7 @@ def main():
     parser.add_argument("--report", required=True, help="report of scripts/eco_patch.py")
     parser.add_argument("--removals", required=True, help="cells that the patch removes")
     parser.add_argument("--start", required=True, help="start database, as the configuration names it")
+    parser.add_argument("--spares", help="group report of scripts/spare_plan.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -21,6 +23,13 @@ def main():
     removed = [line.strip() for line in open(args.removals) if line.strip()]
     if not registers:
         raise SystemExit("eco_frozen: no added register in the report")
+    spares = []
+    if args.spares:
+        for group in csv.DictReader(open(args.spares)):
+            for index in range(int(group["flops"])):
+                spares.append((f"spare_{group['group']}_flop{index}", group["sibling"], group["reason"]))
+        if not spares:
+            raise SystemExit("eco_frozen: no spare flop in the group report")
 
     # Brackets would read as a set of characters in a name pattern, and the
     # database may hold them escaped, so each stands for any characters.
@@ -33,13 +42,21 @@ def main():
         out.write("[frozen]\n")
         out.write(f'start = "{args.start}"\n')
         out.write('keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]\n')
-        out.write('reason = "the registers are new in revision B and join existing leaf nets of the tree as '
-                  'new sinks; the numbered cells are revision A logic of the mapper window and bank requests '
-                  'that the patch left without load, removed inside the changed cone"\n')
+        reason = ("the registers are new in revision B and join existing leaf nets of the tree as new sinks; "
+                  "the numbered cells are revision A logic of the mapper window and bank requests that the "
+                  "patch left without load, removed inside the changed cone")
+        if spares:
+            reason += ("; each spare flop joins the leaf net of the register it follows in its chain, so that "
+                       "a later metal-only change finds a scan flop on that unit's clock")
+        out.write(f'reason = "{reason}"\n')
         out.write("except = [\n")
         out.write("    # new registers, new sinks of existing leaf nets\n")
         for name in registers:
             out.write(f'    "{pattern(name)}",\n')
+        if spares:
+            out.write("    # spare flops, new sinks of existing leaf nets\n")
+            for name, sibling, why in spares:
+                out.write(f'    "{name}",  # clock of {sibling}: {why}\n')
         out.write(f"    # {len(removed)} cells removed inside the changed cone\n")
         for name in removed:
             out.write(f'    "{pattern(name)}",\n')

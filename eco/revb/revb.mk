@@ -49,7 +49,8 @@ REVB_LIBERTY = $(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(SYNTH_LIB
 # runs as its own variant.
 revb: revb-synth eco
 	$(MAKE) --no-print-directory PNR_VARIANT=$(REVB_VARIANT) revb-layout
-	grep -h '^REVB' $(REVB_LOGS)/6_1_slx_revb_patch.log $(REVB_LOGS)/6_1_slx_revb_repair.log
+	grep -h '^REVB\|^SPARES' $(REVB_LOGS)/6_1_slx_revb_patch.log $(REVB_LOGS)/6_1_slx_revb_spares.log \
+	    $(REVB_LOGS)/6_1_slx_revb_repair.log
 
 revb-layout: $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/scan_chains.txt $(REVB_START_DEF)
 
@@ -72,7 +73,17 @@ $(REVB_PATCH)/edits.tcl $(REVB_PATCH)/scan_chains.txt $(REVB_PATCH)/removals.txt
 	    --prefix revb --edits $(REVB_PATCH)/edits.tcl --chains-out $(REVB_PATCH)/scan_chains.txt \
 	    --report $(REVB_PATCH)/report.txt --removals-out $(REVB_PATCH)/removals.txt --work $(REVB_PATCH)/proof
 
-$(REVB_RESULTS)/scan_chains.txt: $(REVB_PATCH)/scan_chains.txt
+# Spare cell groups: siblings and chain places from the patch's chain list
+REVB_SPARES = $(BUILD)/revb/spares
+
+$(REVB_SPARES)/edits.tcl $(REVB_SPARES)/scan_chains.txt $(REVB_SPARES)/report.csv &: $(REVB_START_DEF) \
+        $(REVB_PATCH)/scan_chains.txt eco/revb/spares.csv scripts/spare_plan.py
+	mkdir -p $(REVB_SPARES)
+	python3 scripts/spare_plan.py --def $(REVB_START_DEF) --chains $(REVB_PATCH)/scan_chains.txt \
+	    --groups eco/revb/spares.csv --edits $(REVB_SPARES)/edits.tcl \
+	    --chains-out $(REVB_SPARES)/scan_chains.txt --report $(REVB_SPARES)/report.csv
+
+$(REVB_RESULTS)/scan_chains.txt: $(REVB_SPARES)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -84,7 +95,16 @@ $(REVB_RESULTS)/6_1_patch.odb: $(REVB_RESULTS)/6_0_start.odb $(REVB_PATCH)/edits
 	    $(call PNR_RUN,eco/revb/slx_revb_patch.tcl,6_1) > /dev/null || { tail -n 30 $(REVB_LOGS)/6_1_slx_revb_patch.log; exit 1; }
 	test -f $@
 
-$(REVB_RESULTS)/6_1_fill.odb: $(REVB_RESULTS)/6_1_patch.odb eco/revb/slx_revb_repair.tcl $(REVB_INPUTS)
+# The spares go in after the patch and before the repair, so that the repair
+# also sees their shift paths and clock loads.
+$(REVB_RESULTS)/6_1_spares.odb: $(REVB_RESULTS)/6_1_patch.odb $(REVB_SPARES)/edits.tcl eco/revb/slx_revb_spares.tcl $(REVB_INPUTS)
+	rm -f $@
+	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_STAGE_TCL=$(abspath eco/revb/revb_stage.tcl) \
+	    SLX_REVB_SPARES_EDITS=$(abspath $(REVB_SPARES)/edits.tcl) \
+	    $(call PNR_RUN,eco/revb/slx_revb_spares.tcl,6_1) > /dev/null || { tail -n 30 $(REVB_LOGS)/6_1_slx_revb_spares.log; exit 1; }
+	test -f $@
+
+$(REVB_RESULTS)/6_1_fill.odb: $(REVB_RESULTS)/6_1_spares.odb eco/revb/slx_revb_repair.tcl $(REVB_INPUTS)
 	rm -f $@
 	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_STAGE_TCL=$(abspath eco/revb/revb_stage.tcl) SLX_REVB_PREFIX=revb \
 	    $(call PNR_RUN,eco/revb/slx_revb_repair.tcl,6_1) > /dev/null || { tail -n 30 $(REVB_LOGS)/6_1_slx_revb_repair.log; exit 1; }
@@ -104,8 +124,19 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 
 REVB_CHECKS_DIR = $(CHECKS_DIR)/revb
 
-check-revb: check-revb-frozen
-	$(call eco-budget,$(REVB_START_DEF),$(REVB_RESULTS)/6_final.def) --removals $(REVB_PATCH)/removals.txt
+# Patch, spares, ties and repair together stay within 2% of the planned
+# 60,600 cells, with 50 changes in hand.
+REVB_CHANGE_MAX = 1212
+REVB_CHANGE_RESERVE = 50
+revb-budget = $(call eco-budget,$(1),$(2)) --removals $(3) --change-max $(REVB_CHANGE_MAX) \
+    --reserve $(REVB_CHANGE_RESERVE) --kind 'ties=spare_*_tie' --kind 'spares=spare_*' --kind 'patch=revb_*'
+revb-kinds = --kind 'patch=@$(REVB_PATCH)/registers.txt'
+
+$(REVB_PATCH)/registers.txt: $(REVB_PATCH)/edits.tcl
+	sed -n 's/^  \(\S*\) after .*/\1/p' $(REVB_PATCH)/report.txt > $@
+
+check-revb: check-revb-frozen $(REVB_PATCH)/registers.txt
+	$(call revb-budget,$(REVB_START_DEF),$(REVB_RESULTS)/6_final.def,$(REVB_PATCH)/removals.txt) $(revb-kinds)
 	$(CHECKS_MAKE) -k checks NETLIST=$(REVB_RESULTS)/6_final.v CHECKS_DIR=$(REVB_CHECKS_DIR) \
 	    SCAN_CHAINS=$(REVB_RESULTS)/scan_chains.txt XPROP_ROOT=$(REVB_SOURCES) \
 	    CLOCKS_DEF=$(REVB_RESULTS)/6_final.def CLOCKS_SPEF=$(REVB_RESULTS)/6_final.spef \
@@ -119,6 +150,9 @@ check-revb-case:
 	@$(call expect-failure,$(call eco-budget,tests/cases/eco/start.def,tests/cases/eco/plain_register.def) \
 	    --removals tests/cases/eco/removals.txt,check-revb-case plain_register,\
 	    $(CHECKS_DIR)/revb-case/plain_register.log,^eco: FAIL .*not a scan flop)
+	@$(call expect-failure,$(call revb-budget,tests/cases/eco/start.def,tests/cases/eco/over_budget.def,\
+	    tests/cases/eco/removals.txt) --change-limit 100 --change-max 4 --reserve 1,check-revb-case over_budget,\
+	    $(CHECKS_DIR)/revb-case/over_budget.log,^eco: FAIL .*in hand)
 	@$(call expect-failure,$(CHECKS_MAKE) check-revb-frozen REVB_FROZEN=tests/cases/eco/stale_frozen.toml \
 	    REVB_CHECKS_DIR=$(CHECKS_DIR)/revb-case/frozen,check-revb-case stale_frozen,\
 	    $(CHECKS_DIR)/revb-case/stale_frozen.log,^revb: FAIL .*differs from the patch)
@@ -128,14 +162,14 @@ check-revb-case:
 # and compared with a fresh copy by check-revb-frozen.
 REVB_FROZEN = signoff/slx_revb_frozen.toml
 revb-frozen-table = python3 scripts/eco_frozen.py --report $(REVB_PATCH)/report.txt \
-    --removals $(REVB_PATCH)/removals.txt --start $(REVB_START_DEF) --out $(1)
+    --removals $(REVB_PATCH)/removals.txt --spares $(REVB_SPARES)/report.csv --start $(REVB_START_DEF) --out $(1)
 
 .PHONY: revb-frozen check-revb-frozen
 
-revb-frozen: $(REVB_PATCH)/edits.tcl
+revb-frozen: $(REVB_PATCH)/edits.tcl $(REVB_SPARES)/report.csv
 	$(call revb-frozen-table,$(REVB_FROZEN))
 
-check-revb-frozen: $(REVB_PATCH)/edits.tcl
+check-revb-frozen: $(REVB_PATCH)/edits.tcl $(REVB_SPARES)/report.csv
 	mkdir -p $(REVB_CHECKS_DIR)
 	$(call revb-frozen-table,$(REVB_CHECKS_DIR)/slx_revb_frozen.toml)
 	@diff -u $(REVB_FROZEN) $(REVB_CHECKS_DIR)/slx_revb_frozen.toml > $(REVB_CHECKS_DIR)/frozen.diff \
@@ -147,11 +181,12 @@ check-revb-frozen: $(REVB_PATCH)/edits.tcl
 
 revb-picture:
 	mkdir -p $(REVB_CHECKS_DIR)
-	$(call eco-budget,$(REVB_START_DEF),$(REVB_RESULTS)/6_final.def) --removals $(REVB_PATCH)/removals.txt \
+	$(call revb-budget,$(REVB_START_DEF),$(REVB_RESULTS)/6_final.def,$(REVB_PATCH)/removals.txt) \
 	    --changes-out $(REVB_CHECKS_DIR)/changes.txt
+	sed -i "s/^added spare_/spare spare_/" $(REVB_CHECKS_DIR)/changes.txt
 	PICTURE_DEF=$(REVB_RESULTS)/6_final.def PICTURE_CHANGES=$(REVB_CHECKS_DIR)/changes.txt \
 	    PICTURE_PNG=$(REVB_REPORTS)/6_final_changes.png FLOW_HOME=$(FLOW_HOME) \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -threads 4 eco/revb/picture.tcl \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -threads 4 flow/picture.tcl \
 	    > $(REVB_LOGS)/6_final_picture.log 2>&1 || { tail -n 20 $(REVB_LOGS)/6_final_picture.log; exit 1; }
 	grep '^picture' $(REVB_LOGS)/6_final_picture.log
 	convert $(REVB_REPORTS)/6_final_changes.png -colors 16 PNG8:$(REVB_REPORTS)/6_final_changes_small.png

@@ -1,14 +1,14 @@
-# Revision B: timing, slew and hold repair of the routed patch
+# Revision B: timing, slew and hold repair of the routed patch and spares
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_patch.odb 6_1_patch.sdc
+load_design 6_1_spares.odb 6_1_spares.sdc
 
 source $::env(SLX_REVB_STAGE_TCL)
 
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_patch.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_spares.spef
 }
 report_figures patched
 
