@@ -1,0 +1,150 @@
+Sedge-SLX slice extractor: testbench
+====================================
+
+The testbench (slx_tb) drives slx_top through its ports alone and checks every
+output beat and every pose record against an untimed, bit-exact reference
+model (slx_model_pkg). The model takes each input beat when the design accepts
+it, so it frames slices and packets by the same rules, and it works out a
+slice's record and output pixels when the slice's last beat is accepted. Output
+beats are compared in order, with the zero fill after a core reset and the
+slices that a display reset may lose allowed for. A pose record is compared
+field by field when it is taken. It is found by its slice count, and the
+records ahead of it that never appeared count as dropped.
+
+Revision A's model and bench are in tb/. Revision B's patch (eco/revb/tb.patch)
+and then revision C's (eco/revc/tb.patch) are applied to copies in the build
+folder. The sign-off command allows twelve runs at most, so revision C adds its
+tests as phases of two existing runs and keeps revision B's twelve. A run is
+chosen with ``+test=NAME``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - run
+     - what it covers
+   * - workload
+     - Twelve slices of both planes at full rate, with sub-sample drift and
+       slow rotation about an off-centre point. It measures the core cycles
+       per slice (at most 8,192) and gives the activity for power.
+   * - identity
+     - The identity pose reproduces the slice, and an excursion past the
+       correction range returns with no lasting offset.
+   * - backpressure
+     - Small grids behind a stalled output, grid changes, random and long
+       back-pressure on both sinks, and more dropped records than the count
+       holds. In revision C it goes on with the carried-flag phases below.
+   * - config
+     - Configuration packets at every legal point, single position writes,
+       and all templates of a plane at one place (fit error).
+   * - match
+     - SAD ties, and minima at the first and last candidate of the scan.
+   * - malformed
+     - Every malformed input case, each followed by normal processing.
+   * - reset_core
+     - Core resets in mid-input, mid-tracking, mid-handshake, in a resumed
+       slice and over the cycles of an output transfer. In revision C it goes
+       on with carried flags against a core reset.
+   * - reset_disp
+     - Display resets in mid-handshake, over an output transfer, and long.
+   * - reset_both
+     - Both resets at the minimum length, in every order.
+   * - edge_points
+     - Edge mode (revisions B and C) at fixed poses, with grids past every
+       edge and corner.
+   * - edge_pose
+     - Edge mode at the largest corrected pose.
+   * - edge_mode
+     - Edge mode changed between slices of both planes and by packets while a
+       slice is in flight, and cleared by a core reset.
+
+Carried flags (revision C)
+--------------------------
+
+Records with chosen flags
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phases need records whose flags the bench chooses one by one. All eight
+templates of a plane are placed 12 samples from the slice centre, and one
+slice turns the tissue by 13 degrees. That turn stays inside the search and
+takes the plane's cumulative angle past the 10-degree correction range (to
+13 to 14 degrees in the model). From then on the same turned slice gives a
+clamped record when the plane's gain is 256 and an unclamped one when it is 0,
+because with gain 0 the corrected pose stays at the limit. A packet that puts
+all of a plane's templates at (56, 56) gives a fit error on the second slice
+after it, since the first one still matches them at their old positions.
+While pose_ready is held low, the first record after the last one taken stays
+pending and every later one is dropped.
+
+The model's carried flags are set from the records that the design dropped,
+as the bench finds them when a later record is taken. On its own that would
+accept any drop that the design makes, so each phase also lists which records
+must be dropped and, for each record taken, its drop count and bits 49 and
+50. The model's own flags for each record are checked as well, so a phase
+whose slice failed to clamp or to lose its fit is reported.
+
+Phases
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 33 33
+
+   * - run
+     - phase
+     - records
+     - expected
+   * - backpressure
+     - clamped drop, for each plane
+     - A pending record of the other plane, a clamped record of the plane
+       dropped, then loads of the other plane and twice of the plane.
+     - The other plane's load shows neither bit. The plane's first load
+       shows bit 49, and its second shows none.
+   * - backpressure
+     - fit-error drop, for each plane
+     - As above with a fit-error record, whose templates were put together
+       by the slice before the stall and apart again by the dropped slice.
+     - As above with bit 50.
+   * - backpressure
+     - saturated count
+     - A pending record, then 17 drops: a clamped record of plane 0, fifteen
+       records of both planes without flags and a clamped record of plane 1.
+     - Plane 0's next load shows bit 49 and a drop count of 15, plane 1's
+       next load shows bit 49 and a count of 0, and the load after them
+       shows neither.
+   * - backpressure
+     - take at the ready edge
+     - A pending record of plane 1, taken one edge before, at, and one edge
+       after the edge at which a clamped record of plane 0 is ready.
+     - Before and at that edge the newer record is on the port in the cycle
+       that the latency gives, with its own flags and a count of 0, and the
+       next record of plane 0 shows neither bit. After it the newer record
+       is dropped, and the next record of plane 0 shows bit 49 and a count
+       of 1.
+   * - reset_core
+     - carried flag, then a reset
+     - Templates of both planes together, so every record has a fit error. A
+       clamped drop of plane 1 and its next load. Then a pending record and
+       two drops, of both planes with both flags, and a core reset.
+     - Plane 1's load shows bits 49 and 50 with a count of 1. The first
+       records of both planes after the reset show neither bit, with a count
+       of 0.
+
+Ready edge
+~~~~~~~~~~
+
+For the take at the ready edge, pose_ready is high for exactly one core edge.
+While a record is pending, the edge at which a newer one is ready cannot be
+seen at the ports, so it is found from two like slices sent with pose_ready
+high and the core idle. Their records appear on the port the same number of
+cycles after each slice's last input beat (2,625 core cycles in revision C),
+and the run fails if the two differ. The slice under test is sent the same
+way, with the pending record of plane 1 already output, so its record is
+ready at the edge before the cycle that this latency gives.
+
+On revision B's RTL the back-pressure and core-reset runs fail in these
+phases. Only the takes one edge before and at the ready edge pass there,
+because revision B already loads the newer record in both cases.

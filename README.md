@@ -201,4 +201,5 @@ committed files.
 - doc/integration.rst: what chip integration needs from the block
 - doc/pin_order.rst: the pin order for the top level, generated from the routed DEF
 - doc/checks.rst: the project's own checks
+- doc/testbench.rst: the testbench runs, revision C's carried-flag phases included
 - runs/: run table and records, and runs/revb.png, revision B's layout with the cells that the ECO added marked
