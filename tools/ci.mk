@@ -10,7 +10,7 @@ CI_DEF = $(PNR_RESULTS)/$(CI_STAGE).def
 CI_NETLIST = $(PNR_RESULTS)/$(CI_STAGE).v
 EARLY_DIR = $(BUILD)/signoff/early
 
-.PHONY: ci ci-bench ci-bench-revb ci-eqcheck ci-early ci-floorplan
+.PHONY: ci ci-bench ci-bench-revb ci-bench-revc ci-eqcheck ci-early ci-floorplan
 
 # Each step appends its wall time to times.txt.
 ci_step = @start=$$(date +%s); echo "== ci: $(1)"; \
@@ -22,6 +22,7 @@ ci:
 	mkdir -p $(CI_DIR)
 	$(call ci_step,ci-bench)
 	$(call ci_step,ci-bench-revb)
+	$(call ci_step,ci-bench-revc)
 	$(call ci_step,synth)
 	$(call ci_step,ci-flow)
 	$(call ci_step,ci-eqcheck)
@@ -37,6 +38,11 @@ ci-bench:
 ci-bench-revb: revb-sources
 	mkdir -p $(CI_DIR)
 	signoff run signoff/slx_revb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-revb
+
+# Revision C's bench runs on its copies, patched after revision B's
+ci-bench-revc: revc-sources
+	mkdir -p $(CI_DIR)
+	signoff run signoff/slx_revc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-revc
 
 ci-eqcheck:
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(CI_NETLIST)

@@ -73,6 +73,14 @@ revb-equivalence:
 	$(MAKE) --no-print-directory DESIGN=$(REVB_DESIGN) SYNTH_DIR=$(REVB_SYNTH_DIR) \
 	    NETLIST=$(REVB_RESULTS)/6_final.v eqcheck
 
+# Revision C's final netlist against revision C's RTL, with its own synthesis
+# stages as hints
+.PHONY: revc-equivalence
+
+revc-equivalence:
+	$(MAKE) --no-print-directory DESIGN=$(REVC_DESIGN) SYNTH_DIR=$(REVC_SYNTH_DIR) \
+	    NETLIST=$(REVC_RESULTS)/6_final.v eqcheck
+
 # Timing-driven mapping of a metal-only patch's cone onto the free spares'
 # cells, with the cone's inputs and endpoints as port delays
 SPARE_REMAP = gatesyn --top cone --lib {lib} --sdc {sdc} -o {out} {src}
