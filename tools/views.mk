@@ -1,6 +1,6 @@
 # Hand-off views of the routed databases, written one corner a session
 
-VIEWS_VARIANTS ?= base eco fast revb
+VIEWS_VARIANTS ?= base eco fast revb revc
 VIEWS_CORNERS ?= ss tt ff
 VIEWS_MODES ?= func shift
 VIEWS_DIR ?= $(BUILD)/views
