@@ -15,6 +15,8 @@ VIEWS_SDC_fast_func ?= fast/slx_fast_func.sdc
 VIEWS_SDC_fast_shift ?= fast/slx_fast_shift.sdc
 VIEWS_SDC_revb_func ?= eco/slx_eco_func.sdc
 VIEWS_SDC_revb_shift ?= eco/slx_eco_shift.sdc
+VIEWS_SDC_revc_func ?= eco/slx_eco_func.sdc
+VIEWS_SDC_revc_shift ?= eco/slx_eco_shift.sdc
 VIEWS_SDC_SOURCES ?= constraints/slx_func.sdc constraints/slx_shift.sdc
 # Margin of every model arc against the block, towards the pessimistic side
 VIEWS_MARGIN_PS ?= 5

@@ -23,15 +23,19 @@ eco: pnr-inputs
 
 eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_START_DEF)
 
+# Sign-off compares the ECO's layout with this copy of the base's
+$(ECO_START_DEF): $(ECO_BASE)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+# The ECO's stages are made only in its own make. Outside it, and for the
+# base's results in any make, the files are what the eco target made first,
+# so that make -n can print the whole plan from an empty build folder.
+ifeq ($(PNR_VARIANT),$(ECO_VARIANT))
 # The routed base, copied in
 $(ECO_RESULTS)/6_0_start.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $< $@
-
-# Sign-off compares the ECO's layout with this copy of the base's
-$(ECO_START_DEF): $(ECO_BASE)/6_final.def
-	mkdir -p $(@D)
 	cp $< $@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_start.odb $(ECO_INPUTS)
@@ -47,6 +51,11 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(PNR_MAKE) do-gds > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(ECO_LOGS)/6_gds.log; exit 1; }
+else
+$(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.gds 6_final.spef): ;
+endif
+
+$(addprefix $(ECO_BASE)/,6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.gds 6_final.spef scan_chains.txt): ;
 
 # Project checks on the ECO
 # The budget script counts cells added and resized against the base, and

@@ -19,6 +19,10 @@ fast:
 fast-place fast-cts fast-route:
 	$(MAKE) --no-print-directory $(FAST_SETTINGS) $(@:fast-%=%)
 
+# The grade's results are what the fast target made first, so that make -n
+# can print the whole plan from an empty build folder
+$(addprefix $(FAST_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.gds 6_final.spef): ;
+
 # Project checks on the grade
 # The grade has its own placement, scan chains and tree, so every check reads
 # the grade's results, and the clock check its constraints.

@@ -273,6 +273,9 @@ views-sessions = $(foreach variant,$(VIEWS_VARIANTS),$(foreach corner,$(VIEWS_CO
     $(foreach mode,$(VIEWS_MODES),$(foreach role,model block source,\
         $(VIEWS_CHECK_RUN)/$(variant)/$(role)_$(mode)_$(corner).tsv))))
 
+# A metal-only revision keeps the abstract of the database it was taken on
+VIEWS_SAME_LEF ?= revb:revc
+
 check-views:
 	rm -rf $(VIEWS_CHECK_RUN)
 	@status=0; for variant in $(VIEWS_VARIANTS); do \
@@ -297,6 +300,11 @@ check-views:
 	        --reference $$run/source_$${mode}_$$corner.tsv --other $$run/block_$${mode}_$$corner.tsv \
 	        --above $(VIEWS_SDC_TOLERANCE_PS) --below $(VIEWS_SDC_TOLERANCE_PS) || status=1; \
 	done; done; done; \
+	for pair in $(VIEWS_SAME_LEF); do \
+	    first=$(VIEWS_DIR)/$${pair%%:*}/slx_top.lef; second=$(VIEWS_DIR)/$${pair##*:}/slx_top.lef; \
+	    if cmp -s $$first $$second; then echo "views: $${pair##*:} has the abstract of $${pair%%:*}"; \
+	    else diff $$first $$second | head -n 10; echo "views: FAIL $$second differs from $$first"; status=1; fi; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "views: $(VIEWS_VARIANTS) passed"; else echo "views: FAIL"; fi; \
 	exit $$status
 

@@ -54,11 +54,6 @@ revb: revb-synth eco
 
 revb-layout: $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/scan_chains.txt $(REVB_START_DEF)
 
-$(REVB_RESULTS)/6_0_start.odb: $(REVB_START)/6_final.odb $(REVB_START)/6_final.sdc
-	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
-	cp $(REVB_START)/6_final.sdc $(REVB_RESULTS)/6_0_start.sdc
-	cp $< $@
-
 # Sign-off compares revision B's layout with this copy of the ECO's
 $(REVB_START_DEF): $(REVB_START)/6_final.def
 	mkdir -p $(@D)
@@ -83,8 +78,16 @@ $(REVB_SPARES)/edits.tcl $(REVB_SPARES)/scan_chains.txt $(REVB_SPARES)/report.cs
 	    --groups eco/revb/spares.csv --edits $(REVB_SPARES)/edits.tcl \
 	    --chains-out $(REVB_SPARES)/scan_chains.txt --report $(REVB_SPARES)/report.csv
 
+# Revision B's stages are made only in its own make. Outside it, its
+# results are what the revb target made first.
+ifeq ($(PNR_VARIANT),$(REVB_VARIANT))
 $(REVB_RESULTS)/scan_chains.txt: $(REVB_SPARES)/scan_chains.txt
 	mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_RESULTS)/6_0_start.odb: $(REVB_START)/6_final.odb $(REVB_START)/6_final.sdc
+	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
+	cp $(REVB_START)/6_final.sdc $(REVB_RESULTS)/6_0_start.sdc
 	cp $< $@
 
 # The patch is placed and routed first, and repaired from its own
@@ -116,6 +119,14 @@ $(REVB_RESULTS)/6_final.odb: $(REVB_RESULTS)/6_1_fill.odb
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 	$(PNR_MAKE) do-gds > $(REVB_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(REVB_LOGS)/6_gds.log; exit 1; }
+else
+$(addprefix $(REVB_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.gds 6_final.spef scan_chains.txt): ;
+endif
+
+# Outside its own synthesis, revision B's netlist is what revb-synth made first
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(REVB_SYNTH_DIR)))
+$(REVB_SYNTH_DIR)/slx_top.v: ;
+endif
 
 # Project checks on revision B
 # The budget counts removals, which must all be the patch's own, and the

@@ -50,12 +50,11 @@ $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/removals.txt $(REVC_PATCH)/report.txt &: $
 	    --prefix revc --edits $(REVC_PATCH)/edits.tcl --chains-out $(REVC_PATCH)/scan_chains.txt \
 	    --report $(REVC_PATCH)/report.txt --removals-out $(REVC_PATCH)/removals.txt --work $(REVC_PATCH)/proof
 
-$(REVC_PATCH)/metal.tcl $(REVC_PATCH)/spares.csv &: $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/arrivals.txt \
-        $(REVC_START)/6_final.v $(REVC_START)/6_final.def scripts/spare_map.py scripts/spare_plan.py scripts/eco_netlist.py
+# Arrivals at the patch's inputs on revision B, for the mapping's late inputs
+$(REVC_PATCH)/inputs.txt: $(REVC_PATCH)/edits.tcl $(REVC_START)/6_final.v scripts/spare_map.py
 	python3 scripts/spare_map.py --patch $(REVC_PATCH)/edits.tcl --routed $(REVC_START)/6_final.v \
 	    --def $(REVC_START)/6_final.def --liberty $(REVB_LIBERTY) --prefix revc --work $(REVC_PATCH)/map \
-	    --arrivals $(REVC_PATCH)/arrivals.txt --remap "$(SPARE_REMAP)" --edits $(REVC_PATCH)/metal.tcl \
-	    --report $(REVC_PATCH)/spares.csv
+	    --edits $(REVC_PATCH)/metal.tcl --report $(REVC_PATCH)/spares.csv --list-inputs $@
 
 .PHONY: revc revc-layout
 
@@ -64,11 +63,6 @@ revc: revc-synth revb
 	grep -h '^REVC\|^REVB' $(REVC_LOGS)/6_1_slx_revc_metal.log
 
 revc-layout: $(REVC_RESULTS)/6_final.gds $(REVC_RESULTS)/scan_chains.txt $(REVC_START_DEF)
-
-$(REVC_RESULTS)/6_0_start.odb: $(REVC_START)/6_final.odb $(REVC_START)/6_final.sdc
-	mkdir -p $(REVC_RESULTS) $(REVC_REPORTS) $(REVC_LOGS)
-	cp $(REVC_START)/6_final.sdc $(REVC_RESULTS)/6_0_start.sdc
-	cp $< $@
 
 # Sign-off compares revision C's layout with this copy of revision B's
 $(REVC_START_DEF): $(REVC_START)/6_final.def
@@ -79,6 +73,27 @@ $(REVC_START_DEF): $(REVC_START)/6_final.def
 $(REVC_RESULTS)/scan_chains.txt: $(REVC_START)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
+
+# Revision C's stages are made only in its own make. Outside it, its
+# results are what the revc target made first.
+ifeq ($(PNR_VARIANT),$(REVC_VARIANT))
+$(REVC_RESULTS)/6_0_start.odb: $(REVC_START)/6_final.odb $(REVC_START)/6_final.sdc
+	mkdir -p $(REVC_RESULTS) $(REVC_REPORTS) $(REVC_LOGS)
+	cp $(REVC_START)/6_final.sdc $(REVC_RESULTS)/6_0_start.sdc
+	cp $< $@
+
+$(REVC_PATCH)/arrivals.txt: $(REVC_PATCH)/inputs.txt $(REVC_RESULTS)/6_0_start.odb eco/revc/cone_arrivals.tcl $(REVB_INPUTS)
+	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_STAGE_TCL=$(abspath eco/revb/revb_stage.tcl) \
+	    SLX_REVC_CONE_INPUTS=$(abspath $<) SLX_REVC_ARRIVALS=$(abspath $@).tmp \
+	    $(call PNR_RUN,eco/revc/cone_arrivals.tcl,6_0) > /dev/null || { tail -n 30 $(REVC_LOGS)/6_0_cone_arrivals.log; exit 1; }
+	mv $@.tmp $@
+
+$(REVC_PATCH)/metal.tcl $(REVC_PATCH)/spares.csv &: $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/arrivals.txt \
+        $(REVC_START)/6_final.v $(REVC_START)/6_final.def scripts/spare_map.py scripts/spare_plan.py scripts/eco_netlist.py
+	python3 scripts/spare_map.py --patch $(REVC_PATCH)/edits.tcl --routed $(REVC_START)/6_final.v \
+	    --def $(REVC_START)/6_final.def --liberty $(REVB_LIBERTY) --prefix revc --work $(REVC_PATCH)/map \
+	    --arrivals $(REVC_PATCH)/arrivals.txt --remap "$(SPARE_REMAP)" --edits $(REVC_PATCH)/metal.tcl \
+	    --report $(REVC_PATCH)/spares.csv
 
 # The patch's wires stay on M5 and below, where two of its nets already run
 REVC_LAYERS = M2-M5
@@ -96,18 +111,14 @@ $(REVC_RESULTS)/6_final.odb: $(REVC_RESULTS)/6_1_fill.odb
 
 $(REVC_RESULTS)/6_final.gds: $(REVC_RESULTS)/6_final.odb
 	$(PNR_MAKE) do-gds > $(REVC_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(REVC_LOGS)/6_gds.log; exit 1; }
+else
+$(addprefix $(REVC_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.gds 6_final.spef): ;
+endif
 
-# Arrivals at the patch's inputs on revision B, for the mapping's late inputs
-$(REVC_PATCH)/inputs.txt: $(REVC_PATCH)/edits.tcl $(REVC_START)/6_final.v scripts/spare_map.py
-	python3 scripts/spare_map.py --patch $(REVC_PATCH)/edits.tcl --routed $(REVC_START)/6_final.v \
-	    --def $(REVC_START)/6_final.def --liberty $(REVB_LIBERTY) --prefix revc --work $(REVC_PATCH)/map \
-	    --edits $(REVC_PATCH)/metal.tcl --report $(REVC_PATCH)/spares.csv --list-inputs $@
-
-$(REVC_PATCH)/arrivals.txt: $(REVC_PATCH)/inputs.txt $(REVC_RESULTS)/6_0_start.odb eco/revc/cone_arrivals.tcl $(REVB_INPUTS)
-	SLX_ECO_SDC_FILE=$(abspath $(ECO_SDC)) SLX_REVB_STAGE_TCL=$(abspath eco/revb/revb_stage.tcl) \
-	    SLX_REVC_CONE_INPUTS=$(abspath $<) SLX_REVC_ARRIVALS=$(abspath $@).tmp \
-	    $(call PNR_RUN,eco/revc/cone_arrivals.tcl,6_0) > /dev/null || { tail -n 30 $(REVC_LOGS)/6_0_cone_arrivals.log; exit 1; }
-	mv $@.tmp $@
+# Outside its own synthesis, revision C's netlist is what revc-synth made first
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(REVC_SYNTH_DIR)))
+$(REVC_SYNTH_DIR)/slx_top.v: ;
+endif
 
 # Project checks on revision C
 # The metal check holds the start's cells, fill, pins and supplies, every
