@@ -64,8 +64,8 @@ ci-floorplan:
 
 # Sign-off
 # make signoff builds the base from synthesis to GDS, the production ECO on
-# it, revision B on the ECO, the speed grade beside the base, and the
-# hand-off views of all four.
+# it, revision B on the ECO, revision C on revision B, the speed grade beside
+# the base, and the hand-off views of all five.
 # On each database it then runs every check of sign-off, the project's own
 # checks, equivalence on its final netlist and the pin order check, and last
 # the read-back of the views. Every step runs even when an earlier one fails,
@@ -78,6 +78,7 @@ SIGNOFF_DIR = $(BUILD)/signoff/slx
 SIGNOFF_ECO_DIR = $(BUILD)/signoff/slx_eco
 SIGNOFF_FAST_DIR = $(BUILD)/signoff/slx_fast
 SIGNOFF_REVB_DIR = $(BUILD)/signoff/slx_revb
+SIGNOFF_REVC_DIR = $(BUILD)/signoff/slx_revc
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(CHECKS_MAKE)
@@ -90,12 +91,13 @@ signoff-database = \
     $(SIGNOFF_MAKE) $(4) || status=1; \
     $(SIGNOFF_MAKE) check-pin-order PIN_ORDER_DEF=$(5) DOCS_RUN=$(BUILD)/docs/$(6) || status=1
 
-signoff: floorplan final eco revb fast views
+signoff: floorplan final eco revb revc fast views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
 	    $(call signoff-database,signoff/slx.toml,$(SIGNOFF_DIR),checks NETLIST=$(FINAL_NETLIST),eqcheck NETLIST=$(FINAL_NETLIST),$(FINAL_DEF),base); \
 	    $(call signoff-database,signoff/slx_eco.toml,$(SIGNOFF_ECO_DIR),check-eco,eqcheck NETLIST=$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.def,eco); \
 	    $(call signoff-database,signoff/slx_revb.toml,$(SIGNOFF_REVB_DIR),check-revb,revb-equivalence,$(REVB_RESULTS)/6_final.def,revb); \
+	    $(call signoff-database,signoff/slx_revc.toml,$(SIGNOFF_REVC_DIR),check-revc,revc-equivalence,$(REVC_RESULTS)/6_final.def,revc); \
 	    $(call signoff-database,signoff/slx_fast.toml,$(SIGNOFF_FAST_DIR),check-fast,eqcheck NETLIST=$(FAST_RESULTS)/6_final.v,$(FAST_RESULTS)/6_final.def,fast); \
 	    $(SIGNOFF_MAKE) check-views || status=1; \
 	    exit $$status
