@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second reading of the plan added cases S1 to S5, and
-the reading of revision B added R14 to R17. Every finding below held for the
+the reading of revision B added R14 to R17, and that of revision C R18 to
+R22. Every finding below held for the
 plan as it then stood, and the specification now carries its fix. The last
 column names the bench run (``+test=NAME``) or sign-off check that covers it.
 
@@ -206,3 +207,49 @@ column names the bench run (``+test=NAME``) or sign-off check that covers it.
        revision B are patches that make applies to copies, which revision
        B's design description names.
      - sign-off lock check, and the released databases rebuilt byte for byte
+   * - R18
+     - The pose filter's clock is gated off when no record is pending,
+       loaded or in reset. A carried flag on a spare flop of an ungated leaf
+       would load a cleared value while the RTL holds it, so equivalence
+       fails, and the frozen clock tree of revision C could not move it.
+     - high
+     - A spare flop joins the leaf net of a rising-edge register of its own
+       unit, gated or not, and the four flags are registers of the pose
+       filter on its own clock. Revision C's flags sit on the pose record
+       groups' flops, on the leaf nets of u_pose.pose_data[49] and [19].
+     - sign-off equiv and rtl on revision C, eqcheck
+   * - R19
+     - One spare flop a group, and the pose_ready path timed only after
+       revision B's masks are fixed, would leave the four flags on x1 cells
+       40 um away, where a metal-only change can neither size nor move.
+     - high
+     - Two pose record groups have two flops each, and two more groups stand
+       by the record. A trial revision C was mapped, routed and extracted on
+       a copy of revision B with its spares and timed by sign-off at SS and
+       FF before revision B was signed off again.
+     - trial run (runs/spares-1.rst), setup by path class on revision C
+   * - R20
+     - Spares added after revision B's repair bring shift paths and clock
+       loads that nothing repairs, and a spare stitched into the nearest
+       chain can land on the other clock or ahead of a falling-edge head.
+     - high
+     - The spares go in after the patch and before the repair. Each follows
+       a rising-edge register on its own leaf net, and the repair's cells
+       count in the budget.
+     - make check-revb (scan shift through the chain list, budget by kind),
+       sign-off slack in shift at FF
+   * - R21
+     - Flags carried without their plane show a plane 0 clamp on the next
+       record of plane 1.
+     - high
+     - Each plane carries its own two flags, which only the next loaded
+       record of that plane reports and clears.
+     - backpressure (drops of one plane with a load of the other between),
+       reset_core
+   * - R22
+     - The bench already has the sign-off command's twelve runs, so new runs
+       for revision C would fail the bench check.
+     - high
+     - Revision C's cases are further phases of the back-pressure and
+       core-reset runs, and every earlier check of those runs stands.
+     - sign-off bench on revision C (twelve runs)

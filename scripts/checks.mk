@@ -178,6 +178,7 @@ shift-paths:
 CLASSES_VARIANT ?= fast
 CLASSES_SDC ?= fast/slx_fast_func.sdc
 CLASSES_CORNER ?= ss
+CLASSES_PORTS ?= pose_ready
 CLASSES_RESULTS = $(BUILD)/flow/results/asap7/slx/$(CLASSES_VARIANT)
 CLASSES_REPORT = $(CHECKS_DIR)/classes/$(CLASSES_VARIANT)_$(CLASSES_CORNER).csv
 
@@ -185,7 +186,7 @@ path-classes:
 	mkdir -p $(dir $(CLASSES_REPORT))
 	@FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=$(CLASSES_CORNER) VIEWS_DEF=$(CLASSES_RESULTS)/6_final.def \
 	    VIEWS_SPEF=$(CLASSES_RESULTS)/6_final.spef CLASSES_SDC=$(CLASSES_SDC) CLASSES_REPORT=$(CLASSES_REPORT) \
-	    CLASSES_SLACK_BOUND=150 $(OPENROAD) -no_splash -exit -threads 4 scripts/path_classes.tcl \
+	    CLASSES_PORTS="$(CLASSES_PORTS)" CLASSES_SLACK_BOUND=150 $(OPENROAD) -no_splash -exit -threads 4 scripts/path_classes.tcl \
 	    > $(CLASSES_REPORT:.csv=.log) 2>&1 || { tail -n 20 $(CLASSES_REPORT:.csv=.log); exit 1; }
 	@cat $(CLASSES_REPORT)
 

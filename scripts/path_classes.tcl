@@ -151,5 +151,15 @@ foreach {key rule label} $classes {
     puts $output [format "%s,%s,>%s,0,0,," $key $label $slack_bound]
   }
 }
+
+# Paths from each input port that CLASSES_PORTS names, whatever their end
+foreach port_name [expr { [info exists ::env(CLASSES_PORTS)] ? $::env(CLASSES_PORTS) : {} }] {
+  set path [lindex [find_timing_paths -path_delay max -from [get_ports $port_name] -sort_by_slack] 0]
+  if { $path eq "" } {
+    error "no timed path from $port_name"
+  }
+  puts $output [format "from_%s,paths from %s,%.1f,,,%s,%s" $port_name $port_name \
+                  [expr {[$path slack] * 1e12}] $port_name [get_full_name [$path pin]]]
+}
 close $output
 puts "Wrote $report"
