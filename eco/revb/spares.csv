@@ -24,4 +24,4 @@ record2,u_pose\.pose_data,1,248,114,pose record drop and load logic; the trial o
 record3,u_pose\.pose_data,1,261,124,pose record by the pose_ pins; the trial of revision C needed a fourth OAI22 and OR2 within reach
 grid_sw,,1,24,50,grid point in the south-west of the centre band
 grid_se,,1,232,14,grid point in the south-east corner beyond bank 7
-grid_ne,,1,228,148,grid point in the north-east corner beyond bank 7
+grid_ne,,1,236,137,"grid point in the north-east corner beyond bank 7, moved from (228, 148) to the fit-error register by the trial of revision C"
