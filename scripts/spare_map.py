@@ -118,6 +118,12 @@ def main():
     parser.add_argument("--margin-ps", type=float, default=30.0,
                         help="time the mapping must leave at the endpoints for the wires between spares")
     parser.add_argument("--level-ps", type=float, default=45.0, help="delay of a spare gate, for the order of assignment")
+    parser.add_argument("--buffer-um", type=float, default=15.0,
+                        help="distance from a routed driver beyond which its patch loads get a spare buffer")
+    parser.add_argument("--late-ps", type=float, default=150.0,
+                        help="inputs this close to the latest arrival count as late")
+    parser.add_argument("--buffer-reach-um", type=float, default=20.0,
+                        help="farthest a spare buffer may stand from the driver it relieves")
     parser.add_argument("--yosys", default="yosys")
     args = parser.parse_args()
 
@@ -433,6 +439,92 @@ def main():
         assigned[name] = spare
         used.add(spare)
 
+    # Spare buffers
+    # A routed net that the patch gives loads far from its driver, or a spare
+    # flop's output that the patch loads besides its chain, would break the
+    # slew limit on its own wire. The nearest free spare buffer to the driver
+    # then takes the patch's loads of that net, or else a pair of inverters, or
+    # an AND2 or OR2 with its inputs joined. A long net between two of the
+    # patch's own x1 gates is treated alike.
+    buffer_cell = next(cell for kind, cell in MIX if kind == "buf")
+    inverter_cell = next(cell for kind, cell in MIX if kind.startswith("inv"))
+    buffers = []
+    driver_place = {}
+    for net in cone_inputs:
+        if net in register_outputs:
+            driver_place[net] = (place(chosen[next(name for name, (_, pins) in registers.items()
+                                                   if pins["QN"] == net)]), FLOP)
+        else:
+            driver = graph.driver.get(routed.resolve(net))
+            if driver and driver[0] != "port":
+                driver_place[net] = (place(driver[0]), routed.instances[driver[0]][0])
+    # Nets between the patch's own gates, driven by a weak spare
+    for name, cell, pins in gates:
+        for pin in outputs_of[name]:
+            if pins[pin] not in endpoint_nets:
+                driver_place[pins[pin]] = (place(assigned[name]), cell)
+
+    # The weakest drivers with the farthest loads come first
+    unbuffered = []
+    candidates = []
+    for net, (origin, driver_cell) in sorted(driver_place.items()):
+        loads = [(name, pin) for name, cell, pins in gates for pin, other in pins.items()
+                 if other == net and pin not in outputs_of[name]]
+        far = max((math.dist(origin, place(assigned[name])) for name, _ in loads), default=0.0)
+        strength = re.search(r"x(\d+)(?:p\d+)?_ASAP7", driver_cell)
+        drive = int(strength.group(1)) if strength else 1
+        is_flop = driver_cell.startswith(("SDF", "DFF"))
+        if not loads or drive > 2 or (far <= args.buffer_um * drive and not (is_flop and len(loads) >= 3)):
+            continue
+        late = arrivals.get(net, offset) >= max(arrivals.values()) - args.late_ps
+        candidates.append((not late, drive, -far, net, origin, loads, far))
+
+    # Late nets take a buffer first, as one stage is quicker than two, and
+    # early ones an inverter pair first, which leaves the buffers to them
+    for early, drive, _, net, origin, loads, far in sorted(candidates):
+        # A spare buffer, or else a pair of spare inverters of one group
+        output = f"{args.prefix}_buffered_{len(buffers)}"
+        stages = []
+        free = [spare for spare in spares[buffer_cell] if spare not in used]
+        spare = min(free, key=lambda other: (math.dist(origin, place(other)), other), default=None)
+        single = []
+        if spare is not None and math.dist(origin, place(spare)) <= args.buffer_reach_um:
+            single = [(spare, buffer_cell, {"A": net, "Y": output})]
+        pairs = collections.defaultdict(list)
+        for other in spares[inverter_cell]:
+            if other not in used:
+                pairs[SPARE.match(other).group(1)].append(other)
+        pairs = [sorted(names) for names in pairs.values() if len(names) >= 2]
+        pair = min(pairs, key=lambda names: (math.dist(origin, place(names[0])), names), default=None)
+        double = []
+        if pair is not None and math.dist(origin, place(pair[0])) <= args.buffer_reach_um:
+            middle = f"{output}_inverted"
+            double = [(pair[0], inverter_cell, {"A": net, "Y": middle}),
+                      (pair[1], inverter_cell, {"A": middle, "Y": output})]
+        # An AND2 or OR2 with its inputs joined drives twice an x1 gate
+        joined = []
+        for kind in ("and2", "or2"):
+            cell = next(cell for name, cell in MIX if name == kind)
+            free = [spare for spare in spares[cell] if spare not in used]
+            spare = min(free, key=lambda other: (math.dist(origin, place(other)), other), default=None)
+            if spare is not None and math.dist(origin, place(spare)) <= args.buffer_reach_um:
+                joined = [(spare, cell, {"A": net, "B": net, "Y": output})]
+                break
+        stages = (double or single or joined) if early else (single or double or joined)
+        if not stages:
+            unbuffered.append(net)
+            continue
+        for index, (name, cell, pins) in enumerate(gates):
+            for pin, other in list(pins.items()):
+                if other == net and pin not in outputs_of[name]:
+                    pins[pin] = output
+        for spare, cell, pins in stages:
+            used.add(spare)
+            gates.append((spare, cell, pins))
+            assigned[spare] = spare
+            outputs_of[spare] = {"Y"}
+        buffers.append((" and ".join(spare for spare, _, _ in stages), net, output, far, len(loads)))
+
     # Edit script
     with open(args.edits, "w") as out:
         out.write("# Generated by scripts/spare_map.py: metal-only patch on free spares\n")
@@ -453,6 +545,7 @@ def main():
     for net, points in fixed.items():
         positions[renamed(net)] += points
     rows = []
+    buffered = {spare for names, *_ in buffers for spare in names.split(" and ")}
     for name, (cell, pins) in sorted(registers.items()):
         spare = chosen[name]
         points = [point for point in positions[renamed(pins["D"])] if point != place(spare)]
@@ -460,7 +553,7 @@ def main():
     for name, cell, pins in gates:
         spare = assigned[name]
         points = [point for net in pins.values() for point in positions[renamed(net)] if point != place(spare)]
-        rows.append((spare, cell, "gate", points))
+        rows.append((spare, cell, "buffer" if name in buffered else "gate", points))
     with open(args.report, "w") as out:
         out.write("spare,group,cell,use,x_um,y_um,farthest_pin_um\n")
         for spare, cell, use, points in rows:
@@ -473,7 +566,12 @@ def main():
                     x, y = place(spare)
                     out.write(f"{spare},{SPARE.match(spare).group(1)},{cell},free,{x:.1f},{y:.1f},\n")
     kinds = ", ".join(f"{count} {cell}" for cell, count in sorted(needed.items()))
-    print(f"spare_map: {len(cells)} patch cells mapped to {len(gates)} spare gates ({kinds}), "
+    for spare, net, output, far, count in buffers:
+        print(f"spare_map: {spare} drives the {count} patch loads of {net}, the farthest {far:.1f} um away")
+    for net in unbuffered:
+        print(f"spare_map: note: no free spare buffer near the driver of {net}, which drives its patch loads itself")
+    print(f"spare_map: {len(cells)} patch cells mapped to {len(gates) - len(buffered)} spare gates ({kinds}) "
+          f"and {len(buffered)} spare buffers and inverters, "
           f"{len(registers)} registers on spare flops, {len(reconnects)} pins reconnected, "
           f"{len(removes)} cells left in place without load; cone proved equal")
 
