@@ -146,8 +146,15 @@ revb-kinds = --kind 'patch=@$(REVB_PATCH)/registers.txt'
 $(REVB_PATCH)/registers.txt: $(REVB_PATCH)/edits.tcl
 	sed -n 's/^  \(\S*\) after .*/\1/p' $(REVB_PATCH)/report.txt > $@
 
+# Each spare group is packed within 10 um, holds the whole mix, and stays out
+# of the pin channels, the placement blockages and the macros' keep-outs.
+revb-spares = python3 scripts/check_spares.py --def $(1) --groups $(2) --halo-um $(MACRO_HALO_UM) \
+    --lef $(filter-out %asap7_tech_1x_201209.lef,$(ECO_LEFS))
+MACRO_HALO_UM := $(shell sed -n "s/^export MACRO_HALO *= *//p" flow/config.mk)
+
 check-revb: check-revb-frozen $(REVB_PATCH)/registers.txt
 	$(call revb-budget,$(REVB_START_DEF),$(REVB_RESULTS)/6_final.def,$(REVB_PATCH)/removals.txt) $(revb-kinds)
+	$(call revb-spares,$(REVB_RESULTS)/6_final.def,eco/revb/spares.csv)
 	$(CHECKS_MAKE) -k checks NETLIST=$(REVB_RESULTS)/6_final.v CHECKS_DIR=$(REVB_CHECKS_DIR) \
 	    SCAN_CHAINS=$(REVB_RESULTS)/scan_chains.txt XPROP_ROOT=$(REVB_SOURCES) \
 	    CLOCKS_DEF=$(REVB_RESULTS)/6_final.def CLOCKS_SPEF=$(REVB_RESULTS)/6_final.spef \
@@ -164,6 +171,11 @@ check-revb-case:
 	@$(call expect-failure,$(call revb-budget,tests/cases/eco/start.def,tests/cases/eco/over_budget.def,\
 	    tests/cases/eco/removals.txt) --change-limit 100 --change-max 4 --reserve 1,check-revb-case over_budget,\
 	    $(CHECKS_DIR)/revb-case/over_budget.log,^eco: FAIL .*in hand)
+	@$(call expect-failure,$(call revb-spares,tests/cases/spares/in_channel.def,tests/cases/spares/groups.csv),\
+	    check-revb-case spare_in_channel,$(CHECKS_DIR)/revb-case/spare_in_channel.log,^spares: FAIL .*lies in a pin channel)
+	@$(call expect-failure,$(call revb-spares,tests/cases/spares/spread.def,tests/cases/spares/groups.csv),\
+	    check-revb-case spare_spread,$(CHECKS_DIR)/revb-case/spare_spread.log,^spares: FAIL group a spans)
+	$(call revb-spares,tests/cases/spares/good.def,tests/cases/spares/groups.csv)
 	@$(call expect-failure,$(CHECKS_MAKE) check-revb-frozen REVB_FROZEN=tests/cases/eco/stale_frozen.toml \
 	    REVB_CHECKS_DIR=$(CHECKS_DIR)/revb-case/frozen,check-revb-case stale_frozen,\
 	    $(CHECKS_DIR)/revb-case/stale_frozen.log,^revb: FAIL .*differs from the patch)
