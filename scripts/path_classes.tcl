@@ -28,6 +28,7 @@ set classes {
   recut        {end u_trk.u_cut.*}                   "template re-cut"
   tracker      {end u_trk.*}                         "tracker control"
   pose         {end u_pose.*}                        "pose filter"
+  spares       {end spare_*}                         "spare flops (revision C's carried flags)"
   map_banks    {end u_map.map_bank_*}                "mapper bank requests"
   map_window   {end u_map.group_delay*}              "mapper window and weights"
   mapper       {end u_map.*}                         "mapper walk and output queue"
