@@ -19,7 +19,7 @@ if { ![info exists ::env(PICTURE_CHANGES)] } {
 # Marked cells
 # Each line of the list gives a kind and a cell, and each kind has a
 # highlight colour of its own.
-set colours {added 0 resized 1 spare 2 used 3}
+set colours {added 0 resized 1 spare 2 used 0}
 set block [ord::get_db_block]
 set marked 0
 set changes [open $::env(PICTURE_CHANGES)]
@@ -48,5 +48,8 @@ gui::set_display_controls "Instances/Physical/*" visible false
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr { double($value) / $dbu } }]
+if { [info exists ::env(PICTURE_AREA)] } {
+  set area $::env(PICTURE_AREA)
+}
 save_image -area $area -width 1600 $::env(PICTURE_PNG)
 exit

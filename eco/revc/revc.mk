@@ -149,8 +149,9 @@ check-revc-case:
 	    $(CHECKS_DIR)/revc-case/held_mask.log,^metal: FAIL held masks changed)
 	$(call revc-metal,tests/cases/metal/start.def,tests/cases/metal/good.def)
 
-# Picture of revision C with the spares that the change uses marked, and the
-# free ones in a second colour
+# Pictures of revision C with the spares that the change uses marked, and
+# the free ones in a second colour: the die, and the pose record's corner
+REVC_PICTURE_AREA = 225 75 268 160
 revc-picture:
 	mkdir -p $(REVC_CHECKS_DIR)
 	awk -F, 'NR > 1 { print ($$4 == "free" ? "spare " : "used ") $$1 }' $(REVC_PATCH)/spares.csv \
@@ -161,3 +162,8 @@ revc-picture:
 	    > $(REVC_LOGS)/6_final_picture.log 2>&1 || { tail -n 20 $(REVC_LOGS)/6_final_picture.log; exit 1; }
 	grep '^picture' $(REVC_LOGS)/6_final_picture.log
 	convert $(REVC_REPORTS)/6_final_spares.png -colors 16 PNG8:$(REVC_REPORTS)/6_final_spares_small.png
+	PICTURE_DEF=$(REVC_RESULTS)/6_final.def PICTURE_CHANGES=$(REVC_CHECKS_DIR)/changes.txt \
+	    PICTURE_PNG=$(REVC_REPORTS)/6_final_spares_record.png PICTURE_AREA="$(REVC_PICTURE_AREA)" FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -threads 4 flow/picture.tcl \
+	    > $(REVC_LOGS)/6_final_picture_record.log 2>&1 || { tail -n 20 $(REVC_LOGS)/6_final_picture_record.log; exit 1; }
+	convert $(REVC_REPORTS)/6_final_spares_record.png -resize 800x -colors 16 PNG8:$(REVC_REPORTS)/6_final_spares_record_small.png
