@@ -43,17 +43,31 @@ slx_fast,synth_cells,60568
 slx_fast,timed_endpoints,58179
 slx_fast,wire_length_um,613829
 slx_revb,bench_slice_cycles,7723
-slx_revb,cell_area_um2,10931.2
+slx_revb,cell_area_um2,10968.9
 slx_revb,core_area_um2,44044.2
 slx_revb,die_area_um2,44981.2
 slx_revb,excepted_endpoints,5140
 slx_revb,exceptions,30
-slx_revb,hold_slack_ns,0.006741
+slx_revb,hold_slack_ns,0.006744
 slx_revb,max_delays_ns,1
 slx_revb,period_ns,1
-slx_revb,power_mw,171.689
-slx_revb,revb_cells_changed,797
-slx_revb,setup_slack_ns,0.019408
+slx_revb,power_mw,171.71
+slx_revb,revb_cells_changed,1124
+slx_revb,setup_slack_ns,0.019074
 slx_revb,synth_cells,60800
-slx_revb,timed_endpoints,58210
-slx_revb,wire_length_um,577482
+slx_revb,timed_endpoints,58266
+slx_revb,wire_length_um,578152
+slx_revc,bench_slice_cycles,7723
+slx_revc,cell_area_um2,10968.9
+slx_revc,core_area_um2,44044.2
+slx_revc,die_area_um2,44981.2
+slx_revc,excepted_endpoints,5152
+slx_revc,exceptions,30
+slx_revc,hold_slack_ns,0.006744
+slx_revc,max_delays_ns,1
+slx_revc,period_ns,1
+slx_revc,power_mw,171.71
+slx_revc,setup_slack_ns,0.018317
+slx_revc,synth_cells,60464
+slx_revc,timed_endpoints,58276
+slx_revc,wire_length_um,578853
