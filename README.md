@@ -12,7 +12,9 @@ ASAP7 at 1.0 GHz, with about 60,600 standard cells and 20 SRAM macros, and a
 speed grade of the same netlist and outline runs clk_core at 1.09 GHz.
 Production parts ship revision B, whose edge mode repeats the slice's edge
 samples where the pose or grid takes a source point outside the slice. It was
-taken as a functional ECO on the routed production database.
+taken as a functional ECO on the routed production database, and it carries
+26 groups of spare cells. Revision C, whose pose record keeps the flags of
+dropped records of each plane, is a metal-only change on those spares.
 
 ![Routed layout](runs/route.png)
 
@@ -38,17 +40,20 @@ release 1.1 is commit `15d3075` (with the first grade, runs/release-2.rst).
 | base | `make final` | engineering samples, revision A, clk_core at 1.0 GHz | `build/views/base/` |
 | production ECO | `make eco` | production stepping, revision A, clk_core at 1.0 GHz | `build/views/eco/` |
 | speed grade | `make fast` | production stepping, revision A, clk_core at up to 1.09 GHz (915 ps) | `build/views/fast/` |
-| revision B | `make revb` | production stepping, revision B (edge mode), clk_core at 1.0 GHz | `build/views/revb/` |
+| revision B | `make revb` | production stepping, revision B (edge mode), with 26 spare cell groups, clk_core at 1.0 GHz | `build/views/revb/` |
+| revision C | `make revc` | production stepping, revision C (carried record flags), metal-only on revision B: M1 to M5 and V1 to V4 change, clk_core at 1.0 GHz | `build/views/revc/` |
 
-All four share the outline, the macros, the pin order and the supply straps,
-and each has its own Liberty and SDC.
+All five share the outline, the macros, the pin order and the supply straps,
+and each has its own Liberty and SDC. Revision C's LEF is revision B's.
 
 **RTL freeze.** The RTL of revision A (rtl/, models/ and design.json) is
 frozen at `1c29f64`, the last commit that changed it. Neither the ECO nor the
 speed grade changed it. Revision B's RTL, model and bench changes are
 patches in eco/revb/ that `make revb-sources` applies to copies in
 build/revb/, which revision B's design description (eco/revb/design.json)
-names. rtl/ and the locked tb/ stay as released.
+names. Revision C's patches in eco/revc/ apply after revision B's to copies
+in build/revc/ (eco/revc/design.json). rtl/ and the locked tb/ stay as
+released.
 
 ## Targets
 
