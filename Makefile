@@ -31,6 +31,7 @@ include eco/eco.mk
 include fast/fast.mk
 include eco/revb/revb.mk
 include eco/revc/revc.mk
+include scripts/mutants.mk
 
 bench:
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench

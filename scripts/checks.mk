@@ -26,13 +26,14 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 checks: check-scan check-xprop check-clocks check-cells
 
-check-cases: check-scan-case check-xprop-case check-clocks-case check-cells-case check-views-case check-eco-case check-revb-case check-revc-case
+check-cases: check-scan-case check-xprop-case check-clocks-case check-cells-case check-views-case check-eco-case check-revb-case \
+    check-revc-case check-mutant-proofs-case
 
 # $(call expect-failure,COMMAND,NAME,LOG,PATTERN)
 # Runs a check on a bad input, which must fail with a line of the log that
 # matches PATTERN, so that a failure for another reason is not taken for it.
 expect-failure = $(1) > $(3) 2>&1; status=$$?; \
-    grep -E '^(scan|xprop|clocks|cells|views):' $(3) || tail -n 20 $(3); \
+    grep -E '^(scan|xprop|clocks|cells|views|mutants):' $(3) || tail -n 20 $(3); \
     if [ $$status -eq 0 ]; then echo "$(2): PASSED A BAD INPUT"; exit 1; \
     elif ! grep -Eq '$(4)' $(3); then echo "$(2): failed, but not on the planted fault"; exit 1; \
     else echo "$(2): failed as it must"; fi

@@ -1,0 +1,27 @@
+# Proofs for mutants that the bench cannot catch
+
+# Each case in tests/cases/mutants is a mutant of revision B's RTL, drawn by
+# sign-off: a patch for a miter of its unit, or the mutated register beside
+# the unit's own. A proof passes only when it is decided, so an undecided one
+# fails. The other cases are the survivors that no proof has decided.
+MUTANT_PROOFS ?= m94.patch m19_register.sv
+MUTANT_RTL = $(REVB_SOURCES)/rtl
+MUTANT_RUN ?= $(CHECKS_DIR)/mutants
+mutant-proof = python3 scripts/mutant_proof.py --rtl $(MUTANT_RTL) --case tests/cases/mutants/$(1) \
+    --work $(MUTANT_RUN)$(3) $(2)
+
+.PHONY: check-mutant-proofs check-mutant-proofs-case
+
+check-mutant-proofs: $(REVB_RTL)
+	@status=0; for case in $(MUTANT_PROOFS); do \
+	    $(call mutant-proof,$$case) || status=1; \
+	done; exit $$status
+
+# The bench catches the mapper issuing groups too early, and mutant 19's
+# register loaded inverted, so both proofs must fail.
+check-mutant-proofs-case: $(REVB_RTL)
+	@mkdir -p $(MUTANT_RUN)
+	@$(call expect-failure,$(call mutant-proof,issue_early.patch),check-mutant-proofs-case issue_early,\
+	    $(MUTANT_RUN)/issue_early.log,^mutants: FAIL issue_early: an output of slx_map differs)
+	@$(call expect-failure,$(call mutant-proof,m19_register.sv,--set LOAD_INVERTED=1,/inverted),check-mutant-proofs-case m19_inverted,\
+	    $(MUTANT_RUN)/m19_inverted.log,^mutants: FAIL m19_register: an assertion fails)
