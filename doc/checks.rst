@@ -37,6 +37,7 @@ target                    measures                                    on        
 ``check-views``           model slacks against the block's, both      hand-off views       never larger, at most 20 ps smaller,
                           modes, every corner                                              at every port
 ``check-pin-order``       committed pin order table                   final DEF            equal to a fresh one
+``check-mutant-proofs``   outputs of a surviving mutant's unit        revision B's RTL     proved equal in every cycle, from zeros
 ========================  ==========================================  ===================  ===============================================
 
 The netlist is the placed one by default. ``NETLIST=FILE`` on the make
@@ -162,6 +163,24 @@ lifts the case analysis on test_mode in the block, as the clock check does,
 and 240 are then timed. The model's writer
 passes edges through the open gates by itself.
 
+Mutant proofs
+-------------
+
+Sign-off's mutant draw leaves survivors that the bench cannot catch because
+no port shows them. ``check-mutant-proofs`` proves such a mutant harmless on
+revision B's RTL, in one of two ways. A patch in ``tests/cases/mutants`` is
+applied to a copy of the RTL, and Yosys builds a miter of the mutated unit
+against the unmutated one, with both copies starting from zeros and seeing the
+same inputs in every cycle. ABC then proves that no output of the unit ever
+differs (``dprove``: register correspondence, induction, interpolation and
+property directed reachability). A SystemVerilog case is used where the
+miter stays undecided. It places the mutated register beside the unit's own,
+asserts that the two agree at every read, and adds the helper assertions
+that make the set inductive, for k-induction with SymbiYosys on z3. Its
+header says why the register has no other reader. A proof that ends
+undecided fails, so the mutant stays a survivor. The run record Mutants 1
+lists the verdict of each survivor.
+
 Bad inputs
 ----------
 
@@ -169,23 +188,25 @@ Each check has a planted fault in ``tests/cases/``, and ``make check-cases``
 runs them. A case passes only when the check fails on the planted fault
 itself.
 
-==========================  ===============================================================
-target                      planted fault
-==========================  ===============================================================
-``check-scan-case``         scan input of one flop tied low (chain 6), and the scan inputs
-                            of two neighbours swapped (chain 11), in a copy of the netlist
-``check-xprop-case``        the register that holds s_axis_tready low after the last beat of
-                            a slice loses its reset, in a patched copy of the RTL
-``check-clocks-case``       a small layout, written by a script, in which one register sits
-                            behind 16 buffers
-``check-cells-case``        a small netlist with four SLVT cells of ten, and a floorplan
-                            check whose utilization is off its target
-``check-eco-case``          a small ECO DEF that adds and resizes more than 2% of its
-                            base's instances
-``check-views-case``        a netlist with a bus narrowed and turned round against its LEF
-                            and Liberty, a model output 12 ps off the block's, a model
-                            1.3 ps optimistic for hold at one stream input, and a model
-                            36.6 ps pessimistic for setup at rst_core_n
-``check-pin-order-case``    DEFs with a pin without placement, a pin without layer, and no
-                            PINS section
-==========================  ===============================================================
+==============================  ===============================================================
+target                          planted fault
+==============================  ===============================================================
+``check-scan-case``             scan input of one flop tied low (chain 6), and the scan inputs
+                                of two neighbours swapped (chain 11), in a copy of the netlist
+``check-xprop-case``            the register that holds s_axis_tready low after the last beat of
+                                a slice loses its reset, in a patched copy of the RTL
+``check-clocks-case``           a small layout, written by a script, in which one register sits
+                                behind 16 buffers
+``check-cells-case``            a small netlist with four SLVT cells of ten, and a floorplan
+                                check whose utilization is off its target
+``check-eco-case``              a small ECO DEF that adds and resizes more than 2% of its
+                                base's instances
+``check-views-case``            a netlist with a bus narrowed and turned round against its LEF
+                                and Liberty, a model output 12 ps off the block's, a model
+                                1.3 ps optimistic for hold at one stream input, and a model
+                                36.6 ps pessimistic for setup at rst_core_n
+``check-pin-order-case``        DEFs with a pin without placement, a pin without layer, and no
+                                PINS section
+``check-mutant-proofs-case``    the mapper issuing a group without its points (a mutant that
+                                the bench catches), and mutant 19's register loaded inverted
+==============================  ===============================================================
