@@ -162,10 +162,11 @@ Known weaknesses, seen and left as they are:
 - With test_mode held at 1, OpenROAD passes no edge through the three clock
   gates, so the project's own shift timing leaves 9,347 registers untimed
   (runs/shift-1.rst). Sign-off times them.
-- Five mutants survive in revision A's draw and six in revision B's (mutant
-  26 makes the bottom row of a point at row 127 the window's second row,
-  where the vertical weight is 0). Reasoning and port traces say no port
-  shows them, which is not a proof (runs/signoff-3.rst, runs/revb-1.rst).
+- Five mutants survive in revision A's draw and six in revision B's. Mutants
+  19 and 94, in the tracker that both revisions share, are proved to change
+  no output (`make check-mutant-proofs`). For 18, 26, 97 and 101 only
+  reasoning says that no port shows them, and 97 changes the cycle of a
+  queue word, which the interface leaves free (runs/mutants-1.rst).
 - The rtl check rests 776 of 42,890 compare points in the mapper on random
   cycles, and the DRC deck ran on 92 of the die's 459 windows.
 
@@ -192,6 +193,7 @@ simulation and equivalence tools, whose use is described in
 | `make revb-equivalence`, `make revb-picture` | revision B's final netlist against its RTL, and its layout with the changed cells marked |
 | `make path-classes`, `make shift-paths` | setup slack by path class of a routed variant, and the worst shift paths |
 | `make clock-branches` | clk_core's insertion at SS by clock gate and pin-channel column, with the earliest and latest sinks, of a routed variant or of its tree stage (`BRANCHES_STAGE=4_cts`, from `make cts` or `make fast-cts`) |
+| `make check-mutant-proofs` | proofs that surviving mutants change no output of their unit, on revision B's RTL |
 | `make pin-order`, `make check-pin-order` | the pin order table from the routed DEF, and its comparison with the committed one |
 | `make bench` | the testbench on the RTL through the sign-off command |
 
