@@ -158,7 +158,9 @@ def main():
     abc_log = args.work / "abc.log"
     start = time.monotonic()
     try:
-        proved = subprocess.run(["yosys-abc", "-c", commands], capture_output=True, text=True, timeout=args.seconds)
+        # ABC writes an undecided miter into its working folder.
+        proved = subprocess.run(["yosys-abc", "-c", commands], capture_output=True, text=True, timeout=args.seconds,
+                                cwd=args.work)
         output = proved.stdout + proved.stderr
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode() + f"\nstopped after {args.seconds} s\n"
