@@ -175,7 +175,7 @@ same inputs in every cycle. ABC then proves that no output of the unit ever
 differs (``dprove``: register correspondence, induction, interpolation and
 property directed reachability). A SystemVerilog case is used where the
 miter stays undecided. It places the mutated register beside the unit's own,
-asserts that the two agree at every read, and adds the helper assertions
+asserts that the two agree at every read, and adds the auxiliary assertions
 that make the set inductive, for k-induction with SymbiYosys on z3. Its
 header says why the register has no other reader. A proof that ends
 undecided fails, so the mutant stays a survivor. The run record Mutants 1

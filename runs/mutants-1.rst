@@ -40,7 +40,7 @@ only through the parity of the schedule, 324 cycles a template, and register
 correspondence cannot see that. The case ``m19_register.sv`` places the
 toggling register beside the tracker's own and proves by k-induction (depth 3,
 z3) that the two agree at every template event of a matched slice. Its 22
-helper assertions tie the parity of the cycles since the start to the pass
+auxiliary assertions tie the parity of the cycles since the start to the pass
 sequencer, the lanes, their pipeline and the re-cut, and rule out a start
 while any of these is busy. The flag has no other reader, and a first slice
 ignores it.
@@ -54,7 +54,7 @@ ignores it.
 
 Both bad inputs fail as they must. The miter of the mapper issuing groups
 without their points differs in cycle 1, and mutant 19's register loaded
-inverted breaks the first helper assertion in cycle 1.
+inverted breaks the first auxiliary assertion in cycle 1.
 
 =======  ==============================================  ===============================================  =======
 mutant   change                                          outcome                                          time
@@ -113,6 +113,6 @@ scheduler, the tracker and the template macros in one unit, with the gate
 modelled as a clock enable, which the proof script does not do yet.
 
 The two proofs also pass on revision A's RTL (``MUTANT_RTL=rtl``), whose
-tracker files are the same. Not checked: revision C's RTL, whose patch is not
-on this branch, and any lane count but 64, because the helper assertions of
-mutant 19 hold the 64-lane schedule.
+tracker files are the same. Not checked: revision C's RTL, whose patch is
+not yet in the repository, and any lane count but 64, because the auxiliary
+assertions of mutant 19 hold the 64-lane schedule.

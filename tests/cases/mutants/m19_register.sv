@@ -93,7 +93,7 @@ module m19_register #(
     assign core_busy = lanes_busy || u_trk.cand_valid;
     assign any_busy = core_busy || u_trk.event_valid || u_trk.first_run || !u_trk.cut_idle || u_trk.cut_go;
 
-    // Helper assertions
+    // Auxiliary assertions
     // Together with the one above they are inductive.
     always_comb begin
         assert (mutant_q == (u_trk.new_pos ^ phase));

@@ -166,7 +166,7 @@ Known weaknesses, seen and left as they are:
   19 and 94, in the tracker that both revisions share, are proved to change
   no output (`make check-mutant-proofs`). For 18, 26, 97 and 101 only
   reasoning says that no port shows them, and 97 changes the cycle of a
-  queue word, which the interface leaves free (runs/mutants-1.rst).
+  queue word, which the interface leaves free (run record Mutants 1).
 - The rtl check rests 776 of 42,890 compare points in the mapper on random
   cycles, and the DRC deck ran on 92 of the die's 459 windows.
 
