@@ -70,7 +70,9 @@ def register_proof(args, name, settings):
     parameters = "".join(f" -G {setting}" for setting in args.set)
     args.work.mkdir(parents=True)
     job = args.work / "proof.sby"
-    # The RTL's own assertions are removed, and those of the case are kept.
+    # The RTL's own assertions are removed, and every one of the case's must
+    # remain, so that a pattern that also matched the case cannot pass empty.
+    asserted = args.case.read_text().count("assert (")
     job.write_text(f"""[options]
 mode prove
 depth {settings.get("depth", "3")}
@@ -81,6 +83,7 @@ smtbmc z3
 [script]
 {SLANG.replace(" --ignore-assertions", "")} --top {top}{parameters} {files} {args.case.resolve()}
 chformal -remove a:src=*slx_*
+select -assert-count {asserted} t:$check
 prep -top {top}
 setundef -zero -init
 """)
