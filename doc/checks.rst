@@ -10,9 +10,11 @@ ECO's netlist and layout, and ``check-fast`` runs them on the speed grade's
 netlist, layout, chains and constraints. ``check-revb`` runs the budget of a
 functional ECO, which counts removals as well, a comparison of revision B's
 [frozen] table with its patch, and then the four on revision B's netlist,
-layout, chain list and RTL. ``make signoff`` runs ``checks``, ``check-eco``,
-``check-revb``, ``check-fast``, ``check-pin-order`` on each of the four final
-DEFs, and ``check-views``.
+layout, chain list and RTL, and checks the spare groups on its DEF.
+``check-revc`` compares revision C's DEF with revision B's for a metal-only
+change and then runs the four on revision C. ``make signoff`` runs
+``checks``, ``check-eco``, ``check-revb``, ``check-revc``, ``check-fast``,
+``check-pin-order`` on each of the five final DEFs, and ``check-views``.
 
 ========================  ==========================================  ===================  ===============================================
 target                    measures                                    on                   limit
@@ -30,6 +32,12 @@ target                    measures                                    on        
                           revision B                                  revision B DEFs      the patch's list, new registers scan flops
 ``check-revb``            [frozen] table of revision B's              patch                equal to a fresh one
                           configuration
+``check-revb``            changes by kind: patch, spares, ties,       production ECO and   1,212 changes, at least 50 in hand
+                          repair, removals                            revision B DEFs
+``check-revb``            spare groups: mix, spread, keep-outs        revision B DEF       the whole mix within 10 um, none in a pin
+                                                                                           channel, blockage or macro keep-out
+``check-revc``            cells, fill, pins, supplies and held nets   revision B and C     no change but the pins of the touched nets,
+                                                                      DEFs                 no held mask changed
 ``check-views``           LEF, Liberty and GDS ports against the      hand-off views       every port, name, direction and width
                           netlist
 ``check-views``           view SDC slacks against the variant's own   hand-off views       2 ps either way
@@ -207,6 +215,11 @@ target                          planted fault
                                 36.6 ps pessimistic for setup at rst_core_n
 ``check-pin-order-case``        DEFs with a pin without placement, a pin without layer, and no
                                 PINS section
+``check-revb-case``             a removal outside the patch, a plain register, 4 changes against
+                                a budget of 4 with 1 in hand, a spare group that reaches into a
+                                pin channel, one spread over 17 um, and a stale [frozen] table
+``check-revc-case``             a held net routed again, a spare moved by one site, and a change
+                                on a mask that the [frozen] table holds
 ``check-mutant-proofs-case``    the mapper issuing a group without its points (a mutant that
                                 the bench catches), and mutant 19's register loaded inverted
 ==============================  ===============================================================

@@ -11,13 +11,16 @@ It runs on two asynchronous clocks, clk_core at 1.0 GHz and clk_disp at
 Interface specification. These notes cover what the top level has to provide
 and respect around the block.
 
-Three databases are handed over. The base is the one that engineering
+Five databases are handed over. The base is the one that engineering
 samples tape out on, and the production-stepping ECO is a script on the
 routed base that signs off against tighter hold and slew rules (see `Base and
 ECO databases`_). The speed grade (fast) is a layout of its own from the
 base's netlist, on the same outline, macros, pins and supply straps, for the
 product bin that runs clk_core faster. It signs off at 915 ps (1.09 GHz)
-under the production rules (see `Speed grade`_). Unless a figure is marked
+under the production rules (see `Speed grade`_). Revision B, which
+production parts ship, is a functional ECO on the production database, and
+revision C a metal-only change on revision B's spares (see `Revision B`_ and
+`Revision C`_). Unless a figure is marked
 otherwise, it was measured on the base, and the table in `Runs behind the
 figures`_ says which run made it.
 
@@ -50,6 +53,8 @@ variant  func                         shift
 base     constraints/slx_func.sdc     constraints/slx_shift.sdc
 eco      eco/slx_eco_func.sdc         eco/slx_eco_shift.sdc
 fast     fast/slx_fast_func.sdc       fast/slx_fast_shift.sdc
+revb     eco/slx_eco_func.sdc         eco/slx_eco_shift.sdc
+revc     eco/slx_eco_func.sdc         eco/slx_eco_shift.sdc
 =======  ===========================  =============================
 
 The ECO's and the grade's files source the base's. The stand-alone SDC has
@@ -378,11 +383,14 @@ eco      func   -9.0 to -4.9   -5.9 to -1.7   views 3
 eco      shift  -9.0 to -4.7   -5.9 to -1.7   views 3
 fast     func   -9.2 to -3.0   -12.3 to -2.9  views 4
 fast     shift  -9.2 to -2.8   -12.3 to -2.9  views 4
-revb     func   -9.0 to -4.9   -5.9 to -1.7   views 4
-revb     shift  -9.0 to -4.7   -5.9 to -1.7   views 4
+revb     func   to -4.9        to -1.7        views 5
+revb     shift  to -4.7        to -1.7        views 5
+revc     func   to -4.9        to -1.7        views 5
+revc     shift  to -4.7        to -1.7        views 5
 =======  =====  =============  =============  =======
 
-No model slack is larger than the block's, so the models are pessimistic at
+The check prints the end of each range nearest zero, and the rows of views
+5 give only that end. No model slack is larger than the block's, so the models are pessimistic at
 every port, in both checks, at every corner. The reset pins come within 4.7
 to 6.3 ps of the block, about the margin, and the largest difference is the
 grade's hold check at pose_ready (12.3 ps at SS). The read-back fails a
@@ -552,22 +560,79 @@ GDS
 ==============================  ======================  ======================  ======================  ======================
 
 The ECO added eight registers, each a new sink of an existing leaf net of the
-tree, and 13,660 clk_core sinks now see the same insertion and skew as the
-production ECO's 13,652 (246.3 to 268.1 ps at SS, skew 21.8 ps, project
-check). Revision B's scan chains 8, 10 and 12 are one to three flops longer,
-so the test program needs revision B's chain list (``scan_chains.txt`` in the
-variant's results).
+tree. Revision B also carries 26 groups of spare cells for later metal-only
+changes (runs/spares-1.rst): each group has two INVx2, two NAND2x1, two
+NOR2x1, an AOI22x1, OAI22x1, AND2x2, OR2x2 and BUFx4f, a scan flop (two in
+two groups by the pose record) and a tie-low cell holding every spare input.
+Each spare flop is a further sink on the leaf net of a register of its unit
+and follows that register in its chain, D held low. The 13,687 clk_core
+sinks see the same insertion and skew as the production ECO's 13,652
+(246.3 to 268.1 ps at SS, skew 21.8 ps, project check). Revision B's chains
+are longer by its own registers and the spare flops, so the test program
+needs revision B's chain list (``scan_chains.txt`` in the variant's
+results). Revision B of release 1.2, without spares, is superseded, and it
+stays buildable at commit 2e0e4ae.
 
 ======================================  =====================  =========
 figure                                  revision B             run
 ======================================  =====================  =========
-setup, func, SS                         +19.4 ps               run 9
-hold, FF and SS, 10 ps uncertainty      +6.7 ps, +22.0 ps      run 9
-worst data-net transition, SS           114.3 ps (limit 120)   run 9
-cells added, resized or removed         797, 1.11% (limit 2%)  run 9
-SLVT share                              4.7% (limit 35%)       run 9
-power on the workload                   171.7 mW               run 9
-static IR drop                          1.00%                  run 9
+setup, func, SS                         +19.1 ps               run 10
+hold, FF and SS, 10 ps uncertainty      +6.7 ps, +21.2 ps      run 10
+worst data-net transition, SS           114.3 ps (limit 120)   run 10
+cells added, resized or removed         1,124 of at most       run 10
+                                        1,212, 88 in hand
+SLVT share                              4.7% (limit 35%)       run 10
+power on the workload                   171.7 mW               run 10
+static IR drop                          1.00%                  run 10
+======================================  =====================  =========
+
+Revision C
+----------
+
+Revision C changes bits 49 and 50 of the pose record. Each plane carries the
+clamped and fit-error flags of its dropped records, and the next record of
+that plane to be loaded reports each bit as its own flag or the carried one
+and clears them (doc/interface.rst, Pose record). The drop count, every other
+bit, the port timing and the throughput are those of revision B. A
+controller that never lets a record drop sees no difference.
+
+Revision C is a fifth database, a metal-only ECO on revision B's routed
+database with its spares (runs/revc-1.rst). It uses 41 of the 314 spares by
+the pose record and keeps every cell, filler included, in its place, so its
+base layers are revision B's. Its new wiring lies on M1 to M5 and vias V1 to
+V4, and the masks from V5 up are revision B's. The LEF abstract, pin order
+and supply straps are revision B's (the views check finds the LEF byte for
+byte the same), and the top level takes revision C's own Liberty, SDC,
+netlist and SPEF from ``build/views/revc/``. The scan chains are revision
+B's, since the flops that revision C uses were already in them.
+
+==============================  =======================  =======================
+item                            revision B               revision C
+==============================  =======================  =======================
+product                         production stepping,     production stepping,
+                                revision B               revision C
+function                        edge mode                edge mode, carried
+                                                         record flags
+masks                           all                      M1 to M5 and V1 to V4
+clk_core                        1.0 GHz                  1.0 GHz
+hold uncertainty, data nets     10 ps, 120 ps            10 ps, 120 ps
+LEF, pin order, straps          doc/pin_order.rst        revision B's
+Liberty, SDC, SPEF, netlist,    build/views/revb/        build/views/revc/
+GDS
+scan chain list                 revision B's             revision B's
+==============================  =======================  =======================
+
+======================================  =====================  =========
+figure                                  revision C             run
+======================================  =====================  =========
+setup, func, SS                         +18.3 ps               run 11
+hold, FF and SS, 10 ps uncertainty      +6.7 ps, +21.1 ps      run 11
+setup, shift, SS                        +232.7 ps              run 11
+worst data-net transition, SS           114.3 ps (limit 120)   run 11
+cells added, removed, resized, moved    0                      run 11
+spares used                             41 of 314              run 11
+power on the workload                   171.7 mW               run 11
+static IR drop                          1.00%                  run 11
 ======================================  =====================  =========
 
 Runs behind the figures
@@ -595,6 +660,14 @@ run 9      d46a46f      sign-off run 9: every check on revision B, SIGNOFF PASS,
 views 4    68d289b      ``make views`` and ``make check-views`` on all four databases,
                         the grade's rebuilt tree and revision B included
                         (runs/signoff-8.rst)
+run 10     8c6b15e      sign-off run 10: every check on revision B with its 26 spare
+                        groups, SIGNOFF PASS, with the project checks and the
+                        equivalence checker (runs/spares-1.rst and runs/signoff.csv)
+run 11     d0f45fc      sign-off run 11: every check on revision C, SIGNOFF PASS,
+                        with the project checks and the equivalence checker
+                        (runs/revc-1.rst and runs/signoff.csv)
+views 5    264bca1      ``make views`` and ``make check-views`` on all five
+                        databases, revision C's abstract equal to revision B's
 run 8      f2d9d8f      sign-off run 8: every check on the speed grade with its
                         rebuilt tree, SIGNOFF PASS (runs/signoff-8.rst)
 run 7      4ecc778      sign-off run 7: every check on the speed grade at 915 ps,

@@ -46,6 +46,10 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-3`_          2e0e4ae         release, ECO        +31.0      0        +7.0        --           0      23,581
 `release-3`_          2e0e4ae         release, grade      +24.7      0        +5.3        1 track      0      24,467
 `release-3`_          2e0e4ae         release, rev. B     +19.4      0        +6.7        --           0      23,612
+`spares-1`_           before 8c6b15e  rev. C trial        -207.8     --       +7.4        --           --     --
+`spares-1`_           8c6b15e         rev. C trial, SS    +18.3      0        +6.7        --           --     --
+`spares-1`_           8c6b15e         sign-off, rev. B    +19.1      0        +6.7        --           0      23,649
+`revc-1`_             d0f45fc         sign-off, rev. C    +18.3      0        +6.7        --           0      23,649
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -120,6 +124,8 @@ None of them changes a layout, so none has a row.
 .. _signoff-8: signoff-8.rst
 .. _revb-1: revb-1.rst
 .. _release-3: release-3.rst
+.. _spares-1: spares-1.rst
+.. _revc-1: revc-1.rst
 
 .. image:: place.png
 
@@ -137,6 +143,14 @@ It keeps the base's macros, pins and channel clock structure.
 
 .. image:: revb.png
 
-The picture is revision B of sign-off run 9, drawn from its DEF, with the 547
-cells that the ECO added marked in green (no start cell was resized). They
-lie in the mapper's region between the two rows of frame-buffer macros.
+The picture is revision B of sign-off run 10, drawn from its DEF, with the
+534 cells that the patch and the repair added marked in green and the 26
+spare groups (340 cells) as short bars in a second colour (no start cell was
+resized). The patch lies in the mapper's region between the two rows of
+frame-buffer macros, and the spare groups by the units' registers.
+
+.. image:: revc.png
+
+The picture is revision C of sign-off run 11, with the 41 spares that the
+change uses in green and the free ones in a second colour. The used ones sit
+by the pose record at the east edge, which runs/revc-record.png shows larger.

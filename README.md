@@ -18,22 +18,23 @@ dropped records of each plane, is a metal-only change on those spares.
 
 ![Routed layout](runs/route.png)
 
-**Release 1.2 is commit `2e0e4ae`.** It adds revision B (variant `revb`),
-rebuilds the speed grade's clock tree, writes the timing models' reset arcs
-from the block's own paths, and puts the configurations' shared entries into
-one include. The release run of each of the four configurations passed at
-`2e0e4ae` (runs/release-3.rst), on the layouts of sign-off runs 6 (base and
-ECO), 8 (grade) and 9 (revision B), with their views read back (views 4). The
-base and the ECO are unchanged since release 1.0: their final DEFs are still
-47b233be... and 303ea8c9.... The grade's DEF is bc701036... (release 1.1 had
-8fc30a87..., with 41 ps of clock skew), and revision B's is 34cb5132.... A
-clean checkout of `2e0e4ae` rebuilt all four byte for byte. Later commits
-change no input of a release run, only documents, the header of revision B's
-patch script, its sources rule, the name of its equivalence target, and one
-file for the settings its two layout stages share (both stages rerun with it
-gave the same DEF). Only SIGNOFF PASS from the `signoff` command counts as signed off.
-Release 1.0 is commit `ac86340` (base and ECO, runs/release-1.rst), and
-release 1.1 is commit `15d3075` (with the first grade, runs/release-2.rst).
+**Release 1.3 is being prepared and is not released.** It adds 26 groups of
+spare cells to revision B, which supersedes release 1.2's revision B, and
+revision C (variant `revc`), a metal-only change on those spares. Sign-off
+run 10 (SIGNOFF PASS on revision B with its spares, DEF 93a08da7...) and run
+11 (SIGNOFF PASS on revision C, DEF 276ff680...) ran in the working build,
+with the project checks, the equivalence checker and the views of all five
+read back (views 5). The base, the ECO and the grade are unchanged, and
+their final DEFs are still 47b233be..., 303ea8c9... and bc701036..., rebuilt
+byte for byte in the working build. Open for the release: `make signoff`
+with `SIGNOFF_FLAGS=--release` on a clean checkout, which builds all five
+databases from an empty build folder and makes the release run of each.
+Only SIGNOFF PASS from the `signoff` command counts as signed off.
+
+**Release 1.2 is commit `2e0e4ae`** (base, ECO, grade and revision B without
+spares, runs/release-3.rst), and stays buildable there. Release 1.0 is
+commit `ac86340` (base and ECO, runs/release-1.rst), and release 1.1 is
+commit `15d3075` (with the first grade, runs/release-2.rst).
 
 | database | build | supports | views |
 |---|---|---|---|
@@ -59,37 +60,38 @@ released.
 
 Base and ECO figures come from sign-off run 6 (`make signoff` on a clean
 checkout of `ffb4382`), the speed grade's from sign-off run 8 (commit
-`f2d9d8f`, runs/signoff-8.rst) and revision B's from sign-off run 9 (commit
-`d46a46f`, runs/revb-1.rst). The release runs of `2e0e4ae`
-(runs/release-3.rst) repeated all four within the record's 2%. The ECO, the
-grade and revision B are timed with the production rules: 10 ps of hold
-uncertainty and a 120 ps data-net limit. Timing, power and IR drop rest on
-the SRAM macros' typical-only views and the specification's macro power, so
-they are estimates.
+`f2d9d8f`, runs/signoff-8.rst), revision B's with its spares from sign-off
+run 10 (commit `8c6b15e`, runs/spares-1.rst) and revision C's from sign-off
+run 11 (commit `d0f45fc`, runs/revc-1.rst). The release runs of `2e0e4ae`
+(runs/release-3.rst) repeated the first three within the record's 2%. The
+ECO, the grade and revisions B and C are timed with the production rules: 10
+ps of hold uncertainty and a 120 ps data-net limit. Timing, power and IR drop
+rest on the SRAM macros' typical-only views and the specification's macro
+power, so they are estimates.
 
-| target | specification | base | production ECO | speed grade | revision B |
-|---|---|---|---|---|---|
-| clk_core | 1.0 ns; 0.909 ns asked for the grade | 1.0 ns | 1.0 ns | 0.915 ns (1.09 GHz); 1.1 GHz missed on throughput, listed in signoff/pending | 1.0 ns |
-| clk_core setup, func | 30 ps uncertainty, 5% OCV, SS | +31.0 ps (TT +173.4, FF +228.1) | +31.0 ps (TT +173.4, FF +228.2) | +24.7 ps (TT +130.3, FF +177.8) | +19.4 ps (TT +173.3, FF +228.2) |
-| hold, func and shift | 5 ps uncertainty; 10 ps for the ECO, the grade and revision B; FF and SS | +9.7 ps at FF, +22.9 ps at SS | +7.0 ps at FF, +22.0 ps at SS | +5.3 ps at FF, +19.4 ps at SS | +6.7 ps at FF, +22.0 ps at SS |
-| shift mode | 10 ns | setup +279.3 ps at SS | setup +279.3 ps at SS | setup +354.6 ps at SS | setup +275.2 ps at SS |
-| throughput | at most 8,192 core cycles a slice | 7,723 cycles | 7,723 cycles | 8,191 cycles at 915 ps; 8,225 at 909 ps | 7,723 cycles |
-| clock insertion | at most 350 ps | 253.1 ps mean clk_core arrival at SS; 246 to 268 ps at all 13,652 sinks, the 20 SRAM clock pins included (project check) | the base's tree, frozen: the same figures | 274.6 ps mean at SS; 268.1 to 290.2 ps at all sinks, SRAM clock pins latest 284.6 ps (project check) | 253.2 ps mean at SS; 246.3 to 268.1 ps at all 13,660 sinks (project check) |
-| clock skew | at most 80 ps | 22.9 ps; 22.1 ps between all clk_core sinks at SS (project check) | the same | 21.6 ps; 22.1 ps at SS (project check) | 22.3 ps; 21.8 ps at SS (project check) |
-| clock-net transition | 80 ps | 42.7 ps at registers (TT); 60.6 ps worst tree pin at SS (project check) | the same | 42.9 ps (TT) | 42.7 ps (TT); 60.6 ps worst tree pin at SS (project check) |
-| data-net transition | 160 ps; 120 ps for the ECO, the grade and revision B | worst 114.2 ps at SS | worst 114.2 ps at SS | worst 87.3 ps at SS | worst 114.3 ps at SS |
-| ECO size | at most 2% of instances added or resized (removed too, for revision B) | -- | 100 added and 5 resized, 0.15% of 71,868 (project check) | -- | 547 added, 250 removed, 0 of the start's resized: 797, 1.11% of 71,968 (project check and sign-off goal) |
-| hold buffers | under 10% of cell area for an ECO | 470 buffers | 570 buffers, 44.3 um2, 0.41% of the cell area (project check) | -- | 597 buffers, 46.3 um2, 0.42% (project check) |
-| SLVT share | at most 35% of cells | 4.8% (project check) | 4.7% (project check) | 6.7% (project check) | 4.7% (project check) |
-| outline, utilization | 1.6:1, 52% at start; die at most 45,000 um2 | 268.3 x 167.7 um (44,981 um2), 51.8% at the floorplan, 53.9% after routing | the same outline | the same outline, 52.0% at the floorplan | the same outline, 54.0% after the ECO |
-| pins and straps | the same for every database | doc/pin_order.rst | the same (pin order check) | the same (pin order check) | the same (pin order check) |
-| static IR drop | 3% per rail | 1.00% (6.3 mV) | 1.00% (6.3 mV) | 1.03% (6.5 mV); 1.10% (6.9 mV) with the macros' power at 1.1 GHz (`make fast-ir-macros`, run 7) | 1.00% (6.3 mV) |
-| DRC, LVS | clean | 0 markers beyond the stock rules, LVS clean | the same | the same | the same |
-| equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass |
-| coverage | 90% of lines and branches | 97.8% and 97.5% | the same bench | the same bench | 98.5% and 98.3% (revision B's bench, twelve runs) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | the same | the same | 27 of 30, 17 of 20 |
-| size | 60,600 cells planned | 60,568 cells after synthesis, 60,124 without buffers and ties | the same netlist, 105 cells changed | the same netlist, 82,896 cells after repair | 60,800 cells in revision B's synthesis; 72,245 placed |
-| power | | 171.6 mW on the workload, 157.1 mW of it the macros | 171.6 mW, 157.1 mW of it the macros | 177.7 mW at 915 ps, 161.2 mW of it the macros | 171.7 mW, 157.1 mW of it the macros |
+| target | specification | base | production ECO | speed grade | revision B | revision C |
+|---|---|---|---|---|---| --- |
+| clk_core | 1.0 ns; 0.909 ns asked for the grade | 1.0 ns | 1.0 ns | 0.915 ns (1.09 GHz); 1.1 GHz missed on throughput, listed in signoff/pending | 1.0 ns | 1.0 ns |
+| clk_core setup, func | 30 ps uncertainty, 5% OCV, SS | +31.0 ps (TT +173.4, FF +228.1) | +31.0 ps (TT +173.4, FF +228.2) | +24.7 ps (TT +130.3, FF +177.8) | +19.1 ps (TT +174.6, FF +229.2) | +18.3 ps (TT +161.3, FF +221.6) |
+| hold, func and shift | 5 ps uncertainty; 10 ps for the ECO, the grade and revision B; FF and SS | +9.7 ps at FF, +22.9 ps at SS | +7.0 ps at FF, +22.0 ps at SS | +5.3 ps at FF, +19.4 ps at SS | +6.7 ps at FF, +21.2 ps at SS | +6.7 ps at FF, +21.1 ps at SS |
+| shift mode | 10 ns | setup +279.3 ps at SS | setup +279.3 ps at SS | setup +354.6 ps at SS | setup +275.1 ps at SS | setup +232.7 ps at SS |
+| throughput | at most 8,192 core cycles a slice | 7,723 cycles | 7,723 cycles | 8,191 cycles at 915 ps; 8,225 at 909 ps | 7,723 cycles | 7,723 cycles |
+| clock insertion | at most 350 ps | 253.1 ps mean clk_core arrival at SS; 246 to 268 ps at all 13,652 sinks, the 20 SRAM clock pins included (project check) | the base's tree, frozen: the same figures | 274.6 ps mean at SS; 268.1 to 290.2 ps at all sinks, SRAM clock pins latest 284.6 ps (project check) | 253.3 ps mean at SS; 246.3 to 268.1 ps at all 13,687 sinks, the 28 spare flops included (project check) | revision B's tree, frozen: the same figures |
+| clock skew | at most 80 ps | 22.9 ps; 22.1 ps between all clk_core sinks at SS (project check) | the same | 21.6 ps; 22.1 ps at SS (project check) | 22.3 ps; 21.8 ps at SS (project check) | the same |
+| clock-net transition | 80 ps | 42.7 ps at registers (TT); 60.6 ps worst tree pin at SS (project check) | the same | 42.9 ps (TT) | 42.7 ps (TT); 60.6 ps worst tree pin at SS (project check) | the same |
+| data-net transition | 160 ps; 120 ps for the ECO, the grade and revision B | worst 114.2 ps at SS | worst 114.2 ps at SS | worst 87.3 ps at SS | worst 114.3 ps at SS | worst 114.3 ps at SS |
+| ECO size | at most 2% of instances added or resized (removed too, for revision B) | -- | 100 added and 5 resized, 0.15% of 71,868 (project check) | -- | 501 added and 250 removed by the patch, 340 spares and ties, 33 repair cells, 0 of the start's resized: 1,124 of at most 1,212, 88 in hand (project check and sign-off goal) | 0 cells added, removed, resized or moved; 41 of the 314 spares used, 64 nets routed again on M1 to M5 (project check and sign-off frozen) |
+| hold buffers | under 10% of cell area for an ECO | 470 buffers | 570 buffers, 44.3 um2, 0.41% of the cell area (project check) | -- | 584 buffers (14 new), 45.3 um2, 0.41% (project check) | none added |
+| SLVT share | at most 35% of cells | 4.8% (project check) | 4.7% (project check) | 6.7% (project check) | 4.7% (project check) | 4.7% (the same cells) |
+| outline, utilization | 1.6:1, 52% at start; die at most 45,000 um2 | 268.3 x 167.7 um (44,981 um2), 51.8% at the floorplan, 53.9% after routing | the same outline | the same outline, 52.0% at the floorplan | the same outline, 54.0% after the ECO | the same cells in the same places |
+| pins and straps | the same for every database | doc/pin_order.rst | the same (pin order check) | the same (pin order check) | the same (pin order check) | revision B's LEF, byte for byte (views check) |
+| static IR drop | 3% per rail | 1.00% (6.3 mV) | 1.00% (6.3 mV) | 1.03% (6.5 mV); 1.10% (6.9 mV) with the macros' power at 1.1 GHz (`make fast-ir-macros`, run 7) | 1.00% (6.3 mV) | 1.00% (6.3 mV) |
+| DRC, LVS | clean | 0 markers beyond the stock rules, LVS clean | the same | the same | the same | the same |
+| equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass | equiv against revision C's resynthesized RTL and rtl against its Verilog pass; the equivalence checker from both resets |
+| coverage | 90% of lines and branches | 97.8% and 97.5% | the same bench | the same bench | 98.5% and 98.3% (revision B's bench, twelve runs) | 98.6% and 98.4% (revision C's bench, twelve runs) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | the same | the same | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| size | 60,600 cells planned | 60,568 cells after synthesis, 60,124 without buffers and ties | the same netlist, 105 cells changed | the same netlist, 82,896 cells after repair | 60,800 cells in revision B's synthesis; 72,572 placed | 60,464 cells in revision C's synthesis; revision B's 72,572 placed |
+| power | | 171.6 mW on the workload, 157.1 mW of it the macros | 171.6 mW, 157.1 mW of it the macros | 177.7 mW at 915 ps, 161.2 mW of it the macros | 171.7 mW, 157.1 mW of it the macros | 171.7 mW, 157.1 mW of it the macros |
 
 The planned size is above the specification's first estimate of about 50,000
 cells, because the estimate came before synthesis and 64 lanes is the
@@ -101,22 +103,29 @@ to the same netlist (runs/fast-1.rst).
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
-(doc/design_review.rst, revision B's findings R14 to R17 included), the full
-RTL at 64 lanes and its freeze, the reference model and testbench,
-synthesis, floorplan, power grid, scan, the clock tree with its designed
-pin-channel structure, routing, GDS, every sign-off check in both modes at
-every corner on the base, on the ECO, on the speed grade at 915 ps and on
-revision B, the project checks on all four, revision B as a scripted ECO on
-the production database with its patches, bench runs, budget, chain list and
-[frozen] table (runs/revb-1.rst), the grade's clock skew traced and fixed in
-the flow (runs/skew-1.rst), the hand-off views of all four with models of
-both modes that are never optimistic and at most 20 ps pessimistic at any
-port, the reset pins included (`make views`, `make check-views`,
-runs/views-3.rst), the pin order table (doc/pin_order.rst) and its check in
-`make signoff` on every database, one shared include for the four sign-off
-configurations (signoff/slx_common.toml), the integration notes
-(doc/integration.rst), and CI with the bench of both revisions, coverage and
-mutants.
+(doc/design_review.rst, revision B's findings R14 to R17 and revision C's R18
+to R22 included), the full RTL at 64 lanes and its freeze, the reference
+model and testbench, synthesis, floorplan, power grid, scan, the clock tree
+with its designed pin-channel structure, routing, GDS, every sign-off check
+in both modes at every corner on the base, on the ECO, on the speed grade at
+915 ps, on revision B with its spares and on revision C, the project checks
+on all five, revision B as a scripted ECO on the production database
+(runs/revb-1.rst) with 26 spare groups placed by the data flow, inserted
+between its patch and its repair, and checked for their mix, spread and
+keep-outs (runs/spares-1.rst), revision C's RTL, model and bench patches,
+its trial on revision B before revision B was signed off again, and its
+metal-only ECO with every cell, filler and held mask unchanged
+(runs/revc-1.rst), the grade's clock skew traced and fixed in the flow
+(runs/skew-1.rst), the hand-off views of all five with models of both modes
+that are never optimistic and at most 20 ps pessimistic at any port, the
+reset pins included, and revision C's abstract shown to be revision B's
+(`make views`, `make check-views`), the pin order table (doc/pin_order.rst),
+one shared include for the sign-off configurations
+(signoff/slx_common.toml), the integration notes (doc/integration.rst),
+`make -n signoff`, which prints the whole plan of all five databases from an
+empty build folder and runs nothing, proofs for two of the surviving mutants
+(runs/mutants-1.rst), and CI with the bench of all three revisions, coverage
+and mutants.
 
 Open:
 
@@ -127,14 +136,17 @@ Open:
   but it is an RTL change to every database and takes the starting
   utilization to about 53% (runs/fast-2.rst). The miss stands in
   signoff/pending.
-- `make signoff` as a whole was not run on a clean checkout for release 1.2.
-  A clean checkout of `2e0e4ae` with an empty build folder rebuilt all four
-  layouts from synthesis (`make final eco revb fast`, 10 minutes), and each
-  final DEF came out byte for byte that of the working build. The other parts
-  ran one by one in the working build: sign-off runs 8 and 9, the project
-  checks, the equivalence checker and the pin order check on the grade and
-  revision B, the views of all four with their read-back, and the four
-  release runs (runs/release-3.rst).
+- Release 1.3. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout,
+  over all five databases, was not run. Sign-off runs 10 and 11, the project
+  checks, the equivalence checker and the views ran one by one in the working
+  build, and the base, ECO and grade DEFs rebuilt there byte for byte. The
+  release runs of the base, the ECO and the grade at the new commit were not
+  made either; theirs of `2e0e4ae` stand.
+- Four mutants survive with reasons only: 18 (the tracker's clock gate held
+  open), 26 (a vertical weight of 0 at row 127; its miter stayed undecided),
+  97 (a word one cycle later while the queue is full, a timing the interface
+  leaves free) and 101 (a bank read that no pixel uses). Mutants 19 and 94 are
+  proved harmless by `make check-mutant-proofs` (runs/mutants-1.rst).
 
 Known weaknesses, seen and left as they are:
 
@@ -144,8 +156,22 @@ Known weaknesses, seen and left as they are:
   endpoints that the script judged unchanged rest on simulation until that
   final proof (runs/revb-1.rst).
 - Revision B's closest setup path is in the mapper's pipeline, where pixel 0
-  now selects among ten samples: +19.4 ps at SS in sign-off, +6.3 ps on the
-  flow's own extraction.
+  now selects among ten samples: +19.1 ps at SS in sign-off (run 10), +6.0
+  ps on the flow's own extraction.
+- Revision C's carried flags close at +7.0 ps on the flow's extraction, the
+  tightest class there, and its shift setup fell by 42 ps to +232.7 ps,
+  because the spare flops' outputs now drive the patch as well as their
+  chains. The mapping's rules for spare buffers (a weak driver whose patch
+  loads lie over 15 um away) are rules of thumb that extraction and sign-off
+  then judged, not derived (runs/revc-1.rst).
+- The equivalence checker proves revision C from both resets only. From any
+  power-up state it found no relation between the registers, since the four
+  flags sit on spare flops whose names it cannot pair, and it gave no
+  verdict. Sign-off's equiv and rtl checks, which pair renamed registers,
+  passed.
+- The spare groups follow the data flow and a coarse grid, and only revision
+  C's change has been tried on them; a change in the lanes, say, finds one
+  group a quarter.
 - The east corners of the core hold little logic. A placement that spread
   logic into them lengthened wires and gained nothing (doc/plan.rst,
   Floorplan and clocking), so they stay as room for later changes.
@@ -162,11 +188,12 @@ Known weaknesses, seen and left as they are:
 - With test_mode held at 1, OpenROAD passes no edge through the three clock
   gates, so the project's own shift timing leaves 9,347 registers untimed
   (runs/shift-1.rst). Sign-off times them.
-- Five mutants survive in revision A's draw and six in revision B's. Mutants
-  19 and 94, in the tracker that both revisions share, are proved to change
-  no output (`make check-mutant-proofs`). For 18, 26, 97 and 101 only
-  reasoning says that no port shows them, and 97 changes the cycle of a
-  queue word, which the interface leaves free (run record Mutants 1).
+- Five mutants survive in revision A's draw and six in those of revisions B
+  and C, the same six. Mutants 19 and 94, in the tracker that all revisions
+  share, are proved to change no output (`make check-mutant-proofs`). For 18,
+  26, 97 and 101 only reasoning says that no port shows them, and 97 changes
+  the cycle of a queue word, which the interface leaves free (run record
+  Mutants 1).
 - The rtl check rests 776 of 42,890 compare points in the mapper on random
   cycles, and the DRC deck ran on 92 of the die's 459 windows.
 
@@ -179,18 +206,19 @@ simulation and equivalence tools, whose use is described in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through the sign-off command, revision B's bench, synthesis, layout through global placement with its checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through the sign-off command, revision B's and revision C's benches, synthesis, layout through global placement with its checks, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/slx_top.v` |
 | `make place` | floorplan, power grid, scan and placement to `build/flow/` |
 | `make final` | clock tree, routing, fill and GDS to `build/flow/final.def` and `final.gds` |
 | `make eco` | the production-stepping ECO on a copy of the routed base, to `build/flow/results/asap7/slx/eco/` |
 | `make fast` | the speed grade, a layout of its own from the base's netlist, to `build/flow/results/asap7/slx/fast/` |
 | `make revb` | revision B: its patched sources and synthesis, the patch worked out from the two netlists, then placed, routed and repaired on a copy of the production ECO's database, to `build/flow/results/asap7/slx/revb/` |
-| `make views` | the hand-off views of the four databases to `build/views/base/`, `eco/`, `fast/` and `revb/`: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and stand-alone SDC |
-| `make signoff` | the base, the ECO, revision B and the speed grade from synthesis, their views, the whole sign-off run on each, the project's own checks, equivalence and the pin order check on each, and the views' read-back (`SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_FLAGS=--release` makes the release runs); `make -n signoff` only prints it |
+| `make revc` | revision C: its patched sources and synthesis, the patch mapped onto revision B's free spares, then reconnected and routed on M1 to M5 on a copy of revision B's database, to `build/flow/results/asap7/slx/revc/` |
+| `make views` | the hand-off views of the five databases to `build/views/base/`, `eco/`, `fast/`, `revb/` and `revc/`: GDS, LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and stand-alone SDC |
+| `make signoff` | the base, the ECO, revisions B and C and the speed grade from synthesis, their views, the whole sign-off run on each, the project's own checks, equivalence and the pin order check on each, and the views' read-back (`SIGNOFF_FLAGS=--record` records the figures, `SIGNOFF_FLAGS=--release` makes the release runs); `make -n signoff` only prints it |
 | `make checks` | the project's own checks: scan shift, unknowns after reset, clock tree, cell mix |
-| `make check-eco`, `make check-revb`, `make check-fast`, `make check-views` | the ECO's budget and the project checks on the ECO, revision B's budget (removals counted), [frozen] table and project checks, the project checks on the grade, and the views' read-back |
-| `make revb-equivalence`, `make revb-picture` | revision B's final netlist against its RTL, and its layout with the changed cells marked |
+| `make check-eco`, `make check-revb`, `make check-revc`, `make check-fast`, `make check-views` | the ECO's budget and the project checks on the ECO, revision B's budget by kind (removals counted), [frozen] table, spare groups and project checks, revision C's metal-only comparison with revision B and project checks, the project checks on the grade, and the views' read-back |
+| `make revb-equivalence`, `make revc-equivalence`, `make revb-picture`, `make revc-picture` | revision B's and revision C's final netlists against their RTL, and their layouts with the changed cells and the spares marked |
 | `make path-classes`, `make shift-paths` | setup slack by path class of a routed variant, and the worst shift paths |
 | `make clock-branches` | clk_core's insertion at SS by clock gate and pin-channel column, with the earliest and latest sinks, of a routed variant or of its tree stage (`BRANCHES_STAGE=4_cts`, from `make cts` or `make fast-cts`) |
 | `make check-mutant-proofs` | proofs that surviving mutants change no output of their unit, on revision B's RTL |
@@ -209,4 +237,4 @@ committed files.
 - doc/pin_order.rst: the pin order for the top level, generated from the routed DEF
 - doc/checks.rst: the project's own checks
 - doc/testbench.rst: the testbench runs, revision C's carried-flag phases included
-- runs/: run table and records, and runs/revb.png, revision B's layout with the cells that the ECO added marked
+- runs/: run table and records, runs/revb.png, revision B's layout with the cells that the ECO added and the spare groups marked, and runs/revc.png and runs/revc-record.png, revision C's with the spares it uses marked
