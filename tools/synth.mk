@@ -85,8 +85,10 @@ revb-equivalence:
 
 # The four carried flags sit on spare flops, whose names the checker cannot
 # pair with the RTL's. From any power-up state (mode replace) it found no
-# relation between the registers and gave no verdict, so revision C is
-# proved from both resets.
+# relation between the registers within a minute. From both resets it proved
+# the netlist equal once, in 65 s. A later run of this same job ended
+# INCONCLUSIVE after 2,351 s (523 points on registers without partner), and
+# another was stopped after 1,500 s without a verdict, so the result is open.
 revc-equivalence:
 	$(MAKE) --no-print-directory DESIGN=$(REVC_DESIGN) SYNTH_DIR=$(REVC_SYNTH_DIR) \
 	    NETLIST=$(REVC_RESULTS)/6_final.v EQ_MODE=reset \
