@@ -664,8 +664,8 @@ run 10     8c6b15e      sign-off run 10: every check on revision B with its 26 s
                         groups, SIGNOFF PASS, with the project checks and the
                         equivalence checker (runs/spares-1.rst and runs/signoff.csv)
 run 11     d0f45fc      sign-off run 11: every check on revision C, SIGNOFF PASS,
-                        with the project checks and the equivalence checker
-                        (runs/revc-1.rst and runs/signoff.csv)
+                        with the project checks; the equivalence checker gave no
+                        standing verdict (runs/revc-1.rst and runs/signoff.csv)
 views 5    264bca1      ``make views`` and ``make check-views`` on all five
                         databases, revision C's abstract equal to revision B's
 run 8      f2d9d8f      sign-off run 8: every check on the speed grade with its
