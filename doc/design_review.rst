@@ -217,7 +217,7 @@ column names the bench run (``+test=NAME``) or sign-off check that covers it.
        unit, gated or not, and the four flags are registers of the pose
        filter on its own clock. Revision C's flags sit on the pose record
        groups' flops, on the leaf nets of u_pose.pose_data[49] and [19].
-     - sign-off equiv and rtl on revision C, eqcheck
+     - sign-off equiv and rtl on revision C
    * - R19
      - One spare flop a group, and the pose_ready path timed only after
        revision B's masks are fixed, would leave the four flags on x1 cells
