@@ -26,8 +26,9 @@ run 10 (SIGNOFF PASS on revision B with its spares, DEF 93a08da7...) and run
 with the project checks and the views of all five read back (views 5). The
 equivalence checker proved revision B equal to its RTL, and for revision C
 its result is open (below). The base, the ECO and the grade are unchanged, and
-their final DEFs are still 47b233be..., 303ea8c9... and bc701036..., rebuilt
-byte for byte in the working build. Open for the release: `make signoff`
+their final DEFs are still 47b233be..., 303ea8c9... and bc701036.... The
+base and the ECO were rebuilt from synthesis in the working build, byte for
+byte, and the grade was not rebuilt. Open for the release: `make signoff`
 with `SIGNOFF_FLAGS=--release` on a clean checkout, which builds all five
 databases from an empty build folder and makes the release run of each.
 Only SIGNOFF PASS from the `signoff` command counts as signed off.
@@ -140,7 +141,7 @@ Open:
 - Release 1.3. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout,
   over all five databases, was not run. Sign-off runs 10 and 11, the project
   checks, the equivalence checker on revision B and the views ran one by one
-  in the working build, and the base, ECO and grade DEFs rebuilt there byte for byte. The
+  in the working build, and the base and ECO DEFs rebuilt there byte for byte. The
   release runs of the base, the ECO and the grade at the new commit were not
   made either; theirs of `2e0e4ae` stand.
 - The equivalence checker on revision C: no standing verdict (see the
