@@ -142,8 +142,10 @@ Open:
   over all five databases, was not run. Sign-off runs 10 and 11, the project
   checks, the equivalence checker on revision B and the views ran one by one
   in the working build, and the base and ECO DEFs rebuilt there byte for byte. The
-  release runs of the base, the ECO and the grade at the new commit were not
-  made either; theirs of `2e0e4ae` stand.
+  release runs of the base, the ECO, the grade and revision B at the new
+  commit were not made either; theirs of `2e0e4ae` stand. The release run of
+  revision C (`signoff run signoff/slx_revc.toml --release`) passed at
+  `69d476b`, 30 checks with the record within 2%.
 - The equivalence checker on revision C: no standing verdict (see the
   known weaknesses below), so `make revc-equivalence` and with it `make
   signoff` fail until it decides.
