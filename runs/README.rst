@@ -48,8 +48,10 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-3`_          2e0e4ae         release, rev. B     +19.4      0        +6.7        --           0      23,612
 `spares-1`_           before 8c6b15e  rev. C trial        -207.8     --       +7.4        --           --     --
 `spares-1`_           8c6b15e         rev. C trial, SS    +18.3      0        +6.7        --           --     --
+`spares-1`_           c2419b6         sign-off, rev. B    +19.1      0        +6.7        --           0      23,649
 `spares-1`_           8c6b15e         sign-off, rev. B    +19.1      0        +6.7        --           0      23,649
 `revc-1`_             d0f45fc         sign-off, rev. C    +18.3      0        +6.7        --           0      23,649
+`revc-1`_             69d476b         release, rev. C     +18.3      0        +6.7        --           0      23,649
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.

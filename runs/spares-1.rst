@@ -95,9 +95,12 @@ off again. The trial moved the groups twice:
   207.8 ps on the flow's extraction. Two more groups by the record (record2
   and record3) and a timing-driven mapping of the cone brought it to +28.7
   ps.
-- The fit-error register's output then stood 16 ps over the 120 ps slew
-  limit, because its nearest spares were 18 um away. grid_ne moved from
-  (228, 148) to (236, 137), beside that register.
+- A whole sign-off run on revision B with grid_ne still at (228, 148), at
+  c2419b6, ended SIGNOFF PASS (setup +19.1 ps, hold +6.7 ps, 1,124 changes),
+  but revision C's trial on it then left the fit-error register's output 16 ps
+  over the 120 ps slew limit, because its nearest spares were 18 um away.
+  grid_ne moved to (236, 137), beside that register, and run 10 signed off
+  the moved layout.
 
 On the final spares, sign-off's slack, electrical and frozen checks on the
 trial passed (``signoff run signoff/slx_revc.toml --only
