@@ -13,7 +13,6 @@ connections only, with the spares' table for the run record.
 
 import argparse
 import collections
-import csv
 import gzip
 import math
 import re
@@ -22,7 +21,7 @@ import sys
 from pathlib import Path
 
 from eco_netlist import Graph, Netlist, read_functions
-from spare_plan import FLOP, MIX, TIE, read_components, tcl_name
+from spare_plan import FLOP, MIX, read_components, tcl_name
 
 SPARE = re.compile(r"^spare_(\w+?)_(inv\d|nand\d|nor\d|aoi22|oai22|and2|or2|buf|flop\d|tie)$")
 CLOCK_PASS = re.compile(r"^(BUF|CKBUF|HB|INV|CKINV)")
@@ -567,7 +566,7 @@ def main():
                     out.write(f"{spare},{SPARE.match(spare).group(1)},{cell},free,{x:.1f},{y:.1f},\n")
     kinds = ", ".join(f"{count} {cell}" for cell, count in sorted(needed.items()))
     for spare, net, output, far, count in buffers:
-        print(f"spare_map: {spare} drives the {count} patch loads of {net}, the farthest {far:.1f} um away")
+        print(f"spare_map: {spare} {'drive' if ' and ' in spare else 'drives'} the {count} patch loads of {net}, the farthest {far:.1f} um away")
     for net in unbuffered:
         print(f"spare_map: note: no free spare buffer near the driver of {net}, which drives its patch loads itself")
     print(f"spare_map: {len(cells)} patch cells mapped to {len(gates) - len(buffered)} spare gates ({kinds}) "

@@ -1,5 +1,5 @@
-# Setting shared by revision B's two stages: the production rules, extraction,
-# figures and the router's arguments
+# Setting shared by the stages of revisions B and C: the production rules,
+# extraction, figures, the router's arguments and the edits of a patch
 
 # The production rules: the ECO's constraints, read with the tree built
 set ::clock_tree_built 1
@@ -41,3 +41,56 @@ proc route_arguments { drc_report } {
 }
 
 define_process_corner -ext_model_index 0 X
+
+# Nets and pins of an edit script
+proc patch_net { name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc patch_connect { inst pin net_name } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "no pin $pin on [$inst getName]"
+  }
+  if { [$iterm getNet] ne "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect [patch_net $net_name]
+}
+
+proc eco_reconnect { name pin net } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "no instance $name"
+  }
+  patch_connect $inst $pin $net
+}
+
+# A new register takes the clock net and scan enable of the register beside
+# it and follows that register in its chain. The production ECO held every
+# clock net, so the leaf net is freed for the connection and held again.
+proc join_chain { inst sibling successor } {
+  set block [ord::get_db_block]
+  set clock [[$sibling findITerm CLK] getNet]
+  set held [$clock isDoNotTouch]
+  $clock setDoNotTouch 0
+  [$inst findITerm CLK] connect $clock
+  $clock setDoNotTouch $held
+
+  [$inst findITerm SE] connect [[$sibling findITerm SE] getNet]
+  set shift_in [[$successor findITerm SI] getNet]
+  [$successor findITerm SI] disconnect
+  [$inst findITerm SI] connect $shift_in
+  set shift_out [[$inst findITerm QN] getNet]
+  if { $shift_out eq "NULL" } {
+    set shift_out [odb::dbNet_create $block [$inst getName]_shift]
+    [$inst findITerm QN] connect $shift_out
+  }
+  [$successor findITerm SI] connect $shift_out
+  return $clock
+}

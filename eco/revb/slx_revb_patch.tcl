@@ -26,26 +26,6 @@ global_route -start_incremental
 set new_cells {}
 set new_registers {}
 
-proc patch_net { name } {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-
-proc patch_connect { inst pin net_name } {
-  set iterm [$inst findITerm $pin]
-  if { $iterm eq "NULL" } {
-    error "no pin $pin on [$inst getName]"
-  }
-  if { [$iterm getNet] ne "NULL" } {
-    $iterm disconnect
-  }
-  $iterm connect [patch_net $net_name]
-}
-
 proc patch_instance { name master_name } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -76,17 +56,7 @@ proc eco_register { name master connections } {
   lappend new_registers $inst
 }
 
-proc eco_reconnect { name pin net } {
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst eq "NULL" } {
-    error "no instance $name"
-  }
-  patch_connect $inst $pin $net
-}
-
-# A new register takes the clock net of a register on the same clock and
-# follows it in its scan chain. The production ECO held every clock net, so
-# the leaf net is freed for the connection and held again.
+# A new register follows a register on the same clock in its scan chain
 proc eco_chain { name sibling_name successor_name } {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -98,18 +68,8 @@ proc eco_chain { name sibling_name successor_name } {
     }
   }
 
-  set clock [[$sibling findITerm CLK] getNet]
-  set held [$clock isDoNotTouch]
-  $clock setDoNotTouch 0
-  [$inst findITerm CLK] connect $clock
-  $clock setDoNotTouch $held
-  puts "REVB: [$inst getName] joins clock net [$clock getName] (dont_touch $held kept)"
-
-  [$inst findITerm SE] connect [[$sibling findITerm SE] getNet]
-  set shift_in [[$successor findITerm SI] getNet]
-  [$successor findITerm SI] disconnect
-  [$inst findITerm SI] connect $shift_in
-  [$successor findITerm SI] connect [[$inst findITerm QN] getNet]
+  set clock [join_chain $inst $sibling $successor]
+  puts "REVB: [$inst getName] joins clock net [$clock getName]"
 
   set location [$sibling getLocation]
   $inst setLocation [lindex $location 0] [lindex $location 1]

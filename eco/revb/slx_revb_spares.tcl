@@ -71,9 +71,7 @@ proc spare_cell { group name master_name } {
   }
 }
 
-# A spare flop takes the clock net and scan enable of its sibling and follows
-# it in the chain. The production ECO held every clock net, so the leaf net is
-# freed for the connection and held again.
+# A spare flop follows its sibling in the chain, D tied low
 proc spare_flop { group name master_name sibling_name successor_name } {
   set block [ord::get_db_block]
   set inst [spare_instance $group $name $master_name]
@@ -82,24 +80,8 @@ proc spare_flop { group name master_name sibling_name successor_name } {
   if { $sibling eq "NULL" || $successor eq "NULL" } {
     error "no sibling $sibling_name or successor $successor_name for $name"
   }
-
-  set clock [[$sibling findITerm CLK] getNet]
-  set held [$clock isDoNotTouch]
-  $clock setDoNotTouch 0
-  [$inst findITerm CLK] connect $clock
-  $clock setDoNotTouch $held
-
+  set clock [join_chain $inst $sibling $successor]
   [$inst findITerm D] connect [spare_tie_net $group]
-  [$inst findITerm SE] connect [[$sibling findITerm SE] getNet]
-  set shift_in [[$successor findITerm SI] getNet]
-  [$successor findITerm SI] disconnect
-  [$inst findITerm SI] connect $shift_in
-  set shift_out [$block findNet ${name}_shift]
-  if { $shift_out eq "NULL" } {
-    set shift_out [odb::dbNet_create $block ${name}_shift]
-  }
-  [$inst findITerm QN] connect $shift_out
-  [$successor findITerm SI] connect $shift_out
   puts "SPARES: $name joins clock net [$clock getName] after [$sibling getName]"
 }
 

@@ -24,15 +24,6 @@ global_route -start_incremental
 # Connections
 # A spare's pins leave its group's tie net for the patch's nets. Spares are
 # dont_touch, which is lifted for the edit and set again.
-proc patch_net { name } {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-
 proc spare_use { name connections } {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst eq "NULL" } {
@@ -41,26 +32,9 @@ proc spare_use { name connections } {
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   dict for {pin net_name} $connections {
-    set iterm [$inst findITerm $pin]
-    if { $iterm eq "NULL" } {
-      error "no pin $pin on $name"
-    }
-    if { [$iterm getNet] ne "NULL" } {
-      $iterm disconnect
-    }
-    $iterm connect [patch_net $net_name]
+    patch_connect $inst $pin $net_name
   }
   $inst setDoNotTouch $held
-}
-
-proc eco_reconnect { name pin net_name } {
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst eq "NULL" } {
-    error "no instance $name"
-  }
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect [patch_net $net_name]
 }
 
 source $::env(SLX_REVC_EDITS)
