@@ -50,11 +50,14 @@ $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/removals.txt $(REVC_PATCH)/report.txt &: $
 	    --prefix revc --edits $(REVC_PATCH)/edits.tcl --chains-out $(REVC_PATCH)/scan_chains.txt \
 	    --report $(REVC_PATCH)/report.txt --removals-out $(REVC_PATCH)/removals.txt --work $(REVC_PATCH)/proof
 
+# The mapping onto the spares, and first the list of its inputs
+revc-map = python3 scripts/spare_map.py --patch $(REVC_PATCH)/edits.tcl --routed $(REVC_START)/6_final.v \
+    --def $(REVC_START)/6_final.def --liberty $(REVB_LIBERTY) --prefix revc --work $(REVC_PATCH)/map \
+    --edits $(REVC_PATCH)/metal.tcl --report $(REVC_PATCH)/spares.csv
+
 # Arrivals at the patch's inputs on revision B, for the mapping's late inputs
 $(REVC_PATCH)/inputs.txt: $(REVC_PATCH)/edits.tcl $(REVC_START)/6_final.v scripts/spare_map.py
-	python3 scripts/spare_map.py --patch $(REVC_PATCH)/edits.tcl --routed $(REVC_START)/6_final.v \
-	    --def $(REVC_START)/6_final.def --liberty $(REVB_LIBERTY) --prefix revc --work $(REVC_PATCH)/map \
-	    --edits $(REVC_PATCH)/metal.tcl --report $(REVC_PATCH)/spares.csv --list-inputs $@
+	$(revc-map) --list-inputs $@
 
 .PHONY: revc revc-layout
 
@@ -90,10 +93,7 @@ $(REVC_PATCH)/arrivals.txt: $(REVC_PATCH)/inputs.txt $(REVC_RESULTS)/6_0_start.o
 
 $(REVC_PATCH)/metal.tcl $(REVC_PATCH)/spares.csv &: $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/arrivals.txt \
         $(REVC_START)/6_final.v $(REVC_START)/6_final.def scripts/spare_map.py scripts/spare_plan.py scripts/eco_netlist.py
-	python3 scripts/spare_map.py --patch $(REVC_PATCH)/edits.tcl --routed $(REVC_START)/6_final.v \
-	    --def $(REVC_START)/6_final.def --liberty $(REVB_LIBERTY) --prefix revc --work $(REVC_PATCH)/map \
-	    --arrivals $(REVC_PATCH)/arrivals.txt --remap "$(SPARE_REMAP)" --edits $(REVC_PATCH)/metal.tcl \
-	    --report $(REVC_PATCH)/spares.csv
+	$(revc-map) --arrivals $(REVC_PATCH)/arrivals.txt --remap "$(SPARE_REMAP)"
 
 # The patch's wires stay on M5 and below, where two of its nets already run
 REVC_LAYERS = M2-M5
