@@ -42,18 +42,20 @@ $(SYNTH_NETLIST): $(DESIGN) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synt
 # name an x, the job lets that x take any value in the netlist, as sign-off's
 # own comparison with the RTL does, and the findings are printed each time.
 NETLIST ?= $(SYNTH_NETLIST)
-EQ_RUN := $(BUILD)/eq/$(basename $(notdir $(NETLIST)))
+# Each database has its own run folder: the final netlists of the variants all
+# have one file name.
+EQ_NAME ?= $(basename $(notdir $(NETLIST)))
+EQ_RUN := $(BUILD)/eq/$(EQ_NAME)
+# A spare table (CSV) whose rows 'register NAME' put a register on a spare
+# flop: the checker then reads a copy of the netlist in which each such spare
+# has its register's name (tools/eq/rename_registers.py).
+EQ_RENAME ?=
 
 empty :=
 comma := ,
 EQ_LIBERTY := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 
-# The job's mode: replace lets the netlist power up in any state that the RTL
-# could; reset starts both from EQ_RESET's reset.
-EQ_MODE ?= replace
-EQ_RESET ?=
-
-eqcheck: $(NETLIST) $(SYNTH_NETLIST)
+eqcheck: $(NETLIST) $(SYNTH_NETLIST) $(EQ_RENAME)
 	rm -rf $(EQ_RUN)
 	mkdir -p $(EQ_RUN)/in
 	@echo "gatesyn ref, log in $(EQ_RUN)/ref.log"
@@ -61,12 +63,14 @@ eqcheck: $(NETLIST) $(SYNTH_NETLIST)
 	    --findings $(EQ_RUN)/in/ref.findings -o $(EQ_RUN)/in/ref.v $(addprefix -I ,$(RTL_INC)) $(RTL_FILES) \
 	    > $(EQ_RUN)/ref.log 2>&1 || { tail -n 30 $(EQ_RUN)/ref.log; exit 1; }
 	python3 tools/eq/drop_ports.py $(NETLIST) $(EQ_RUN)/in/net.v --top slx_top --port scan_out
+	$(if $(EQ_RENAME),python3 tools/eq/rename_registers.py $(EQ_RUN)/in/net.v $(EQ_RUN)/in/named.v \
+	    --table $(EQ_RENAME) --record $(EQ_RUN)/renamed.csv && mv $(EQ_RUN)/in/named.v $(EQ_RUN)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
 	@golden_x=free; \
 	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_RUN)/in/ref.findings; then golden_x=dont_care; fi; \
 	echo "golden_x: $$golden_x"; \
-	sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@MODE@|$(EQ_MODE)|" \
-	    -e "s|@RESET@|$(EQ_RESET)|" tools/eq/slx_top.yaml > $(EQ_RUN)/job.yaml
+	sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	    tools/eq/slx_top.yaml > $(EQ_RUN)/job.yaml
 	@echo "eqcheck --config $(EQ_RUN)/job.yaml"
 	@cd $$(realpath $(EQ_RUN)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep Verdict eqcheck.out || tail -n 20 eqcheck.out; exit $$status; }
@@ -77,22 +81,41 @@ eqcheck: $(NETLIST) $(SYNTH_NETLIST)
 
 revb-equivalence:
 	$(MAKE) --no-print-directory DESIGN=$(REVB_DESIGN) SYNTH_DIR=$(REVB_SYNTH_DIR) \
-	    NETLIST=$(REVB_RESULTS)/6_final.v eqcheck
+	    NETLIST=$(REVB_RESULTS)/6_final.v EQ_NAME=revb eqcheck
 
 # Revision C's final netlist against revision C's RTL, with its own synthesis
-# stages as hints
-.PHONY: revc-equivalence
+# stages as hints. The four carried flags sit on spare flops, whose names the
+# checker cannot pair with the RTL's registers: from any power-up state (mode
+# replace) it found no relation between them, and from both resets (mode
+# reset) it ran out of time. It therefore reads a copy of the netlist in which
+# those four spares bear the names of their registers, from revision C's spare
+# table; the copy differs from the netlist in those four instance names alone,
+# which the renaming script checks line by line.
+.PHONY: revc-equivalence eq-rename-case
 
-# The four carried flags sit on spare flops, whose names the checker cannot
-# pair with the RTL's. From any power-up state (mode replace) it found no
-# relation between the registers within a minute. From both resets it proved
-# the netlist equal once, in 65 s. A later run of this same job ended
-# INCONCLUSIVE after 2,351 s (523 points on registers without partner), and
-# another was stopped after 1,500 s without a verdict, so the result is open.
 revc-equivalence:
 	$(MAKE) --no-print-directory DESIGN=$(REVC_DESIGN) SYNTH_DIR=$(REVC_SYNTH_DIR) \
-	    NETLIST=$(REVC_RESULTS)/6_final.v EQ_MODE=reset \
-	    EQ_RESET="reset: {rst_core_n: 0, rst_disp_n: 0}\nreset_cycles: 4" eqcheck
+	    NETLIST=$(REVC_RESULTS)/6_final.v EQ_NAME=revc EQ_RENAME=$(REVC_PATCH)/spares.csv eqcheck
+
+# The renaming on planted tables: the good one renames one spare, and each bad
+# one must stop the script with its own message.
+EQ_RENAME_CASES = tests/cases/eq
+eq-rename-case:
+	mkdir -p $(BUILD)/eq/rename-case
+	python3 tools/eq/rename_registers.py $(EQ_RENAME_CASES)/netlist.v $(BUILD)/eq/rename-case/good.v \
+	    --table $(EQ_RENAME_CASES)/good.csv --record $(BUILD)/eq/rename-case/good.csv
+	@$(call expect-failure,python3 tools/eq/rename_registers.py $(EQ_RENAME_CASES)/netlist.v $(BUILD)/eq/rename-case/bad.v \
+	    --table $(EQ_RENAME_CASES)/taken_name.csv --record $(BUILD)/eq/rename-case/bad.csv,eq-rename-case taken_name,\
+	    $(BUILD)/eq/rename-case/taken_name.log,is already a word)
+	@$(call expect-failure,python3 tools/eq/rename_registers.py $(EQ_RENAME_CASES)/netlist.v $(BUILD)/eq/rename-case/bad.v \
+	    --table $(EQ_RENAME_CASES)/not_a_flop.csv --record $(BUILD)/eq/rename-case/bad.csv,eq-rename-case not_a_flop,\
+	    $(BUILD)/eq/rename-case/not_a_flop.log,which is no flip-flop)
+	@$(call expect-failure,python3 tools/eq/rename_registers.py $(EQ_RENAME_CASES)/netlist.v $(BUILD)/eq/rename-case/bad.v \
+	    --table $(EQ_RENAME_CASES)/missing_spare.csv --record $(BUILD)/eq/rename-case/bad.csv,eq-rename-case missing_spare,\
+	    $(BUILD)/eq/rename-case/missing_spare.log,is declared 0 times)
+	@$(call expect-failure,python3 tools/eq/rename_registers.py $(EQ_RENAME_CASES)/netlist.v $(BUILD)/eq/rename-case/bad.v \
+	    --table $(EQ_RENAME_CASES)/wrong_cell.csv --record $(BUILD)/eq/rename-case/bad.csv,eq-rename-case wrong_cell,\
+	    $(BUILD)/eq/rename-case/wrong_cell.log,and the table says)
 
 # Timing-driven mapping of a metal-only patch's cone onto the free spares'
 # cells, with the cone's inputs and endpoints as port delays
