@@ -222,4 +222,8 @@ target                          planted fault
                                 on a mask that the [frozen] table holds
 ``check-mutant-proofs-case``    the mapper issuing a group without its points (a mutant that
                                 the bench catches), and mutant 19's register loaded inverted
+``eq-rename-case``              spare tables for the renamed netlist copy of revision C's
+                                equivalence check: a new name already taken, a spare that is
+                                no flip-flop, a spare that is not declared, and another cell
+                                than the table names
 ==============================  ===============================================================
