@@ -123,11 +123,17 @@ Run 11 ended SIGNOFF PASS with 29 checks passed (antenna, rebuilt, levels,
 faults and record not applicable): frozen with base_layers and the held
 masks, equiv against the resynthesized revision C RTL, rtl against revision
 C's Verilog, the twelve bench runs and the 24 gate-level runs of revision C's
-bench. The equivalence checker has no standing verdict: from any power-up
-state it found no relation between the registers, since the four flags sit
-on spare flops whose names it cannot pair, and from both resets (``make
-revc-equivalence``) it proved the netlist equal once, in 65 s, then ended
-INCONCLUSIVE after 2,351 s in a later run of the same job. The shift setup fell by 42 ps, because the
+bench. The equivalence checker first found no relation between the
+registers from any power-up state, since the four flags sit on spare flops
+whose names it cannot pair with the RTL's, and from both resets it ended
+INCONCLUSIVE after 2,351 s. ``make revc-equivalence`` now gives it a copy of
+the final netlist in which those four spares (the flops of record0, the
+first of record1 and the first of record2) bear their registers' names,
+taken from the spare table that the mapping writes. A script checks that the copy differs from
+the netlist in those four instance names alone. On the copy the checker
+proved the netlist equal to revision C's RTL from any power-up state in 33 s
+(commit 6e8ba40, working build), and with two of the names swapped it found
+no relation and failed. The shift setup fell by 42 ps, because the
 spare flops' outputs, which are also their chains' shift paths, now drive the
 patch as well. The worst data-net transition is a pin of revision B's patch,
 not of revision C.
