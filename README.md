@@ -24,8 +24,9 @@ revision C (variant `revc`), a metal-only change on those spares. Sign-off
 run 10 (SIGNOFF PASS on revision B with its spares, DEF 93a08da7...) and run
 11 (SIGNOFF PASS on revision C, DEF 276ff680...) ran in the working build,
 with the project checks and the views of all five read back (views 5). The
-equivalence checker proved revision B equal to its RTL, and for revision C
-its result is open (below). The base, the ECO and the grade are unchanged, and
+equivalence checker proved revisions B and C equal to their RTL, revision C
+on a copy of its netlist in which the four spare flops that hold its carried
+flags bear their registers' names (tools/README.rst). The base, the ECO and the grade are unchanged, and
 their final DEFs are still 47b233be..., 303ea8c9... and bc701036.... The
 base and the ECO were rebuilt from synthesis in the working build, byte for
 byte, and the grade was not rebuilt. Open for the release: `make signoff`
@@ -89,7 +90,7 @@ power, so they are estimates.
 | pins and straps | the same for every database | doc/pin_order.rst | the same (pin order check) | the same (pin order check) | the same (pin order check) | revision B's LEF, byte for byte (views check) |
 | static IR drop | 3% per rail | 1.00% (6.3 mV) | 1.00% (6.3 mV) | 1.03% (6.5 mV); 1.10% (6.9 mV) with the macros' power at 1.1 GHz (`make fast-ir-macros`, run 7) | 1.00% (6.3 mV) | 1.00% (6.3 mV) |
 | DRC, LVS | clean | 0 markers beyond the stock rules, LVS clean | the same | the same | the same | the same |
-| equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass | equiv against revision C's resynthesized RTL and rtl against its Verilog pass; the equivalence checker gave no standing verdict (open) |
+| equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass | equiv against revision C's resynthesized RTL and rtl against its Verilog pass; the equivalence checker passes on a copy with the four carried-flag spares named as their registers |
 | coverage | 90% of lines and branches | 97.8% and 97.5% | the same bench | the same bench | 98.5% and 98.3% (revision B's bench, twelve runs) | 98.6% and 98.4% (revision C's bench, twelve runs) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | the same | the same | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | size | 60,600 cells planned | 60,568 cells after synthesis, 60,124 without buffers and ties | the same netlist, 105 cells changed | the same netlist, 82,896 cells after repair | 60,800 cells in revision B's synthesis; 72,572 placed | 60,464 cells in revision C's synthesis; revision B's 72,572 placed |
@@ -146,9 +147,6 @@ Open:
   commit were not made either; theirs of `2e0e4ae` stand. The release run of
   revision C (`signoff run signoff/slx_revc.toml --release`) passed at
   `69d476b`, 30 checks with the record within 2%.
-- The equivalence checker on revision C: no standing verdict (see the
-  known weaknesses below), so `make revc-equivalence` and with it `make
-  signoff` fail until it decides.
 - Four mutants survive with reasons only: 18 (the tracker's clock gate held
   open), 26 (a vertical weight of 0 at row 127; its miter stayed undecided),
   97 (a word one cycle later while the queue is full, a timing the interface
@@ -171,16 +169,15 @@ Known weaknesses, seen and left as they are:
   chains. The mapping's rules for spare buffers (a weak driver whose patch
   loads lie over 15 um away) are rules of thumb that extraction and sign-off
   then judged, not derived (runs/revc-1.rst).
-- The equivalence checker has no standing verdict on revision C. From any
-  power-up state (the mode of the other databases) it found no relation
-  between the registers, because the four flags sit on spare flops whose
-  names it cannot pair with the RTL's. From both resets (`make
-  revc-equivalence`) it proved the netlist equal once, in 65 s, but a later
-  run of the same job ended INCONCLUSIVE after 2,351 s and another gave no
-  verdict in 1,500 s. So `make signoff` fails on that step until it decides.
-  Sign-off's equiv check, which proves revision C's netlist against its
-  resynthesized RTL and fails on an undecided point, and its rtl check both
-  passed in run 11.
+- The equivalence checker cannot pair revision C's four carried-flag
+  registers with the spare flops that hold them, and found no relation
+  under their own names. `make revc-equivalence` therefore proves a copy of
+  the final netlist in which those four spares bear their registers' names,
+  from the spare table of the mapping. A script checks that the copy differs
+  from the netlist in those four instance names alone, and fails on four
+  planted bad tables (`make eq-rename-case`). With two names swapped the
+  check fails, so a wrong pairing is not passed, but the pairing itself
+  comes from the mapping and not from the checker.
 - The spare groups follow the data flow and a coarse grid, and only revision
   C's change has been tried on them; a change in the lanes, say, finds one
   group a quarter.
