@@ -18,7 +18,7 @@ def case_settings(patch):
     for line in patch.read_text().splitlines():
         if line.startswith("--- ") or (patch.suffix == ".sv" and not line.startswith("//")):
             break
-        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth):\s*(.+)", line)
+        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth|claim):\s*(.+)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
     for key in ("unit", "files"):
@@ -72,6 +72,7 @@ def register_proof(args, name, settings):
     job = args.work / "proof.sby"
     # The RTL's own assertions are removed, and every one of the case's must
     # remain, so that a pattern that also matched the case cannot pass empty.
+    # Arrays are mapped to registers so that they start from zeros as well.
     asserted = args.case.read_text().count("assert (")
     job.write_text(f"""[options]
 mode prove
@@ -85,6 +86,7 @@ smtbmc z3
 chformal -remove a:src=*slx_*
 select -assert-count {asserted} t:$check
 prep -top {top}
+memory_map
 setundef -zero -init
 """)
     start = time.monotonic()
@@ -100,7 +102,8 @@ setundef -zero -init
     where = f"unit {settings['unit']}, {seconds:.0f} s"
     failed = re.search(r"failed assertion .* at (\S+) step (\d+)", output)
     if "DONE (PASS" in output:
-        print(f"mutants: {name} proved: the mutated register agrees wherever it is read ({where})")
+        claim = settings.get("claim", "the mutated register agrees wherever it is read")
+        print(f"mutants: {name} proved: {claim} ({where})")
         return 0
     if "DONE (FAIL" in output:
         place = f" ({failed.group(1).split('/')[-1]}) in cycle {failed.group(2)}" if failed else ""
