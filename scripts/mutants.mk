@@ -1,10 +1,11 @@
 # Proofs for mutants that the bench cannot catch
 
 # Each case in tests/cases/mutants is a mutant of revision B's RTL, drawn by
-# sign-off: a patch for a miter of its unit, or the mutated register beside
+# sign-off: a patch for a miter of its unit, or the mutated logic beside
 # the unit's own. A proof passes only when it is decided, so an undecided one
-# fails. The other cases are the survivors that no proof has decided.
-MUTANT_PROOFS ?= m94.patch m19_register.sv
+# fails. The other cases are the survivors that no proof has decided, and
+# mutant 26's patch, which m26_pixel.sv rebuilds beside the mapper.
+MUTANT_PROOFS ?= m94.patch m19_register.sv m26_pixel.sv
 MUTANT_RTL = $(REVB_SOURCES)/rtl
 MUTANT_RUN ?= $(CHECKS_DIR)/mutants
 mutant-proof = python3 scripts/mutant_proof.py --rtl $(MUTANT_RTL) --case tests/cases/mutants/$(1) \
@@ -18,10 +19,13 @@ check-mutant-proofs: $(REVB_RTL)
 	done; exit $$status
 
 # The bench catches the mapper issuing groups too early, and mutant 19's
-# register loaded inverted, so both proofs must fail.
+# register loaded inverted. Mutant 26's selection moved to row 126 changes a
+# pixel with weight on its bottom row. All three proofs must fail.
 check-mutant-proofs-case: $(REVB_RTL)
 	@mkdir -p $(MUTANT_RUN)
 	@$(call expect-failure,$(call mutant-proof,issue_early.patch),check-mutant-proofs-case issue_early,\
 	    $(MUTANT_RUN)/issue_early.log,^mutants: FAIL issue_early: an output of slx_map differs)
 	@$(call expect-failure,$(call mutant-proof,m19_register.sv,--set LOAD_INVERTED=1,/inverted),check-mutant-proofs-case m19_inverted,\
 	    $(MUTANT_RUN)/m19_inverted.log,^mutants: FAIL m19_register: an assertion fails)
+	@$(call expect-failure,$(call mutant-proof,m26_pixel.sv,--set MUTATED_ROW=126,/row126),check-mutant-proofs-case m26_row126,\
+	    $(MUTANT_RUN)/m26_row126.log,^mutants: FAIL m26_pixel: an assertion fails)
