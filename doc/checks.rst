@@ -182,12 +182,15 @@ against the unmutated one, with both copies starting from zeros and seeing the
 same inputs in every cycle. ABC then proves that no output of the unit ever
 differs (``dprove``: register correspondence, induction, interpolation and
 property directed reachability). A SystemVerilog case is used where the
-miter stays undecided. It places the mutated register beside the unit's own,
-asserts that the two agree at every read, and adds the auxiliary assertions
-that make the set inductive, for k-induction with SymbiYosys on z3. Its
-header says why the register has no other reader. A proof that ends
-undecided fails, so the mutant stays a survivor. The run record Mutants 1
-lists the verdict of each survivor.
+miter stays undecided. It places the mutated logic beside the unit's own,
+asserts that the two agree wherever the unit reads them, and adds the
+auxiliary assertions that make the set inductive, for k-induction with
+SymbiYosys on z3. Its header says why the mutated logic has no other reader.
+For mutant 26 the mutated bottom row of pixel 3 and its samples are built
+beside the mapper's, and the case asserts that where they differ the blend
+gives the bottom row no weight. A proof that ends undecided fails, so the
+mutant stays a survivor. The run records Mutants 1 and Mutants 3 give the
+verdict of each survivor.
 
 Bad inputs
 ----------
@@ -221,7 +224,8 @@ target                          planted fault
 ``check-revc-case``             a held net routed again, a spare moved by one site, and a change
                                 on a mask that the [frozen] table holds
 ``check-mutant-proofs-case``    the mapper issuing a group without its points (a mutant that
-                                the bench catches), and mutant 19's register loaded inverted
+                                the bench catches), mutant 19's register loaded inverted, and
+                                mutant 26's selection moved to row 126
 ``eq-rename-case``              spare tables for the renamed netlist copy of revision C's
                                 equivalence check: a new name already taken, a spare that is
                                 no flip-flop, a spare that is not declared, and another cell
