@@ -1,7 +1,9 @@
 """Proofs that a mutant of the RTL changes no output of the unit that holds it."""
 
 import argparse
+import os
 import re
+import signal
 import shutil
 import subprocess
 import sys
@@ -18,8 +20,10 @@ def case_settings(patch):
     for line in patch.read_text().splitlines():
         if line.startswith("--- ") or (patch.suffix == ".sv" and not line.startswith("//")):
             break
-        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth):\s*(.+)", line)
-        if match:
+        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth|hold|start):\s*(.+)", line)
+        if match and match.group(1) == "hold":
+            settings.setdefault("hold", []).append(match.group(2).split())
+        elif match:
             settings[match.group(1)] = match.group(2).strip()
     for key in ("unit", "files"):
         if key not in settings:
@@ -63,6 +67,43 @@ write_aiger -zinit -symbols {aig}
 """
 
 
+def case_checks(case):
+    """Count of the case's own assertions and assumptions."""
+    text = case.read_text()
+    return text.count("assert (") + text.count("assume (")
+
+
+def run_sby(args, job):
+    # The prover runs in a session of its own, so that a timeout also stops
+    # the solvers that it started.
+    start = time.monotonic()
+    run = subprocess.Popen(["sby", "-f", "-d", str(args.work / "proof"), str(job)],
+                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = run.communicate(timeout=args.seconds)
+    except subprocess.TimeoutExpired:
+        os.killpg(run.pid, signal.SIGTERM)
+        output, _ = run.communicate()
+        output += f"\nstopped after {args.seconds} s\n"
+    seconds = time.monotonic() - start
+    (args.work / "sby.log").write_text(output)
+    return output, seconds
+
+
+def sby_verdict(name, output, where, claim):
+    failed = re.search(r"failed assertion \S+ at (\S+)(?: step (\d+))?", output)
+    if "DONE (PASS" in output:
+        print(f"mutants: {name} proved: {claim} ({where})")
+        return 0
+    if "DONE (FAIL" in output:
+        place = f" ({failed.group(1).split('/')[-1]})" if failed else ""
+        place += f" in cycle {failed.group(2)}" if failed and failed.group(2) else ""
+        print(f"mutants: FAIL {name}: an assertion fails{place} ({where})")
+        return 1
+    print(f"mutants: FAIL {name}: undecided ({where}), so it stays a survivor")
+    return 1
+
+
 def register_proof(args, name, settings):
     """k-induction of the case's assertions on the unmutated RTL."""
     files = " ".join(str((args.rtl / file).resolve()) for file in settings["files"].split())
@@ -72,7 +113,6 @@ def register_proof(args, name, settings):
     job = args.work / "proof.sby"
     # The RTL's own assertions are removed, and every one of the case's must
     # remain, so that a pattern that also matched the case cannot pass empty.
-    asserted = args.case.read_text().count("assert (")
     job.write_text(f"""[options]
 mode prove
 depth {settings.get("depth", "3")}
@@ -83,31 +123,181 @@ smtbmc z3
 [script]
 {SLANG.replace(" --ignore-assertions", "")} --top {top}{parameters} {files} {args.case.resolve()}
 chformal -remove a:src=*slx_*
-select -assert-count {asserted} t:$check
+select -assert-count {case_checks(args.case)} t:$check
 prep -top {top}
 setundef -zero -init
 """)
-    start = time.monotonic()
-    try:
-        run = subprocess.run(["sby", "-f", "-d", str(args.work / "proof"), str(job)],
-                             capture_output=True, text=True, timeout=args.seconds)
-        output = run.stdout + run.stderr
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode() + f"\nstopped after {args.seconds} s\n"
-    seconds = time.monotonic() - start
-    (args.work / "sby.log").write_text(output)
-
+    output, seconds = run_sby(args, job)
     where = f"unit {settings['unit']}, {seconds:.0f} s"
-    failed = re.search(r"failed assertion .* at (\S+) step (\d+)", output)
-    if "DONE (PASS" in output:
-        print(f"mutants: {name} proved: the mutated register agrees wherever it is read ({where})")
-        return 0
-    if "DONE (FAIL" in output:
-        place = f" ({failed.group(1).split('/')[-1]}) in cycle {failed.group(2)}" if failed else ""
-        print(f"mutants: FAIL {name}: an assertion fails{place} ({where})")
-        return 1
-    print(f"mutants: FAIL {name}: undecided ({where}), so it stays a survivor")
-    return 1
+    return sby_verdict(name, output, where, "the mutated register agrees wherever it is read")
+
+
+STORAGE = re.compile(r"\$(.*ff.*|.*latch.*|sr|mem.*|anyinit)$")
+
+
+def held(path, names):
+    return any(path == name or path.startswith(name + ".") or path.startswith(name + "[") for name in names)
+
+
+def signal_names(sigspec):
+    return {word for word in sigspec.split() if word[0] in "\\$"}
+
+
+def hold_assertions(design, holds):
+    """Adds to the flattened design one assertion for each register of each
+    hold line: while the line's signal is high, the register's next value is
+    its value. Returns the count of registers and of their bits on the first
+    line."""
+    lines = design.read_text().splitlines()
+    cells = []
+    aliases = []
+    cell = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["cell"]:
+            cell = {"type": words[1], "name": words[2], "inputs": set()}
+        elif cell is None and words[:1] == ["connect"]:
+            aliases.append(signal_names(line.split(None, 1)[1]))
+        elif cell is not None and words[:2] == ["parameter", "\\WIDTH"]:
+            cell["width"] = int(words[2])
+        elif cell is not None and words[:2] == ["parameter", "\\CLK_POLARITY"]:
+            cell["falling"] = words[2] in ("0", "1'0")
+            cell["polarity"] = number
+        elif cell is not None and words[:1] == ["connect"]:
+            cell[words[1].lstrip("\\")] = line.split(None, 2)[2]
+            if words[1] != "\\Q":
+                cell["inputs"] |= signal_names(line.split(None, 2)[2])
+        elif cell is not None and words == ["end"]:
+            cells.append(cell)
+            cell = None
+
+    # A falling-edge register copies its input, a rising-edge register, in
+    # the middle of the cycle. It is modelled as a register of the next rising
+    # edge, which holds exactly when the real one does, as long as no logic
+    # reads it.
+    falling = [cell for cell in cells if cell["type"] == "$dff" and cell.get("falling")]
+    reached = set().union(*(signal_names(cell["Q"]) for cell in falling))
+    grown = True
+    while grown:
+        grown = False
+        for names in aliases:
+            if names & reached and not names <= reached:
+                reached |= names
+                grown = True
+    for cell in cells:
+        if cell["inputs"] & reached and cell not in falling:
+            sys.exit(f"mutants: FAIL {cell['name']} reads a falling-edge register")
+    for cell in falling:
+        lines[cell["polarity"]] = "    parameter \\CLK_POLARITY 1"
+
+    added = []
+    registers = 0
+    bits = 0
+    found = set()
+    for cell in cells:
+        if not STORAGE.match(cell["type"]):
+            continue
+
+        # Every register must be a plain flip-flop named after its variable
+        # by now, or one could escape the check.
+        named = re.match(r"(\$driver\$|\$memory\\)([^$]+)", cell["name"])
+        if cell["type"] != "$dff" or not named:
+            sys.exit(f"mutants: FAIL {cell['name']} is a {cell['type']} that the hold check cannot place")
+        path = named.group(2)
+        for line_index, (enable, *names) in enumerate(holds):
+            if not held(path, names):
+                continue
+            found.update(name for name in names if held(path, [name]))
+            index = len(added)
+            added += [
+                f"  wire $hold${index}$same",
+                f"  cell $eq $hold${index}$eq",
+                "    parameter \\A_SIGNED 0",
+                f"    parameter \\A_WIDTH {cell['width']}",
+                "    parameter \\B_SIGNED 0",
+                f"    parameter \\B_WIDTH {cell['width']}",
+                "    parameter \\Y_WIDTH 1",
+                f"    connect \\A {cell['D']}",
+                f"    connect \\B {cell['Q']}",
+                f"    connect \\Y $hold${index}$same",
+                "  end",
+                f"  attribute \\src \"{enable}:{path}\"",
+                f"  cell $assert $hold${index}",
+                f"    connect \\A $hold${index}$same",
+                f"    connect \\EN \\{enable}",
+                "  end",
+            ]
+            if line_index == 0:
+                registers += 1
+                bits += cell["width"]
+    missing = [name for _, *names in holds for name in names if name not in found]
+    if missing:
+        sys.exit(f"mutants: FAIL no register of {' '.join(missing)} found in {design}")
+
+    # Only the top module is left after flattening, so the assertions go
+    # before the last end.
+    last = max(index for index, line in enumerate(lines) if line == "end")
+    design.write_text("\n".join(lines[:last] + added + lines[last:]) + "\n")
+    return registers, bits
+
+
+def hold_proof(args, name, settings):
+    """k-induction that every register of the instances on a hold line keeps
+    its value while the line's signal is high, with the case's assertions.
+    The first line is the claim, and any others are auxiliary."""
+    files = " ".join(str((args.rtl / file).resolve()) for file in settings["files"].split())
+    top = args.case.stem
+    parameters = "".join(f" -G {setting}" for setting in args.set)
+    args.work.mkdir(parents=True)
+
+    # Flattened design, with the memories as registers
+    design = args.work / "design.il"
+    script = args.work / "design.ys"
+    log = args.work / "design.log"
+    script.write_text(f"""{SLANG.replace(" --ignore-assertions", "")} --top {top}{parameters} {files} {args.case.resolve()}
+chformal -remove a:src=*slx_*
+select -assert-count {case_checks(args.case)} t:$check
+hierarchy -top {top}
+proc
+flatten
+hierarchy -top {top}
+memory_collect
+memory_map
+setattr -set keep 1 t:$dff
+opt -fast -nosdff -nodffe
+dffunmap
+techmap t:$shiftx t:$bmux t:$demux
+opt -fast -nosdff -nodffe
+setundef -undriven -anyseq
+setundef -anyseq
+write_rtlil {design.resolve()}
+""")
+    built = subprocess.run(["yosys", "-q", "-l", str(log), str(script)], capture_output=True, text=True)
+    if built.returncode != 0 or not design.exists():
+        print("\n".join(log.read_text().splitlines()[-20:]))
+        sys.exit(f"mutants: FAIL {name}: the design could not be built")
+    registers, bits = hold_assertions(design, settings["hold"])
+
+    # Registers start from any value unless the case asks for zeros, so that
+    # the case must assume its own reset.
+    start = "" if settings.get("start") == "any" else "setundef -zero -init\n"
+    job = args.work / "proof.sby"
+    job.write_text(f"""[options]
+mode prove
+depth {settings.get("depth", "3")}
+
+[engines]
+smtbmc z3
+
+[script]
+read_rtlil {design.resolve()}
+prep -top {top}
+{start}""")
+    output, seconds = run_sby(args, job)
+    where = f"unit {settings['unit']}, {registers} registers of {bits} bits, {seconds:.0f} s"
+    enable, *names = settings["hold"][0]
+    claim = f"every register of {' and '.join(names)} holds while {enable} is high"
+    return sby_verdict(name, output, where, claim)
 
 
 def main():
@@ -125,6 +315,8 @@ def main():
     args.work = args.work / name
     if args.work.exists():
         shutil.rmtree(args.work)
+    if args.case.suffix == ".sv" and "hold" in settings:
+        return hold_proof(args, name, settings)
     if args.case.suffix == ".sv":
         return register_proof(args, name, settings)
     unit = settings["unit"]
