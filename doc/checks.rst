@@ -189,6 +189,18 @@ header says why the register has no other reader. A proof that ends
 undecided fails, so the mutant stays a survivor. The run record Mutants 1
 lists the verdict of each survivor.
 
+A mutant that keeps a clock gate open needs a third kind of case, a hold
+case. Its header names a signal and the instances behind the gate (a line
+such as ``hold: gate_closed u_trk u_tmem``). The unit runs every instance on
+the ungated clock, as the mutant does, and the proof script flattens it, maps
+its memories to registers and adds, for every register of those instances,
+an assertion that its next value equals its value while the signal is high.
+Then the extra edges of the mutant change no register. Further hold lines
+are auxiliary and cover a single stage of a pipeline. A falling-edge register
+that only feeds a macro model is counted at the next rising edge, which
+holds exactly when the real register does. The case can start from any
+register values (``start: any``), so that it must assume its own reset.
+
 Bad inputs
 ----------
 
