@@ -20,7 +20,7 @@ def case_settings(patch):
     for line in patch.read_text().splitlines():
         if line.startswith("--- ") or (patch.suffix == ".sv" and not line.startswith("//")):
             break
-        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth|hold|start):\s*(.+)", line)
+        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth|hold|start|seconds):\s*(.+)", line)
         if match and match.group(1) == "hold":
             settings.setdefault("hold", []).append(match.group(2).split())
         elif match:
@@ -312,6 +312,7 @@ def main():
 
     name = args.case.stem
     settings = case_settings(args.case)
+    args.seconds = max(args.seconds, int(settings.get("seconds", 0)))
     args.work = args.work / name
     if args.work.exists():
         shutil.rmtree(args.work)
