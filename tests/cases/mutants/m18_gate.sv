@@ -11,6 +11,7 @@
 // hold: front_quiet3 u_trk.bank_row_tag[2] u_trk.tmpl_macro_tag[2] u_trk.bank_phase_tag u_trk.bank_word_tag u_trk.tmpl_last_tag u_trk.bank_fetch_tag u_trk.bank_cut_tag u_trk.tmpl_tag
 // start: any
 // depth: 1
+// seconds: 1800
 
 // The gate's latch passes the enable of the cycle before each edge, so the
 // gate works as a clock enable. Here the tracker and the template memory run
@@ -271,6 +272,7 @@ module m18_gate #(
             assert (u_trk.trk_busy || (u_trk.bank_fetch_tag == 3'b000 && u_trk.bank_cut_tag == 3'b000
                                        && u_trk.tmpl_tag == 3'b000 && u_trk.trk_bank_en == 8'h00));
             assert (u_trk.trk_busy || (tm_en == 4'b0000 && tm_we == 4'b0000 && u_tmem.read_pending == 4'b0000));
+            assert (!u_trk.busy_clear || (tm_en & ~tm_we) == 4'b0000);
 
             // Fraction stages empty out, and the re-cut of the last
             // template starts after its event.
