@@ -233,7 +233,8 @@ target                          planted fault
 ``check-revc-case``             a held net routed again, a spare moved by one site, and a change
                                 on a mask that the [frozen] table holds
 ``check-mutant-proofs-case``    the mapper issuing a group without its points (a mutant that
-                                the bench catches), and mutant 19's register loaded inverted
+                                the bench catches), mutant 19's register loaded inverted, and
+                                mutant 18's gate taken as closed during reset
 ``eq-rename-case``              spare tables for the renamed netlist copy of revision C's
                                 equivalence check: a new name already taken, a spare that is
                                 no flip-flop, a spare that is not declared, and another cell

@@ -4,7 +4,7 @@
 # sign-off: a patch for a miter of its unit, or the mutated register beside
 # the unit's own. A proof passes only when it is decided, so an undecided one
 # fails. The other cases are the survivors that no proof has decided.
-MUTANT_PROOFS ?= m94.patch m19_register.sv
+MUTANT_PROOFS ?= m94.patch m19_register.sv m18_gate.sv
 MUTANT_RTL = $(REVB_SOURCES)/rtl
 MUTANT_RUN ?= $(CHECKS_DIR)/mutants
 mutant-proof = python3 scripts/mutant_proof.py --rtl $(MUTANT_RTL) --case tests/cases/mutants/$(1) \
@@ -18,10 +18,14 @@ check-mutant-proofs: $(REVB_RTL)
 	done; exit $$status
 
 # The bench catches the mapper issuing groups too early, and mutant 19's
-# register loaded inverted, so both proofs must fail.
+# register loaded inverted, so both proofs must fail. Mutant 18's gate taken
+# as closed during reset must fail too, because the reset's edges clear the
+# tracker.
 check-mutant-proofs-case: $(REVB_RTL)
 	@mkdir -p $(MUTANT_RUN)
 	@$(call expect-failure,$(call mutant-proof,issue_early.patch),check-mutant-proofs-case issue_early,\
 	    $(MUTANT_RUN)/issue_early.log,^mutants: FAIL issue_early: an output of slx_map differs)
 	@$(call expect-failure,$(call mutant-proof,m19_register.sv,--set LOAD_INVERTED=1,/inverted),check-mutant-proofs-case m19_inverted,\
 	    $(MUTANT_RUN)/m19_inverted.log,^mutants: FAIL m19_register: an assertion fails)
+	@$(call expect-failure,$(call mutant-proof,m18_gate.sv,--set GATE_WITHOUT_RESET=1,/without_reset),check-mutant-proofs-case m18_without_reset,\
+	    $(MUTANT_RUN)/m18_without_reset.log,^mutants: FAIL m18_gate: an assertion fails .gate_closed:)
