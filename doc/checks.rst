@@ -189,8 +189,20 @@ SymbiYosys on z3. Its header says why the mutated logic has no other reader.
 For mutant 26 the mutated bottom row of pixel 3 and its samples are built
 beside the mapper's, and the case asserts that where they differ the blend
 gives the bottom row no weight. A proof that ends undecided fails, so the
-mutant stays a survivor. The run records Mutants 1 and Mutants 3 give the
+mutant stays a survivor. The run records Mutants 1, 2 and 3 give the
 verdict of each survivor.
+
+A mutant that keeps a clock gate open needs a third kind of case, a hold
+case. Its header names a signal and the instances behind the gate (a line
+such as ``hold: gate_closed u_trk u_tmem``). The unit runs every instance on
+the ungated clock, as the mutant does, and the proof script flattens it, maps
+its memories to registers and adds, for every register of those instances,
+an assertion that its next value equals its value while the signal is high.
+Then the extra edges of the mutant change no register. Further hold lines
+are auxiliary and cover a single stage of a pipeline. A falling-edge register
+that only feeds a macro model is counted at the next rising edge, which
+holds exactly when the real register does. The case can start from any
+register values (``start: any``), so that it must assume its own reset.
 
 Bad inputs
 ----------
@@ -224,8 +236,9 @@ target                          planted fault
 ``check-revc-case``             a held net routed again, a spare moved by one site, and a change
                                 on a mask that the [frozen] table holds
 ``check-mutant-proofs-case``    the mapper issuing a group without its points (a mutant that
-                                the bench catches), mutant 19's register loaded inverted, and
-                                mutant 26's selection moved to row 126
+                                the bench catches), mutant 19's register loaded inverted,
+                                mutant 26's selection moved to row 126, and mutant 18's gate
+                                taken as closed during reset
 ``eq-rename-case``              spare tables for the renamed netlist copy of revision C's
                                 equivalence check: a new name already taken, a spare that is
                                 no flip-flop, a spare that is not declared, and another cell

@@ -5,7 +5,7 @@
 # the unit's own. A proof passes only when it is decided, so an undecided one
 # fails. The other cases are the survivors that no proof has decided, and
 # mutant 26's patch, which m26_pixel.sv rebuilds beside the mapper.
-MUTANT_PROOFS ?= m94.patch m19_register.sv m26_pixel.sv
+MUTANT_PROOFS ?= m94.patch m19_register.sv m26_pixel.sv m18_gate.sv
 MUTANT_RTL = $(REVB_SOURCES)/rtl
 MUTANT_RUN ?= $(CHECKS_DIR)/mutants
 mutant-proof = python3 scripts/mutant_proof.py --rtl $(MUTANT_RTL) --case tests/cases/mutants/$(1) \
@@ -20,7 +20,9 @@ check-mutant-proofs: $(REVB_RTL)
 
 # The bench catches the mapper issuing groups too early, and mutant 19's
 # register loaded inverted. Mutant 26's selection moved to row 126 changes a
-# pixel with weight on its bottom row. All three proofs must fail.
+# pixel with weight on its bottom row, and mutant 18's gate taken as closed
+# during reset misses the reset's edges, which clear the tracker. All four
+# proofs must fail.
 check-mutant-proofs-case: $(REVB_RTL)
 	@mkdir -p $(MUTANT_RUN)
 	@$(call expect-failure,$(call mutant-proof,issue_early.patch),check-mutant-proofs-case issue_early,\
@@ -29,3 +31,5 @@ check-mutant-proofs-case: $(REVB_RTL)
 	    $(MUTANT_RUN)/m19_inverted.log,^mutants: FAIL m19_register: an assertion fails)
 	@$(call expect-failure,$(call mutant-proof,m26_pixel.sv,--set MUTATED_ROW=126,/row126),check-mutant-proofs-case m26_row126,\
 	    $(MUTANT_RUN)/m26_row126.log,^mutants: FAIL m26_pixel: an assertion fails)
+	@$(call expect-failure,$(call mutant-proof,m18_gate.sv,--set GATE_WITHOUT_RESET=1,/without_reset),check-mutant-proofs-case m18_without_reset,\
+	    $(MUTANT_RUN)/m18_without_reset.log,^mutants: FAIL m18_gate: an assertion fails .gate_closed:)
