@@ -78,12 +78,19 @@ explained by reasoning only        4           3
 Open
 ----
 
-The proof ran through the proof script with a limit of 1,000 s and finished
-3 s before it. The case now asks for 1,800 s, and ``make check-mutant-proofs``
-with it was not run again, nor was ``make check-mutant-proofs-case`` after
-the last change to the case (its bad input failed in 12 s before). The
-induction needs one step but about 16 min of z3, which we expect goes into
-the lanes, whose 64 absolute differences behind a 256-bit shift must be
-shown equal to themselves across a held state. The proof covers revision
-B's RTL, 64 lanes and functional mode only. Mutants 26, 97 and 101 stay open
-as the run record Mutants 1 describes.
+The proof first ran with a limit of 1,000 s and finished 3 s before it, so
+the case now asks for 1,800 s. With that limit ``make check-mutant-proofs``
+and ``make check-mutant-proofs-case`` then ran at commit 487f688, beside
+mutant 26's case (Mutants 3), in 16 min 48 s together::
+
+    mutants: m18_gate proved: every register of u_trk and u_tmem holds while gate_closed is high (unit slx_ctrl slx_trk slx_tmem, 240 registers of 6991 bits, 896 s)
+    mutants: FAIL m18_gate: an assertion fails (gate_closed:u_trk.trk_pos_valid) (unit slx_ctrl slx_trk slx_tmem, 240 registers of 6991 bits, 12 s)
+    check-mutant-proofs-case m18_without_reset: failed as it must
+
+The induction needs one step but about 15 min of z3, which we expect goes
+into the lanes, whose 64 absolute differences behind a 256-bit shift must be
+shown equal to themselves across a held state. That is a guess, not
+measured, and the time may vary between runs and machines. The proof covers revision
+B's RTL, 64 lanes and functional mode only. Mutant 26 is proved in the run
+record Mutants 3, and 97 and 101 stay open as the run record Mutants 1
+describes.

@@ -68,5 +68,6 @@ than on the solver. The mutant's bottom interpolation is the mapper's logic
 on the mapper's weights, so it can differ only in the cycle after the samples
 did, and its only reader is the blend term. The mutated row itself is written
 out in the case, as the patch states it, and is not compared with the patched
-RTL. Revision A's and revision C's RTL were not run. Mutants 18, 97 and 101
-stay survivors with the reasons given in Mutants 1.
+RTL. Revision A's and revision C's RTL were not run. Mutant 18 is proved in
+the run record Mutants 2, and 97 and 101 stay survivors with the reasons
+given in Mutants 1.
