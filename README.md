@@ -126,8 +126,8 @@ reset pins included, and revision C's abstract shown to be revision B's
 one shared include for the sign-off configurations
 (signoff/slx_common.toml), the integration notes (doc/integration.rst),
 `make -n signoff`, which prints the whole plan of all five databases from an
-empty build folder and runs nothing, proofs for two of the surviving mutants
-(runs/mutants-1.rst), and CI with the bench of all three revisions, coverage
+empty build folder and runs nothing, proofs for four of the six surviving
+mutants (runs/mutants-1.rst to mutants-3.rst), and CI with the bench of all three revisions, coverage
 and mutants.
 
 Open:
@@ -147,11 +147,12 @@ Open:
   commit were not made either; theirs of `2e0e4ae` stand. The release run of
   revision C (`signoff run signoff/slx_revc.toml --release`) passed at
   `69d476b`, 30 checks with the record within 2%.
-- Four mutants survive with reasons only: 18 (the tracker's clock gate held
-  open), 26 (a vertical weight of 0 at row 127; its miter stayed undecided),
-  97 (a word one cycle later while the queue is full, a timing the interface
-  leaves free) and 101 (a bank read that no pixel uses). Mutants 19 and 94 are
-  proved harmless by `make check-mutant-proofs` (runs/mutants-1.rst).
+- Two mutants survive with reasons only: 97 (a word one cycle later while
+  the queue is full, a timing the interface leaves free) and 101 (a bank read
+  that no pixel uses; a proof must hold the slice buffers and the tracker).
+  Mutants 18, 19, 26 and 94 are proved harmless by `make
+  check-mutant-proofs`, which ran at `487f688` (runs/mutants-1.rst to
+  mutants-3.rst).
 
 Known weaknesses, seen and left as they are:
 
@@ -198,11 +199,18 @@ Known weaknesses, seen and left as they are:
   gates, so the project's own shift timing leaves 9,347 registers untimed
   (runs/shift-1.rst). Sign-off times them.
 - Five mutants survive in revision A's draw and six in those of revisions B
-  and C, the same six. Mutants 19 and 94, in the tracker that all revisions
-  share, are proved to change no output (`make check-mutant-proofs`). For 18,
-  26, 97 and 101 only reasoning says that no port shows them, and 97 changes
-  the cycle of a queue word, which the interface leaves free (run record
-  Mutants 1).
+  and C, the same six. Four are proved on revision B's RTL to change nothing
+  (`make check-mutant-proofs`): 19 and 94 in the tracker, 18 (the tracker's
+  clock gate held open; every register behind the gate holds while it would
+  be closed, 896 s of z3, assuming the specified reset of at least 64 ns) and
+  26 (pixel 3's bottom row at row 127, which has no weight there). The units
+  of 18, 19 and 94 are the same files in every revision, and mutant 26's
+  mapper is the same in revisions B and C; the proofs ran on revision B's
+  copies only. Mutant 26's case writes the mutated row out by hand from the
+  draw, and the step from its samples to the blend rests on the RTL's
+  structure (run record Mutants 3). For 97 and 101 only reasoning says that
+  no port shows them, and 97 changes the cycle of a queue word, which the
+  interface leaves free (run record Mutants 1).
 - The rtl check rests 776 of 42,890 compare points in the mapper on random
   cycles, and the DRC deck ran on 92 of the die's 459 windows.
 
