@@ -28,7 +28,9 @@ $(REVC_TB) &: tb/slx_model.sv tb/slx_tb.sv eco/revb/tb.patch eco/revc/tb.patch
 # Synthesis of revision C, with the same script and constraints as revision A
 REVC_SYNTH_DIR = $(BUILD)/revc/synth
 
-revc-synth: $(REVC_RTL)
+# The copies of the bench are made here too, because sign-off's bench and
+# gate-level runs read them and no other step of make revc does.
+revc-synth: revc-sources
 	$(MAKE) --no-print-directory DESIGN=$(REVC_DESIGN) SYNTH_DIR=$(REVC_SYNTH_DIR) synth
 
 # Layout: a flow variant of its own, made from revision B's routed database
