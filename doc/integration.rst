@@ -678,4 +678,9 @@ release 2  15d3075      ``make signoff SIGNOFF_FLAGS=--release`` on a clean chec
                         the release run of each database passed on the same
                         layouts, with every project check and the views' read-back
                         (runs/release-2.rst)
+release 4  6648683,     ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout:
+           61fc4c2      the base, the ECO, revision B and the grade passed, with every
+                        project check and the views' read-back; revision C failed on
+                        its missing bench copies, and its part passed again at 61fc4c2
+                        (runs/release-4.rst)
 =========  ===========  ==============================================================

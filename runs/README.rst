@@ -52,6 +52,13 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `spares-1`_           8c6b15e         sign-off, rev. B    +19.1      0        +6.7        --           0      23,649
 `revc-1`_             d0f45fc         sign-off, rev. C    +18.3      0        +6.7        --           0      23,649
 `revc-1`_             69d476b         release, rev. C     +18.3      0        +6.7        --           0      23,649
+`release-4`_          6648683         release, base       +31.0      0        +9.7        1 track      0      23,574
+`release-4`_          6648683         release, ECO        +31.0      0        +7.0        --           0      23,581
+`release-4`_          6648683         release, rev. B     +19.1      0        +6.7        --           0      23,649
+`release-4`_          6648683         release, rev. C,    +18.3      0        +6.7        --           0      23,649
+                                      fail (no bench)
+`release-4`_          6648683         release, grade      +24.7      0        +5.3        1 track      0      24,467
+`release-4`_          61fc4c2         release, rev. C     +18.3      0        +6.7        --           0      23,649
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -126,6 +133,7 @@ None of them changes a layout, so none has a row.
 .. _signoff-8: signoff-8.rst
 .. _revb-1: revb-1.rst
 .. _release-3: release-3.rst
+.. _release-4: release-4.rst
 .. _spares-1: spares-1.rst
 .. _revc-1: revc-1.rst
 

@@ -18,23 +18,27 @@ dropped records of each plane, is a metal-only change on those spares.
 
 ![Routed layout](runs/route.png)
 
-**Release 1.3 is being prepared and is not released.** It adds 26 groups of
-spare cells to revision B, which supersedes release 1.2's revision B, and
-revision C (variant `revc`), a metal-only change on those spares. Sign-off
-run 10 (SIGNOFF PASS on revision B with its spares, DEF 93a08da7...) and run
-11 (SIGNOFF PASS on revision C, DEF 276ff680...) ran in the working build,
-with the project checks and the views of all five read back (views 5). The
-equivalence checker proved revisions B and C equal to their RTL, revision C
-on a copy of its netlist in which the four spare flops that hold its carried
-flags bear their registers' names (tools/README.rst). The base, the ECO and the grade are unchanged, and
-their final DEFs are still 47b233be..., 303ea8c9... and bc701036.... The
-base and the ECO were rebuilt from synthesis in the working build, byte for
-byte, and the grade was not rebuilt. Open for the release: `make signoff`
-with `SIGNOFF_FLAGS=--release` on a clean checkout, which builds all five
-databases from an empty build folder and makes the release run of each.
-Only SIGNOFF PASS from the `signoff` command counts as signed off.
+**Release 1.3 is commit `61fc4c2`** (runs/release-4.rst). It adds 26 groups
+of spare cells to revision B, which supersedes release 1.2's revision B, and
+revision C (variant `revc`), a metal-only change on those spares. `make
+signoff SIGNOFF_FLAGS=--release` ran on a clean checkout of `6648683` with an
+empty build folder. It rebuilt all five final DEFs byte for byte (base
+47b233be..., ECO 303ea8c9..., grade bc701036..., revision B 93a08da7...,
+revision C 276ff680...), and the release runs of the base, the ECO, revision B
+and the grade passed, with every project check, the equivalence checker, the
+pin order check and the views' read-back of all five. Revision C's release
+run failed there, because `make revc` did not write revision C's bench
+copies. `61fc4c2` fixes that, and revision C's part of `make signoff` then
+passed on a clean checkout of it: SIGNOFF PASS with 30 checks, the project
+checks, the equivalence checker, the pin order check and the views' read-back. The commits between the
+two change no input of the other four databases. A single `make signoff`
+at `61fc4c2` over all five was not run. The equivalence checker proved
+revisions B and C equal to their RTL, revision C on a copy of its netlist in
+which the four spare flops that hold its carried flags bear their registers'
+names (tools/README.rst). Only SIGNOFF PASS from the `signoff` command
+counts as signed off.
 
-**Release 1.2 is commit `2e0e4ae`** (base, ECO, grade and revision B without
+Release 1.2 is commit `2e0e4ae` (base, ECO, grade and revision B without
 spares, runs/release-3.rst), and stays buildable there. Release 1.0 is
 commit `ac86340` (base and ECO, runs/release-1.rst), and release 1.1 is
 commit `15d3075` (with the first grade, runs/release-2.rst).
@@ -65,8 +69,9 @@ Base and ECO figures come from sign-off run 6 (`make signoff` on a clean
 checkout of `ffb4382`), the speed grade's from sign-off run 8 (commit
 `f2d9d8f`, runs/signoff-8.rst), revision B's with its spares from sign-off
 run 10 (commit `8c6b15e`, runs/spares-1.rst) and revision C's from sign-off
-run 11 (commit `d0f45fc`, runs/revc-1.rst). The release runs of `2e0e4ae`
-(runs/release-3.rst) repeated the first three within the record's 2%. The
+run 11 (commit `d0f45fc`, runs/revc-1.rst). The release runs of release
+1.3 (runs/release-4.rst, commits `6648683` and `61fc4c2`) repeated every
+figure of all five within the record's 2%. The
 ECO, the grade and revisions B and C are timed with the production rules: 10
 ps of hold uncertainty and a 120 ps data-net limit. Timing, power and IR drop
 rest on the SRAM macros' typical-only views and the specification's macro
@@ -126,8 +131,9 @@ reset pins included, and revision C's abstract shown to be revision B's
 one shared include for the sign-off configurations
 (signoff/slx_common.toml), the integration notes (doc/integration.rst),
 `make -n signoff`, which prints the whole plan of all five databases from an
-empty build folder and runs nothing, proofs for four of the six surviving
-mutants (runs/mutants-1.rst to mutants-3.rst), and CI with the bench of all three revisions, coverage
+empty build folder and runs nothing, the release runs of all five databases
+on clean checkouts (runs/release-4.rst), proofs for four of the six
+surviving mutants (runs/mutants-1.rst to mutants-3.rst), and CI with the bench of all three revisions, coverage
 and mutants.
 
 Open:
@@ -139,14 +145,10 @@ Open:
   but it is an RTL change to every database and takes the starting
   utilization to about 53% (runs/fast-2.rst). The miss stands in
   signoff/pending.
-- Release 1.3. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout,
-  over all five databases, was not run. Sign-off runs 10 and 11, the project
-  checks, the equivalence checker on revision B and the views ran one by one
-  in the working build, and the base and ECO DEFs rebuilt there byte for byte. The
-  release runs of the base, the ECO, the grade and revision B at the new
-  commit were not made either; theirs of `2e0e4ae` stand. The release run of
-  revision C (`signoff run signoff/slx_revc.toml --release`) passed at
-  `69d476b`, 30 checks with the record within 2%.
+- `make signoff` as one target at the release commit. At `6648683` it
+  passed on every database but revision C, whose release run failed on the
+  missing bench copies. After the fix only revision C's part was run again,
+  at `61fc4c2`, because the whole target takes over four hours.
 - Two mutants survive with reasons only: 97 (a word one cycle later while
   the queue is full, a timing the interface leaves free) and 101 (a bank read
   that no pixel uses; a proof must hold the slice buffers and the tracker).
