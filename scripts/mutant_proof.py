@@ -73,7 +73,25 @@ def case_checks(case):
     return text.count("assert (") + text.count("assume (")
 
 
-def run_sby(args, job):
+def case_sources(args, settings):
+    """The unit's files, the case's top and its parameter settings."""
+    files = " ".join(str((args.rtl / file).resolve()) for file in settings["files"].split())
+    parameters = "".join(f" -G {setting}" for setting in args.set)
+    return files, args.case.stem, parameters
+
+
+def run_sby(args, settings, script):
+    job = args.work / "proof.sby"
+    job.write_text(f"""[options]
+mode prove
+depth {settings.get("depth", "3")}
+
+[engines]
+smtbmc z3
+
+[script]
+{script}""")
+
     # The prover runs in a session of its own, so that a timeout also stops
     # the solvers that it started.
     start = time.monotonic()
@@ -106,30 +124,18 @@ def sby_verdict(name, output, where, claim):
 
 def register_proof(args, name, settings):
     """k-induction of the case's assertions on the unmutated RTL."""
-    files = " ".join(str((args.rtl / file).resolve()) for file in settings["files"].split())
-    top = args.case.stem
-    parameters = "".join(f" -G {setting}" for setting in args.set)
+    files, top, parameters = case_sources(args, settings)
     args.work.mkdir(parents=True)
-    job = args.work / "proof.sby"
     # The RTL's own assertions are removed, and every one of the case's must
     # remain, so that a pattern that also matched the case cannot pass empty.
     # Arrays are mapped to registers so that they start from zeros as well.
-    job.write_text(f"""[options]
-mode prove
-depth {settings.get("depth", "3")}
-
-[engines]
-smtbmc z3
-
-[script]
-{SLANG.replace(" --ignore-assertions", "")} --top {top}{parameters} {files} {args.case.resolve()}
+    output, seconds = run_sby(args, settings, f"""{SLANG.replace(" --ignore-assertions", "")} --top {top}{parameters} {files} {args.case.resolve()}
 chformal -remove a:src=*slx_*
 select -assert-count {case_checks(args.case)} t:$check
 prep -top {top}
 memory_map
 setundef -zero -init
 """)
-    output, seconds = run_sby(args, job)
     where = f"unit {settings['unit']}, {seconds:.0f} s"
     claim = settings.get("claim", "the mutated register agrees wherever it is read")
     return sby_verdict(name, output, where, claim)
@@ -248,9 +254,7 @@ def hold_proof(args, name, settings):
     """k-induction that every register of the instances on a hold line keeps
     its value while the line's signal is high, with the case's assertions.
     The first line is the claim, and any others are auxiliary."""
-    files = " ".join(str((args.rtl / file).resolve()) for file in settings["files"].split())
-    top = args.case.stem
-    parameters = "".join(f" -G {setting}" for setting in args.set)
+    files, top, parameters = case_sources(args, settings)
     args.work.mkdir(parents=True)
 
     # Flattened design, with the memories as registers
@@ -284,19 +288,9 @@ write_rtlil {design.resolve()}
     # Registers start from any value unless the case asks for zeros, so that
     # the case must assume its own reset.
     start = "" if settings.get("start") == "any" else "setundef -zero -init\n"
-    job = args.work / "proof.sby"
-    job.write_text(f"""[options]
-mode prove
-depth {settings.get("depth", "3")}
-
-[engines]
-smtbmc z3
-
-[script]
-read_rtlil {design.resolve()}
+    output, seconds = run_sby(args, settings, f"""read_rtlil {design.resolve()}
 prep -top {top}
 {start}""")
-    output, seconds = run_sby(args, job)
     where = f"unit {settings['unit']}, {registers} registers of {bits} bits, {seconds:.0f} s"
     enable, *names = settings["hold"][0]
     claim = f"every register of {' and '.join(names)} holds while {enable} is high"
