@@ -1380,6 +1380,8 @@ module slx_tb;
   // for the first two edges of a four-state or random-start run.
   initial begin
     real disp_ps;
+    int core_ps;
+    int display_ps;
     $assertoff;
     disp_ps = 2500.0;
     void'($value$plusargs("test=%s", test_name));
@@ -1389,11 +1391,23 @@ module slx_tb;
     if ($value$plusargs("disp_ps=%f", disp_ps))
       disp_period_ns = disp_ps / 1000.0;
     random_state = (seed == 0) ? 1 : seed;
+
+    // Each delay rounds to the 1 ps step, so a period is split into two
+    // whole-ps halves. A half of 457.5 ps would otherwise run a 915 ps
+    // clock at 916 ps.
+    core_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    display_ps = $rtoi(disp_period_ns * 1000.0 + 0.5);
     fork
-      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      forever begin
+        #(real'(core_ps / 2) / 1000.0) clk_core = ~clk_core;
+        #(real'(core_ps - core_ps / 2) / 1000.0) clk_core = ~clk_core;
+      end
       begin
         #0.37;
-        forever #(disp_period_ns / 2.0) clk_disp = ~clk_disp;
+        forever begin
+          #(real'(display_ps / 2) / 1000.0) clk_disp = ~clk_disp;
+          #(real'(display_ps - display_ps / 2) / 1000.0) clk_disp = ~clk_disp;
+        end
       end
     join_none
   end
