@@ -150,13 +150,58 @@ which is ``8 (L - R) / den`` rounded half away from zero, in 1/16 sample, in
 tracker keeps the nine SADs of the previous ``dy`` pass and the neighbours of
 the running minimum. The displacement of template ``k`` is::
 
-    D_k = (16*dx* + fx, 16*dy* + fy)      (1/16 sample, 8-bit signed, within [-64, 64])
+    D_k = (16*dx* + fx - ox_k, 16*dy* + fy - oy_k)   (1/16 sample, 8-bit signed, within [-64, 64])
+
+where ``(ox_k, oy_k)`` is the template's own fraction, described below. It is
+subtracted only where the fraction is formed, so with ``dx* = -4`` or ``4``, or
+``den = 0``, the x part is ``16*dx*`` alone (and the y part likewise).
 
 For example, a template on a slope of 10 counts a sample moved 0.2 sample
 gives ``C = 512``, ``L = 3,072`` and ``R = 2,048``, so ``den = 2,560`` and
 ``fx = floor((16,384 + 2,560) / 5,120) = 3`` (0.1875 sample). A parabolic fit
 would read 0.125 sample, and because the template is cut again every slice the
 difference would never be measured later.
+
+Own fraction
+~~~~~~~~~~~~
+
+A template is cut at a whole-sample position, yet its fit against the very
+slice it was cut from need not be 0. There ``C = 0``, and ``L`` and ``R`` share
+every difference inside the template but differ in its two edge columns, which
+meet the slice at ``x - 1`` and ``x + 16``. Where the slope of the tissue
+changes across the template they differ. A still scene would then report the
+same fraction on every slice, because the next slice holds the same content,
+and ``M`` would add it up without limit. So the tracker forms, after each cut
+at ``(x, y)`` from slice ``S``, the fit of the new template against ``S``::
+
+    Lo = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j][x + i - 1] |
+    Ro = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j][x + i + 1] |
+    Uo = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j - 1][x + i] |
+    Do = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j + 1][x + i] |
+
+    ox = 0                                                      if Lo = Ro = 0
+    ox = sign(Lo - Ro) * floor((16*|Lo - Ro| + den) / (2*den))  otherwise, with den = max(Lo, Ro)
+
+which is the refinement above with ``C = 0`` (and ``oy`` likewise from ``Uo``
+and ``Do``). The result is in [-8, 8] and is kept with the template until its
+next cut. On a still scene the next slice gives ``dx* = 0``, ``L = Lo`` and
+``R = Ro``, so ``fx = ox`` and ``D_k = 0``.
+
+For example, with every row holding ``round(255 (x / 127)^2)``, template 0 cut
+at ``x = 20`` has ``Lo = 208`` and ``Ro = 224``, so ``ox = -1``, and ``oy = 0``
+because every row is the same. The next copy of the slice gives ``fx = -1`` and
+``D_0 = (0, 0)``. On a constant slope ``Lo = Ro``, so the slow-drift example
+above keeps ``fx = 3``, and the x part of ``D_k`` stays 3.
+
+The sums come from the cut. Its first read of each row group starts at word
+``(x - 1) / 8``, so the sample at ``x - 1`` arrives with the template's first
+word, and the second read at word ``x / 8 + 1`` brings ``x + 16`` with the
+second. Two more reads fetch rows ``y - 1`` and ``y + 16``, which lie in
+different bank rows. The edge columns give their differences as the reads
+arrive. The differences inside the template, and those against rows ``y - 1``
+and ``y + 16``, are taken as the 32 template words are written, one word a
+cycle in row order. The fit then runs on the fraction unit, which is free
+between the minima of two templates.
 
 Re-cut
 ~~~~~~
@@ -165,10 +210,11 @@ After template ``k`` has its minimum it is cut again from the new slice at
 ``(clamp(x_k + dx*), clamp(y_k + dy*))``, with ``clamp`` to [4, 108], and those
 become its position for the next slice of the plane. The fraction needs no
 place in the position because the next slice measures its motion against
-whatever the template holds. A re-cut reads 16 rows of three words (8 cycles
-of bank reads into a 32-word cut buffer, 4 rows at a time), shifts each row
-into two template words and writes the 32 words into the template macro. Its
-bank reads use only cycles in which the tracker fetches nothing. Template
+whatever the template holds. A re-cut reads 16 rows of three or four words (8
+cycles of bank reads into a 32-word cut buffer, 4 rows at a time) and rows
+``y - 1`` and ``y + 16`` for the own fraction (2 cycles), shifts each row into
+two template words and writes the 32 words into the template macro. Its bank
+reads use only cycles in which the tracker fetches nothing. Template
 ``k + 1`` is in the other macro of the plane, so re-cut writes never meet
 tracker reads. The re-cut of template 7 runs during the pose loop, and its
 reads are done before the mapper's first read.
@@ -176,14 +222,15 @@ reads are done before the mapper's first read.
 First slice and new positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each plane has a template state: a valid bit (cleared by reset) and the eight
-current positions. The configuration of a slice says whether its plane's
+Each plane has a template state: a valid bit (cleared by reset), the eight
+current positions and the eight own fractions. The configuration of a slice says whether its plane's
 positions were written since the plane's last slice. The tracker handles a
 slice of plane ``p`` in one of three ways:
 
 * Templates not valid (first slice of the plane after reset): nothing is
   matched, every ``D_k`` is 0, the templates are cut at the configured
-  positions, and the state becomes valid with those positions.
+  positions, and the state becomes valid with those positions and their own
+  fractions.
 * Templates valid and no new positions: match and re-cut as above.
 * Templates valid and new positions: the old templates are matched at their
   old positions and the pose is updated as usual, but each template is then cut
@@ -200,6 +247,7 @@ Formats
 quantity                unit                width                        range
 ======================  ==================  ===========================  =========================
 D_k                     1/16 sample         8 bits signed                [-64, 64]
+own fraction (ox, oy)   1/16 sample         5 bits signed                [-8, 8]
 angles (theta, M, P)    rad / 65,536        18 bits signed               M: +-(2^17 - 1), P: +-11,438
 offsets (t, M, P)       sample / 256        18 bits signed               M: +-(2^16 - 1), P: +-4,096
 gain g                  1/256               9 bits                       [0, 256]
