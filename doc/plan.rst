@@ -142,19 +142,17 @@ so the minimum is refined by the equiangular (V) fit. On the x axis, with
 ``C = SAD(dx*, dy*)``, ``L = SAD(dx* - 1, dy*)`` and ``R = SAD(dx* + 1, dy*)``::
 
     den = max(L, R) - C
-    fx  = 0                                                   if dx* = -4 or 4, or den = 0
-    fx  = sign(L - R) * floor((16*|L - R| + den) / (2*den))   otherwise
+    n   = L - R - ex_k
+    fx  = 0                                                        if dx* = -4 or 4, or den = 0
+    fx  = sign(n) * min(8, floor((16*|n| + den) / (2*den)))        otherwise
 
-which is ``8 (L - R) / den`` rounded half away from zero, in 1/16 sample, in
-[-8, 8]. The y axis is the same with ``SAD(dx*, dy* -+ 1)``. For this the
+which is ``8 n / den`` rounded half away from zero and limited to 8, in 1/16
+sample, in [-8, 8]. ``ex_k`` is the template's own imbalance, described below.
+The y axis is the same with ``SAD(dx*, dy* -+ 1)`` and ``ey_k``. For this the
 tracker keeps the nine SADs of the previous ``dy`` pass and the neighbours of
 the running minimum. The displacement of template ``k`` is::
 
-    D_k = (16*dx* + fx - ox_k, 16*dy* + fy - oy_k)   (1/16 sample, 8-bit signed, within [-64, 64])
-
-where ``(ox_k, oy_k)`` is the template's own fraction, described below. It is
-subtracted only where the fraction is formed, so with ``dx* = -4`` or ``4``, or
-``den = 0``, the x part is ``16*dx*`` alone (and the y part likewise).
+    D_k = (16*dx* + fx, 16*dy* + fy)      (1/16 sample, 8-bit signed, within [-64, 64])
 
 For example, a template on a slope of 10 counts a sample moved 0.2 sample
 gives ``C = 512``, ``L = 3,072`` and ``R = 2,048``, so ``den = 2,560`` and
@@ -162,46 +160,46 @@ gives ``C = 512``, ``L = 3,072`` and ``R = 2,048``, so ``den = 2,560`` and
 would read 0.125 sample, and because the template is cut again every slice the
 difference would never be measured later.
 
-Own fraction
-~~~~~~~~~~~~
+Own imbalance
+~~~~~~~~~~~~~
 
-A template is cut at a whole-sample position, yet its fit against the very
-slice it was cut from need not be 0. There ``C = 0``, and ``L`` and ``R`` share
-every difference inside the template but differ in its two edge columns, which
-meet the slice at ``x - 1`` and ``x + 16``. Where the slope of the tissue
-changes across the template they differ. A still scene would then report the
-same fraction on every slice, because the next slice holds the same content,
-and ``M`` would add it up without limit. So the tracker forms, after each cut
-at ``(x, y)`` from slice ``S``, the fit of the new template against ``S``::
+A template is cut at a whole-sample position, yet ``L`` and ``R`` of the very
+slice it was cut from need not be equal. There ``C = 0``, and ``L`` and ``R``
+share every difference inside the template but differ in its two edge
+columns, which meet the slice at ``x - 1`` and ``x + 16``. Where the slope of
+the tissue changes across the template they differ. A still scene would then
+report the same fraction on every slice, because the next slice holds the same
+content, and ``M`` would add it up without limit. So the tracker keeps, after
+each cut at ``(x, y)`` from slice ``S``, the difference ``L - R`` of the new
+template against ``S`` (and ``U - D`` likewise), in which only the edges
+remain::
 
-    Lo = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j][x + i - 1] |
-    Ro = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j][x + i + 1] |
-    Uo = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j - 1][x + i] |
-    Do = sum over i, j in 0..15 of | S[y + j][x + i] - S[y + j + 1][x + i] |
+    ex = sum over j in 0..15 of ( | S[y + j][x] - S[y + j][x - 1] | - | S[y + j][x + 15] - S[y + j][x + 16] | )
+    ey = sum over i in 0..15 of ( | S[y][x + i] - S[y - 1][x + i] | - | S[y + 15][x + i] - S[y + 16][x + i] | )
 
-    ox = 0                                                      if Lo = Ro = 0
-    ox = sign(Lo - Ro) * floor((16*|Lo - Ro| + den) / (2*den))  otherwise, with den = max(Lo, Ro)
-
-which is the refinement above with ``C = 0`` (and ``oy`` likewise from ``Uo``
-and ``Do``). The result is in [-8, 8] and is kept with the template until its
-next cut. On a still scene the next slice gives ``dx* = 0``, ``L = Lo`` and
-``R = Ro``, so ``fx = ox`` and ``D_k = 0``.
+Both are 13 bits signed, within +-4,080, and are kept with the template until
+its next cut. On a still scene the next slice gives ``dx* = 0`` and
+``L - R = ex``, so ``n = 0`` and ``D_k = 0``. The imbalance is taken out
+before the division rather than as a rounded fraction afterwards, because a
+noisy slice raises ``C`` and so shrinks ``den``. The same imbalance would then
+read as a larger fraction than the template's own, and a still textured scene
+with +-2 levels of noise would still drift by several samples over 240
+slices. Because ``n`` can exceed ``den``, the fraction is limited to 8.
 
 For example, with every row holding ``round(255 (x / 127)^2)``, template 0 cut
-at ``x = 20`` has ``Lo = 208`` and ``Ro = 224``, so ``ox = -1``, and ``oy = 0``
-because every row is the same. The next copy of the slice gives ``fx = -1`` and
-``D_0 = (0, 0)``. On a constant slope ``Lo = Ro``, so the slow-drift example
-above keeps ``fx = 3``, and the x part of ``D_k`` stays 3.
+at ``x = 20`` has ``L = 208`` and ``R = 224`` against its own slice, so
+``ex = -16``, and ``ey = 0`` because every row is the same. The next copy of
+the slice gives ``n = 208 - 224 + 16 = 0`` and ``D_0 = (0, 0)``, where ``fx``
+would otherwise be -1 on every slice. On a constant slope ``ex = 0``, so the
+slow-drift example above keeps ``fx = 3``.
 
-The sums come from the cut. Its first read of each row group starts at word
-``(x - 1) / 8``, so the sample at ``x - 1`` arrives with the template's first
-word, and the second read at word ``x / 8 + 1`` brings ``x + 16`` with the
-second. Two more reads fetch rows ``y - 1`` and ``y + 16``, which lie in
-different bank rows. The edge columns give their differences as the reads
-arrive. The differences inside the template, and those against rows ``y - 1``
-and ``y + 16``, are taken as the 32 template words are written, one word a
-cycle in row order. The fit then runs on the fraction unit, which is free
-between the minima of two templates.
+The imbalance comes from the cut. Its first read of each row group starts at
+word ``(x - 1) / 8``, so the sample at ``x - 1`` arrives with the template's
+first word, and the second read at word ``x / 8 + 1`` brings ``x + 16`` with
+the second. The edge columns give their differences as the reads arrive. Four
+single-row reads then fetch the two words of rows ``y - 1`` and ``y + 16``,
+and each is set against template row 0 or 15, which are still queued in the
+cut buffer, so neither edge row is stored.
 
 Re-cut
 ~~~~~~
@@ -212,7 +210,7 @@ become its position for the next slice of the plane. The fraction needs no
 place in the position because the next slice measures its motion against
 whatever the template holds. A re-cut reads 16 rows of three or four words (8
 cycles of bank reads into a 32-word cut buffer, 4 rows at a time) and rows
-``y - 1`` and ``y + 16`` for the own fraction (2 cycles), shifts each row into
+``y - 1`` and ``y + 16`` for the own imbalance (4 cycles), shifts each row into
 two template words and writes the 32 words into the template macro. Its bank
 reads use only cycles in which the tracker fetches nothing. Template
 ``k + 1`` is in the other macro of the plane, so re-cut writes never meet
@@ -223,14 +221,14 @@ First slice and new positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each plane has a template state: a valid bit (cleared by reset), the eight
-current positions and the eight own fractions. The configuration of a slice says whether its plane's
+current positions and the eight own imbalances. The configuration of a slice says whether its plane's
 positions were written since the plane's last slice. The tracker handles a
 slice of plane ``p`` in one of three ways:
 
 * Templates not valid (first slice of the plane after reset): nothing is
   matched, every ``D_k`` is 0, the templates are cut at the configured
   positions, and the state becomes valid with those positions and their own
-  fractions.
+  imbalances.
 * Templates valid and no new positions: match and re-cut as above.
 * Templates valid and new positions: the old templates are matched at their
   old positions and the pose is updated as usual, but each template is then cut
@@ -247,7 +245,7 @@ Formats
 quantity                unit                width                        range
 ======================  ==================  ===========================  =========================
 D_k                     1/16 sample         8 bits signed                [-64, 64]
-own fraction (ox, oy)   1/16 sample         5 bits signed                [-8, 8]
+own imbalance (ex, ey)  SAD                 13 bits signed               [-4,080, 4,080]
 angles (theta, M, P)    rad / 65,536        18 bits signed               M: +-(2^17 - 1), P: +-11,438
 offsets (t, M, P)       sample / 256        18 bits signed               M: +-(2^16 - 1), P: +-4,096
 gain g                  1/256               9 bits                       [0, 256]
