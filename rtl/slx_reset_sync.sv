@@ -17,8 +17,9 @@ module slx_reset_sync (
         second <= first;
     end
 
-    // Shift mode takes the pin directly, so scan can control every reset. An
-    // AND and an OR rather than a mux, because synthesis builds a mux with a
+    // In shift mode the pin asserts the reset at once, so scan can control
+    // every reset, and the release still comes from the second stage. An AND
+    // and an OR rather than a mux, because synthesis builds a mux with a
     // redundant term through which the pin stays visible with test_mode at 0.
     assign rst = second | (test_mode & ~rst_n);
 

@@ -254,6 +254,7 @@ module slx_top #(
         .disp_y           (disp_y),
         .trk_last_min     (trk_last_min),
         .recut_reads_done (recut_reads_done),
+        .map_done         (map_done),
         .trk_busy         (trk_busy),
         .trk_bank_en      (trk_bank_en),
         .trk_bank_addr    (trk_bank_addr),

@@ -2,8 +2,9 @@
 // cuts them again at the matched positions. A pass sequencer fetches window rows
 // and template rows one pass ahead of the lanes, which return the 81 SADs of a
 // template in scan order to the minimum and fraction units. The re-cut of each
-// template runs in the bank cycles that the fetch leaves free, and a first slice
-// of a plane only cuts.
+// template runs in the bank cycles that the fetch leaves free and gives the
+// template's own imbalance, the last one after the mapper, and a first slice of
+// a plane only cuts.
 module slx_trk #(
     parameter int LANES = 64
 ) (
@@ -24,6 +25,7 @@ module slx_trk #(
     output logic [7:0]    disp_y,
     output logic          trk_last_min,
     output logic          recut_reads_done,
+    input  logic          map_done,
     output logic          trk_busy,
 
     output logic [7:0]    trk_bank_en,
@@ -208,6 +210,7 @@ module slx_trk #(
     logic        cut_read_valid;
     logic [6:0]  cut_read_row;
     logic [3:0]  cut_read_word;
+    logic        cut_read_edge;
     logic        cut_read_last;
     logic [2:0]  cut_k;
     logic        req_valid;
@@ -223,7 +226,7 @@ module slx_trk #(
     assign req_valid = fetch_next || cut_read_valid;
     assign req_row = fetch_next ? fetch_row : cut_read_row;
     assign req_word = fetch_next ? fetch_word : cut_read_word;
-    assign req_rows = fetch_next ? 3'(ROWS) : 3'd4;
+    assign req_rows = fetch_next ? 3'(ROWS) : (cut_read_edge ? 3'd1 : 3'd4);
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
@@ -453,6 +456,20 @@ module slx_trk #(
         end
     end
 
+    // Own imbalances of both planes
+    // Each plane's table is a ring read at its head. A slice matches and cuts
+    // its eight templates in order, each cut after its own match, so one turn
+    // for each cut keeps template k at the head from its match to its cut. A
+    // core reset leaves both planes to a first slice, which writes all eight
+    // in order from wherever the head is.
+    logic        own_valid;
+    logic [12:0] own_x;
+    logic [12:0] own_y;
+    logic [25:0] own_ring [2][8];
+    logic [25:0] own_head;
+
+    assign own_head = own_ring[plane][0];
+
     slx_trk_frac u_frac (
         .clk        (clk),
         .rst        (rst),
@@ -466,11 +483,24 @@ module slx_trk #(
         .best_right (best_right),
         .best_up    (best_up),
         .best_down  (best_down),
+        .own_x      (own_head[12:0]),
+        .own_y      (own_head[25:13]),
         .disp_valid (disp_valid),
         .disp_index (disp_index),
         .disp_x     (disp_x),
         .disp_y     (disp_y)
     );
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 2; p++) begin
+            if (own_valid && plane == 1'(p)) begin
+                for (int k = 0; k < 7; k++) begin
+                    own_ring[p][k] <= own_ring[p][k + 1];
+                end
+                own_ring[p][7] <= {own_y, own_x};
+            end
+        end
+    end
 
     // Cut position
     // A matched template moves by its whole-sample displacement, held in
@@ -495,11 +525,21 @@ module slx_trk #(
     assign clamped_x = (moved_x < 8'd4) ? 7'd4 : (moved_x > 8'd108) ? 7'd108 : moved_x[6:0];
     assign clamped_y = (moved_y < 8'd4) ? 7'd4 : (moved_y > 8'd108) ? 7'd108 : moved_y[6:0];
 
+    // The last template is cut once the mapper is done, because the mapper
+    // reads the banks from the end of the pose loop on.
+    logic        last_cut_wait;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             cut_go <= 1'b0;
+            last_cut_wait <= 1'b0;
         end else begin
-            cut_go <= event_valid;
+            cut_go <= (event_valid && event_k != 3'd7) || (last_cut_wait && map_done);
+            if (event_valid && event_k == 3'd7) begin
+                last_cut_wait <= 1'b1;
+            end else if (map_done) begin
+                last_cut_wait <= 1'b0;
+            end
         end
         if (event_valid) begin
             go_k <= event_k;
@@ -532,6 +572,7 @@ module slx_trk #(
         .read_valid  (cut_read_valid),
         .read_row    (cut_read_row),
         .read_word   (cut_read_word),
+        .read_edge   (cut_read_edge),
         .read_last   (cut_read_last),
         .load        (bank_cut_tag[2]),
         .load_data   (bank_words),
@@ -539,6 +580,9 @@ module slx_trk #(
         .write_addr  (cut_write_addr),
         .write_data  (cut_write_data),
         .write_last  (cut_write_last),
+        .own_valid   (own_valid),
+        .own_x       (own_x),
+        .own_y       (own_y),
         .cut_k       (cut_k),
         .idle        (cut_idle)
     );
@@ -560,7 +604,7 @@ module slx_trk #(
             end
             if (start) begin
                 recut_reads_done <= 1'b0;
-            end else if (cut_read_last && cut_k == 3'd7) begin
+            end else if (trk_last_min) begin
                 recut_reads_done <= 1'b1;
             end
         end

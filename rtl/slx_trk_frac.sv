@@ -1,8 +1,8 @@
-// The equiangular fraction divides 16 |L - R| by max(L, R) - C to four quotient
-// bits, two a cycle, and rounds by (floor(16 n / d) + 1) / 2, which
-// equals floor((16 n + d) / (2 d)). Because C is the smallest SAD, n never
-// exceeds d, and n = d gives the largest fraction, 8/16 sample. The result is
-// registered four cycles after the start pulse.
+// The equiangular fraction divides 16 |n| by d = max(L, R) - C to four quotient
+// bits, two a cycle, and rounds by (floor(16 n / d) + 1) / 2, which equals
+// floor((16 n + d) / (2 d)). n is L - R less the template's own imbalance, so
+// it can exceed d, and n >= d gives the largest fraction, 8/16 sample. The
+// result is registered four cycles after the start pulse.
 module slx_trk_frac (
     input  logic        clk,
     input  logic        rst,
@@ -17,6 +17,8 @@ module slx_trk_frac (
     input  logic [15:0] best_right,
     input  logic [15:0] best_up,
     input  logic [15:0] best_down,
+    input  logic [12:0] own_x,
+    input  logic [12:0] own_y,
 
     output logic        disp_valid,
     output logic [2:0]  disp_index,
@@ -88,18 +90,31 @@ module slx_trk_frac (
     logic [17:0] den3_x;
     logic [17:0] den3_y;
 
-    assign neg_x = best_left < best_right;
-    assign neg_y = best_up < best_down;
-    assign num_x = neg_x ? best_right - best_left : best_left - best_right;
-    assign num_y = neg_y ? best_down - best_up : best_up - best_down;
+    logic        right_x;
+    logic        right_y;
+    logic [17:0] diff_x;
+    logic [17:0] diff_y;
+    logic [16:0] size_x;
+    logic [16:0] size_y;
+
+    assign diff_x = 18'(best_left) - 18'(best_right) - {{5{own_x[12]}}, own_x};
+    assign diff_y = 18'(best_up) - 18'(best_down) - {{5{own_y[12]}}, own_y};
+    assign neg_x = diff_x[17];
+    assign neg_y = diff_y[17];
+    assign size_x = neg_x ? 17'(-diff_x) : diff_x[16:0];
+    assign size_y = neg_y ? 17'(-diff_y) : diff_y[16:0];
+    assign num_x = size_x[15:0];
+    assign num_y = size_y[15:0];
+    assign right_x = best_left < best_right;
+    assign right_y = best_up < best_down;
     assign left_gap = best_left - best_sad;
     assign right_gap = best_right - best_sad;
     assign up_gap = best_up - best_sad;
     assign down_gap = best_down - best_sad;
-    assign den_x = neg_x ? right_gap : left_gap;
-    assign den_y = neg_y ? down_gap : up_gap;
-    assign den3_x = neg_x ? 18'(right_gap) + {1'b0, right_gap, 1'b0} : 18'(left_gap) + {1'b0, left_gap, 1'b0};
-    assign den3_y = neg_y ? 18'(down_gap) + {1'b0, down_gap, 1'b0} : 18'(up_gap) + {1'b0, up_gap, 1'b0};
+    assign den_x = right_x ? right_gap : left_gap;
+    assign den_y = right_y ? down_gap : up_gap;
+    assign den3_x = right_x ? 18'(right_gap) + {1'b0, right_gap, 1'b0} : 18'(left_gap) + {1'b0, left_gap, 1'b0};
+    assign den3_y = right_y ? 18'(down_gap) + {1'b0, down_gap, 1'b0} : 18'(up_gap) + {1'b0, up_gap, 1'b0};
     assign zero_x = no_motion || best_dxi == 4'd0 || best_dxi == 4'd8 || den_x == 16'd0;
     assign zero_y = no_motion || best_dyi == 4'd0 || best_dyi == 4'd8 || den_y == 16'd0;
 
@@ -115,8 +130,8 @@ module slx_trk_frac (
             neg_y_d <= neg_y;
             zero_x_d <= zero_x;
             zero_y_d <= zero_y;
-            full_x_d <= num_x == den_x;
-            full_y_d <= num_y == den_y;
+            full_x_d <= size_x >= 17'(den_x);
+            full_y_d <= size_y >= 17'(den_y);
             whole_x_d <= no_motion ? 8'd0 : {4'(best_dxi - 4'd4), 4'd0};
             whole_y_d <= no_motion ? 8'd0 : {4'(best_dyi - 4'd4), 4'd0};
             index_d <= start_k;
