@@ -163,7 +163,8 @@ bits    field
 47:32   Pty, y offset of the corrected pose, sample / 256, signed
 48      plane
 49      clamped: the corrected pose was limited to the correction range
-50      fit error: all templates at one position, so no rotation was fitted
+50      fit error: all templates at one position (on a first slice, the configured
+        positions), so no rotation was fitted
 51      first: the templates were cut on this slice and no motion was measured
 55:52   records dropped since the last record was loaded, saturating at 15
 63:56   processed slices since the core reset, this one included, modulo 256 (the first record carries 1)
