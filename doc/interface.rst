@@ -102,9 +102,11 @@ Back-pressure
 s_axis_tready is high while the fill buffer can take beats, whatever their
 kind, and while a discarded slice or packet is being dropped. After the last
 beat of a complete slice it stays low until the processing buffer has been
-released and the buffers have swapped, which in a sustained run is about
-7,790 cycles after the previous swap. A configuration packet that arrives in
-that time waits like any beat.
+released and the buffers have swapped, no later than 40 core cycles after the
+later of that last beat and the output tlast of the slice being processed. In
+a sustained run the swap comes about 7,790 cycles after the previous one. A
+configuration packet that arrives while s_axis_tready is low waits like any
+beat.
 
 Malformed input
 ~~~~~~~~~~~~~~~
