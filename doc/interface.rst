@@ -241,12 +241,13 @@ s_axis_tready and pose_valid are low until the reset ends. The core logic,
 both slice buffers' state, the configuration (back to its reset values), the
 templates' valid bits, the pose state ``M`` and ``P`` of both planes, the pose
 record (in revision C with its carried flags) and the FIFO are cleared. On the
-output side, a slice in flight is finished with zero pixels and correct
-framing up to its tlast, at the rate that m_axis_tready allows, and the output
-then waits for the next slice. After
-rst_core_n rises, s_axis_tready rises no later than the fourth rising clk_core
-edge, and the first beat accepted must be the first beat of a slice or a
-configuration packet.
+output side, a slice in flight is finished with correct framing up to its
+tlast, at the rate that m_axis_tready allows, and every beat of it first
+offered from the third rising clk_disp edge after rst_core_n falls is zero.
+The output then waits for the next slice. After rst_core_n rises,
+s_axis_tready rises no later than the fourth rising clk_core edge, and the
+first beat accepted must be the first beat of a slice or a configuration
+packet.
 
 Display reset alone
 ~~~~~~~~~~~~~~~~~~~
