@@ -252,9 +252,9 @@ packet.
 Display reset alone
 ~~~~~~~~~~~~~~~~~~~
 
-The reset is synchronized into clk_disp. From the second rising clk_disp edge
-after rst_disp_n falls, m_axis_tvalid is low until the reset ends, and a beat
-that completed before then was a normal transfer. The output side and the FIFO
+The reset is synchronized into clk_disp. A beat that completes at the first or
+second rising clk_disp edge after rst_disp_n falls is a normal transfer, and
+m_axis_tvalid is then low until the reset ends. The output side and the FIFO
 are cleared. The core side keeps working, and the words of the slice it is
 mapping are discarded until the next slice's descriptor, so the next output
 beat after the reset is the first beat of a whole slice.
