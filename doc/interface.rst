@@ -255,9 +255,11 @@ Display reset alone
 The reset is synchronized into clk_disp. A beat that completes at the first or
 second rising clk_disp edge after rst_disp_n falls is a normal transfer, and
 m_axis_tvalid is then low until the reset ends. The output side and the FIFO
-are cleared. The core side keeps working, and the words of the slice it is
-mapping are discarded until the next slice's descriptor, so the next output
-beat after the reset is the first beat of a whole slice.
+are cleared, and the core side keeps working. The slice being output is cut
+short, slices whose output had not begun are lost, and every slice whose pose
+record is loaded from the second rising clk_core edge after rst_disp_n rises
+is output whole. The first output beat after the reset is the first beat of a
+whole slice.
 
 Both resets
 ~~~~~~~~~~~
