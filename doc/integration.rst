@@ -191,19 +191,23 @@ rst_core_n            clk_core   active low, asynchronous     64 ns (64 core cyc
 rst_disp_n            clk_disp   active low, asynchronous     64 ns (25 display cycles)
 ====================  =========  ===========================  ========================
 
-Both clocks must run for the whole of a reset, whichever reset it is. Each pin
-enters its domain through a synchronizer of its own for both assertion and
-release, so the pins need no timing relation to either clock, and the two
-resets can be asserted and released alone, together or in either order. A
-pulse shorter than 64 ns is outside the specification. Inside the block the
-wire from each pin to its synchronizers is bounded at 1 ns.
+Both clocks must run for the whole of a reset, whichever reset it is. In
+functional operation each pin enters its domain through a synchronizer of its
+own for both assertion and release, so the pins need no timing relation to
+either clock, and the two resets can be asserted and released alone, together
+or in either order. A pulse shorter than 64 ns is outside the specification.
+Inside the block the wire from each pin to its synchronizers is bounded at
+1 ns.
 
 The handshake outputs (s_axis_tready, pose_valid and m_axis_tvalid) stay low
 while their domain is in reset, so no transfer completes into logic that is
 being cleared. After rst_core_n rises, the first beat that the beamformer
-sends must be the first beat of a slice or of a configuration packet. The Interface specification, section Resets, gives the
-behaviour cycle by cycle. In shift mode each synchronized reset follows its
-pin directly. The project's scan check shifts with both reset pins held high.
+sends must be the first beat of a slice or of a configuration packet. The
+Interface specification, section Resets, gives the behaviour cycle by cycle.
+In shift mode (test_mode high) each synchronized reset asserts with its pin
+and is released at the second rising edge of its clock after the pin rises.
+The handshake outputs have no function in shift mode. The project's scan
+check shifts with both reset pins held high.
 
 Test mode and scan chains
 -------------------------
@@ -211,8 +215,8 @@ Test mode and scan chains
 ==============  ===  ===========================================================
 pin             dir  use
 ==============  ===  ===========================================================
-test_mode       in   1 in test: opens every clock gate and bypasses the reset
-                     synchronizers
+test_mode       in   1 in test: opens every clock gate and asserts the resets
+                     directly
 scan_en         in   1 while shifting
 scan_in[15:0]   in   chain inputs, west edge
 scan_out[15:0]  out  chain outputs, east edge

@@ -229,7 +229,9 @@ Resets
 ------
 
 Both clocks must run during a reset, and each reset must stay low for at least
-64 ns. In shift mode (test_mode high) each synchronized reset follows its pin.
+64 ns. In shift mode (test_mode high) each synchronized reset asserts with its
+pin and is released at the second rising edge of its clock after the pin
+rises. The handshake outputs have no function in shift mode.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -537,17 +537,19 @@ core    clk_core  1.0 ns                          10 ns
 disp    clk_disp  2.5 ns, asynchronous to core    10 ns
 ======  ========  ==============================  ==========
 
-The modes are func and shift. In shift, test_mode and scan_en are 1, every
-clock gate is open and every synchronized reset follows its pin. Uncertainty
-is 30 ps for setup and 5 ps for hold in both modes.
+The modes are func and shift. In shift, test_mode and scan_en are 1 and every
+clock gate is open. Each synchronized reset then asserts with its pin and is
+released at the second rising edge of its clock after the pin rises. The
+handshake outputs have no function in shift mode. Uncertainty is 30 ps for
+setup and 5 ps for hold in both modes.
 
-Each reset pin enters its domain through an slx_reset_sync that synchronizes
-both assertion and release, so no reset edge reaches running logic at an
-arbitrary phase. Every functional flop has a synchronous reset or none,
-because ASAP7's scan flops have no asynchronous reset, and only synchronizer
-flops are left out of scan. Both clocks run during a reset, and every clock
-gate is open while its domain's reset is asserted, so gated flops are cleared
-too.
+Each reset pin enters its domain through an slx_reset_sync that, in func,
+synchronizes both assertion and release, so no reset edge reaches running
+logic at an arbitrary phase. Every functional flop has a synchronous reset or
+none, because ASAP7's scan flops have no asynchronous reset, and only
+synchronizer flops are left out of scan. Both clocks run during a reset, and
+every clock gate is open while its domain's reset is asserted, so gated flops
+are cleared too.
 
 The three handshake outputs (s_axis_tready, pose_valid and m_axis_tvalid) are
 their unit's register ANDed beside the pin with the inverted synchronized reset
