@@ -249,7 +249,8 @@ quantity                unit                width                        range
 D_k                     1/16 sample         8 bits signed                [-64, 64]
 own fraction (ox, oy)   1/16 sample         5 bits signed                [-8, 8]
 angles (theta, M, P)    rad / 65,536        18 bits signed               M: +-(2^17 - 1), P: +-11,438
-offsets (t, M, P)       sample / 256        18 bits signed               M: +-(2^16 - 1), P: +-4,096
+offsets (t)             sample / 256        19 bits signed
+offsets (M, P)          sample / 256        18 bits signed               M: +-(2^16 - 1), P: +-4,096
 gain g                  1/256               9 bits                       [0, 256]
 cos, sin                1/65,536            18 bits signed               cos in [64,540, 65,536]
 mapper coordinates      sample / 65,536     28 bits signed
