@@ -164,7 +164,8 @@ bits    field
 31:16   Ptx, x offset of the corrected pose, sample / 256, signed
 47:32   Pty, y offset of the corrected pose, sample / 256, signed
 48      plane
-49      clamped: the corrected pose was limited to the correction range
+49      clamped: the unlimited Ptheta', Ptx' or Pty' lay outside the correction range
+        (a value exactly at a limit is not clamped)
 50      fit error: all templates at one position (on a first slice, the configured
         positions), so no rotation was fitted
 51      first: the templates were cut on this slice and no motion was measured
