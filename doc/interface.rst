@@ -102,9 +102,11 @@ Back-pressure
 s_axis_tready is high while the fill buffer can take beats, whatever their
 kind, and while a discarded slice or packet is being dropped. After the last
 beat of a complete slice it stays low until the processing buffer has been
-released and the buffers have swapped, which in a sustained run is about
-7,790 cycles after the previous swap. A configuration packet that arrives in
-that time waits like any beat.
+released and the buffers have swapped, no later than 40 core cycles after the
+later of that last beat and the output tlast of the slice being processed. In
+a sustained run the swap comes about 7,790 cycles after the previous one. A
+configuration packet that arrives while s_axis_tready is low waits like any
+beat.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -162,8 +164,10 @@ bits    field
 31:16   Ptx, x offset of the corrected pose, sample / 256, signed
 47:32   Pty, y offset of the corrected pose, sample / 256, signed
 48      plane
-49      clamped: the corrected pose was limited to the correction range
-50      fit error: all templates at one position, so no rotation was fitted
+49      clamped: the unlimited Ptheta', Ptx' or Pty' lay outside the correction range
+        (a value exactly at a limit is not clamped)
+50      fit error: all templates at one position (on a first slice, the configured
+        positions), so no rotation was fitted
 51      first: the templates were cut on this slice and no motion was measured
 55:52   records dropped since the last record was loaded, saturating at 15
 63:56   processed slices since the core reset, this one included, modulo 256 (the first record carries 1)
@@ -226,7 +230,9 @@ Resets
 ------
 
 Both clocks must run during a reset, and each reset must stay low for at least
-64 ns. In shift mode (test_mode high) each synchronized reset follows its pin.
+64 ns. In shift mode (test_mode high) each synchronized reset asserts with its
+pin and is released at the second rising edge of its clock after the pin
+rises. The handshake outputs have no function in shift mode.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -238,22 +244,25 @@ s_axis_tready and pose_valid are low until the reset ends. The core logic,
 both slice buffers' state, the configuration (back to its reset values), the
 templates' valid bits, the pose state ``M`` and ``P`` of both planes, the pose
 record (in revision C with its carried flags) and the FIFO are cleared. On the
-output side, a slice in flight is finished with zero pixels and correct
-framing up to its tlast, at the rate that m_axis_tready allows, and the output
-then waits for the next slice. After
-rst_core_n rises, s_axis_tready rises no later than the fourth rising clk_core
-edge, and the first beat accepted must be the first beat of a slice or a
-configuration packet.
+output side, a slice in flight is finished with correct framing up to its
+tlast, at the rate that m_axis_tready allows, and every beat of it first
+offered from the third rising clk_disp edge after rst_core_n falls is zero.
+The output then waits for the next slice. After rst_core_n rises,
+s_axis_tready rises no later than the fourth rising clk_core edge, and the
+first beat accepted must be the first beat of a slice or a configuration
+packet.
 
 Display reset alone
 ~~~~~~~~~~~~~~~~~~~
 
-The reset is synchronized into clk_disp. From the second rising clk_disp edge
-after rst_disp_n falls, m_axis_tvalid is low until the reset ends, and a beat
-that completed before then was a normal transfer. The output side and the FIFO
-are cleared. The core side keeps working, and the words of the slice it is
-mapping are discarded until the next slice's descriptor, so the next output
-beat after the reset is the first beat of a whole slice.
+The reset is synchronized into clk_disp. A beat that completes at the first or
+second rising clk_disp edge after rst_disp_n falls is a normal transfer, and
+m_axis_tvalid is then low until the reset ends. The output side and the FIFO
+are cleared, and the core side keeps working. The slice being output is cut
+short, slices whose output had not begun are lost, and every slice whose pose
+record is loaded from the second rising clk_core edge after rst_disp_n rises
+is output whole. The first output beat after the reset is the first beat of a
+whole slice.
 
 Both resets
 ~~~~~~~~~~~
