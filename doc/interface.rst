@@ -104,7 +104,7 @@ kind, and while a discarded slice or packet is being dropped. After the last
 beat of a complete slice it stays low until the processing buffer has been
 released and the buffers have swapped, no later than 40 core cycles after the
 later of that last beat and the output tlast of the slice being processed. In
-a sustained run the swap comes about 7,790 cycles after the previous one. A
+a sustained run the swap comes about 7,830 cycles after the previous one. A
 configuration packet that arrives while s_axis_tready is low waits like any
 beat.
 
@@ -215,7 +215,7 @@ fill against processing                              always different buffers; t
 tracker fetch against re-cut, on the banks           the fetch has priority and the re-cut reads in the
                                                      remaining cycles; templates are the same in any order
 tracker against re-cut, on the template macros       never the same macro (template k+1 against k)
-mapper against the last re-cut, on the banks         the re-cut's reads end before the mapper's first read
+mapper against the last re-cut, on the banks         the last re-cut reads after the mapper's last read
 new pose record against a pending one                the new record is dropped and counted in the next one,
                                                      and in revision C its flags go to the next record of
                                                      its plane

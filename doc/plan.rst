@@ -93,7 +93,8 @@ first window fetch and pipeline fill                       about 16
 pose loop                                                  at most 20
 mapper, limited by the output port (16,384 pixels)         5,120
 FIFO drain and start-up                                    about 40
-total per slice                                            about 7,790
+last re-cut, after the mapper                              about 40
+total per slice                                            about 7,830
 =========================================================  ============
 
 The mapper makes four pixels a cycle (4.0 per ns) but the 64-bit output port
@@ -196,10 +197,11 @@ slow-drift example above keeps ``fx = 3``.
 The imbalance comes from the cut. Its first read of each row group starts at
 word ``(x - 1) / 8``, so the sample at ``x - 1`` arrives with the template's
 first word, and the second read at word ``x / 8 + 1`` brings ``x + 16`` with
-the second. The edge columns give their differences as the reads arrive. Four
-single-row reads then fetch the two words of rows ``y - 1`` and ``y + 16``,
-and each is set against template row 0 or 15, which are still queued in the
-cut buffer, so neither edge row is stored.
+the second. The edge columns give their differences as the reads arrive. A
+single-row read of row ``y - 1`` goes ahead of each read of rows 0 to 3, and
+one of row ``y + 16`` ahead of each read of rows 12 to 15. The edge word is
+held until the template word below or above it arrives, and the two are set
+against each other in the next cycle, so only one edge word is stored.
 
 Re-cut
 ~~~~~~
@@ -208,14 +210,17 @@ After template ``k`` has its minimum it is cut again from the new slice at
 ``(clamp(x_k + dx*), clamp(y_k + dy*))``, with ``clamp`` to [4, 108], and those
 become its position for the next slice of the plane. The fraction needs no
 place in the position because the next slice measures its motion against
-whatever the template holds. A re-cut reads 16 rows of three or four words (8
-cycles of bank reads into a 32-word cut buffer, 4 rows at a time) and rows
-``y - 1`` and ``y + 16`` for the own imbalance (4 cycles), shifts each row into
-two template words and writes the 32 words into the template macro. Its bank
-reads use only cycles in which the tracker fetches nothing. Template
-``k + 1`` is in the other macro of the plane, so re-cut writes never meet
-tracker reads. The re-cut of template 7 runs during the pose loop, and its
-reads are done before the mapper's first read.
+whatever the template holds. A re-cut reads 16 rows of three or four words, 4
+rows at a time, and rows ``y - 1`` and ``y + 16`` for the own imbalance, 12
+bank reads in all, and shifts each row into two template words. Each template
+read fills one entry of a two-entry cut buffer with one word of four rows and
+waits until the entry that it reuses has been written, so the 32 words go into
+the template macro one a cycle while the reads go on. Its bank reads use only
+cycles in which the tracker fetches nothing. Template ``k + 1`` is in the
+other macro of the plane, so re-cut writes never meet tracker reads. The
+re-cut of template 7 waits for the mapper's map_done, because the mapper reads
+the banks from the end of the pose loop on, and the slice buffer is released
+when it ends, about 40 cycles later.
 
 First slice and new positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,7 +511,7 @@ trk_pos_valid, trk_pos[111:0], trk_first      trk    positions used for matching
 disp_valid, disp_index[2:0], disp_x[7:0],     trk    displacement of one template, 8 per slice, in order
 disp_y[7:0]
 trk_last_min                                  trk    pulse at the edge that registers the last minimum
-recut_reads_done                              trk    the last re-cut has no bank read left
+recut_reads_done                              trk    no re-cut read is left before the mapper starts
 trk_busy                                      trk    matching or re-cut still in progress
 trk_bank_en[7:0], trk_bank_addr[63:0]         trk    bank requests (fetch and re-cut)
 tm_en[3:0], tm_we[3:0], tm_addr[27:0],        trk    one access per template macro m = 2p + (k % 2)
@@ -519,7 +524,8 @@ pose_data[63:0], pose_valid                   pose   pose record register (valid
 map_bank_en[7:0], map_bank_addr[63:0]         map    bank requests
 ff_wr_valid, ff_wr_data[64:0]                 map    FIFO write, held until ff_wr_ready
 ff_wr_ready                                   out    write side can take a word (or is dropping)
-map_done                                      map    pulse after the last pixel word was taken
+map_done                                      map    pulse after the last pixel word was taken, which starts
+                                                     the last re-cut
 ============================================  =====  ====================================================
 
 The tracker emits its first displacement no earlier than 48 cycles after
