@@ -93,10 +93,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # changed nets again.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 
+# In percent of the limit, as SLEW_MARGIN. 160 ps less 30% is the 112 ps
+# that post_route.tcl aims at.
+export SLX_ROUTE_SLEW_MARGIN = 30
+
 # In ps, the kit's time unit. The production ECO raises hold uncertainty by
 # 5 ps, and the base is repaired with that much to spare again.
 export HOLD_SLACK_MARGIN = 10
 
 # In percent of the limit. The production ECO lowers the data slew limit from
-# 160 to 120 ps, and the base is repaired to that already.
+# 160 to 120 ps, and the base is repaired to that already (160 ps less 25%).
 export SLEW_MARGIN = 25

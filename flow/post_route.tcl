@@ -14,10 +14,11 @@ source $::env(FLOW_DIR)/incremental.tcl
 set pins_before [net_pins $block]
 set masters_before [cell_masters $block]
 
-# The repair aims at 112 ps, because the new wires move the repaired nets by
-# a few ps: aimed at 120 ps, seven pins came out up to 1.8 ps over.
+# The repair aims at 112 ps (SLX_ROUTE_SLEW_MARGIN), because the new wires
+# move the repaired nets by a few ps: aimed at 120 ps, seven pins came out up
+# to 1.8 ps over.
 global_route -start_incremental
-repair_design -slew_margin 30
+repair_design -slew_margin $::env(SLX_ROUTE_SLEW_MARGIN)
 
 legalize_changed [unchanged_cells $block $masters_before]
 set rerouted [destroy_changed_wires $block $pins_before]

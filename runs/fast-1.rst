@@ -75,8 +75,13 @@ timing repair buffers       10,503      19,287
 global route overflow       1 track     2 tracks
 ==========================  ==========  ==========
 
-The 120 ps data-net limit takes most of the new slew buffers, and the 10 ps
-of hold uncertainty doubles the hold buffers. The project checks on the
+Most of the new slew buffers come from the repair's aim, not from the 120 ps
+data-net limit. The flow's slew margins (25% before routing, 30% after it)
+are percentages of the limit, set to take the base's 160 ps to 120 and
+112 ps. The grade kept them, so against its own 120 ps it aimed at 90 and
+84 ps. Sign-off run 8 later found the grade's worst data transition at
+87.3 ps at SS, against 114.2 ps on the base. The 10 ps of hold uncertainty
+doubles the hold buffers. The project checks on the
 grade (``make check-fast``) passed: all 16 scan chains, the four-state run,
 the clock check in both modes at both corners (worst tree pin 62.7 ps,
 insertion 262.1 to 279.5 ps, skew 17.4 ps, 20 SRAM clock pins latest

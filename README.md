@@ -105,8 +105,11 @@ The planned size is above the specification's first estimate of about 50,000
 cells, because the estimate came before synthesis and 64 lanes is the
 smallest lane count that meets 8,192 cycles a slice. The first full synthesis
 at 64 lanes gave the planned 60,600. The grade's repair for the faster clock,
-the 120 ps limit and the 10 ps of hold uncertainty adds about 20,000 buffers
-to the same netlist (runs/fast-1.rst).
+the 10 ps of hold uncertainty and a data slew aim of 90 ps adds about 20,000
+buffers to the same netlist (runs/fast-1.rst). That aim came from the base's
+slew margins, which are percentages of the limit. The grade's flow now sets
+its own margins, so that it aims at the base's 120 and 112 ps, and its next
+layout will replace the grade's figures above.
 
 ## What is closed and what is open
 
