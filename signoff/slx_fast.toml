@@ -1,5 +1,5 @@
 include = ["signoff/slx_fast.limits.toml", "signoff/slx.limits.toml", "signoff/slx_common.toml"]
-design = "design.json"
+design = "fast/design.json"
 
 # The grade's layout is its own flow variant. -D variant=base reads the
 # released base under the grade's constraints.
@@ -11,8 +11,10 @@ synth = "build/synth/slx_top.v"
 def = "build/flow/results/asap7/slx/$variant/6_final.def"
 gds = "build/flow/results/asap7/slx/$variant/6_final.gds"
 
-# The workload's run gives the activity for power and IR drop, with clk_core
-# at the grade's period. The bench takes the first period_ns it is given.
+# The grade's design description is design.json with clk_core at the
+# grade's period, so every bench run of this configuration, the workload's
+# throughput included, is judged at that period. The workload's run gives
+# the activity for power and IR drop.
 [power]
 workload = "test=workload +period_ns=0.915"
 
