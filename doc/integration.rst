@@ -16,8 +16,8 @@ samples tape out on, and the production-stepping ECO is a script on the
 routed base that signs off against tighter hold and slew rules (see `Base and
 ECO databases`_). The speed grade (fast) is a layout of its own from the
 base's netlist, on the same outline, macros, pins and supply straps, for the
-product bin that runs clk_core faster. It signs off at 915 ps (1.09 GHz)
-under the production rules (see `Speed grade`_). Revision B, which
+product bin that runs clk_core faster. It runs clk_core at 917 ps
+(1.09 GHz) under the production rules (see `Speed grade`_). Revision B, which
 production parts ship, is a functional ECO on the production database, and
 revision C a metal-only change on revision B's spares (see `Revision B`_ and
 `Revision C`_). Unless a figure is marked
@@ -482,7 +482,7 @@ own period:
 ==============================  ======================  ======================  ======================
 item                            base                    production ECO          speed grade
 ==============================  ======================  ======================  ======================
-clk_core                        1.0 GHz (1,000 ps)      1.0 GHz (1,000 ps)      1.09 GHz (915 ps)
+clk_core                        1.0 GHz (1,000 ps)      1.0 GHz (1,000 ps)      1.09 GHz (917 ps)
 clk_disp, shift                 400 MHz, 10 ns          the same                the same
 hold uncertainty                5 ps                    10 ps                   10 ps
 data-net transition limit       160 ps                  120 ps                  120 ps
@@ -495,8 +495,9 @@ GDS
 
 The top level must take the grade's Liberty and SDC with its database,
 because the arcs and the clock arrivals differ from the base's. The figures
-to balance the top's tree to, and the grade's own results, at SS unless
-stated:
+to balance the top's tree to, and the grade's own results, are at SS unless
+stated. All but the workload's come from the grade's layout at 915 ps, and
+the next layout, at 917 ps, will replace them:
 
 ======================================  =====================  ========
 figure                                  speed grade            run
@@ -510,22 +511,42 @@ clk_core insertion at every sink        268.1 to 290.2 ps,     run 8
 setup, func                             +24.7 ps               run 8
 hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 8
 setup, shift                            +354.6 ps              run 8
-workload, core cycles a slice           8,191 (limit 8,192)    run 7
+workload, core cycles a slice, 917 ps   8,184.0 to 8,184.3     rating 1
+                                        (limit 8,192)
 power on the workload                   177.7 mW               run 8
 static IR drop                          1.03%                  run 8
 static IR drop, macros at 1.1 GHz       1.10%                  run 7
 SLVT share                              6.7% (limit 35%)       run 8
 ======================================  =====================  ========
 
-The grade was asked for at 1.1 GHz (909 ps). At that period every timing
-check passes, but the workload takes 8,225 core cycles a slice, over the
-8,192 of the specification. The mapper makes pixels faster than the 400 MHz
-output port takes them, so it waits on the port for a fixed time, and the
-next slice is tracked only when it ends. In core cycles that wait grows with
-the clock, and 915 ps is the shortest period at which a slice still takes
-8,192 cycles or fewer (runs/fast-2.rst). A deeper output FIFO would come
-close to 1.1 GHz, at the cost of an RTL change in all three databases and
-about a point of starting utilization.
+The grade's period is set by the workload, not by timing. The mapper makes
+pixels faster than the 400 MHz output port takes them, so it waits on the
+port for a fixed time, and the next slice is tracked only when it ends. In
+core cycles that wait grows with the clock. The grade was asked for at
+1.1 GHz (909 ps). Its layout at that period passed every timing check (run
+record Fast 1), but the workload takes 8,231.6 core cycles a slice there,
+over the 8,192 of the specification. A deeper output FIFO would come close
+to 1.1 GHz, at the cost of an RTL change in every database and about a
+point of starting utilization.
+
+The grade is rated at the shortest period in whole picoseconds at which the
+workload meets 8,192 cycles at every clk_disp phase even with clk_disp 0.1%
+slow, which leaves the compositor's clock room for its oscillator. The
+testbench sets clk_disp in whole picoseconds, so 0.1% slow is tried as
+2,503 ps. Core cycles a slice at the worst phase (run record Grade rating 1):
+
+=========  ====================  ====================
+clk_core   clk_disp 2,500 ps     clk_disp 2,503 ps
+=========  ====================  ====================
+916 ps     8,190.6               8,195.7 (over)
+917 ps     8,184.3               8,190.1
+=========  ====================  ====================
+
+At 917 ps the workload meets 8,192 with clk_disp down to 399.36 MHz
+(2,504 ps, 8,192.0 at the worst phase), and takes 8,195.2 cycles at
+399.20 MHz (2,505 ps). The top level must therefore keep clk_disp at
+399.36 MHz or faster, 0.16% below 400 MHz, with any spread-spectrum
+modulation included, for the grade to hold the specification's throughput.
 
 Revision B
 ----------
@@ -551,7 +572,7 @@ item                            base                    production ECO          
 product                         engineering samples     production stepping,    production stepping,    production stepping,
                                                         revision A              revision A, fast bin    revision B
 function                        revision A              revision A              revision A              revision B (edge mode)
-clk_core                        1.0 GHz                 1.0 GHz                 1.09 GHz (915 ps)       1.0 GHz
+clk_core                        1.0 GHz                 1.0 GHz                 1.09 GHz (917 ps)       1.0 GHz
 hold uncertainty                5 ps                    10 ps                   10 ps                   10 ps
 data-net transition limit       160 ps                  120 ps                  120 ps                  120 ps
 LEF, pin order, straps          doc/pin_order.rst       the same                the same                the same
@@ -670,6 +691,9 @@ views 5    264bca1      ``make views`` and ``make check-views`` on all five
                         databases, revision C's abstract equal to revision B's
 run 8      f2d9d8f      sign-off run 8: every check on the speed grade with its
                         rebuilt tree, SIGNOFF PASS (runs/signoff-8.rst)
+rating 1   77dba28      the workload on the RTL with clk_core at 909 to 918 ps and
+                        clk_disp at 2,500 to 2,505 ps, each at every clk_disp phase
+                        in steps of 1 to 10 ps (runs/grade-rating-1.rst)
 run 7      4ecc778      sign-off run 7: every check on the speed grade at 915 ps,
                         SIGNOFF PASS, with the project checks, the equivalence
                         checker and the pin order check on its layout

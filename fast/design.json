@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.915, "target_ns": 0.915},
+    {"port": "clk_core", "period_ns": 0.917, "target_ns": 0.917},
     {"port": "clk_disp", "period_ns": 2.5, "target_ns": 2.5}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

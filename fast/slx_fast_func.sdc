@@ -1,8 +1,8 @@
 # slx_top in functional mode for the speed grade (ps, fF)
 
-# 915 ps (1.09 GHz) is the shortest period at which the output port still
-# takes a slice in 8,192 core cycles.
-set slx_core_period 915
+# 917 ps (1.09 GHz) is set by the workload's throughput, not by timing
+# (integration notes, Speed grade).
+set slx_core_period 917
 
 # The path counts from the project's root, where sign-off and the flow run,
 # because the flow reads a copy of this file from its results folder.

@@ -107,6 +107,8 @@ those of sign-off run 6's base, of the ECO on it and of the speed grade,
 with models of both modes, in `views-2`_, and those of release 2's three
 databases with the reset arcs taken from the block's own paths in `views-3`_.
 None of them changes a layout, so none has a row.
+`grade-rating-1`_ measured the workload on the RTL at the grade's candidate
+periods and rated the grade at 917 ps. It ran no layout and has no row.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -136,6 +138,7 @@ None of them changes a layout, so none has a row.
 .. _release-4: release-4.rst
 .. _spares-1: spares-1.rst
 .. _revc-1: revc-1.rst
+.. _grade-rating-1: grade-rating-1.rst
 
 .. image:: place.png
 

@@ -96,3 +96,8 @@ four-state run, the clock check with a worst tree pin of 59.7 ps, insertion
 equivalence checker and the pin order check. The tree of this layout is
 skewed more than fast 1's (41.0 against 17.4 ps), still under the 80 ps
 limit, and was not looked into further.
+
+The testbench of that time ran a 915 ps clock at 916 ps and a 909 ps clock
+at 910 ps, so the figures above are those of 916 and 910 ps. Run record
+Grade rating 1 measures the workload at the periods themselves and rates the
+grade at 917 ps.

@@ -47,7 +47,7 @@ commit `15d3075` (with the first grade, runs/release-2.rst).
 |---|---|---|---|
 | base | `make final` | engineering samples, revision A, clk_core at 1.0 GHz | `build/views/base/` |
 | production ECO | `make eco` | production stepping, revision A, clk_core at 1.0 GHz | `build/views/eco/` |
-| speed grade | `make fast` | production stepping, revision A, clk_core at up to 1.09 GHz (915 ps) | `build/views/fast/` |
+| speed grade | `make fast` | production stepping, revision A, clk_core at up to 1.09 GHz (917 ps) | `build/views/fast/` |
 | revision B | `make revb` | production stepping, revision B (edge mode), with 26 spare cell groups, clk_core at 1.0 GHz | `build/views/revb/` |
 | revision C | `make revc` | production stepping, revision C (carried record flags), metal-only on revision B: M1 to M5 and V1 to V4 change, clk_core at 1.0 GHz | `build/views/revc/` |
 
@@ -61,7 +61,9 @@ patches in eco/revb/ that `make revb-sources` applies to copies in
 build/revb/, which revision B's design description (eco/revb/design.json)
 names. Revision C's patches in eco/revc/ apply after revision B's to copies
 in build/revc/ (eco/revc/design.json). rtl/ and the locked tb/ stay as
-released.
+released. The speed grade's design description (fast/design.json) is a copy
+of design.json with clk_core at the grade's period, so that its bench runs
+at that period.
 
 ## Targets
 
@@ -71,7 +73,9 @@ checkout of `ffb4382`), the speed grade's from sign-off run 8 (commit
 run 10 (commit `8c6b15e`, runs/spares-1.rst) and revision C's from sign-off
 run 11 (commit `d0f45fc`, runs/revc-1.rst). The release runs of release
 1.3 (runs/release-4.rst, commits `6648683` and `61fc4c2`) repeated every
-figure of all five within the record's 2%. The
+figure of all five within the record's 2%. The grade is rated at 917 ps.
+Its throughput comes from the bench on the RTL at that period (run record
+Grade rating 1), and its other figures from its layout at 915 ps. The
 ECO, the grade and revisions B and C are timed with the production rules: 10
 ps of hold uncertainty and a 120 ps data-net limit. Timing, power and IR drop
 rest on the SRAM macros' typical-only views and the specification's macro
@@ -79,11 +83,11 @@ power, so they are estimates.
 
 | target | specification | base | production ECO | speed grade | revision B | revision C |
 |---|---|---|---|---|---| --- |
-| clk_core | 1.0 ns; 0.909 ns asked for the grade | 1.0 ns | 1.0 ns | 0.915 ns (1.09 GHz); 1.1 GHz missed on throughput, listed in signoff/pending | 1.0 ns | 1.0 ns |
+| clk_core | 1.0 ns; 0.909 ns asked for the grade | 1.0 ns | 1.0 ns | 0.917 ns (1.09 GHz), laid out so far at 0.915 ns; 1.1 GHz missed on throughput, listed in signoff/pending | 1.0 ns | 1.0 ns |
 | clk_core setup, func | 30 ps uncertainty, 5% OCV, SS | +31.0 ps (TT +173.4, FF +228.1) | +31.0 ps (TT +173.4, FF +228.2) | +24.7 ps (TT +130.3, FF +177.8) | +19.1 ps (TT +174.6, FF +229.2) | +18.3 ps (TT +161.3, FF +221.6) |
 | hold, func and shift | 5 ps uncertainty; 10 ps for the ECO, the grade and revision B; FF and SS | +9.7 ps at FF, +22.9 ps at SS | +7.0 ps at FF, +22.0 ps at SS | +5.3 ps at FF, +19.4 ps at SS | +6.7 ps at FF, +21.2 ps at SS | +6.7 ps at FF, +21.1 ps at SS |
 | shift mode | 10 ns | setup +279.3 ps at SS | setup +279.3 ps at SS | setup +354.6 ps at SS | setup +275.1 ps at SS | setup +232.7 ps at SS |
-| throughput | at most 8,192 core cycles a slice | 7,723 cycles | 7,723 cycles | 8,191 cycles at 915 ps; 8,225 at 909 ps | 7,723 cycles | 7,723 cycles |
+| throughput | at most 8,192 core cycles a slice | 7,723 cycles | 7,723 cycles | 8,184.0 to 8,184.3 cycles at 917 ps over every clk_disp phase; 8,231.6 at 909 ps | 7,723 cycles | 7,723 cycles |
 | clock insertion | at most 350 ps | 253.1 ps mean clk_core arrival at SS; 246 to 268 ps at all 13,652 sinks, the 20 SRAM clock pins included (project check) | the base's tree, frozen: the same figures | 274.6 ps mean at SS; 268.1 to 290.2 ps at all sinks, SRAM clock pins latest 284.6 ps (project check) | 253.3 ps mean at SS; 246.3 to 268.1 ps at all 13,687 sinks, the 28 spare flops included (project check) | revision B's tree, frozen: the same figures |
 | clock skew | at most 80 ps | 22.9 ps; 22.1 ps between all clk_core sinks at SS (project check) | the same | 21.6 ps; 22.1 ps at SS (project check) | 22.3 ps; 21.8 ps at SS (project check) | the same |
 | clock-net transition | 80 ps | 42.7 ps at registers (TT); 60.6 ps worst tree pin at SS (project check) | the same | 42.9 ps (TT) | 42.7 ps (TT); 60.6 ps worst tree pin at SS (project check) | the same |
@@ -93,7 +97,7 @@ power, so they are estimates.
 | SLVT share | at most 35% of cells | 4.8% (project check) | 4.7% (project check) | 6.7% (project check) | 4.7% (project check) | 4.7% (the same cells) |
 | outline, utilization | 1.6:1, 52% at start; die at most 45,000 um2 | 268.3 x 167.7 um (44,981 um2), 51.8% at the floorplan, 53.9% after routing | the same outline | the same outline, 52.0% at the floorplan | the same outline, 54.0% after the ECO | the same cells in the same places |
 | pins and straps | the same for every database | doc/pin_order.rst | the same (pin order check) | the same (pin order check) | the same (pin order check) | revision B's LEF, byte for byte (views check) |
-| static IR drop | 3% per rail | 1.00% (6.3 mV) | 1.00% (6.3 mV) | 1.03% (6.5 mV); 1.10% (6.9 mV) with the macros' power at 1.1 GHz (`make fast-ir-macros`, run 7) | 1.00% (6.3 mV) | 1.00% (6.3 mV) |
+| static IR drop | 3% per rail | 1.00% (6.3 mV) | 1.00% (6.3 mV) | 1.03% (6.5 mV) at 915 ps; 1.10% (6.9 mV) with the macros' power at 1.1 GHz (`make fast-ir-macros`, run 7) | 1.00% (6.3 mV) | 1.00% (6.3 mV) |
 | DRC, LVS | clean | 0 markers beyond the stock rules, LVS clean | the same | the same | the same | the same |
 | equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass | equiv against revision C's resynthesized RTL and rtl against its Verilog pass; the equivalence checker passes on a copy with the four carried-flag spares named as their registers |
 | coverage | 90% of lines and branches | 97.8% and 97.5% | the same bench | the same bench | 98.5% and 98.3% (revision B's bench, twelve runs) | 98.6% and 98.4% (revision C's bench, twelve runs) |
@@ -108,8 +112,7 @@ at 64 lanes gave the planned 60,600. The grade's repair for the faster clock,
 the 10 ps of hold uncertainty and a data slew aim of 90 ps adds about 20,000
 buffers to the same netlist (runs/fast-1.rst). That aim came from the base's
 slew margins, which are percentages of the limit. The grade's flow now sets
-its own margins, so that it aims at the base's 120 and 112 ps, and its next
-layout will replace the grade's figures above.
+its own margins, so that it aims at the base's 120 and 112 ps.
 
 ## What is closed and what is open
 
@@ -141,12 +144,15 @@ and mutants.
 
 Open:
 
+- The speed grade's layout and sign-off at 917 ps, with its own slew
+  margins. Those so far were made at 915 ps with the base's margins.
 - 1.1 GHz for the speed grade. Timing closes at 909 ps, but the workload
-  takes 8,225 core cycles a slice there, over 8,192, because the mapper waits
-  on the 400 MHz output port. The grade signs off at 915 ps instead. Doubling
-  the output FIFO would bring the workload to about 8,181 cycles at 909 ps,
+  takes more than 8,192 core cycles a slice there, because the mapper waits
+  on the 400 MHz output port. The grade is rated at 917 ps instead. Doubling
+  the output FIFO would bring the workload to about 8,188 cycles at 909 ps,
   but it is an RTL change to every database and takes the starting
-  utilization to about 53% (runs/fast-2.rst). The miss stands in
+  utilization to about 53% (run records Fast 2 and Grade rating 1). The
+  miss stands in
   signoff/pending.
 - `make signoff` as one target at the release commit. At `6648683` it
   passed on every database but revision C, whose release run failed on the
