@@ -11,11 +11,14 @@ slices that a display reset may lose allowed for. A pose record is compared
 field by field when it is taken. It is found by its slice count, and the
 records ahead of it that never appeared count as dropped.
 
-Revision A's model and bench are in tb/. Revision B's patch (eco/revb/tb.patch)
-and then revision C's (eco/revc/tb.patch) are applied to copies in the build
-folder. The sign-off command allows twelve runs at most, so revision C adds its
-tests as phases of two existing runs and keeps revision B's twelve. A run is
-chosen with ``+test=NAME``.
+Revision A's model and bench are in tb/, which is locked. The own imbalance
+of each template and the still-scene run come as a patch (verif/tb.patch) that
+is applied to a copy in the build folder. Revision B's patch
+(eco/revb/tb.patch) goes on a copy of that, and revision C's
+(eco/revc/tb.patch) on a copy of revision B's. The sign-off command allows
+twelve runs at most. Revision C adds its tests as phases of two existing runs,
+and reset_disp goes on with the phases of reset_both, so every revision has
+room for still_scene. A run is chosen with ``+test=NAME``.
 
 Runs
 ----
@@ -49,9 +52,15 @@ Runs
        slice and over the cycles of an output transfer. In revision C it goes
        on with carried flags against a core reset.
    * - reset_disp
-     - Display resets in mid-handshake, over an output transfer, and long.
+     - Display resets in mid-handshake, over an output transfer, and long,
+       followed by the phases of reset_both.
    * - reset_both
-     - Both resets at the minimum length, in every order.
+     - Both resets at the minimum length, in every order. It can still be
+       chosen alone, but the run list leaves it out because reset_disp runs
+       its phases.
+   * - still_scene
+     - Still scenes, described below: a square ramp on plane 0 and a noisy
+       texture on plane 1, whose records must keep the zero pose.
    * - edge_points
      - Edge mode (revisions B and C) at fixed poses, with grids past every
        edge and corner.
@@ -60,6 +69,43 @@ Runs
    * - edge_mode
      - Edge mode changed between slices of both planes and by packets while a
        slice is in flight, and cleared by a core reset.
+
+Still scenes
+------------
+
+A template whose tissue changes slope across it has an own imbalance
+(``ex``, ``ey``), and a tracker that fails to take it out reports the same
+fraction on every copy of a still slice, which ``M`` then adds up. The run
+first sends a packet of two beats that sets the gain of plane 0 to 256 and the
+grid to 8 x 1, and then the same slice 64 times on plane 0, every row holding
+``round(255 (x / 127)^2)``. Every record must carry the zero pose and no flag
+but the first flag of record 1. The model's imbalance of template 0 must be
+-16 in x and 0 in y, as in the specification's example.
+
+Next the gain of plane 1 is set to 256, and a texture is sent 240 times on
+plane 1. The texture holds random values from 30 to 225 on a grid whose pitch
+(6 to 12 samples) and values are drawn from the seed, with Catmull-Rom
+interpolation to 128 x 128. Every slice adds fresh noise of -2 to +2 levels,
+clipped to 0 to 255. Over the 240 records ``|Ptx|`` and ``|Pty|`` must stay
+within 256 (one sample) and ``|Ptheta|`` within 655 (0.01 rad). The input is
+valid throughout and both sinks are always ready.
+
+With the default seed (pitch 9) the records peak as below. The first row is
+the tracker without the imbalance, the second a fraction of the imbalance
+subtracted after the division, which the noise defeats because it raises
+``C``.
+
+==============================================  ============  ==========  ==========  ==================
+tracker                                         ``|Ptheta|``  ``|Ptx|``   ``|Pty|``   ramp, record 64
+==============================================  ============  ==========  ==========  ==================
+no own imbalance                                4,395         131         212         Ptx = -252
+own fraction subtracted after the division      4,299         153         217         Ptx = 0
+imbalance taken out before the division         196           60          123         Ptx = 0
+==============================================  ============  ==========  ==========  ==================
+
+The first and last rows are the RTL before and after the change. The middle
+row is the model alone, with the fraction of the imbalance formed like the
+refinement with ``C = 0``.
 
 Carried flags (revision C)
 --------------------------
