@@ -30,7 +30,7 @@ ci:
 	$(call ci_step,ci-floorplan)
 	@cat $(CI_DIR)/times.txt
 
-ci-bench:
+ci-bench: bench-sources
 	mkdir -p $(CI_DIR)
 	signoff run signoff/slx.toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/bench
 
@@ -91,7 +91,7 @@ signoff-database = \
     $(SIGNOFF_MAKE) $(4) || status=1; \
     $(SIGNOFF_MAKE) check-pin-order PIN_ORDER_DEF=$(5) DOCS_RUN=$(BUILD)/docs/$(6) || status=1
 
-signoff: floorplan final eco revb revc fast views
+signoff: bench-sources floorplan final eco revb revc fast views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
 	    $(call signoff-database,signoff/slx.toml,$(SIGNOFF_DIR),checks NETLIST=$(FINAL_NETLIST),eqcheck NETLIST=$(FINAL_NETLIST),$(FINAL_DEF),base); \
