@@ -21,6 +21,23 @@ VIEWS_SDC_SOURCES ?= constraints/slx_func.sdc constraints/slx_shift.sdc
 # Margin of every model arc against the block, towards the pessimistic side
 VIEWS_MARGIN_PS ?= 5
 
+# Bench copies
+# The locked bench and model with the own fraction's patch. The design
+# description names these copies, so the folder is fixed rather than under
+# BUILD. Revisions B and C patch copies of them in turn.
+BENCH_SOURCES = build/bench
+BENCH_TB = $(BENCH_SOURCES)/tb/slx_model.sv $(BENCH_SOURCES)/tb/slx_tb.sv
+
+.PHONY: bench-sources
+
+bench-sources: $(BENCH_TB)
+
+$(BENCH_TB) &: tb/slx_model.sv tb/slx_tb.sv verif/tb.patch
+	rm -rf $(BENCH_SOURCES)/tb
+	mkdir -p $(BENCH_SOURCES)
+	cp -r tb $(BENCH_SOURCES)/tb
+	patch --quiet --no-backup-if-mismatch -d $(BENCH_SOURCES)/tb -p1 < verif/tb.patch
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/views.mk
@@ -33,7 +50,7 @@ include eco/revb/revb.mk
 include eco/revc/revc.mk
 include scripts/mutants.mk
 
-bench:
+bench: bench-sources
 	signoff run signoff/slx.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 clean:

@@ -30,16 +30,16 @@
   "more_resets": [{"port": "rst_disp_n", "active": "low", "sync": false}],
   "bench": {
     "top": "slx_tb",
-    "files": ["tb/slx_model.sv", "tb/slx_tb.sv"],
+    "files": ["build/bench/tb/slx_model.sv", "build/bench/tb/slx_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=identity", "+test=backpressure", "+test=config", "+test=match",
-                 "+test=malformed", "+test=reset_core", "+test=reset_disp", "+test=reset_both"]
+                 "+test=malformed", "+test=reset_core", "+test=reset_disp", "+test=still_scene"]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/slx_model.sv",
+  "model": "build/bench/tb/slx_model.sv",
   "macros": ["fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/slx_func.sdc"]},

@@ -65,7 +65,7 @@
       "+test=malformed",
       "+test=reset_core",
       "+test=reset_disp",
-      "+test=reset_both",
+      "+test=still_scene",
       "+test=edge_points",
       "+test=edge_pose",
       "+test=edge_mode"

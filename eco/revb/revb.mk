@@ -19,10 +19,10 @@ $(REVB_RTL) &: $(RTL_FILES_A) eco/revb/rtl.patch
 	cp -r rtl $(REVB_SOURCES)/rtl
 	patch --quiet --no-backup-if-mismatch -d $(REVB_SOURCES)/rtl -p1 < eco/revb/rtl.patch
 
-$(REVB_TB) &: tb/slx_model.sv tb/slx_tb.sv eco/revb/tb.patch
+$(REVB_TB) &: $(BENCH_TB) eco/revb/tb.patch
 	rm -rf $(REVB_SOURCES)/tb
 	mkdir -p $(REVB_SOURCES)
-	cp -r tb $(REVB_SOURCES)/tb
+	cp -r $(BENCH_SOURCES)/tb $(REVB_SOURCES)/tb
 	patch --quiet --no-backup-if-mismatch -d $(REVB_SOURCES)/tb -p1 < eco/revb/tb.patch
 
 # Synthesis of revision B, with the same script and constraints as revision A

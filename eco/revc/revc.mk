@@ -18,10 +18,10 @@ $(REVC_RTL) &: $(RTL_FILES_A) eco/revb/rtl.patch eco/revc/rtl.patch
 	patch --quiet --no-backup-if-mismatch -d $(REVC_SOURCES)/rtl -p1 < eco/revb/rtl.patch
 	patch --quiet --no-backup-if-mismatch -d $(REVC_SOURCES)/rtl -p1 < eco/revc/rtl.patch
 
-$(REVC_TB) &: tb/slx_model.sv tb/slx_tb.sv eco/revb/tb.patch eco/revc/tb.patch
+$(REVC_TB) &: $(BENCH_TB) eco/revb/tb.patch eco/revc/tb.patch
 	rm -rf $(REVC_SOURCES)/tb
 	mkdir -p $(REVC_SOURCES)
-	cp -r tb $(REVC_SOURCES)/tb
+	cp -r $(BENCH_SOURCES)/tb $(REVC_SOURCES)/tb
 	patch --quiet --no-backup-if-mismatch -d $(REVC_SOURCES)/tb -p1 < eco/revb/tb.patch
 	patch --quiet --no-backup-if-mismatch -d $(REVC_SOURCES)/tb -p1 < eco/revc/tb.patch
 
