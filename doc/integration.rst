@@ -16,8 +16,8 @@ samples tape out on, and the production-stepping ECO is a script on the
 routed base that signs off against tighter hold and slew rules (see `Base and
 ECO databases`_). The speed grade (fast) is a layout of its own from the
 base's netlist, on the same outline, macros, pins and supply straps, for the
-product bin that runs clk_core faster. It runs clk_core at 917 ps
-(1.09 GHz) under the production rules (see `Speed grade`_). Revision B, which
+product bin that runs clk_core faster. It runs clk_core at 924 ps
+(1.08 GHz) under the production rules (see `Speed grade`_). Revision B, which
 production parts ship, is a functional ECO on the production database, and
 revision C a metal-only change on revision B's spares (see `Revision B`_ and
 `Revision C`_). Unless a figure is marked
@@ -486,7 +486,7 @@ own period:
 ==============================  ======================  ======================  ======================
 item                            base                    production ECO          speed grade
 ==============================  ======================  ======================  ======================
-clk_core                        1.0 GHz (1,000 ps)      1.0 GHz (1,000 ps)      1.09 GHz (917 ps)
+clk_core                        1.0 GHz (1,000 ps)      1.0 GHz (1,000 ps)      1.08 GHz (924 ps)
 clk_disp, shift                 400 MHz, 10 ns          the same                the same
 hold uncertainty                5 ps                    10 ps                   10 ps
 data-net transition limit       160 ps                  120 ps                  120 ps
@@ -501,7 +501,7 @@ The top level must take the grade's Liberty and SDC with its database,
 because the arcs and the clock arrivals differ from the base's. The figures
 to balance the top's tree to, and the grade's own results, are at SS unless
 stated. All but the workload's come from the grade's layout at 915 ps, and
-the next layout, at 917 ps, will replace them:
+the next layout, at 924 ps, will replace them:
 
 ======================================  =====================  ========
 figure                                  speed grade            run
@@ -515,7 +515,7 @@ clk_core insertion at every sink        268.1 to 290.2 ps,     run 8
 setup, func                             +24.7 ps               run 8
 hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 8
 setup, shift                            +354.6 ps              run 8
-workload, core cycles a slice, 917 ps   8,184.0 to 8,184.3     rating 1
+workload, core cycles a slice, 924 ps   8,179.7 to 8,180.4     rating 1
                                         (limit 8,192)
 power on the workload                   177.7 mW               run 8
 static IR drop                          1.03%                  run 8
@@ -528,7 +528,7 @@ pixels faster than the 400 MHz output port takes them, so it waits on the
 port for a fixed time, and the next slice is tracked only when it ends. In
 core cycles that wait grows with the clock. The grade was asked for at
 1.1 GHz (909 ps). Its layout at that period passed every timing check (run
-record Fast 1), but the workload takes 8,231.6 core cycles a slice there,
+record Fast 1), but the workload takes 8,270.9 core cycles a slice there,
 over the 8,192 of the specification. A deeper output FIFO would come close
 to 1.1 GHz, at the cost of an RTL change in every database and about a
 point of starting utilization.
@@ -542,14 +542,14 @@ testbench sets clk_disp in whole picoseconds, so 0.1% slow is tried as
 =========  ====================  ====================
 clk_core   clk_disp 2,500 ps     clk_disp 2,503 ps
 =========  ====================  ====================
-916 ps     8,190.6               8,195.7 (over)
-917 ps     8,184.3               8,190.1
+923 ps     8,187.5               8,192.4 (over)
+924 ps     8,180.4               8,186.3
 =========  ====================  ====================
 
-At 917 ps the workload meets 8,192 with clk_disp down to 399.36 MHz
-(2,504 ps, 8,192.0 at the worst phase), and takes 8,195.2 cycles at
-399.20 MHz (2,505 ps). The top level must therefore keep clk_disp at
-399.36 MHz or faster, 0.16% below 400 MHz, with any spread-spectrum
+At 924 ps the workload meets 8,192 with clk_disp down to 399.20 MHz
+(2,505 ps, 8,191.1 at the worst phase), and takes 8,193.4 cycles at
+399.04 MHz (2,506 ps). The top level must therefore keep clk_disp at
+399.20 MHz or faster, 0.2% below 400 MHz, with any spread-spectrum
 modulation included, for the grade to hold the specification's throughput.
 
 Revision B
@@ -576,7 +576,7 @@ item                            base                    production ECO          
 product                         engineering samples     production stepping,    production stepping,    production stepping,
                                                         revision A              revision A, fast bin    revision B
 function                        revision A              revision A              revision A              revision B (edge mode)
-clk_core                        1.0 GHz                 1.0 GHz                 1.09 GHz (917 ps)       1.0 GHz
+clk_core                        1.0 GHz                 1.0 GHz                 1.08 GHz (924 ps)       1.0 GHz
 hold uncertainty                5 ps                    10 ps                   10 ps                   10 ps
 data-net transition limit       160 ps                  120 ps                  120 ps                  120 ps
 LEF, pin order, straps          doc/pin_order.rst       the same                the same                the same

@@ -108,7 +108,8 @@ with models of both modes, in `views-2`_, and those of release 2's three
 databases with the reset arcs taken from the block's own paths in `views-3`_.
 None of them changes a layout, so none has a row.
 `grade-rating-1`_ measured the workload on the RTL at the grade's candidate
-periods and rated the grade at 917 ps. It ran no layout and has no row.
+periods and rated the grade at 917 ps, and at 924 ps on the RTL with the own
+imbalance. It ran no layout and has no row.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst

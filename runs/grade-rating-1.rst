@@ -74,9 +74,38 @@ Fast 2's estimate of 2.75 cycles saved for each extra word of the
 output FIFO at 909 ps puts a 32-word FIFO at about 8,188 cycles there,
 instead of the 8,181 that it took from 8,225.
 
+The own imbalance then came into the tracker (d2b3427), and the last re-cut
+now follows the mapper, which adds about 40 cycles to every slice. We ran the
+same sweep on that RTL, with the bench copy of verif/tb.patch and the
+phase offset stepped by 125 ps over one clk_disp period (250 ps where marked,
+and six offsets with the mean to whole cycles at 920 and 915 ps):
+
+=========  ==========  ====================  ======================
+clk_core   clk_disp    slice_cycles          8,192
+=========  ==========  ====================  ======================
+1,000 ps   2,500 ps    7,762.5               met
+925 ps     2,500 ps    8,173.0 to 8,174.0    met
+925 ps     2,503 ps    8,180.0 to 8,180.7    met
+924 ps     2,500 ps    8,179.7 to 8,180.4    met
+924 ps     2,503 ps    8,186.2 to 8,186.3    met
+924 ps     2,505 ps    8,190.1 to 8,191.1    met (250 ps)
+924 ps     2,506 ps    8,193.3 to 8,193.4    over (250 ps)
+923 ps     2,500 ps    8,185.8 to 8,187.5    met
+923 ps     2,503 ps    8,192.3 to 8,192.4    over
+920 ps     2,500 ps    8,204 (six offsets)   over
+915 ps     2,500 ps    8,235 (six offsets)   over
+909 ps     2,500 ps    8,270.3 to 8,270.9    over (four offsets)
+=========  ==========  ====================  ======================
+
+By the same rule the grade is rated at 924 ps (1.08 GHz). It meets 8,192
+with clk_disp down to 399.20 MHz (2,505 ps) and is over at 399.04 MHz
+(2,506 ps). The grade's constraints, limits, workload and fast/design.json
+give 924 ps.
+
 Only clk_disp's start was moved. The stimulus and the resets follow
 clk_core, so that offset covers every phase between the two clocks. clk_disp
 periods between whole picoseconds were not tried. Not run: synthesis, the
 layout and sign-off at 917 ps, so the grade's slack, power and IR drop are
 still those of its layout at 915 ps, and the workload on a netlist at 917 ps,
-which sign-off's power check will run.
+which sign-off's power check will run. The grade's layout and sign-off at
+924 ps follow in their own run record.
