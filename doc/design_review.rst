@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second reading of the plan added cases S1 to S5, and
-the reading of revision B added R14 to R17, and that of revision C R18 to
-R22. Every finding below held for the
+the reading of revision B added R14 to R17, that of revision C R18 to R22,
+and that of the own imbalance R23 to R28. Every finding below held for the
 plan as it then stood, and the specification now carries its fix. The last
 column names the bench run (``+test=NAME``) or sign-off check that covers it.
 
@@ -253,3 +253,61 @@ column names the bench run (``+test=NAME``) or sign-off check that covers it.
      - Revision C's cases are further phases of the back-pressure and
        core-reset runs, and every earlier check of those runs stands.
      - sign-off bench on revision C (twelve runs)
+   * - R23
+     - A slice identical to the one its templates were cut from reports
+       motion. Rows of ``round(255 (x / 127)^2)`` give template 0 at x = 20
+       ``C = 0``, ``L = 208`` and ``R = 224``, so ``fx = -1``, and because the
+       template is cut again at the integer minimum the next slice gives the
+       same fraction. ``Ptx`` falls by 4 on every record.
+     - high
+     - Every cut keeps the template's own imbalance ``L - R`` and ``U - D``
+       against its own slice, and the next slice's fraction takes it out.
+     - own_fraction (64 copies of the ramp, every record at the zero pose)
+   * - R24
+     - A rounded own fraction subtracted after the division keeps a still
+       scene still only while every slice is bit-identical. With +-2 levels
+       of noise ``C`` rises to about 410, ``den`` shrinks and the same
+       imbalance reads larger, and a still texture drifts by up to 7.4
+       samples and 0.08 rad over 240 slices (27 of 28 textures).
+     - high
+     - The imbalance is taken out of ``L - R`` before the division, and the
+       fraction is limited to 8. All 28 textures then stay within 0.57
+       sample and 0.0055 rad.
+     - own_fraction (240 noisy copies of a texture, within one sample and
+       0.01 rad)
+   * - R25
+     - With +-2 levels of noise a flat or one-dimensional region leaves the
+       centre of its search on almost every slice, because ties are broken
+       only when SADs are equal, and the pose reaches its clamps.
+     - high
+     - None in this change. It lies in the matching, which the change leaves
+       as it is, and a confidence gate would take templates out of the rigid
+       fit, which then needs a weight per template. It stays open.
+     - not covered
+   * - R26
+     - A slow drift of 0.2 sample a slice is followed along its axis, but the
+       other axis gathers up to 4.5 samples over 100 slices and the rotation
+       up to 0.14 rad, because every slice's error of the fit is added to
+       ``M``. The slope example reads 3/16 against a true 3.2/16.
+     - high
+     - None in this change, which neither causes nor cures it. Holding each
+       template until it has moved three samples improves it but still
+       misses on rotation, and it would widen ``D_k``. It stays open.
+     - not covered
+   * - R27
+     - Rows ``y - 1`` and ``y + 16`` have no room in the cut buffer, and no
+       order of reads and writes is given that avoids storing them.
+     - low
+     - Each edge row's word is read just ahead of the template word that it
+       meets, and only that one word is held.
+     - own_fraction, the bench's model comparison on every run
+   * - R28
+     - With the template 7 re-cut inside the pose loop, the cut buffer must
+       hold all 32 words of a template. With the own imbalance added to it,
+       synthesis gives 21,964 um2 and the floorplan 53.3%, outside the
+       starting utilization's 52% +-1 in the fixed outline.
+     - medium
+     - Template 7 is cut after the mapper's map_done, the cut buffer holds
+       two entries of four words, and the slice takes about 40 cycles more.
+       The floorplan is at 51.5%.
+     - floorplan check, workload (slice_cycles), the pose loop assertion
