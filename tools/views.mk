@@ -4,7 +4,7 @@ VIEWS_VARIANTS ?= base eco fast revb revc
 VIEWS_CORNERS ?= ss tt ff
 VIEWS_MODES ?= func shift
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_FLOW ?= $(BUILD)/flow/results/asap7/slx
+VIEWS_FLOW ?= $(abspath $(BUILD))/flow/results/asap7/slx
 
 VIEWS_RUN = FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -no_splash -exit -threads 4
 
