@@ -109,7 +109,9 @@ databases with the reset arcs taken from the block's own paths in `views-3`_.
 None of them changes a layout, so none has a row.
 `grade-rating-1`_ measured the workload on the RTL at the grade's candidate
 periods and rated the grade at 917 ps, and at 924 ps on the RTL with the own
-imbalance. It ran no layout and has no row.
+imbalance. It ran no layout and has no row. `still-1`_ records the still
+scene that drifted and the tracker's own imbalance, with the bench and
+synthesis runs that decided the cut's structure.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -140,6 +142,7 @@ imbalance. It ran no layout and has no row.
 .. _spares-1: spares-1.rst
 .. _revc-1: revc-1.rst
 .. _grade-rating-1: grade-rating-1.rst
+.. _still-1: still-1.rst
 
 .. image:: place.png
 
