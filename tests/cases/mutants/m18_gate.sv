@@ -108,6 +108,7 @@ module m18_gate #(
         .disp_y           (),
         .trk_last_min     (),
         .recut_reads_done (),
+        .map_done         (map_done),
         .trk_busy         (trk_busy),
         .trk_bank_en      (),
         .trk_bank_addr    (),

@@ -12,6 +12,7 @@ module m19_register #(
     input  logic         act_plane,
     input  logic [111:0] act_pos,
     input  logic         act_new_pos,
+    input  logic         map_done,
     input  logic [511:0] fb_rdata,
     input  logic [255:0] tm_rdata
 );
@@ -32,6 +33,7 @@ module m19_register #(
         .disp_y           (),
         .trk_last_min     (),
         .recut_reads_done (),
+        .map_done         (map_done),
         .trk_busy         (),
         .trk_bank_en      (),
         .trk_bank_addr    (),
