@@ -108,12 +108,12 @@ the block as a tree sink with that insertion delay, at each corner:
 clock      corner  mean arrival (ps)  port-register skew  run
                                       (ps)
 =========  ======  =================  ==================  =======
-clk_core   SS      253.1              10.1                run 6
-clk_core   TT      189.2              8.3                 run 6
-clk_core   FF      153.9              7.4                 run 6
-clk_disp   SS      88.6               0.8                 run 6
-clk_disp   TT      64.9               1.0                 run 6
-clk_disp   FF      52.3               1.3                 run 6
+clk_core   SS      251.6              4.6                 run 12
+clk_core   TT      189.5              5.4                 run 12
+clk_core   FF      155.1              7.4                 run 12
+clk_disp   SS      86.0               1.3                 run 12
+clk_disp   TT      63.0               1.2                 run 12
+clk_disp   FF      50.7               1.2                 run 12
 =========  ======  =================  ==================  =======
 
 The port-register skew is the largest distance of a register at a
@@ -125,9 +125,10 @@ the budgets below:
 =============================================  ==================================  =======
 figure                                         value                               run
 =============================================  ==================================  =======
-clk_core insertion at every sink, SS           246 to 268 ps, the 20 SRAM clock    run 6
-                                               pins included (latest 261.8 ps)
-clk_core skew, SS                              22.9 ps by sign-off, 22.1 ps by     run 6
+clk_core insertion at every sink, SS           244.5 to 275.1 ps, the 20 SRAM      run 12
+                                               clock pins included (latest
+                                               263.3 ps)
+clk_core skew, SS                              27.4 ps by sign-off, 30.6 ps by     run 12
                                                the project's clock check
 =============================================  ==================================  =======
 
@@ -163,7 +164,7 @@ rst_core_n, rst_disp_n                          --         in   asynchronous   a
 ==============================================  =========  ===  =============  ============
 
 For example, at SS the beamformer's port register must see the clk_core edge
-253.1 ps after our clock pin does. From that edge it has 400 ps to launch a
+251.6 ps after our clock pin does. From that edge it has 400 ps to launch a
 beat and carry it to our west pins, and our port register takes the beat at
 the next edge. A beamformer register that sees the edge d ps late has
 400 - d ps left, and one that sees it d ps early needs at least d ps of
@@ -234,14 +235,14 @@ capture mode, so a capture at speed is not covered by the hand-off SDC.
 ==========  ========  =====  ============  ===============  =======
 chains      clock     flops  shift cycles  pattern returns  run
 ==========  ========  =====  ============  ===============  =======
-0, 1, 13    clk_core  908    907           as sent          run 6
-2 to 12     clk_core  908    908           as sent          run 6
-14          clk_core  904    903           as sent          run 6
-15          clk_disp  105    105           inverted         run 6
+0, 1, 13    clk_core  842    841           as sent          run 12
+2 to 12     clk_core  842    842           as sent          run 12
+14          clk_core  828    827           as sent          run 12
+15          clk_disp  105    105           inverted         run 12
 ==========  ========  =====  ============  ===============  =======
 
 The lengths are those of the chain list that placement wrote for the layout of
-run 6, and the project's scan check passed every chain in that run.
+run 12, and the project's scan check passed every chain in that run.
 
 Supply and power grid
 ---------------------
@@ -270,19 +271,19 @@ both sides. The macros take their supply from their M4 pins through the M5
 straps that cross them.
 
 The specification allows a static drop of 3% per rail, and the drops of the
-block and of the top level add. The block uses about a third of it:
+block and of the top level add. The block uses under half of it:
 
 ======================================  ==============================  =======
 figure                                  value                           run
 ======================================  ==============================  =======
-static IR drop in the block, SS         1.00% (6.3 mV)                  run 6
-left for the top level's grid           2.00% (12.6 mV at 0.63 V)       run 6
-block power on the workload             171.6 mW, 157.1 mW of it in     run 6
+static IR drop in the block, SS         1.29% (8.15 mV)                 run 12
+left for the top level's grid           1.70% (10.7 mV at 0.63 V)       run 12
+block power on the workload             184.2 mW, 164.3 mW of it in     run 12
                                         the macros
 ======================================  ==============================  =======
 
 So the top level must keep the drop from its supply to the block's M7 straps
-under 2% of the supply. The drop and the power rest on the specification's
+under 1.7% of the supply. The drop and the power rest on the specification's
 macro power (6 mW for each 256x64 and 3 mW for each 128x64 macro) and on the
 macros' typical-only views, so they are estimates.
 
@@ -298,7 +299,7 @@ layers     over the block                                       run
 =========  ===================================================  =======
 M1 to M7   taken by the block's cells, wires and grid, closed   --
            to the top level
-M8, M9     free for the top level's wires and grid, with no     run 6
+M8, M9     free for the top level's wires and grid, with no     run 12
            wire of the block above M7
 =========  ===================================================  =======
 
@@ -364,8 +365,8 @@ bypass (views 3).
 The top should bound the reset pins as the block does, with its own maximum
 delay of 1 ns that ignores the clock latency. Timed against the clock
 instead, the arcs are pessimistic by the block's clock latency at those
-registers (about 210 to 250 ps at SS), because they already hold the whole
-path.
+registers (about 210 to 250 ps at SS in views 3), because they already hold
+the whole path.
 
 The shift models let the top level time scan without the flat netlist. Like
 the shift constraints, they hold test_mode and scan_en at 1, and they carry
@@ -375,8 +376,9 @@ in either mode, because the block's constraints hold them constant, so the
 top must hold them with the same case analysis.
 
 The read-back times each model against the block's netlist and SPEF under
-the same stand-alone constraints. Model slack minus block slack, over every
-timed port and the three corners, in ps:
+the same stand-alone constraints. It has not yet completed on the layouts of
+run 12, so the figures below come from the earlier layouts. Model slack minus
+block slack, over every timed port and the three corners, in ps:
 
 =======  =====  =============  =============  =======
 variant  mode   setup          hold           run
@@ -449,28 +451,28 @@ views                           build/views/base/             build/views/eco/
 
 Because the clock tree, the flops and the macros are frozen, the ECO keeps the
 base's clock structure, and the clock arrivals, skews and port-register skews
-above hold for both databases. The ECO changed 105 of the base's 71,868
-instances: 100 hold buffers were added and 5 earlier hold buffers resized, in
-the rows where they stood, and 210 nets were routed again. No port, pin,
-macro, flop or clock cell moved, so the LEF, the pin order and the clock
-figures are the same for both.
+above hold for both databases to within 0.1 ps. The ECO changed 180 of the
+base's 74,535 instances in run 12: 124 hold buffers were added and 56 cells
+resized, in the rows where they stood, and 334 nets were routed again. No
+port, pin, macro, flop or clock cell moved, so the LEF, the pin order and the
+clock figures are the same for both.
 
 ======================================  =======================  =======================  =======
 figure                                  base                     production ECO           run
 ======================================  =======================  =======================  =======
-setup, func, SS                         +31.0 ps                 +31.0 ps                 run 6
-hold, FF, 10 ps uncertainty             --                       +7.0 ps                  run 6
-hold, SS, 10 ps uncertainty             --                       +22.0 ps                 run 6
-worst data-net transition, SS           114.2 ps                 114.2 ps (limit 120 ps)  run 6
-cells added or resized                  --                       105, 0.15% (limit 2%)    run 6
-hold buffers' share of the cell area    --                       0.41% (limit 10%)        run 6
-SLVT share                              4.8%                     4.7% (limit 35%)         run 6
+setup, func, SS                         +29.8 ps                 +29.8 ps                 run 12
+hold, FF, 10 ps uncertainty             --                       +5.3 ps                  run 12
+hold, SS, 10 ps uncertainty             --                       +20.1 ps                 run 12
+worst data-net transition, SS           110.5 ps                 110.5 ps (limit 120 ps)  run 12
+cells added or resized                  --                       180, 0.24% (limit 2%)    run 12
+hold buffers' share of the cell area    --                       0.48% (limit 10%)        run 12
+SLVT share                              10.0%                    10.0% (limit 35%)        run 12
 ======================================  =======================  =======================  =======
 
-Timed with the ECO's constraints before the ECO, in a partial sign-off run of
-slack and electrical rules on the same base, the base had +4.7 ps of hold at
-FF and +17.9 ps at SS. Under its own 5 ps it has +9.7 ps at FF. The top level must time the production stepping with
-the ECO's views and SDC, not the base's.
+Before the ECO, the ECO script's own timer found +5.2 ps of hold at FF and
++13.5 ps at SS on the base of run 12 under the ECO's constraints. Under its
+own 5 ps the base has +10.0 ps at FF. The top level must time the production
+stepping with the ECO's views and SDC, not the base's.
 
 Speed grade
 -----------
@@ -500,27 +502,26 @@ GDS
 The top level must take the grade's Liberty and SDC with its database,
 because the arcs and the clock arrivals differ from the base's. The figures
 to balance the top's tree to, and the grade's own results, are at SS unless
-stated. All but the workload's come from the grade's layout at 915 ps, and
-the next layout, at 924 ps, will replace them:
+stated:
 
 ======================================  =====================  ========
 figure                                  speed grade            run
 ======================================  =====================  ========
-mean clk_core arrival, SS, TT, FF       274.6, 204.0, 164.8    run 8
+mean clk_core arrival, SS, TT, FF       292.7, 217.5, 175.3    run 12
                                         ps
-mean clk_disp arrival, SS, TT, FF       91.7, 67.4, 54.5 ps    run 8
-clk_core insertion at every sink        268.1 to 290.2 ps,     run 8
-                                        skew 22.1 ps (project
+mean clk_disp arrival, SS, TT, FF       83.2, 62.6, 51.8 ps    run 12
+clk_core insertion at every sink        277.8 to 306.8 ps,     run 12
+                                        skew 29.0 ps (project
                                         check)
-setup, func                             +24.7 ps               run 8
-hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 8
-setup, shift                            +354.6 ps              run 8
-workload, core cycles a slice, 924 ps   8,179.7 to 8,180.4     rating 1
-                                        (limit 8,192)
-power on the workload                   177.7 mW               run 8
-static IR drop                          1.03%                  run 8
-static IR drop, macros at 1.1 GHz       1.10%                  run 7
-SLVT share                              6.7% (limit 35%)       run 8
+setup, func                             +19.5 ps               run 12
+hold, FF and SS, 10 ps uncertainty      +6.0 ps, +19.5 ps      run 12
+setup, shift                            +311.7 ps              run 12
+workload, core cycles a slice, 924 ps   8,180 (limit 8,192)    run 12
+power on the workload                   190.6 mW               run 12
+static IR drop                          1.34%                  run 12
+static IR drop, macros at 1.1 GHz       1.10%, on the layout   run 7
+                                        at 915 ps
+SLVT share                              10.7% (limit 35%)      run 12
 ======================================  =====================  ========
 
 The grade's period is set by the workload, not by timing. The mapper makes
@@ -590,9 +591,10 @@ changes (runs/spares-1.rst): each group has two INVx2, two NAND2x1, two
 NOR2x1, an AOI22x1, OAI22x1, AND2x2, OR2x2 and BUFx4f, a scan flop (two in
 two groups by the pose record) and a tie-low cell holding every spare input.
 Each spare flop is a further sink on the leaf net of a register of its unit
-and follows that register in its chain, D held low. The 13,687 clk_core
-sinks see the same insertion and skew as the production ECO's 13,652
-(246.3 to 268.1 ps at SS, skew 21.8 ps, project check). Revision B's chains
+and follows that register in its chain, D held low. The 12,687 clk_core
+sinks see about the same insertion and skew as the production ECO's 12,652
+(244.8 to 275.1 ps at SS and skew 30.3 ps, against 244.5 to 275.1 ps and
+30.5 ps, by the project's clock check of run 12). Revision B's chains
 are longer by its own registers and the spare flops, so the test program
 needs revision B's chain list (``scan_chains.txt`` in the variant's
 results). Revision B of release 1.2, without spares, is superseded, and it
@@ -601,15 +603,18 @@ stays buildable at commit 2e0e4ae.
 ======================================  =====================  =========
 figure                                  revision B             run
 ======================================  =====================  =========
-setup, func, SS                         +19.1 ps               run 10
-hold, FF and SS, 10 ps uncertainty      +6.7 ps, +21.2 ps      run 10
-worst data-net transition, SS           114.3 ps (limit 120)   run 10
-cells added, resized or removed         1,124 of at most       run 10
-                                        1,212, 88 in hand
-SLVT share                              4.7% (limit 35%)       run 10
-power on the workload                   171.7 mW               run 10
-static IR drop                          1.00%                  run 10
+setup, func, SS                         +29.8 ps               run 12
+hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 12
+worst data-net transition, SS           111.8 ps (limit 120)   run 12
+cells added, resized or removed         1,193 of at most       run 12
+                                        1,212, 19 in hand
+SLVT share                              9.9% (limit 35%)       run 12
+power on the workload                   184.3 mW               run 12
+static IR drop                          1.29%                  run 12
 ======================================  =====================  =========
+
+The 19 changes in hand miss the project's reserve of 50, and the miss stays
+listed as pending under revb_change_reserve.
 
 Revision C
 ----------
@@ -622,7 +627,7 @@ bit, the port timing and the throughput are those of revision B. A
 controller that never lets a record drop sees no difference.
 
 Revision C is a fifth database, a metal-only ECO on revision B's routed
-database with its spares (runs/revc-1.rst). It uses 41 of the 314 spares by
+database with its spares (runs/revc-1.rst). It uses 43 of the 314 spares by
 the pose record and keeps every cell, filler included, in its place, so its
 base layers are revision B's. Its new wiring lies on M1 to M5 and vias V1 to
 V4, and the masks from V5 up are revision B's. The LEF abstract, pin order
@@ -650,15 +655,22 @@ scan chain list                 revision B's             revision B's
 ======================================  =====================  =========
 figure                                  revision C             run
 ======================================  =====================  =========
-setup, func, SS                         +18.3 ps               run 11
-hold, FF and SS, 10 ps uncertainty      +6.7 ps, +21.1 ps      run 11
-setup, shift, SS                        +232.7 ps              run 11
-worst data-net transition, SS           114.3 ps (limit 120)   run 11
-cells added, removed, resized, moved    0                      run 11
-spares used                             41 of 314              run 11
-power on the workload                   171.7 mW               run 11
-static IR drop                          1.00%                  run 11
+setup, func, SS                         -35.2 ps, 4 endpoints  run 12
+                                        miss
+hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 12
+setup, shift, SS                        +238.7 ps              run 12
+worst data-net transition, SS           132.9 ps (limit 120),  run 12
+                                        14 pins over
+cells added, removed, resized, moved    0                      run 12
+spares used                             43 of 314              run 12
+power on the workload                   184.3 mW               run 12
+static IR drop                          1.29%                  run 12
 ======================================  =====================  =========
+
+Revision C does not sign off on the layout of run 12. Setup at SS fails at
+three of the spare flops that hold the carried flags and at pose_data[49]
+(-35.2 ps at spare_record0_flop1), and 14 pins are over the transition limit
+at SS (132.9 ps at spare_pose_or2).
 
 Runs behind the figures
 -----------------------
@@ -669,46 +681,29 @@ replaces one, the tables above are where its figures go.
 =========  ===========  ==============================================================
 run        commit       what it is
 =========  ===========  ==============================================================
-run 6      ffb4382      sign-off run 6: ``make signoff`` on a clean checkout, SIGNOFF
-                        PASS on the base and on the ECO, with every project check
-                        (runs/signoff-6.rst and runs/signoff.csv)
+run 12     aa25629      sign-off run 12: every check and the project checks on all
+                        five databases, laid out again with the tracker's own
+                        imbalance. SIGNOFF PASS on the ECO, revision B and the grade.
+                        The base failed only the record check, which held the
+                        earlier layout's figures, revision C failed setup and slew,
+                        and revision B's change check failed on its reserve
+                        (runs/signoff-12.rst)
 views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
            46b31c1      and the grade, models of both modes (runs/views-2.rst)
 views 3    9c2dd95      ``make views`` and ``make check-views`` on the base, the ECO
                         and the grade of release 2, reset arcs from the block's own
                         paths (runs/views-3.rst)
-release 3  2e0e4ae      ``signoff run --release`` on all four configurations, on the
-                        layouts of runs 6, 8 and 9 (runs/release-3.rst)
-run 9      d46a46f      sign-off run 9: every check on revision B, SIGNOFF PASS, with
-                        the project checks and the equivalence checker
-                        (runs/revb-1.rst and runs/signoff.csv)
 views 4    68d289b      ``make views`` and ``make check-views`` on all four databases,
                         the grade's rebuilt tree and revision B included
                         (runs/signoff-8.rst)
-run 10     8c6b15e      sign-off run 10: every check on revision B with its 26 spare
-                        groups, SIGNOFF PASS, with the project checks and the
-                        equivalence checker (runs/spares-1.rst and runs/signoff.csv)
-run 11     d0f45fc      sign-off run 11: every check on revision C, SIGNOFF PASS,
-                        with the project checks; the equivalence checker gave no
-                        standing verdict (runs/revc-1.rst and runs/signoff.csv)
 views 5    264bca1      ``make views`` and ``make check-views`` on all five
                         databases, revision C's abstract equal to revision B's
-run 8      f2d9d8f      sign-off run 8: every check on the speed grade with its
-                        rebuilt tree, SIGNOFF PASS (runs/signoff-8.rst)
-rating 1   77dba28      the workload on the RTL with clk_core at 909 to 918 ps and
-                        clk_disp at 2,500 to 2,505 ps, each at every clk_disp phase
-                        in steps of 1 to 10 ps (runs/grade-rating-1.rst)
+rating 1   77dba28,     the workload on the RTL with clk_core at 909 to 925 ps and
+           d2b3427      clk_disp at 2,500 to 2,506 ps, at phases over one whole
+                        clk_disp period, before and after the tracker's own imbalance
+                        (runs/grade-rating-1.rst)
 run 7      4ecc778      sign-off run 7: every check on the speed grade at 915 ps,
                         SIGNOFF PASS, with the project checks, the equivalence
                         checker and the pin order check on its layout
                         (runs/signoff-7.rst and runs/signoff.csv)
-release 2  15d3075      ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout:
-                        the release run of each database passed on the same
-                        layouts, with every project check and the views' read-back
-                        (runs/release-2.rst)
-release 4  6648683,     ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout:
-           61fc4c2      the base, the ECO, revision B and the grade passed, with every
-                        project check and the views' read-back; revision C failed on
-                        its missing bench copies, and its part passed again at 61fc4c2
-                        (runs/release-4.rst)
 =========  ===========  ==============================================================
