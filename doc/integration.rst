@@ -66,7 +66,7 @@ The pin order for the top level is the table "Pin order of slx_top" in
 ``doc/pin_order.rst``. It is generated from the routed DEF by ``make
 pin-order``, and ``make check-pin-order`` fails when the committed table no
 longer matches the DEF. Every database must share that table, so ``make
-signoff`` runs the check on the final DEF of each of the three. The tools
+signoff`` runs the check on the final DEF of each of the five. The tools
 behind synthesis, the router and the simulator are listed in
 tools/README.rst.
 
@@ -681,13 +681,12 @@ replaces one, the tables above are where its figures go.
 =========  ===========  ==============================================================
 run        commit       what it is
 =========  ===========  ==============================================================
-run 12     aa25629      sign-off run 12: every check and the project checks on all
+run 12     3e39705      sign-off run 12: every check and the project checks on all
                         five databases, laid out again with the tracker's own
-                        imbalance. SIGNOFF PASS on the ECO, revision B and the grade.
-                        The base failed only the record check, which held the
-                        earlier layout's figures, revision C failed setup and slew,
-                        and revision B's change check failed on its reserve
-                        (runs/signoff-12.rst)
+                        imbalance. SIGNOFF PASS on the base, the ECO, revision B
+                        and the grade, SIGNOFF FAIL on revision C (setup and
+                        slew), and revision B's change check failed on its
+                        reserve (runs/signoff-12.rst)
 views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
            46b31c1      and the grade, models of both modes (runs/views-2.rst)
 views 3    9c2dd95      ``make views`` and ``make check-views`` on the base, the ECO

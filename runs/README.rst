@@ -58,6 +58,12 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
 `release-4`_          6648683         release, rev. C,    +18.3      0        +6.7        --           0      23,649
                                       fail (no bench)
 `release-4`_          6648683         release, grade      +24.7      0        +5.3        1 track      0      24,467
+`signoff-12`_         3e39705         sign-off, base      +29.8      0        +10.0       --           0      23,619
+`signoff-12`_         3e39705         sign-off, ECO       +29.8      0        +5.3        --           0      23,629
+`signoff-12`_         3e39705         sign-off, rev. B    +29.8      0        +5.3        --           0      23,703
+`signoff-12`_         3e39705         sign-off, rev. C,   -35.2      -73.3    +5.3        --           0      23,703
+                                      fail
+`signoff-12`_         3e39705         sign-off, grade     +19.5      0        +6.0        --           0      24,201
 `release-4`_          61fc4c2         release, rev. C     +18.3      0        +6.7        --           0      23,649
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
@@ -111,7 +117,8 @@ None of them changes a layout, so none has a row.
 periods and rated the grade at 917 ps, and at 924 ps on the RTL with the own
 imbalance. It ran no layout and has no row. `still-1`_ records the still
 scene that drifted and the tracker's own imbalance, with the bench and
-synthesis runs that decided the cut's structure.
+synthesis runs that decided the cut's structure. `signoff-12`_ lays out
+and signs off all five databases with it.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -143,6 +150,7 @@ synthesis runs that decided the cut's structure.
 .. _revc-1: revc-1.rst
 .. _grade-rating-1: grade-rating-1.rst
 .. _still-1: still-1.rst
+.. _signoff-12: signoff-12.rst
 
 .. image:: place.png
 
@@ -150,12 +158,12 @@ The picture is placement 1 after detailed placement, drawn from its DEF.
 
 .. image:: route.png
 
-The picture is the base of sign-off runs 5 and 6, drawn from its DEF. The
-ECO adds 100 buffers to it and looks the same at this scale.
+The picture is the base of sign-off run 12, drawn from its DEF. The ECO
+adds 124 buffers to it and looks the same at this scale.
 
 .. image:: fast.png
 
-The picture is the speed grade of fast 2 and sign-off run 7, drawn from its DEF.
+The picture is the speed grade of sign-off run 12 at 924 ps, drawn from its DEF.
 It keeps the base's macros, pins and channel clock structure.
 
 .. image:: revb.png
