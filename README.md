@@ -6,223 +6,190 @@ tracks how the tissue in each plane has moved since the last slice of that
 plane, and resamples each slice through a smoothed rigid pose (rotation and
 x/y offset) so that the display shows the tissue held still. Eight 16 x 16
 templates per plane are matched over a +-4 sample search on 64 lanes, refined
-to 1/16 sample, fitted to a rotation and offset, filtered, and applied by a
-bilinear mapper that makes four pixels a cycle. The block is hardened flat on
-ASAP7 at 1.0 GHz, with about 60,600 standard cells and 20 SRAM macros, and a
-speed grade of the same netlist and outline runs clk_core at 1.09 GHz.
-Production parts ship revision B, whose edge mode repeats the slice's edge
-samples where the pose or grid takes a source point outside the slice. It was
-taken as a functional ECO on the routed production database, and it carries
-26 groups of spare cells. Revision C, whose pose record keeps the flags of
-dropped records of each plane, is a metal-only change on those spares.
+to 1/16 sample with each template's own imbalance against the slice it was
+cut from taken out, fitted to a rotation and offset, filtered, and applied by
+a bilinear mapper that makes four pixels a cycle. The block is hardened flat
+on ASAP7 at 1.0 GHz, with about 62,100 standard cells and 20 SRAM macros,
+and a speed grade of the same netlist and outline runs clk_core at 1.08 GHz
+(924 ps). Production parts ship revision B, whose edge mode repeats the
+slice's edge samples where the pose or grid takes a source point outside the
+slice. It is taken as a functional ECO on the routed production database,
+and it carries 26 groups of spare cells. Revision C, whose pose record keeps
+the flags of dropped records of each plane, is a metal-only change on those
+spares.
 
 ![Routed layout](runs/route.png)
 
-**Release 1.3 is commit `61fc4c2`** (runs/release-4.rst). It adds 26 groups
-of spare cells to revision B, which supersedes release 1.2's revision B, and
-revision C (variant `revc`), a metal-only change on those spares. `make
-signoff SIGNOFF_FLAGS=--release` ran on a clean checkout of `6648683` with an
-empty build folder. It rebuilt all five final DEFs byte for byte (base
-47b233be..., ECO 303ea8c9..., grade bc701036..., revision B 93a08da7...,
-revision C 276ff680...), and the release runs of the base, the ECO, revision B
-and the grade passed, with every project check, the equivalence checker, the
-pin order check and the views' read-back of all five. Revision C's release
-run failed there, because `make revc` did not write revision C's bench
-copies. `61fc4c2` fixes that, and revision C's part of `make signoff` then
-passed on a clean checkout of it: SIGNOFF PASS with 30 checks, the project
-checks, the equivalence checker, the pin order check and the views' read-back. The commits between the
-two change no input of the other four databases. A single `make signoff`
-at `61fc4c2` over all five was not run. The equivalence checker proved
-revisions B and C equal to their RTL, revision C on a copy of its netlist in
-which the four spare flops that hold its carried flags bear their registers'
-names (tools/README.rst). Only SIGNOFF PASS from the `signoff` command
-counts as signed off.
+**Current state.** The tracker keeps each template's own imbalance and takes
+it out of the next slice's fraction, so a still scene stays still
+(runs/still-1.rst). That is an RTL change of every revision, so all five
+databases were laid out again from synthesis, with the inputs of `3e39705`, and signed off
+again in sign-off run 12 (runs/signoff-12.rst): SIGNOFF PASS on the base,
+the ECO, revision B and the grade, and SIGNOFF FAIL on revision C, whose
+setup and data-net slew misses stand in signoff/pending. Only
+SIGNOFF PASS from the `signoff` command counts as signed off. The grade is
+rated at 924 ps (1.08 GHz), where the workload meets 8,192 cycles a slice at
+every clk_disp phase (run record Grade rating 1).
 
-Release 1.2 is commit `2e0e4ae` (base, ECO, grade and revision B without
-spares, runs/release-3.rst), and stays buildable there. Release 1.0 is
-commit `ac86340` (base and ECO, runs/release-1.rst), and release 1.1 is
-commit `15d3075` (with the first grade, runs/release-2.rst).
+Release 1.3 is commit `61fc4c2` (runs/release-4.rst), and release 1.2 is
+commit `2e0e4ae` (runs/release-3.rst). Their databases have the tracker
+without the own imbalance, and are superseded. Release 1.0 is commit
+`ac86340` (runs/release-1.rst), and release 1.1 is commit `15d3075`
+(runs/release-2.rst). The ECO scripts of every database still run: the
+production ECO, revision B's patch and revision C's metal-only change are
+made again on the new layouts by `make eco`, `make revb` and `make revc`.
 
 | database | build | supports | views |
 |---|---|---|---|
 | base | `make final` | engineering samples, revision A, clk_core at 1.0 GHz | `build/views/base/` |
 | production ECO | `make eco` | production stepping, revision A, clk_core at 1.0 GHz | `build/views/eco/` |
-| speed grade | `make fast` | production stepping, revision A, clk_core at up to 1.09 GHz (917 ps) | `build/views/fast/` |
+| speed grade | `make fast` | production stepping, revision A, clk_core at up to 1.08 GHz (924 ps) | `build/views/fast/` |
 | revision B | `make revb` | production stepping, revision B (edge mode), with 26 spare cell groups, clk_core at 1.0 GHz | `build/views/revb/` |
 | revision C | `make revc` | production stepping, revision C (carried record flags), metal-only on revision B: M1 to M5 and V1 to V4 change, clk_core at 1.0 GHz | `build/views/revc/` |
 
 All five share the outline, the macros, the pin order and the supply straps,
 and each has its own Liberty and SDC. Revision C's LEF is revision B's.
 
-**RTL freeze.** The RTL of revision A (rtl/, models/ and design.json) is
-frozen at `1c29f64`, the last commit that changed it. Neither the ECO nor the
-speed grade changed it. Revision B's RTL, model and bench changes are
-patches in eco/revb/ that `make revb-sources` applies to copies in
-build/revb/, which revision B's design description (eco/revb/design.json)
-names. Revision C's patches in eco/revc/ apply after revision B's to copies
-in build/revc/ (eco/revc/design.json). rtl/ and the locked tb/ stay as
-released. The speed grade's design description (fast/design.json) is a copy
-of design.json with clk_core at the grade's period, so that its bench runs
-at that period.
+**Sources.** The RTL of revision A is rtl/, last changed at `d2b3427` for the
+own imbalance. The locked bench and model in tb/ are not edited: make copies
+them to build/bench/tb/ and applies verif/tb.patch, which carries the model's
+own imbalance and the still_scene run, and design.json names the copies.
+Revision B's RTL, model and bench changes are patches in eco/revb/ that `make
+revb-sources` applies to copies in build/revb/ (eco/revb/design.json), the
+bench and model after verif/tb.patch. Revision C's patches in eco/revc/ apply
+after revision B's to copies in build/revc/ (eco/revc/design.json). The
+speed grade's design description (fast/design.json) is a copy of design.json
+with clk_core at the grade's period, so that its bench runs at that period.
 
 ## Targets
 
-Base and ECO figures come from sign-off run 6 (`make signoff` on a clean
-checkout of `ffb4382`), the speed grade's from sign-off run 8 (commit
-`f2d9d8f`, runs/signoff-8.rst), revision B's with its spares from sign-off
-run 10 (commit `8c6b15e`, runs/spares-1.rst) and revision C's from sign-off
-run 11 (commit `d0f45fc`, runs/revc-1.rst). The release runs of release
-1.3 (runs/release-4.rst, commits `6648683` and `61fc4c2`) repeated every
-figure of all five within the record's 2%. The grade is rated at 917 ps.
-Its throughput comes from the bench on the RTL at that period (run record
-Grade rating 1), and its other figures from its layout at 915 ps. The
-ECO, the grade and revisions B and C are timed with the production rules: 10
-ps of hold uncertainty and a 120 ps data-net limit. Timing, power and IR drop
-rest on the SRAM macros' typical-only views and the specification's macro
-power, so they are estimates.
+Every figure comes from sign-off run 12 on the layouts of `3e39705`
+(runs/signoff-12.rst), and the project checks of the same layouts, but the
+grade's throughput, which comes from the bench on the RTL at its period (run
+record Grade rating 1). The ECO, the grade and revisions B and C are timed
+with the production rules: 10 ps of hold uncertainty and a 120 ps data-net
+limit. Timing, power and IR drop rest on the SRAM macros' typical-only views
+and the specification's macro power, so they are estimates.
 
 | target | specification | base | production ECO | speed grade | revision B | revision C |
-|---|---|---|---|---|---| --- |
-| clk_core | 1.0 ns; 0.909 ns asked for the grade | 1.0 ns | 1.0 ns | 0.917 ns (1.09 GHz), laid out so far at 0.915 ns; 1.1 GHz missed on throughput, listed in signoff/pending | 1.0 ns | 1.0 ns |
-| clk_core setup, func | 30 ps uncertainty, 5% OCV, SS | +31.0 ps (TT +173.4, FF +228.1) | +31.0 ps (TT +173.4, FF +228.2) | +24.7 ps (TT +130.3, FF +177.8) | +19.1 ps (TT +174.6, FF +229.2) | +18.3 ps (TT +161.3, FF +221.6) |
-| hold, func and shift | 5 ps uncertainty; 10 ps for the ECO, the grade and revision B; FF and SS | +9.7 ps at FF, +22.9 ps at SS | +7.0 ps at FF, +22.0 ps at SS | +5.3 ps at FF, +19.4 ps at SS | +6.7 ps at FF, +21.2 ps at SS | +6.7 ps at FF, +21.1 ps at SS |
-| shift mode | 10 ns | setup +279.3 ps at SS | setup +279.3 ps at SS | setup +354.6 ps at SS | setup +275.1 ps at SS | setup +232.7 ps at SS |
-| throughput | at most 8,192 core cycles a slice | 7,723 cycles | 7,723 cycles | 8,184.0 to 8,184.3 cycles at 917 ps over every clk_disp phase; 8,231.6 at 909 ps | 7,723 cycles | 7,723 cycles |
-| clock insertion | at most 350 ps | 253.1 ps mean clk_core arrival at SS; 246 to 268 ps at all 13,652 sinks, the 20 SRAM clock pins included (project check) | the base's tree, frozen: the same figures | 274.6 ps mean at SS; 268.1 to 290.2 ps at all sinks, SRAM clock pins latest 284.6 ps (project check) | 253.3 ps mean at SS; 246.3 to 268.1 ps at all 13,687 sinks, the 28 spare flops included (project check) | revision B's tree, frozen: the same figures |
-| clock skew | at most 80 ps | 22.9 ps; 22.1 ps between all clk_core sinks at SS (project check) | the same | 21.6 ps; 22.1 ps at SS (project check) | 22.3 ps; 21.8 ps at SS (project check) | the same |
-| clock-net transition | 80 ps | 42.7 ps at registers (TT); 60.6 ps worst tree pin at SS (project check) | the same | 42.9 ps (TT) | 42.7 ps (TT); 60.6 ps worst tree pin at SS (project check) | the same |
-| data-net transition | 160 ps; 120 ps for the ECO, the grade and revision B | worst 114.2 ps at SS | worst 114.2 ps at SS | worst 87.3 ps at SS | worst 114.3 ps at SS | worst 114.3 ps at SS |
-| ECO size | at most 2% of instances added or resized (removed too, for revision B) | -- | 100 added and 5 resized, 0.15% of 71,868 (project check) | -- | 501 added and 250 removed by the patch, 340 spares and ties, 33 repair cells, 0 of the start's resized: 1,124 of at most 1,212, 88 in hand (project check and sign-off goal) | 0 cells added, removed, resized or moved; 41 of the 314 spares used, 64 nets routed again on M1 to M5 (project check and sign-off frozen) |
-| hold buffers | under 10% of cell area for an ECO | 470 buffers | 570 buffers, 44.3 um2, 0.41% of the cell area (project check) | -- | 584 buffers (14 new), 45.3 um2, 0.41% (project check) | none added |
-| SLVT share | at most 35% of cells | 4.8% (project check) | 4.7% (project check) | 6.7% (project check) | 4.7% (project check) | 4.7% (the same cells) |
-| outline, utilization | 1.6:1, 52% at start; die at most 45,000 um2 | 268.3 x 167.7 um (44,981 um2), 51.8% at the floorplan, 53.9% after routing | the same outline | the same outline, 52.0% at the floorplan | the same outline, 54.0% after the ECO | the same cells in the same places |
-| pins and straps | the same for every database | doc/pin_order.rst | the same (pin order check) | the same (pin order check) | the same (pin order check) | revision B's LEF, byte for byte (views check) |
-| static IR drop | 3% per rail | 1.00% (6.3 mV) | 1.00% (6.3 mV) | 1.03% (6.5 mV) at 915 ps; 1.10% (6.9 mV) with the macros' power at 1.1 GHz (`make fast-ir-macros`, run 7) | 1.00% (6.3 mV) | 1.00% (6.3 mV) |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (run with `--record`, after a first run that failed the record check alone, on the old layout's figures) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: setup and data-net slew, listed in signoff/pending |
+| clk_core | 1.0 ns; 0.909 ns asked for the grade | 1.0 ns | 1.0 ns | 0.924 ns (1.08 GHz); 1.1 GHz missed on throughput, listed in signoff/pending | 1.0 ns | 1.0 ns |
+| clk_core setup, func | 30 ps uncertainty, 5% OCV, SS | +29.8 ps (TT +181.6, FF +231.1) | +29.8 ps (TT +181.7, FF +230.9) | +19.5 ps (TT +122.6, FF +173.1) | +29.8 ps (TT +181.7, FF +231.1) | -35.2 ps on 4 endpoints, the carried flags' D inputs (TT +124.3, FF +199.4) |
+| hold, func and shift | 5 ps uncertainty; 10 ps for the ECO, the grade and revisions B and C; FF and SS | +10.0 ps at FF, +24.5 ps at SS | +5.3 ps at FF, +20.1 ps at SS | +6.0 ps at FF, +19.5 ps at SS | +5.3 ps at FF, +19.4 ps at SS | +5.3 ps at FF, +19.4 ps at SS |
+| shift mode | 10 ns | setup +285.2 ps at SS | setup +285.3 ps at SS | setup +311.7 ps at SS | setup +262.0 ps at SS | setup +238.7 ps at SS |
+| throughput | at most 8,192 core cycles a slice | 7,763 cycles | 7,763 cycles | 8,179.7 to 8,180.4 cycles at 924 ps over every clk_disp phase, 8,180 in sign-off; 8,270.9 at 909 ps | 7,763 cycles | 7,763 cycles |
+| clock insertion | at most 350 ps | 251.6 ps mean clk_core arrival at SS; 244.5 to 275.1 ps at all 12,652 sinks, the 20 SRAM clock pins included (project check) | the base's tree, frozen: the same figures | 292.7 ps mean at SS; 277.8 to 306.8 ps at all 12,652 sinks, SRAM clock pins latest 297.3 ps (project check) | 252.0 ps mean at SS; 244.8 to 275.1 ps at all 12,687 sinks, the spare flops included (project check) | revision B's tree, frozen: the same figures |
+| clock skew | at most 80 ps | 27.4 ps; 30.6 ps between all clk_core sinks at SS (project check) | 27.4 ps; 30.5 ps (project check) | 25.2 ps; 29.0 ps at SS (project check) | 26.7 ps; 30.3 ps at SS (project check) | the same |
+| clock-net transition | 80 ps | 39.5 ps at registers (TT); 62.4 ps worst tree pin at SS (project check) | the same | 43.6 ps (TT); 62.0 ps worst tree pin at SS (project check) | 49.8 ps (TT); 64.0 ps worst tree pin at SS (project check) | the same |
+| data-net transition | 160 ps; 120 ps for the ECO, the grade and revisions B and C | worst 110.5 ps at SS | worst 110.5 ps at SS | worst 106.9 ps at SS | worst 111.8 ps at SS | 14 pins over, worst 132.9 ps at SS |
+| ECO size | at most 2% of instances added or resized (removed too, for revision B) | -- | 124 added and 56 resized, 0.24% of 74,515 (project check; 180 of at most 1,212 in the sign-off goal) | -- | 488 added and 255 removed by the patch, 340 spares and ties, 110 repair cells: 1,193 of at most 1,212, 19 in hand where the project keeps 50 (project check, listed in signoff/pending; the sign-off goal passes) | 0 cells added, removed, resized or moved; 68 nets routed again on M2 to M5 (project check and sign-off frozen) |
+| hold buffers | under 10% of cell area for an ECO | -- | 653 buffers (124 new), 52.6 um2, 0.48% of the cell area (project check) | -- | 686 buffers (33 new), 55.0 um2, 0.50% (project check) | none added |
+| SLVT share | at most 35% of cells | 10.0% (project check) | 10.0% (project check) | 10.7% (project check) | 9.9% (project check) | 9.9% (the same cells) |
+| outline, utilization | 1.6:1, 52% at start; die at most 45,000 um2 | 268.3 x 167.7 um (44,981 um2), 51.5% at the floorplan, 54.0% after routing | the same outline | the same outline, 51.6% at the floorplan | the same outline, 54.2% after the ECO | the same cells in the same places |
+| pins and straps | the same for every database | doc/pin_order.rst | the same (pin order check) | the same (pin order check) | the same (pin order check) | the same (pin order check) |
+| static IR drop | 3% per rail | 1.29% (8.1 mV) | 1.29% (8.1 mV) | 1.34% (8.5 mV) | 1.29% (8.1 mV) | 1.29% (8.1 mV) |
 | DRC, LVS | clean | 0 markers beyond the stock rules, LVS clean | the same | the same | the same | the same |
-| equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass | equiv against revision C's resynthesized RTL and rtl against its Verilog pass; the equivalence checker passes on a copy with the four carried-flag spares named as their registers |
-| coverage | 90% of lines and branches | 97.8% and 97.5% | the same bench | the same bench | 98.5% and 98.3% (revision B's bench, twelve runs) | 98.6% and 98.4% (revision C's bench, twelve runs) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | the same | the same | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| size | 60,600 cells planned | 60,568 cells after synthesis, 60,124 without buffers and ties | the same netlist, 105 cells changed | the same netlist, 82,896 cells after repair | 60,800 cells in revision B's synthesis; 72,572 placed | 60,464 cells in revision C's synthesis; revision B's 72,572 placed |
-| power | | 171.6 mW on the workload, 157.1 mW of it the macros | 171.6 mW, 157.1 mW of it the macros | 177.7 mW at 915 ps, 161.2 mW of it the macros | 171.7 mW, 157.1 mW of it the macros | 171.7 mW, 157.1 mW of it the macros |
+| equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass | equiv and rtl pass; the equivalence checker passes on a copy with the four carried-flag spares named as their registers |
+| coverage | 90% of lines and branches | 97.9% and 97.7% | the same bench | the same bench | 98.6% and 98.4% (revision B's bench) | 98.6% and 98.4% (revision C's bench) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | the same | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
+| size | 60,600 cells planned | 62,107 cells after synthesis | the same netlist, 180 cells changed | the same netlist, 84,378 cells after repair | 62,030 cells in revision B's synthesis; 75,322 placed | 62,171 cells in revision C's synthesis; revision B's 75,322 placed |
+| power | | 184.2 mW on the workload, 164.3 mW of it the macros | 184.2 mW, 164.3 mW of it the macros | 190.6 mW at 924 ps, 168.8 mW of it the macros | 184.3 mW, 164.3 mW of it the macros | 184.3 mW, 164.3 mW of it the macros |
 
 The planned size is above the specification's first estimate of about 50,000
 cells, because the estimate came before synthesis and 64 lanes is the
-smallest lane count that meets 8,192 cycles a slice. The first full synthesis
-at 64 lanes gave the planned 60,600. The grade's repair for the faster clock,
-the 10 ps of hold uncertainty and a data slew aim of 90 ps adds about 20,000
-buffers to the same netlist (runs/fast-1.rst). That aim came from the base's
-slew margins, which are percentages of the limit. The grade's flow now sets
-its own margins, so that it aims at the base's 120 and 112 ps.
+smallest lane count that meets 8,192 cycles a slice. The own imbalance adds
+about 1,500 cells to the 60,600 of the first full synthesis. The grade's
+repair for the faster clock, the 120 ps limit and the 10 ps of hold
+uncertainty adds about 22,000 buffers to the same netlist.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
-(doc/design_review.rst, revision B's findings R14 to R17 and revision C's R18
-to R22 included), the full RTL at 64 lanes and its freeze, the reference
-model and testbench, synthesis, floorplan, power grid, scan, the clock tree
-with its designed pin-channel structure, routing, GDS, every sign-off check
-in both modes at every corner on the base, on the ECO, on the speed grade at
-915 ps, on revision B with its spares and on revision C, the project checks
-on all five, revision B as a scripted ECO on the production database
-(runs/revb-1.rst) with 26 spare groups placed by the data flow, inserted
-between its patch and its repair, and checked for their mix, spread and
-keep-outs (runs/spares-1.rst), revision C's RTL, model and bench patches,
-its trial on revision B before revision B was signed off again, and its
-metal-only ECO with every cell, filler and held mask unchanged
-(runs/revc-1.rst), the grade's clock skew traced and fixed in the flow
-(runs/skew-1.rst), the hand-off views of all five with models of both modes
-that are never optimistic and at most 20 ps pessimistic at any port, the
-reset pins included, and revision C's abstract shown to be revision B's
-(`make views`, `make check-views`), the pin order table (doc/pin_order.rst),
-one shared include for the sign-off configurations
-(signoff/slx_common.toml), the integration notes (doc/integration.rst),
-`make -n signoff`, which prints the whole plan of all five databases from an
-empty build folder and runs nothing, the release runs of all five databases
-on clean checkouts (runs/release-4.rst), proofs for four of the six
-surviving mutants (runs/mutants-1.rst to mutants-3.rst), and CI with the bench of all three revisions, coverage
-and mutants.
+(doc/design_review.rst, revision B's findings R14 to R17, revision C's R18 to
+R22 and the own imbalance's R23 to R28 included), the full RTL at 64 lanes
+with the own imbalance, the reference model and testbench with the
+still-scene run (verif/tb.patch on the locked bench), synthesis, floorplan,
+power grid, scan, the clock tree with its designed pin-channel structure,
+routing, GDS, the layouts of all five databases made again at `3e39705`,
+revision B as a scripted ECO on the production database (runs/revb-1.rst)
+with 26 spare groups placed by the data flow (runs/spares-1.rst), revision
+C's metal-only ECO with every cell, filler and held mask unchanged (runs/revc-1.rst,
+and the project check of run 12; its sign-off is open, below), the grade's rating at its own period (run record Grade
+rating 1) and its slew repair aimed at its own 120 ps limit, the project
+checks and the equivalence checker on all five, the pin order check on all
+five, the hand-off views of all five and their read-back (`make views`,
+`make check-views`), the pin order table (doc/pin_order.rst), the
+integration notes (doc/integration.rst), `make -n signoff`, which prints
+the whole plan of all five databases from an empty build folder and runs
+nothing, and CI with the bench of all three revisions, coverage and
+mutants.
 
 Open:
 
-- The speed grade's layout and sign-off at 917 ps, with its own slew
-  margins. Those so far were made at 915 ps with the base's margins.
-- 1.1 GHz for the speed grade. Timing closes at 909 ps, but the workload
-  takes more than 8,192 core cycles a slice there, because the mapper waits
-  on the 400 MHz output port. The grade is rated at 917 ps instead. Doubling
-  the output FIFO would bring the workload to about 8,188 cycles at 909 ps,
-  but it is an RTL change to every database and takes the starting
-  utilization to about 53% (run records Fast 2 and Grade rating 1). The
-  miss stands in
-  signoff/pending.
-- `make signoff` as one target at the release commit. At `6648683` it
-  passed on every database but revision C, whose release run failed on the
-  missing bench copies. After the fix only revision C's part was run again,
-  at `61fc4c2`, because the whole target takes over four hours.
-- Two mutants survive with reasons only: 97 (a word one cycle later while
-  the queue is full, a timing the interface leaves free) and 101 (a bank read
-  that no pixel uses; a proof must hold the slice buffers and the tracker).
-  Mutants 18, 19, 26 and 94 are proved harmless by `make
-  check-mutant-proofs`, which ran at `487f688` (runs/mutants-1.rst to
-  mutants-3.rst).
+- Revision C on the new revision B. The metal-only change misses setup at SS
+  by 35.2 ps on four endpoints, the carried flags' D inputs, and 14 pins
+  exceed the 120 ps data-net limit (worst 132.9 ps). On the layouts with the
+  own imbalance the clamp flags that the carried flags take in arrive at up
+  to 1,013 ps, and the seven spare gates after them take about 250 ps.
+  Revision C is therefore not signed off, and both misses stand in
+  signoff/pending (runs/signoff-12.rst).
+- Revision B's change budget. Its 1,193 changes are within 2% of the
+  planned 60,600 cells, but leave 19 in hand where the project keeps 50,
+  because the repair after the patch took 110 cells against 33 before. The
+  miss stands in signoff/pending.
+- `make signoff` as one target, and the release runs, on these layouts. The
+  flows and checks of run 12 ran in the working build folder, and each
+  sign-off run was started by hand.
+- 1.1 GHz for the speed grade. Timing closed at 909 ps on the earlier
+  layout, but the workload takes 8,270.9 core cycles a slice there, because
+  the mapper waits on the 400 MHz output port and the last re-cut follows it.
+  The grade is rated at 924 ps instead. The miss stands in signoff/pending.
+- Mutant proofs. `make check-mutant-proofs` has not run on the RTL with the
+  own imbalance; its cases of mutants 18 and 19 now pass the tracker's new
+  map_done input. Mutant 9 of the new draw, the re-cut's edge-row flag set
+  during a reset, survives: the own imbalance that it disturbs is cleared
+  when the next cut starts, and its proof ran for over six minutes without
+  a verdict. Mutants 99 and 104 (97 and 101 of revision B's earlier draw)
+  survive with reasons only (run record Mutants 1).
+- Design review R25 and R26. With +-2 levels of noise a flat region leaves
+  the centre of its search, and a slow drift gathers error across its axis.
+  Both lie in the matching, which the own imbalance leaves as it is.
 
 Known weaknesses, seen and left as they are:
 
-- Revision B's patch takes 300 nets of the production netlist in place of
+- The still texture of the bench stays within its limits, but not by much
+  on every seed: seed 7 reaches 595 of the 655 allowed in Ptheta over 240
+  slices, because the noise still leaves a random walk in `M`.
+- The grade's rating leaves clk_disp 0.2% of tolerance (399.20 MHz at
+  924 ps), which the top level must hold, spread-spectrum included.
+- Revision B's patch takes nets of the production netlist in place of
   copies. Each was simulated from fresh patterns and proved equal by a SAT
   miter, and the final netlist is proved equal to revision B's RTL, but the
   endpoints that the script judged unchanged rest on simulation until that
   final proof (runs/revb-1.rst).
-- Revision B's closest setup path is in the mapper's pipeline, where pixel 0
-  now selects among ten samples: +19.1 ps at SS in sign-off (run 10), +6.0
-  ps on the flow's own extraction.
-- Revision C's carried flags close at +7.0 ps on the flow's extraction, the
-  tightest class there, and its shift setup fell by 42 ps to +232.7 ps,
-  because the spare flops' outputs now drive the patch as well as their
-  chains. The mapping's rules for spare buffers (a weak driver whose patch
-  loads lie over 15 um away) are rules of thumb that extraction and sign-off
-  then judged, not derived (runs/revc-1.rst).
 - The equivalence checker cannot pair revision C's four carried-flag
-  registers with the spare flops that hold them, and found no relation
-  under their own names. `make revc-equivalence` therefore proves a copy of
-  the final netlist in which those four spares bear their registers' names,
-  from the spare table of the mapping. A script checks that the copy differs
-  from the netlist in those four instance names alone, and fails on four
-  planted bad tables (`make eq-rename-case`). With two names swapped the
-  check fails, so a wrong pairing is not passed, but the pairing itself
-  comes from the mapping and not from the checker.
+  registers with the spare flops that hold them. `make revc-equivalence`
+  therefore proves a copy of the final netlist in which those four spares
+  bear their registers' names, from the spare table of the mapping, and a
+  script checks that the copy differs in those four names alone (`make
+  eq-rename-case`). The pairing itself comes from the mapping.
 - The spare groups follow the data flow and a coarse grid, and only revision
-  C's change has been tried on them; a change in the lanes, say, finds one
-  group a quarter.
-- The east corners of the core hold little logic. A placement that spread
-  logic into them lengthened wires and gained nothing (doc/plan.rst,
-  Floorplan and clocking), so they stay as room for later changes.
-- The ECO's hold repair pads endpoints that meet hold by only a few ps, so it
-  added 100 buffers where none was failing. The padding is kept, as margin
-  for the top level's own hold figures.
+  C's change has been tried on them.
+- The east corners of the core hold little logic (doc/plan.rst, Floorplan
+  and clocking), so they stay as room for later changes.
+- The ECO's hold repair pads endpoints that meet hold by only a few ps, so
+  it adds buffers where none is failing (124 on these layouts). The padding
+  is kept, as margin for the top level's own hold figures.
 - The timing models hold a fixed 5 ps margin on top of the derates, chosen
   from the measured differences rather than derived (doc/integration.rst,
   Timing models).
-- The grade's rebuilt tree costs 24 ps more mean insertion than release
-  1.1's, and the top level must take the grade's new Liberty.
 - The three SPEF files of each database are one extraction, because the
   platform's rules hold one set of resistance and capacitance.
 - With test_mode held at 1, OpenROAD passes no edge through the three clock
-  gates, so the project's own shift timing leaves 9,347 registers untimed
-  (runs/shift-1.rst). Sign-off times them.
-- Five mutants survive in revision A's draw and six in those of revisions B
-  and C, the same six. Four are proved on revision B's RTL to change nothing
-  (`make check-mutant-proofs`): 19 and 94 in the tracker, 18 (the tracker's
-  clock gate held open; every register behind the gate holds while it would
-  be closed, 896 s of z3, assuming the specified reset of at least 64 ns) and
-  26 (pixel 3's bottom row at row 127, which has no weight there). The units
-  of 18, 19 and 94 are the same files in every revision, and mutant 26's
-  mapper is the same in revisions B and C; the proofs ran on revision B's
-  copies only. Mutant 26's case writes the mutated row out by hand from the
-  draw, and the step from its samples to the blend rests on the RTL's
-  structure (run record Mutants 3). For 97 and 101 only reasoning says that
-  no port shows them, and 97 changes the cycle of a queue word, which the
-  interface leaves free (run record Mutants 1).
-- The rtl check rests 776 of 42,890 compare points in the mapper on random
+  gates, so the project's own shift timing leaves the gated registers
+  untimed (runs/shift-1.rst, on an earlier layout). Sign-off times them.
+- The rtl check rests 805 of 39,890 compare points in the mapper on random
   cycles, and the DRC deck ran on 92 of the die's 459 windows.
 
 ## Building and testing
@@ -251,7 +218,7 @@ simulation and equivalence tools, whose use is described in
 | `make clock-branches` | clk_core's insertion at SS by clock gate and pin-channel column, with the earliest and latest sinks, of a routed variant or of its tree stage (`BRANCHES_STAGE=4_cts`, from `make cts` or `make fast-cts`) |
 | `make check-mutant-proofs` | proofs that surviving mutants change no output of their unit, on revision B's RTL |
 | `make pin-order`, `make check-pin-order` | the pin order table from the routed DEF, and its comparison with the committed one |
-| `make bench` | the testbench on the RTL through the sign-off command |
+| `make bench-sources`, `make bench` | the copies of the locked bench and model with verif/tb.patch in build/bench/tb/, and the testbench on the RTL through the sign-off command |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
@@ -265,4 +232,4 @@ committed files.
 - doc/pin_order.rst: the pin order for the top level, generated from the routed DEF
 - doc/checks.rst: the project's own checks
 - doc/testbench.rst: the testbench runs, revision C's carried-flag phases included
-- runs/: run table and records, runs/revb.png, revision B's layout with the cells that the ECO added and the spare groups marked, and runs/revc.png and runs/revc-record.png, revision C's with the spares it uses marked
+- runs/: run table and records, the base's and the grade's layouts of sign-off run 12 (runs/route.png, runs/fast.png), and runs/revb.png, runs/revc.png and runs/revc-record.png, revisions B and C of sign-off runs 10 and 11, on the earlier layouts, with the cells that the ECO added and the spares marked
