@@ -2,11 +2,14 @@
 """Metal-only mapping of a functional patch onto free spare cells.
 
 The patch of scripts/eco_patch.py is taken apart: its logic cells are mapped
-again onto the spare mix alone by timing-driven synthesis, with the arrivals
-of the cone's inputs on the routed database as port delays, the mapped cone
-is proved equal to the patch's by a SAT miter in Yosys, and each gate goes to
-the nearest free spare of its kind. Each new register takes a free spare flop whose clock net
-comes from the same clock gate as the register that the patch chose for it.
+again onto the spare mix alone by the --remap command (timing-driven
+synthesis with the arrivals of the cone's inputs on the routed database as
+port delays, or a copy of a cone mapped by hand), the mapped cone is proved
+equal to the patch's by a SAT miter in Yosys, under the relations that the
+routed netlist holds among the cone's inputs, and each gate goes to the
+nearest free spare of its kind. Each new register takes a free spare flop
+whose clock net comes from the same clock gate as the register that the
+patch chose for it.
 No cell is added, removed or moved: the result is an edit script of
 connections only, with the spares' table for the run record.
 """
@@ -118,7 +121,7 @@ def main():
                         help="time the mapping must leave at the endpoints for the wires between spares")
     parser.add_argument("--level-ps", type=float, default=45.0, help="delay of a spare gate, for the order of assignment")
     parser.add_argument("--buffer-um", type=float, default=15.0,
-                        help="distance from a routed driver beyond which its patch loads get a spare buffer")
+                        help="wire per unit of drive from a routed driver to its patch loads beyond which they get a spare buffer")
     parser.add_argument("--late-ps", type=float, default=150.0,
                         help="inputs this close to the latest arrival count as late")
     parser.add_argument("--buffer-reach-um", type=float, default=20.0,
@@ -135,6 +138,55 @@ def main():
     routed = Netlist(args.routed)
     graph = Graph(routed, functions)
     places = read_components(args.def_file)
+
+    # Taps
+    # A patch input that a register drives, and that also drives a
+    # non-inverting buffer, is read at a buffer's output instead: the same
+    # value, from a stronger driver, so that the patch's wire does not load the
+    # register's own net. A register's output starts the cycle, so the buffer's
+    # delay falls where there is time. Of several buffers the one whose net
+    # already comes nearest to the reconnected pins is taken. The arrivals are
+    # measured on the nets taken.
+    def drive_of(cell):
+        strength = re.search(r"x(\d+)(?:p\d+)?[a-z]*_ASAP7", cell)
+        return int(strength.group(1)) if strength else 1
+
+    def net_points(net):
+        points = []
+        driver = graph.driver.get(net)
+        if driver and driver[0] != "port":
+            points.append(places[driver[0]][1:])
+        points += [places[name][1:] for name, _ in graph.loads.get(net, []) if name != "port" and name in places]
+        return points
+
+    reconnect_points = [places[instance][1:] for instance, _, _ in reconnects if instance in places]
+    taps = {}
+    inputs_read = {net for _, (_, pins) in cells.items() for pin, net in pins.items()}
+    for net in sorted(inputs_read):
+        resolved = routed.resolve(net)
+        driver = graph.driver.get(resolved)
+        if not driver or driver[0] == "port" or not reconnect_points:
+            continue
+        own = routed.instances[driver[0]][0]
+        if not own.startswith(("DFF", "SDF")) or drive_of(own) > 2:
+            continue
+        buffers = []
+        for name, pin in graph.loads.get(resolved, []):
+            if name == "port":
+                continue
+            cell, pins = routed.instances[name]
+            if functions.get(cell) == {"Y": "A"} and pin == "A" and drive_of(cell) > drive_of(own):
+                output = routed.resolve(pins["Y"])
+                near = min(math.dist(point, anchor) for point in net_points(output) for anchor in reconnect_points)
+                buffers.append((near, -drive_of(cell), output, name))
+        if buffers:
+            _, _, output, name = min(buffers)
+            taps[net] = output
+            print(f"spare_map: the patch reads {net} at {output}, the output of {name}")
+    for name, (cell, pins) in cells.items():
+        for pin, net in list(pins.items()):
+            if net in taps:
+                pins[pin] = taps[net]
 
     # Free spares: every input on its group's tie net, and no load
     spares = collections.defaultdict(list)
@@ -170,7 +222,9 @@ def main():
         outside_reads.add(pins["D"])
     for _, _, net in reconnects:
         outside_reads.add(net)
-    cone_inputs = sorted(net for net in read if net not in driven)
+    # Ports are numbered by the patch's own names, taps or not
+    untapped = {tap: net for net, tap in taps.items()}
+    cone_inputs = sorted((net for net in read if net not in driven), key=lambda net: untapped.get(net, net))
     cone_outputs = sorted(net for net in driven if net in outside_reads)
     # The new registers' outputs start a cycle and are never late
     register_outputs = {pins["QN"] for _, pins in registers.values()}
@@ -290,10 +344,54 @@ def main():
     if result.returncode != 0 or not (work / "mapped.v").exists():
         sys.exit(f"spare_map: the mapping failed (exit {result.returncode}), see {work}/remap.log")
 
+    # Relations among the inputs
+    # An input that the routed netlist drives through buffers and inverters
+    # from the same net as another input is that input's copy or complement.
+    # A mapping may rely on this, so the proof assumes these relations and no
+    # others.
+    def source_of(net):
+        parity = False
+        net = routed.resolve(net)
+        for _ in range(16):
+            driver = graph.driver.get(net)
+            if not driver or driver[0] == "port":
+                break
+            cell, pins = routed.instances[driver[0]]
+            function = functions.get(cell)
+            if function not in ({"Y": "A"}, {"Y": "~A"}):
+                break
+            parity ^= function == {"Y": "~A"}
+            net = routed.resolve(pins["A"])
+        return net, parity
+
+    related = {}
+    first_of = {}
+    for net in cone_inputs:
+        if net in register_outputs:
+            continue
+        root, parity = source_of(net)
+        if root in first_of:
+            source, source_parity = first_of[root]
+            related[port[net]] = (port[source], parity != source_parity)
+            kind = "complement" if parity != source_parity else "copy"
+            print(f"spare_map: the proof takes {port[net]} ({net}) as the {kind} of {port[source]} ({source})")
+        else:
+            first_of[root] = (net, parity)
+    free_inputs = [port[net] for net in cone_inputs if port[net] not in related]
+    outputs = [port[net] for net in cone_outputs]
+    wrappers = ""
+    for side in ("gold", "gate"):
+        connections = [f".{name}({name})" for name in free_inputs + outputs]
+        connections += [f".{name}({'~' if inverted else ''}{source})" for name, (source, inverted) in related.items()]
+        wrappers += (f"module related_{side} (" + ", ".join([f"input {name}" for name in free_inputs]
+                                                          + [f"output {name}" for name in outputs]) + ");\n"
+                     f"  {side} inner ({', '.join(connections)});\nendmodule\n")
+    (work / "related.v").write_text(wrappers)
+
     # Proof of the mapped cone against the patch's
     script = (f"{reads}; read_verilog {work / 'cone.v'}; rename cone gold; "
-              f"read_verilog {work / 'mapped.v'}; rename cone gate; "
-              f"miter -equiv -flatten -make_outputs gold gate miter; hierarchy -top miter; flatten; "
+              f"read_verilog {work / 'mapped.v'}; rename cone gate; read_verilog {work / 'related.v'}; "
+              f"miter -equiv -flatten -make_outputs related_gold related_gate miter; hierarchy -top miter; flatten; "
               f"sat -verify -prove trigger 0 -show-ports miter")
     result = subprocess.run([args.yosys, "-q", "-l", str(work / "proof.log"), "-p", script],
                             capture_output=True, text=True)
@@ -367,13 +465,30 @@ def main():
         return flop_nets.get(net, net)
 
     # Gate places: each net's fixed pins, then the other gates on it, by
-    # rounds of averaging, before the nearest free spare is taken
+    # rounds of averaging, before the nearest free spare is taken. A net
+    # counts by how weak its driver is, because a spare of x1 or x2 drives its
+    # own output wire, while a strong routed driver can take a longer one.
+    net_drive = {}
+    for net in cone_inputs:
+        driver = graph.driver.get(routed.resolve(net))
+        if driver and driver[0] != "port":
+            net_drive[net] = drive_of(routed.instances[driver[0]][0])
+    for name, cell, pins in gates:
+        for pin, net in pins.items():
+            if pin in functions[cell]:
+                net_drive[net] = drive_of(cell)
+
+    def centre(weighted):
+        total = sum(weight for _, weight in weighted)
+        return (sum(x * weight for (x, _), weight in weighted) / total,
+                sum(y * weight for (_, y), weight in weighted) / total)
+
     estimate = {}
     for name, cell, pins in gates:
-        points = [point for net in pins.values() for point in fixed.get(net, [])]
+        points = [(point, 1.0 / net_drive.get(net, 1)) for net in pins.values() for point in fixed.get(net, [])]
         if not points:
-            points = [point for points in fixed.values() for point in points]
-        estimate[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            points = [(point, 1.0) for points in fixed.values() for point in points]
+        estimate[name] = centre(points)
     on_net = collections.defaultdict(list)
     for name, cell, pins in gates:
         for net in pins.values():
@@ -383,9 +498,10 @@ def main():
         for name, cell, pins in gates:
             points = []
             for net in pins.values():
-                points += fixed.get(net, [])
-                points += [estimate[other] for other in on_net[net] if other != name]
-            update[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                weight = 1.0 / net_drive.get(net, 1)
+                points += [(point, weight) for point in fixed.get(net, [])]
+                points += [(estimate[other], weight) for other in on_net[net] if other != name]
+            update[name] = centre(points)
         estimate = update
     # Slack of each gate by levels, from the inputs' arrivals and the
     # endpoints' required time, so that the gates on the latest paths take
@@ -444,7 +560,9 @@ def main():
     # slew limit on its own wire. The nearest free spare buffer to the driver
     # then takes the patch's loads of that net, or else a pair of inverters, or
     # an AND2 or OR2 with its inputs joined. A long net between two of the
-    # patch's own x1 gates is treated alike.
+    # patch's own x1 gates is treated alike. The wire that a driver takes on
+    # is the sum of its distances to the patch's loads, since each load
+    # adds its own branch.
     buffer_cell = next(cell for kind, cell in MIX if kind == "buf")
     inverter_cell = next(cell for kind, cell in MIX if kind.startswith("inv"))
     buffers = []
@@ -470,12 +588,19 @@ def main():
         loads = [(name, pin) for name, cell, pins in gates for pin, other in pins.items()
                  if other == net and pin not in outputs_of[name]]
         far = max((math.dist(origin, place(assigned[name])) for name, _ in loads), default=0.0)
-        strength = re.search(r"x(\d+)(?:p\d+)?_ASAP7", driver_cell)
+        wire = sum(math.dist(origin, place(assigned[name])) for name, _ in loads)
+        strength = re.search(r"x(\d+)(?:p\d+)?[a-z]*_ASAP7", driver_cell)
         drive = int(strength.group(1)) if strength else 1
         is_flop = driver_cell.startswith(("SDF", "DFF"))
-        if not loads or drive > 2 or (far <= args.buffer_um * drive and not (is_flop and len(loads) >= 3)):
+        if not loads or drive > 2 or (wire <= args.buffer_um * drive and not (is_flop and len(loads) >= 3)):
             continue
-        late = arrivals.get(net, offset) >= max(arrivals.values()) - args.late_ps
+        # A net between the patch's own gates has no arrival of its own: it
+        # takes its driving gate's, so that a late net inside the cone is late
+        if net in driver_gate:
+            time = gate_arrival(driver_gate[net])
+        else:
+            time = arrivals.get(net, offset)
+        late = time >= max(arrivals.values()) - args.late_ps
         candidates.append((not late, drive, -far, net, origin, loads, far))
 
     # Late nets take a buffer first, as one stage is quicker than two, and

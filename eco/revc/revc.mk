@@ -93,9 +93,13 @@ $(REVC_PATCH)/arrivals.txt: $(REVC_PATCH)/inputs.txt $(REVC_RESULTS)/6_0_start.o
 	    $(call PNR_RUN,eco/revc/cone_arrivals.tcl,6_0) > /dev/null || { tail -n 30 $(REVC_LOGS)/6_0_cone_arrivals.log; exit 1; }
 	mv $@.tmp $@
 
-$(REVC_PATCH)/metal.tcl $(REVC_PATCH)/spares.csv &: $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/arrivals.txt \
+# The cone is mapped by hand (eco/revc/cone_map.v says why), and the
+# mapping proves it equal to the patch's cone before it takes any spare.
+REVC_CONE_MAP = eco/revc/cone_map.v
+
+$(REVC_PATCH)/metal.tcl $(REVC_PATCH)/spares.csv &: $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/arrivals.txt $(REVC_CONE_MAP) \
         $(REVC_START)/6_final.v $(REVC_START)/6_final.def scripts/spare_map.py scripts/spare_plan.py scripts/eco_netlist.py
-	$(revc-map) --arrivals $(REVC_PATCH)/arrivals.txt --remap "$(SPARE_REMAP)"
+	$(revc-map) --arrivals $(REVC_PATCH)/arrivals.txt --remap "cp $(abspath $(REVC_CONE_MAP)) {out}"
 
 # The patch's wires stay on M5 and below, where two of its nets already run
 REVC_LAYERS = M2-M5
