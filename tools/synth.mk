@@ -116,7 +116,3 @@ eq-rename-case:
 	@$(call expect-failure,python3 tools/eq/rename_registers.py $(EQ_RENAME_CASES)/netlist.v $(BUILD)/eq/rename-case/bad.v \
 	    --table $(EQ_RENAME_CASES)/wrong_cell.csv --record $(BUILD)/eq/rename-case/bad.csv,eq-rename-case wrong_cell,\
 	    $(BUILD)/eq/rename-case/wrong_cell.log,and the table says)
-
-# Timing-driven mapping of a metal-only patch's cone onto the free spares'
-# cells, with the cone's inputs and endpoints as port delays
-SPARE_REMAP = gatesyn --top cone --lib {lib} --sdc {sdc} -o {out} {src}
