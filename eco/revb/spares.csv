@@ -22,6 +22,3 @@ record0,u_pose\.pose_data,2,254,110,pose record and drop count by the pose_ pins
 record1,u_pose\.pose_data,2,254,120,pose record by the pose_ pins on the east edge
 record2,u_pose\.pose_data,1,248,114,pose record drop and load logic; the trial of revision C needed a fourth AND2 and AOI22 within reach
 record3,u_pose\.pose_data,1,261,124,pose record by the pose_ pins; the trial of revision C needed a fourth OAI22 and OR2 within reach
-grid_sw,,1,24,50,grid point in the south-west of the centre band
-grid_se,,1,232,14,grid point in the south-east corner beyond bank 7
-grid_ne,,1,236,137,"grid point in the north-east corner beyond bank 7, moved from (228, 148) to the fit-error register by the trial of revision C"
