@@ -45,6 +45,8 @@ target                    measures                                    on        
 ``check-views``           model slacks against the block's, both      hand-off views       never larger, at most 20 ps smaller,
                           modes, every corner                                              at every port
 ``check-pin-order``       committed pin order table                   final DEF            equal to a fresh one
+``check-fast-design``     the grade's design description              design.json, the     equal but for clk_core, which is the
+                                                                      grade's SDC          grade's period
 ``check-mutant-proofs``   outputs of a surviving mutant's unit        revision B's RTL     proved equal in every cycle, from zeros
 ========================  ==========================================  ===================  ===============================================
 
@@ -239,6 +241,7 @@ target                          planted fault
                                 the bench catches), mutant 19's register loaded inverted,
                                 mutant 26's selection moved to row 126, and mutant 18's gate
                                 taken as closed during reset
+``check-fast-design-case``      a grade description whose bench lacks the still_scene run
 ``eq-rename-case``              spare tables for the renamed netlist copy of revision C's
                                 equivalence check: a new name already taken, a spare that is
                                 no flip-flop, a spare that is not declared, and another cell

@@ -26,11 +26,25 @@ $(addprefix $(FAST_RESULTS)/,6_final.odb 6_final.sdc 6_final.def 6_final.v 6_fin
 # Project checks on the grade
 # The grade has its own placement, scan chains and tree, so every check reads
 # the grade's results, and the clock check its constraints.
-check-fast:
+check-fast: check-fast-design
 	$(CHECKS_MAKE) -k checks NETLIST=$(FAST_RESULTS)/6_final.v CHECKS_DIR=$(CHECKS_DIR)/fast \
 	    CHECK_RESULTS=$(FAST_RESULTS) CHECK_REPORTS=$(FAST_REPORTS) \
 	    CLOCKS_DEF=$(FAST_RESULTS)/6_final.def CLOCKS_SPEF=$(FAST_RESULTS)/6_final.spef \
 	    CLOCKS_SDC_PATTERN=fast/slx_fast_%.sdc
+
+# The grade's design description is design.json with clk_core at the
+# grade's period, so that its bench runs there, and must stay so.
+.PHONY: check-fast-design check-fast-design-case
+
+fast-design = python3 scripts/check_fast_design.py --base design.json --grade $(1) --sdc fast/slx_fast_func.sdc
+
+check-fast-design:
+	$(call fast-design,fast/design.json)
+
+check-fast-design-case:
+	mkdir -p $(CHECKS_DIR)/fast-case
+	@$(call expect-failure,$(call fast-design,tests/cases/fast/stale_bench.json),check-fast-design-case stale_bench,\
+	    $(CHECKS_DIR)/fast-case/stale_bench.log,^fast-design: FAIL key bench differs)
 
 # Static IR drop with the macros at the grade's clock
 # The specification counts 6 mW a 256x64 macro and 3 mW a 128x64 macro at

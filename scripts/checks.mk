@@ -27,7 +27,7 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 checks: check-scan check-xprop check-clocks check-cells
 
 check-cases: check-scan-case check-xprop-case check-clocks-case check-cells-case check-views-case check-eco-case check-revb-case \
-    check-revc-case check-mutant-proofs-case eq-rename-case
+    check-revc-case check-mutant-proofs-case eq-rename-case check-fast-design-case
 
 # $(call expect-failure,COMMAND,NAME,LOG,PATTERN)
 # Runs a check on a bad input, which must fail with a line of the log that
