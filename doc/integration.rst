@@ -376,30 +376,28 @@ in either mode, because the block's constraints hold them constant, so the
 top must hold them with the same case analysis.
 
 The read-back times each model against the block's netlist and SPEF under
-the same stand-alone constraints. It has not yet completed on the layouts of
-run 12, so the figures below come from the earlier layouts. Model slack minus
-block slack, over every timed port and the three corners, in ps:
+the same stand-alone constraints. It passed on all five databases in run 13,
+the base, the ECO and the grade on their layouts of run 12. Model slack minus block slack, over every timed port
+and the three corners, in ps:
 
 =======  =====  =============  =============  =======
 variant  mode   setup          hold           run
 =======  =====  =============  =============  =======
-base     func   -9.0 to -4.9   -5.9 to -1.7   views 3
-base     shift  -9.0 to -4.7   -5.9 to -1.7   views 3
-eco      func   -9.0 to -4.9   -5.9 to -1.7   views 3
-eco      shift  -9.0 to -4.7   -5.9 to -1.7   views 3
-fast     func   -9.2 to -3.0   -12.3 to -2.9  views 4
-fast     shift  -9.2 to -2.8   -12.3 to -2.9  views 4
-revb     func   to -4.9        to -1.7        views 5
-revb     shift  to -4.7        to -1.7        views 5
-revc     func   to -4.9        to -1.7        views 5
-revc     shift  to -4.7        to -1.7        views 5
+base     func   to -4.7        to -2.5        run 13
+base     shift  to -4.7        to -2.5        run 13
+eco      func   to -4.7        to -2.5        run 13
+eco      shift  to -4.7        to -2.5        run 13
+fast     func   to -2.9        to -2.8        run 13
+fast     shift  to -2.5        to -2.8        run 13
+revb     func   to -4.7        to -2.5        run 13
+revb     shift  to -4.7        to -2.5        run 13
+revc     func   to -4.7        to -2.5        run 13
+revc     shift  to -4.7        to -2.5        run 13
 =======  =====  =============  =============  =======
 
-The check prints the end of each range nearest zero, and the rows of views
-5 give only that end. No model slack is larger than the block's, so the models are pessimistic at
-every port, in both checks, at every corner. The reset pins come within 4.7
-to 6.3 ps of the block, about the margin, and the largest difference is the
-grade's hold check at pose_ready (12.3 ps at SS). The read-back fails a
+The check prints the end of each range nearest zero, and the table gives
+only that end. No model slack is larger than the block's, so the models are
+pessimistic at every port, in both checks, at every corner. The read-back fails a
 model that is more than 20 ps pessimistic at any port, the reset pins
 included.
 
@@ -586,15 +584,15 @@ GDS
 ==============================  ======================  ======================  ======================  ======================
 
 The ECO added eight registers, each a new sink of an existing leaf net of the
-tree. Revision B also carries 26 groups of spare cells for later metal-only
+tree. Revision B also carries 23 groups of spare cells for later metal-only
 changes (runs/spares-1.rst): each group has two INVx2, two NAND2x1, two
 NOR2x1, an AOI22x1, OAI22x1, AND2x2, OR2x2 and BUFx4f, a scan flop (two in
 two groups by the pose record) and a tie-low cell holding every spare input.
 Each spare flop is a further sink on the leaf net of a register of its unit
-and follows that register in its chain, D held low. The 12,687 clk_core
+and follows that register in its chain, D held low. The 12,684 clk_core
 sinks see about the same insertion and skew as the production ECO's 12,652
 (244.8 to 275.1 ps at SS and skew 30.3 ps, against 244.5 to 275.1 ps and
-30.5 ps, by the project's clock check of run 12). Revision B's chains
+30.5 ps, by the project's clock checks of runs 13 and 12). Revision B's chains
 are longer by its own registers and the spare flops, so the test program
 needs revision B's chain list (``scan_chains.txt`` in the variant's
 results). Revision B of release 1.2, without spares, is superseded, and it
@@ -603,18 +601,15 @@ stays buildable at commit 2e0e4ae.
 ======================================  =====================  =========
 figure                                  revision B             run
 ======================================  =====================  =========
-setup, func, SS                         +29.8 ps               run 12
-hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 12
-worst data-net transition, SS           111.8 ps (limit 120)   run 12
-cells added, resized or removed         1,193 of at most       run 12
-                                        1,212, 19 in hand
-SLVT share                              9.9% (limit 35%)       run 12
-power on the workload                   184.3 mW               run 12
-static IR drop                          1.29%                  run 12
+setup, func, SS                         +29.8 ps               run 13
+hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 13
+worst data-net transition, SS           111.8 ps (limit 120)   run 13
+cells added, resized or removed         1,152 of at most       run 13
+                                        1,212, 60 in hand
+SLVT share                              9.9% (limit 35%)       run 13
+power on the workload                   184.3 mW               run 13
+static IR drop                          1.29%                  run 13
 ======================================  =====================  =========
-
-The 19 changes in hand miss the project's reserve of 50, and the miss stays
-listed as pending under revb_change_reserve.
 
 Revision C
 ----------
@@ -627,8 +622,9 @@ bit, the port timing and the throughput are those of revision B. A
 controller that never lets a record drop sees no difference.
 
 Revision C is a fifth database, a metal-only ECO on revision B's routed
-database with its spares (runs/revc-1.rst). It uses 43 of the 314 spares by
-the pose record and keeps every cell, filler included, in its place, so its
+database with its spares (runs/revc-1.rst, runs/signoff-13.rst). It uses 31
+of the 278 spares, all by the pose record, and keeps every cell, filler
+included, in its place, so its
 base layers are revision B's. Its new wiring lies on M1 to M5 and vias V1 to
 V4, and the masks from V5 up are revision B's. The LEF abstract, pin order
 and supply straps are revision B's (the views check finds the LEF byte for
@@ -655,22 +651,18 @@ scan chain list                 revision B's             revision B's
 ======================================  =====================  =========
 figure                                  revision C             run
 ======================================  =====================  =========
-setup, func, SS                         -35.2 ps, 4 endpoints  run 12
-                                        miss
-hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 12
-setup, shift, SS                        +238.7 ps              run 12
-worst data-net transition, SS           132.9 ps (limit 120),  run 12
-                                        14 pins over
-cells added, removed, resized, moved    0                      run 12
-spares used                             43 of 314              run 12
-power on the workload                   184.3 mW               run 12
-static IR drop                          1.29%                  run 12
+setup, func, SS                         +27.3 ps               run 13
+hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 13
+setup, shift, SS                        +250.9 ps              run 13
+worst data-net transition, SS           111.8 ps (limit 120)   run 13
+cells added, removed, resized, moved    0                      run 13
+spares used                             31 of 278              run 13
+power on the workload                   184.3 mW               run 13
+static IR drop                          1.29%                  run 13
 ======================================  =====================  =========
 
-Revision C does not sign off on the layout of run 12. Setup at SS fails at
-three of the spare flops that hold the carried flags and at pose_data[49]
-(-35.2 ps at spare_record0_flop1), and 14 pins are over the transition limit
-at SS (132.9 ps at spare_pose_or2).
+Revision C's worst setup path ends at one of its own spare flops, the
+carried clamped flag of plane 0 (spare_record0_flop1).
 
 Runs behind the figures
 -----------------------
@@ -683,10 +675,13 @@ run        commit       what it is
 =========  ===========  ==============================================================
 run 12     3e39705      sign-off run 12: every check and the project checks on all
                         five databases, laid out again with the tracker's own
-                        imbalance. SIGNOFF PASS on the base, the ECO, revision B
-                        and the grade, SIGNOFF FAIL on revision C (setup and
-                        slew), and revision B's change check failed on its
-                        reserve (runs/signoff-12.rst)
+                        imbalance. SIGNOFF PASS on the base, the ECO and the
+                        grade, whose figures above come from it; its revision B
+                        and C were replaced by run 13 (runs/signoff-12.rst)
+run 13     57e071c      sign-off run 13: every check and the project checks on
+                        revision B without its grid spares and revision C with
+                        its cone mapped by hand. SIGNOFF PASS on both, and the
+                        views' read-back on all five (runs/signoff-13.rst)
 views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
            46b31c1      and the grade, models of both modes (runs/views-2.rst)
 views 3    9c2dd95      ``make views`` and ``make check-views`` on the base, the ECO

@@ -65,6 +65,8 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
                                       fail
 `signoff-12`_         3e39705         sign-off, grade     +19.5      0        +6.0        --           0      24,201
 `release-4`_          61fc4c2         release, rev. C     +18.3      0        +6.7        --           0      23,649
+`signoff-13`_         57e071c         sign-off, rev. B    +29.8      0        +5.3        --           0      23,698
+`signoff-13`_         57e071c         sign-off, rev. C    +27.3      0        +5.3        --           0      23,698
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -118,7 +120,9 @@ periods and rated the grade at 917 ps, and at 924 ps on the RTL with the own
 imbalance. It ran no layout and has no row. `still-1`_ records the still
 scene that drifted and the tracker's own imbalance, with the bench and
 synthesis runs that decided the cut's structure. `signoff-12`_ lays out
-and signs off all five databases with it.
+and signs off all five databases with it, and `signoff-13`_ lays out
+revision B again without its grid spares and revision C with its cone mapped
+by hand, and signs both off.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -151,6 +155,7 @@ and signs off all five databases with it.
 .. _grade-rating-1: grade-rating-1.rst
 .. _still-1: still-1.rst
 .. _signoff-12: signoff-12.rst
+.. _signoff-13: signoff-13.rst
 
 .. image:: place.png
 
@@ -168,14 +173,15 @@ It keeps the base's macros, pins and channel clock structure.
 
 .. image:: revb.png
 
-The picture is revision B of sign-off run 10, drawn from its DEF, with the
-534 cells that the patch and the repair added marked in green and the 26
-spare groups (340 cells) as short bars in a second colour (no start cell was
-resized). The patch lies in the mapper's region between the two rows of
-frame-buffer macros, and the spare groups by the units' registers.
+The picture is revision B of sign-off run 13, drawn from its DEF, with the
+596 cells that the patch and the repair added marked in green and the 23
+spare groups (301 cells) as short bars in a second colour (no start cell was
+resized). The
+patch lies in the mapper's region between the two rows of frame-buffer
+macros, and the spare groups by the units' registers.
 
 .. image:: revc.png
 
-The picture is revision C of sign-off run 11, with the 41 spares that the
+The picture is revision C of sign-off run 13, with the 31 spares that the
 change uses in green and the free ones in a second colour. The used ones sit
 by the pose record at the east edge, which runs/revc-record.png shows larger.

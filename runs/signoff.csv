@@ -43,7 +43,7 @@ slx_fast,synth_cells,62107
 slx_fast,timed_endpoints,54179
 slx_fast,wire_length_um,608113
 slx_revb,bench_slice_cycles,7763
-slx_revb,cell_area_um2,11022.5
+slx_revb,cell_area_um2,11017.9
 slx_revb,core_area_um2,44044.2
 slx_revb,die_area_um2,44981.2
 slx_revb,excepted_endpoints,5152
@@ -51,14 +51,14 @@ slx_revb,exceptions,30
 slx_revb,hold_slack_ns,0.00534
 slx_revb,max_delays_ns,1
 slx_revb,period_ns,1
-slx_revb,power_mw,184.268
-slx_revb,revb_cells_changed,1193
-slx_revb,setup_slack_ns,0.02978
+slx_revb,power_mw,184.265
+slx_revb,revb_cells_changed,1152
+slx_revb,setup_slack_ns,0.029781
 slx_revb,synth_cells,62030
-slx_revb,timed_endpoints,54267
-slx_revb,wire_length_um,606703
+slx_revb,timed_endpoints,54261
+slx_revb,wire_length_um,606599
 slx_revc,bench_slice_cycles,7763
-slx_revc,cell_area_um2,11022.5
+slx_revc,cell_area_um2,11017.9
 slx_revc,core_area_um2,44044.2
 slx_revc,die_area_um2,44981.2
 slx_revc,excepted_endpoints,5164
@@ -66,8 +66,8 @@ slx_revc,exceptions,30
 slx_revc,hold_slack_ns,0.00534
 slx_revc,max_delays_ns,1
 slx_revc,period_ns,1
-slx_revc,power_mw,184.269
-slx_revc,setup_slack_ns,-0.035212
+slx_revc,power_mw,184.265
+slx_revc,setup_slack_ns,0.027303
 slx_revc,synth_cells,62171
-slx_revc,timed_endpoints,54277
-slx_revc,wire_length_um,607829
+slx_revc,timed_endpoints,54271
+slx_revc,wire_length_um,607226

@@ -14,7 +14,7 @@ and a speed grade of the same netlist and outline runs clk_core at 1.08 GHz
 (924 ps). Production parts ship revision B, whose edge mode repeats the
 slice's edge samples where the pose or grid takes a source point outside the
 slice. It is taken as a functional ECO on the routed production database,
-and it carries 26 groups of spare cells. Revision C, whose pose record keeps
+and it carries 23 groups of spare cells. Revision C, whose pose record keeps
 the flags of dropped records of each plane, is a metal-only change on those
 spares.
 
@@ -23,13 +23,14 @@ spares.
 **Current state.** The tracker keeps each template's own imbalance and takes
 it out of the next slice's fraction, so a still scene stays still
 (runs/still-1.rst). That is an RTL change of every revision, so all five
-databases were laid out again from synthesis, with the inputs of `3e39705`, and signed off
-again in sign-off run 12 (runs/signoff-12.rst): SIGNOFF PASS on the base,
-the ECO, revision B and the grade, and SIGNOFF FAIL on revision C, whose
-setup and data-net slew misses stand in signoff/pending. Only
-SIGNOFF PASS from the `signoff` command counts as signed off. The grade is
-rated at 924 ps (1.08 GHz), where the workload meets 8,192 cycles a slice at
-every clk_disp phase (run record Grade rating 1).
+databases were laid out again from synthesis. The base, the ECO and the
+grade, with the inputs of `3e39705`, have SIGNOFF PASS in sign-off run 12
+(runs/signoff-12.rst). Revision B without its three grid groups of spares,
+and revision C with its cone mapped by hand, with the inputs of `57e071c`,
+have SIGNOFF PASS in sign-off run 13 (runs/signoff-13.rst). Only SIGNOFF
+PASS from the `signoff` command counts as signed off. The grade is rated at
+924 ps (1.08 GHz), where the workload meets 8,192 cycles a slice at every
+clk_disp phase (run record Grade rating 1).
 
 Release 1.3 is commit `61fc4c2` (runs/release-4.rst), and release 1.2 is
 commit `2e0e4ae` (runs/release-3.rst). Their databases have the tracker
@@ -44,7 +45,7 @@ made again on the new layouts by `make eco`, `make revb` and `make revc`.
 | base | `make final` | engineering samples, revision A, clk_core at 1.0 GHz | `build/views/base/` |
 | production ECO | `make eco` | production stepping, revision A, clk_core at 1.0 GHz | `build/views/eco/` |
 | speed grade | `make fast` | production stepping, revision A, clk_core at up to 1.08 GHz (924 ps) | `build/views/fast/` |
-| revision B | `make revb` | production stepping, revision B (edge mode), with 26 spare cell groups, clk_core at 1.0 GHz | `build/views/revb/` |
+| revision B | `make revb` | production stepping, revision B (edge mode), with 23 spare cell groups, clk_core at 1.0 GHz | `build/views/revb/` |
 | revision C | `make revc` | production stepping, revision C (carried record flags), metal-only on revision B: M1 to M5 and V1 to V4 change, clk_core at 1.0 GHz | `build/views/revc/` |
 
 All five share the outline, the macros, the pin order and the supply straps,
@@ -59,32 +60,34 @@ revb-sources` applies to copies in build/revb/ (eco/revb/design.json), the
 bench and model after verif/tb.patch. Revision C's patches in eco/revc/ apply
 after revision B's to copies in build/revc/ (eco/revc/design.json). The
 speed grade's design description (fast/design.json) is a copy of design.json
-with clk_core at the grade's period, so that its bench runs at that period.
+with clk_core at the grade's period, so that its bench runs at that period,
+and `make check-fast-design` holds the two in step.
 
 ## Targets
 
-Every figure comes from sign-off run 12 on the layouts of `3e39705`
-(runs/signoff-12.rst), and the project checks of the same layouts, but the
-grade's throughput, which comes from the bench on the RTL at its period (run
-record Grade rating 1). The ECO, the grade and revisions B and C are timed
+The figures of the base, the ECO and the grade come from sign-off run 12 on
+the layouts of `3e39705` (runs/signoff-12.rst), and those of revisions B and
+C from sign-off run 13 on the layouts of `57e071c` (runs/signoff-13.rst),
+with the project checks of the same layouts. The grade's throughput comes
+from the bench on the RTL at its period (run record Grade rating 1). The ECO, the grade and revisions B and C are timed
 with the production rules: 10 ps of hold uncertainty and a 120 ps data-net
 limit. Timing, power and IR drop rest on the SRAM macros' typical-only views
 and the specification's macro power, so they are estimates.
 
 | target | specification | base | production ECO | speed grade | revision B | revision C |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (run with `--record`, after a first run that failed the record check alone, on the old layout's figures) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: setup and data-net slew, listed in signoff/pending |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (run with `--record`, after a first run that failed the record check alone, on the old layout's figures) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 13) | SIGNOFF PASS (run 13) |
 | clk_core | 1.0 ns; 0.909 ns asked for the grade | 1.0 ns | 1.0 ns | 0.924 ns (1.08 GHz); 1.1 GHz missed on throughput, listed in signoff/pending | 1.0 ns | 1.0 ns |
-| clk_core setup, func | 30 ps uncertainty, 5% OCV, SS | +29.8 ps (TT +181.6, FF +231.1) | +29.8 ps (TT +181.7, FF +230.9) | +19.5 ps (TT +122.6, FF +173.1) | +29.8 ps (TT +181.7, FF +231.1) | -35.2 ps on 4 endpoints, the carried flags' D inputs (TT +124.3, FF +199.4) |
+| clk_core setup, func | 30 ps uncertainty, 5% OCV, SS | +29.8 ps (TT +181.6, FF +231.1) | +29.8 ps (TT +181.7, FF +230.9) | +19.5 ps (TT +122.6, FF +173.1) | +29.8 ps (TT +182.3, FF +230.8) | +27.3 ps (TT +154.7, FF +216.7) |
 | hold, func and shift | 5 ps uncertainty; 10 ps for the ECO, the grade and revisions B and C; FF and SS | +10.0 ps at FF, +24.5 ps at SS | +5.3 ps at FF, +20.1 ps at SS | +6.0 ps at FF, +19.5 ps at SS | +5.3 ps at FF, +19.4 ps at SS | +5.3 ps at FF, +19.4 ps at SS |
-| shift mode | 10 ns | setup +285.2 ps at SS | setup +285.3 ps at SS | setup +311.7 ps at SS | setup +262.0 ps at SS | setup +238.7 ps at SS |
+| shift mode | 10 ns | setup +285.2 ps at SS | setup +285.3 ps at SS | setup +311.7 ps at SS | setup +262.0 ps at SS | setup +250.9 ps at SS |
 | throughput | at most 8,192 core cycles a slice | 7,763 cycles | 7,763 cycles | 8,179.7 to 8,180.4 cycles at 924 ps over every clk_disp phase, 8,180 in sign-off; 8,270.9 at 909 ps | 7,763 cycles | 7,763 cycles |
-| clock insertion | at most 350 ps | 251.6 ps mean clk_core arrival at SS; 244.5 to 275.1 ps at all 12,652 sinks, the 20 SRAM clock pins included (project check) | the base's tree, frozen: the same figures | 292.7 ps mean at SS; 277.8 to 306.8 ps at all 12,652 sinks, SRAM clock pins latest 297.3 ps (project check) | 252.0 ps mean at SS; 244.8 to 275.1 ps at all 12,687 sinks, the spare flops included (project check) | revision B's tree, frozen: the same figures |
+| clock insertion | at most 350 ps | 251.6 ps mean clk_core arrival at SS; 244.5 to 275.1 ps at all 12,652 sinks, the 20 SRAM clock pins included (project check) | the base's tree, frozen: the same figures | 292.7 ps mean at SS; 277.8 to 306.8 ps at all 12,652 sinks, SRAM clock pins latest 297.3 ps (project check) | 252.0 ps mean at SS; 244.8 to 275.1 ps at all 12,684 sinks, the spare flops included (project check) | revision B's tree, frozen: the same figures |
 | clock skew | at most 80 ps | 27.4 ps; 30.6 ps between all clk_core sinks at SS (project check) | 27.4 ps; 30.5 ps (project check) | 25.2 ps; 29.0 ps at SS (project check) | 26.7 ps; 30.3 ps at SS (project check) | the same |
 | clock-net transition | 80 ps | 39.5 ps at registers (TT); 62.4 ps worst tree pin at SS (project check) | the same | 43.6 ps (TT); 62.0 ps worst tree pin at SS (project check) | 49.8 ps (TT); 64.0 ps worst tree pin at SS (project check) | the same |
-| data-net transition | 160 ps; 120 ps for the ECO, the grade and revisions B and C | worst 110.5 ps at SS | worst 110.5 ps at SS | worst 106.9 ps at SS | worst 111.8 ps at SS | 14 pins over, worst 132.9 ps at SS |
-| ECO size | at most 2% of instances added or resized (removed too, for revision B) | -- | 124 added and 56 resized, 0.24% of 74,515 (project check; 180 of at most 1,212 in the sign-off goal) | -- | 488 added and 255 removed by the patch, 340 spares and ties, 110 repair cells: 1,193 of at most 1,212, 19 in hand where the project keeps 50 (project check, listed in signoff/pending; the sign-off goal passes) | 0 cells added, removed, resized or moved; 68 nets routed again on M2 to M5 (project check and sign-off frozen) |
-| hold buffers | under 10% of cell area for an ECO | -- | 653 buffers (124 new), 52.6 um2, 0.48% of the cell area (project check) | -- | 686 buffers (33 new), 55.0 um2, 0.50% (project check) | none added |
+| data-net transition | 160 ps; 120 ps for the ECO, the grade and revisions B and C | worst 110.5 ps at SS | worst 110.5 ps at SS | worst 106.9 ps at SS | worst 111.8 ps at SS | worst 111.8 ps at SS |
+| ECO size | at most 2% of instances added or resized (removed too, for revision B) | -- | 124 added and 56 resized, 0.24% of 74,515 (project check; 180 of at most 1,212 in the sign-off goal) | -- | 488 added and 255 removed by the patch, 301 spares and ties, 108 repair cells: 1,152 of at most 1,212, 60 in hand, at least 50 kept (project check and the sign-off goal) | 0 cells added, removed, resized or moved; 55 nets routed again on M2 to M5 (project check and sign-off frozen) |
+| hold buffers | under 10% of cell area for an ECO | -- | 653 buffers (124 new), 52.6 um2, 0.48% of the cell area (project check) | -- | 684 buffers (31 new), 54.9 um2, 0.50% (project check) | none added |
 | SLVT share | at most 35% of cells | 10.0% (project check) | 10.0% (project check) | 10.7% (project check) | 9.9% (project check) | 9.9% (the same cells) |
 | outline, utilization | 1.6:1, 52% at start; die at most 45,000 um2 | 268.3 x 167.7 um (44,981 um2), 51.5% at the floorplan, 54.0% after routing | the same outline | the same outline, 51.6% at the floorplan | the same outline, 54.2% after the ECO | the same cells in the same places |
 | pins and straps | the same for every database | doc/pin_order.rst | the same (pin order check) | the same (pin order check) | the same (pin order check) | the same (pin order check) |
@@ -93,7 +96,7 @@ and the specification's macro power, so they are estimates.
 | equivalence | netlist equal to the RTL | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv, rtl and the equivalence checker pass | equiv and rtl against revision B's RTL, and the equivalence checker, pass | equiv and rtl pass; the equivalence checker passes on a copy with the four carried-flag spares named as their registers |
 | coverage | 90% of lines and branches | 97.9% and 97.7% | the same bench | the same bench | 98.6% and 98.4% (revision B's bench) | 98.6% and 98.4% (revision C's bench) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | the same | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
-| size | 60,600 cells planned | 62,107 cells after synthesis | the same netlist, 180 cells changed | the same netlist, 84,378 cells after repair | 62,030 cells in revision B's synthesis; 75,322 placed | 62,171 cells in revision C's synthesis; revision B's 75,322 placed |
+| size | 60,600 cells planned | 62,107 cells after synthesis | the same netlist, 180 cells changed | the same netlist, 84,378 cells after repair | 62,030 cells in revision B's synthesis; 75,281 placed | 62,171 cells in revision C's synthesis; revision B's 75,281 placed |
 | power | | 184.2 mW on the workload, 164.3 mW of it the macros | 184.2 mW, 164.3 mW of it the macros | 190.6 mW at 924 ps, 168.8 mW of it the macros | 184.3 mW, 164.3 mW of it the macros | 184.3 mW, 164.3 mW of it the macros |
 
 The planned size is above the specification's first estimate of about 50,000
@@ -111,15 +114,17 @@ R22 and the own imbalance's R23 to R28 included), the full RTL at 64 lanes
 with the own imbalance, the reference model and testbench with the
 still-scene run (verif/tb.patch on the locked bench), synthesis, floorplan,
 power grid, scan, the clock tree with its designed pin-channel structure,
-routing, GDS, the layouts of all five databases made again at `3e39705`,
-revision B as a scripted ECO on the production database (runs/revb-1.rst)
-with 26 spare groups placed by the data flow (runs/spares-1.rst), revision
-C's metal-only ECO with every cell, filler and held mask unchanged (runs/revc-1.rst,
-and the project check of run 12; its sign-off is open, below), the grade's rating at its own period (run record Grade
-rating 1) and its slew repair aimed at its own 120 ps limit, the project
-checks and the equivalence checker on all five, the pin order check on all
-five, the hand-off views of all five and their read-back (`make views`,
-`make check-views`), the pin order table (doc/pin_order.rst), the
+routing, GDS, the layouts of the base, the ECO and the grade made again at
+`3e39705` and of revisions B and C at `57e071c`, revision B as a scripted
+ECO on the production database (runs/revb-1.rst) with 23 spare groups placed
+by the data flow (runs/spares-1.rst) and 60 of its 1,212 changes in hand,
+revision C's metal-only ECO with every cell, filler and held mask unchanged
+and its cone mapped by hand onto 31 spares (runs/revc-1.rst,
+runs/signoff-13.rst), the grade's rating at its own period (run record
+Grade rating 1) and its slew repair aimed at its own 120 ps limit, the
+project checks and the equivalence checker on all five, the pin order check
+on all five, the hand-off views of all five and their read-back (`make
+views`, `make check-views`), the pin order table (doc/pin_order.rst), the
 integration notes (doc/integration.rst), `make -n signoff`, which prints
 the whole plan of all five databases from an empty build folder and runs
 nothing, and CI with the bench of all three revisions, coverage and
@@ -127,20 +132,9 @@ mutants.
 
 Open:
 
-- Revision C on the new revision B. The metal-only change misses setup at SS
-  by 35.2 ps on four endpoints, the carried flags' D inputs, and 14 pins
-  exceed the 120 ps data-net limit (worst 132.9 ps). On the layouts with the
-  own imbalance the clamp flags that the carried flags take in arrive at up
-  to 1,013 ps, and the seven spare gates after them take about 250 ps.
-  Revision C is therefore not signed off, and both misses stand in
-  signoff/pending (runs/signoff-12.rst).
-- Revision B's change budget. Its 1,193 changes are within 2% of the
-  planned 60,600 cells, but leave 19 in hand where the project keeps 50,
-  because the repair after the patch took 110 cells against 33 before. The
-  miss stands in signoff/pending.
 - `make signoff` as one target, and the release runs, on these layouts. The
-  flows and checks of run 12 ran in the working build folder, and each
-  sign-off run was started by hand.
+  flows and checks of runs 12 and 13 ran in the working build folder, and
+  each sign-off run was started by hand.
 - 1.1 GHz for the speed grade. Timing closed at 909 ps on the earlier
   layout, but the workload takes 8,270.9 core cycles a slice there, because
   the mapper waits on the 400 MHz output port and the last re-cut follows it.
@@ -174,8 +168,12 @@ Known weaknesses, seen and left as they are:
   bear their registers' names, from the spare table of the mapping, and a
   script checks that the copy differs in those four names alone (`make
   eq-rename-case`). The pairing itself comes from the mapping.
-- The spare groups follow the data flow and a coarse grid, and only revision
-  C's change has been tried on them.
+- The spare groups follow the data flow, and no grid group is left, since
+  the budget leaves none after the units' and the pose record's groups. Only
+  revision C's change has been tried on them, and its cone is mapped by
+  hand for revision B's present layout. A layout of revision B that renames
+  the cone's nets makes the mapping's proof refuse the cone until it is
+  mapped again.
 - The east corners of the core hold little logic (doc/plan.rst, Floorplan
   and clocking), so they stay as room for later changes.
 - The ECO's hold repair pads endpoints that meet hold by only a few ps, so
@@ -232,4 +230,4 @@ committed files.
 - doc/pin_order.rst: the pin order for the top level, generated from the routed DEF
 - doc/checks.rst: the project's own checks
 - doc/testbench.rst: the testbench runs, revision C's carried-flag phases included
-- runs/: run table and records, the base's and the grade's layouts of sign-off run 12 (runs/route.png, runs/fast.png), and runs/revb.png, runs/revc.png and runs/revc-record.png, revisions B and C of sign-off runs 10 and 11, on the earlier layouts, with the cells that the ECO added and the spares marked
+- runs/: run table and records, the base's and the grade's layouts of sign-off run 12 (runs/route.png, runs/fast.png), and revisions B and C of sign-off run 13 (runs/revb.png, runs/revc.png and runs/revc-record.png) with the cells that the ECO added and the spares marked
