@@ -95,11 +95,13 @@ $(REVC_PATCH)/arrivals.txt: $(REVC_PATCH)/inputs.txt $(REVC_RESULTS)/6_0_start.o
 
 # The cone is mapped by hand (eco/revc/cone_map.v says why), and the
 # mapping proves it equal to the patch's cone before it takes any spare.
+# REVC_REMAP='$(SPARE_REMAP)' takes the timing-driven mapping instead.
 REVC_CONE_MAP = eco/revc/cone_map.v
+REVC_REMAP ?= cp $(abspath $(REVC_CONE_MAP)) {out}
 
 $(REVC_PATCH)/metal.tcl $(REVC_PATCH)/spares.csv &: $(REVC_PATCH)/edits.tcl $(REVC_PATCH)/arrivals.txt $(REVC_CONE_MAP) \
         $(REVC_START)/6_final.v $(REVC_START)/6_final.def scripts/spare_map.py scripts/spare_plan.py scripts/eco_netlist.py
-	$(revc-map) --arrivals $(REVC_PATCH)/arrivals.txt --remap "cp $(abspath $(REVC_CONE_MAP)) {out}"
+	$(revc-map) --arrivals $(REVC_PATCH)/arrivals.txt --remap "$(REVC_REMAP)"
 
 # The patch's wires stay on M5 and below, where two of its nets already run
 REVC_LAYERS = M2-M5
