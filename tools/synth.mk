@@ -116,3 +116,9 @@ eq-rename-case:
 	@$(call expect-failure,python3 tools/eq/rename_registers.py $(EQ_RENAME_CASES)/netlist.v $(BUILD)/eq/rename-case/bad.v \
 	    --table $(EQ_RENAME_CASES)/wrong_cell.csv --record $(BUILD)/eq/rename-case/bad.csv,eq-rename-case wrong_cell,\
 	    $(BUILD)/eq/rename-case/wrong_cell.log,and the table says)
+
+# Timing-driven mapping of a metal-only patch's cone onto the free spares'
+# cells, with the cone's inputs and endpoints as port delays. Revision C's
+# layouts up to 19b067f were mapped with it, and make revc
+# REVC_REMAP='$(SPARE_REMAP)' takes it again in place of the hand mapping.
+SPARE_REMAP = gatesyn --top cone --lib {lib} --sdc {sdc} -o {out} {src}
