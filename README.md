@@ -39,6 +39,9 @@ without the own imbalance, and are superseded. Release 1.0 is commit
 (runs/release-2.rst). The ECO scripts of every database still run: the
 production ECO, revision B's patch and revision C's metal-only change are
 made again on the new layouts by `make eco`, `make revb` and `make revc`.
+Revision C's cone was mapped by synthesis up to `19b067f` and is now mapped
+by hand. The synthesis mapping stays in the tree, outside the build and CI,
+and `make revc REVC_REMAP='$(SPARE_REMAP)'` runs it again (tools/README.rst).
 
 | database | build | supports | views |
 |---|---|---|---|
