@@ -83,6 +83,7 @@ module m19_register #(
     logic        lanes_busy;
     logic        core_busy;
     logic        any_busy;
+    logic [3:0]  last_steps;
 
     assign seq_time = 12'(u_trk.seq_phase) + 12'd9 * (12'(u_trk.seq_q) + 12'd4 * (12'(u_trk.seq_dyi) + 12'd9 * 12'(u_trk.seq_k)));
     assign lane_time = 12'(u_trk.lane_dxi) + 12'd9 * (12'(u_trk.lane_q) + 12'd4 * (12'(u_trk.lane_dyi) + 12'd9 * 12'(u_trk.lane_k)));
@@ -93,7 +94,13 @@ module m19_register #(
 
     assign lanes_busy = u_trk.seq_run || u_trk.lane_run || u_trk.u_lanes.valid1 || u_trk.u_lanes.valid2 || u_trk.u_lanes.valid3;
     assign core_busy = lanes_busy || u_trk.cand_valid;
-    assign any_busy = core_busy || u_trk.event_valid || u_trk.first_run || !u_trk.cut_idle || u_trk.cut_go;
+    assign any_busy = core_busy || u_trk.event_valid || u_trk.first_run || !u_trk.cut_idle || u_trk.cut_go
+                      || u_trk.last_cut_wait;
+
+    // The last template's wait for the mapper, its go, its cut and the end of
+    // the slice follow one another.
+    assign last_steps = {u_trk.last_cut_wait, u_trk.cut_go && u_trk.go_k == 3'd7, !u_trk.cut_idle && u_trk.cut_k == 3'd7,
+                         u_trk.busy_clear};
 
     // Auxiliary assertions
     // Together with the one above they are inductive.
@@ -124,8 +131,9 @@ module m19_register #(
                                                            || u_trk.u_lanes.valid2));
         assert (!(u_trk.match_event && u_trk.cand_k == 3'd7) || !lanes_busy);
         assert (!(u_trk.event_valid && u_trk.event_k == 3'd7) || !(core_busy || u_trk.first_run));
-        assert (!((u_trk.u_cut.state != 2'd0 && u_trk.u_cut.cut_k == 3'd7) || (u_trk.cut_go && u_trk.go_k == 3'd7)
-                  || u_trk.busy_clear) || !(core_busy || u_trk.event_valid || u_trk.first_run));
+        assert (!u_trk.last_cut_wait || u_trk.go_k == 3'd7);
+        assert ((last_steps & (last_steps - 4'd1)) == 4'd0);
+        assert (last_steps == 4'd0 || !(core_busy || u_trk.event_valid || u_trk.first_run));
     end
 
 endmodule
