@@ -4,8 +4,9 @@
 # sign-off: a patch for a miter of its unit, or the mutated logic beside
 # the unit's own. A proof passes only when it is decided, so an undecided one
 # fails. The other cases are the survivors that no proof has decided, and
-# mutant 26's patch, which m26_pixel.sv rebuilds beside the mapper.
-MUTANT_PROOFS ?= m94.patch m19_register.sv m26_pixel.sv m18_gate.sv
+# the patches of mutants 9, 19 and 26, which the register and pixel cases
+# rebuild beside their units.
+MUTANT_PROOFS ?= m94.patch m19_register.sv m9_register.sv m26_pixel.sv m18_gate.sv
 MUTANT_RTL = $(REVB_SOURCES)/rtl
 MUTANT_RUN ?= $(CHECKS_DIR)/mutants
 mutant-proof = python3 scripts/mutant_proof.py --rtl $(MUTANT_RTL) --case tests/cases/mutants/$(1) \
