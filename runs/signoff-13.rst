@@ -132,5 +132,11 @@ base eco fast revb revc passed``), the base, the ECO and the grade on their
 layouts of run 12. On revisions B and C the models' slacks come no nearer
 the block's than 4.7 ps for setup and 2.5 ps for hold.
 
+``make check-mutant-proofs`` ran on the RTL with the own imbalance: m94,
+m19_register, m26_pixel and the new m9_register proved, and m18_gate failed
+to build, because its invariants name internals of the cut unit before the
+own imbalance, so its bad-input case fails for that reason too.
+
 Not run here: ``make signoff`` as one target, the release runs, and the
-base, the ECO and the grade, whose layouts are those of run 12.
+sign-off runs of the base, the ECO and the grade, whose layouts are those of
+run 12.

@@ -142,13 +142,14 @@ Open:
   layout, but the workload takes 8,270.9 core cycles a slice there, because
   the mapper waits on the 400 MHz output port and the last re-cut follows it.
   The grade is rated at 924 ps instead. The miss stands in signoff/pending.
-- Mutant proofs. `make check-mutant-proofs` has not run on the RTL with the
-  own imbalance; its cases of mutants 18 and 19 now pass the tracker's new
-  map_done input. Mutant 9 of the new draw, the re-cut's edge-row flag set
-  during a reset, survives: the own imbalance that it disturbs is cleared
-  when the next cut starts, and its proof ran for over six minutes without
-  a verdict. Mutants 99 and 104 (97 and 101 of revision B's earlier draw)
-  survive with reasons only (run record Mutants 1).
+- Mutant proofs. On the RTL with the own imbalance `make
+  check-mutant-proofs` proves m94, m19_register, m26_pixel and the new
+  m9_register (mutant 9 of the new draw, the re-cut's edge-row flag set
+  during a reset), but m18_gate fails to build, because its invariants name
+  internals of the cut unit before the own imbalance. So `make
+  check-mutant-proofs` and `make check-mutant-proofs-case` fail on it.
+  Mutants 99 and 104 (97 and 101 of revision B's earlier draw) survive with
+  reasons only (run record Mutants 1).
 - Design review R25 and R26. With +-2 levels of noise a flat region leaves
   the centre of its search, and a slow drift gathers error across its axis.
   Both lie in the matching, which the own imbalance leaves as it is.
