@@ -5,8 +5,10 @@
 # the unit's own. A proof passes only when it is decided, so an undecided one
 # fails. The other cases are the survivors that no proof has decided, and
 # the patches of mutants 9, 19 and 26, which the register and pixel cases
-# rebuild beside their units.
-MUTANT_PROOFS ?= m94.patch m19_register.sv m9_register.sv m26_pixel.sv m18_gate.sv
+# rebuild beside their units. Mutant 18's hold case assumes the lane stages
+# and the re-cut's edge sum that m18_lanes.sv and m18_cut.sv prove on the
+# tracker alone, so it stands only with both.
+MUTANT_PROOFS ?= m94.patch m19_register.sv m9_register.sv m26_pixel.sv m18_lanes.sv m18_cut.sv m18_gate.sv
 MUTANT_RTL = $(REVB_SOURCES)/rtl
 MUTANT_RUN ?= $(CHECKS_DIR)/mutants
 mutant-proof = python3 scripts/mutant_proof.py --rtl $(MUTANT_RTL) --case tests/cases/mutants/$(1) \

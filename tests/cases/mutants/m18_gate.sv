@@ -2,16 +2,12 @@
 // unit: slx_ctrl slx_trk slx_tmem
 // files: slx_ctrl.sv slx_trk_lanes.sv slx_trk_min.sv slx_trk_frac.sv slx_trk_cut.sv slx_trk.sv slx_sram_tmpl.sv slx_tmem.sv
 // hold: gate_closed u_trk u_tmem
-// hold: lanes_quiet1 u_trk.u_lanes.diff_q u_trk.u_lanes.dxi1 u_trk.u_lanes.dyi1 u_trk.u_lanes.k1 u_trk.u_lanes.first1 u_trk.u_lanes.last1 u_trk.u_lanes.valid1
-// hold: lanes_quiet2 u_trk.u_lanes.octet_q u_trk.u_lanes.dxi2 u_trk.u_lanes.dyi2 u_trk.u_lanes.k2 u_trk.u_lanes.first2 u_trk.u_lanes.last2 u_trk.u_lanes.valid2
-// hold: lanes_quiet3 u_trk.u_lanes.total_q u_trk.u_lanes.dxi3 u_trk.u_lanes.dyi3 u_trk.u_lanes.k3 u_trk.u_lanes.first3 u_trk.u_lanes.last3 u_trk.u_lanes.valid3
-// hold: lanes_quiet4 u_trk.u_lanes.cand_sad u_trk.u_lanes.cand_dxi u_trk.u_lanes.cand_dyi u_trk.u_lanes.cand_k u_trk.u_lanes.cand_valid
 // hold: front_quiet1 u_trk.trk_bank_addr u_trk.trk_bank_en u_trk.tm_en u_trk.tm_we u_trk.tm_addr u_trk.write_data_q u_trk.bank_row_tag[0] u_trk.tmpl_macro_tag[0]
 // hold: front_quiet2 u_trk.bank_row_tag[1] u_trk.tmpl_macro_tag[1] u_tmem
 // hold: front_quiet3 u_trk.bank_row_tag[2] u_trk.tmpl_macro_tag[2] u_trk.bank_phase_tag u_trk.bank_word_tag u_trk.tmpl_last_tag u_trk.bank_fetch_tag u_trk.bank_cut_tag u_trk.tmpl_tag
 // start: any
 // depth: 1
-// seconds: 1800
+// seconds: 900
 
 // The gate's latch passes the enable of the cycle before each edge, so the
 // gate works as a clock enable. Here the tracker and the template memory run
@@ -19,12 +15,22 @@
 // their registers that its next value equals its value whenever gate_closed
 // is high. Then the extra edges change no register and the mutant is the
 // design. The case adds that no macro is enabled while the gate is closed.
-// The other hold lines are auxiliary. Each holds a stage of the lanes or of
-// the bank and template requests once the stages before it have been idle.
+// The other hold lines are auxiliary. Each holds a stage of the bank and
+// template requests once the stages before it have been idle.
 //
 // Assumptions:
+// - Once the stages before them are idle, the lane stages equal their inputs
+//   and the re-cut's edge sum equals its input while fb_rdata holds. These
+//   are the assertions that m18_lanes.sv and m18_cut.sv prove on the
+//   tracker alone, so this proof stands only with theirs.
 // - The macro model is replaced by free read data. With tm_en at 0 the real
 //   macro keeps its words and its read data.
+// - fb_rdata holds while the gate is closed. The re-cut loads its edge sums
+//   from it in every cycle, so free read data would change them. In the
+//   design it is the slice buffers' register, which loads only two cycles
+//   after a bank read. The case asserts that the tracker reads no bank while
+//   it is idle, and the mapper reads only before its map_done, which the
+//   tracker waits for before it cuts its last template.
 // - The macro input registers copy tracker registers on the falling edge
 //   and feed only the macro. The proof script counts them at the next
 //   rising edge, where they hold exactly when the real ones do.
@@ -52,10 +58,6 @@ module m18_gate #(
     input  logic         act_new_pos,
     input  logic [511:0] fb_rdata,
     output logic         gate_closed,
-    output logic         lanes_quiet1,
-    output logic         lanes_quiet2,
-    output logic         lanes_quiet3,
-    output logic         lanes_quiet4,
     output logic         front_quiet1,
     output logic         front_quiet2,
     output logic         front_quiet3
@@ -151,6 +153,19 @@ module m18_gate #(
         end
     end
 
+    // Slice buffer read data
+    logic [511:0] fb_rdata_q;
+
+    always_ff @(posedge clk) begin
+        fb_rdata_q <= fb_rdata;
+    end
+
+    always_comb begin
+        if (!trk_clk_en) begin
+            assume (fb_rdata == fb_rdata_q);
+        end
+    end
+
     // No macro access
     always_comb begin
         if (gate_closed) begin
@@ -182,10 +197,45 @@ module m18_gate #(
 
     assign lanes_busy = u_trk.seq_run || u_trk.lane_run || u_trk.u_lanes.valid1 || u_trk.u_lanes.valid2 || u_trk.u_lanes.valid3;
     assign core_busy = lanes_busy || u_trk.cand_valid;
-    assign any_busy = core_busy || u_trk.event_valid || u_trk.first_run || !u_trk.cut_idle || u_trk.cut_go;
+    assign any_busy = core_busy || u_trk.event_valid || u_trk.first_run || !u_trk.cut_idle || u_trk.cut_go
+                      || u_trk.last_cut_wait;
     assign frac_busy = u_trk.u_frac.valid1 || u_trk.u_frac.valid2 || u_trk.u_frac.valid3 || u_trk.disp_valid;
     assign wait_done = u_trk.first_wait[5] && u_trk.first_wait[4];
     assign reset_done = reset_count == 6'd0 || reset_count >= 6'd8;
+
+    // The last template's wait for the mapper, its go, its cut and the end of
+    // the slice follow one another.
+    logic [3:0] last_steps;
+
+    assign last_steps = {u_trk.last_cut_wait, u_trk.cut_go && u_trk.go_k == 3'd7, !u_trk.cut_idle && u_trk.cut_k == 3'd7,
+                         u_trk.busy_clear};
+
+    // Re-cut reads and loads
+    // Both walk the same order of twelve reads, with an edge read ahead of
+    // each template read of row groups 0 and 3, so the loads trail the reads
+    // by the tags in flight.
+    logic [3:0] read_edges;
+    logic [3:0] load_edges;
+    logic [3:0] cut_reads;
+    logic [3:0] cut_loads;
+    logic [3:0] cut_in_flight;
+
+    always_comb begin
+        case (u_trk.u_cut.group)
+            2'd0: read_edges = 4'(u_trk.u_cut.phase) + 4'(u_trk.u_cut.edge_done);
+            2'd3: read_edges = 4'd2 + 4'(u_trk.u_cut.phase) + 4'(u_trk.u_cut.edge_done);
+            default: read_edges = 4'd2;
+        endcase
+        case (u_trk.u_cut.load_group)
+            2'd0: load_edges = 4'(u_trk.u_cut.load_second) + 4'(u_trk.u_cut.load_edge_done);
+            2'd3: load_edges = 4'd2 + 4'(u_trk.u_cut.load_second) + 4'(u_trk.u_cut.load_edge_done);
+            default: load_edges = 4'd2;
+        endcase
+    end
+
+    assign cut_reads = u_trk.u_cut.reads_done ? 4'd12 : u_trk.u_cut.reads + read_edges;
+    assign cut_loads = u_trk.u_cut.loads == 4'd8 ? 4'd12 : u_trk.u_cut.loads + load_edges;
+    assign cut_in_flight = 4'(u_trk.bank_cut_tag[0]) + 4'(u_trk.bank_cut_tag[1]) + 4'(u_trk.bank_cut_tag[2]);
 
     // Idle cycles of the lanes and of the requests
     logic       lanes_active;
@@ -193,6 +243,11 @@ module m18_gate #(
     logic [2:0] lanes_idle = 3'd0;
     logic [2:0] front_idle = 3'd0;
     logic [2:0] events_idle = 3'd0;
+    logic       lanes_quiet1;
+    logic       lanes_quiet2;
+    logic       lanes_quiet3;
+    logic       lanes_quiet4;
+    logic       cut_quiet;
 
     assign lanes_active = u_trk.seq_run || u_trk.lane_run || u_trk.bank_fetch_tag != 3'b000 || u_trk.tmpl_tag != 3'b000;
     assign front_active = u_trk.seq_run || u_trk.start || !u_trk.cut_idle || u_trk.cut_go || u_trk.bank_cut_tag != 3'b000;
@@ -222,6 +277,39 @@ module m18_gate #(
     assign front_quiet1 = !front_active && front_idle >= 3'd1;
     assign front_quiet2 = !front_active && front_idle >= 3'd2;
     assign front_quiet3 = !front_active && front_idle >= 3'd3;
+    assign cut_quiet = !front_active && front_idle >= 3'd4 && fb_rdata == fb_rdata_q;
+
+    // Lane stages and edge sum
+    // The guards and idle counts are those of m18_lanes.sv and m18_cut.sv,
+    // which prove these assertions, and must stay the same.
+    always_comb begin
+        if (lanes_quiet1) begin
+            assume (u_trk.u_lanes.diff_q == u_trk.u_lanes.abs_diff && u_trk.u_lanes.dxi1 == u_trk.u_lanes.lane_dxi
+                    && u_trk.u_lanes.dyi1 == u_trk.u_lanes.lane_dyi && u_trk.u_lanes.k1 == u_trk.u_lanes.lane_k
+                    && u_trk.u_lanes.first1 == u_trk.u_lanes.lane_first && u_trk.u_lanes.last1 == u_trk.u_lanes.lane_last
+                    && u_trk.u_lanes.valid1 == (!rst && u_trk.u_lanes.lane_valid));
+        end
+        if (lanes_quiet2) begin
+            assume (u_trk.u_lanes.octet_q == u_trk.u_lanes.octet_sum && u_trk.u_lanes.dxi2 == u_trk.u_lanes.dxi1
+                    && u_trk.u_lanes.dyi2 == u_trk.u_lanes.dyi1 && u_trk.u_lanes.k2 == u_trk.u_lanes.k1
+                    && u_trk.u_lanes.first2 == u_trk.u_lanes.first1 && u_trk.u_lanes.last2 == u_trk.u_lanes.last1
+                    && u_trk.u_lanes.valid2 == (!rst && u_trk.u_lanes.valid1));
+        end
+        if (lanes_quiet3) begin
+            assume (u_trk.u_lanes.total_q == u_trk.u_lanes.lane_total && u_trk.u_lanes.dxi3 == u_trk.u_lanes.dxi2
+                    && u_trk.u_lanes.dyi3 == u_trk.u_lanes.dyi2 && u_trk.u_lanes.k3 == u_trk.u_lanes.k2
+                    && u_trk.u_lanes.first3 == u_trk.u_lanes.first2 && u_trk.u_lanes.last3 == u_trk.u_lanes.last2
+                    && u_trk.u_lanes.valid3 == (!rst && u_trk.u_lanes.valid2));
+        end
+        if (lanes_quiet4) begin
+            assume (u_trk.u_lanes.cand_sad == u_trk.u_lanes.acc_next && u_trk.u_lanes.cand_dxi == u_trk.u_lanes.dxi3
+                    && u_trk.u_lanes.cand_dyi == u_trk.u_lanes.dyi3 && u_trk.u_lanes.cand_k == u_trk.u_lanes.k3
+                    && u_trk.u_lanes.cand_valid == (!rst && u_trk.u_lanes.valid3 && u_trk.u_lanes.last3));
+        end
+        if (cut_quiet) begin
+            assume (u_trk.u_cut.column_part == u_trk.u_cut.column_sum);
+        end
+    end
 
     // Auxiliary assertions
     // They hold from the first reset edge on, and together with the hold
@@ -248,8 +336,9 @@ module m18_gate #(
                                                                || u_trk.u_lanes.valid2));
             assert (!(u_trk.match_event && u_trk.cand_k == 3'd7) || !lanes_busy);
             assert (!(u_trk.event_valid && u_trk.event_k == 3'd7) || !(core_busy || u_trk.first_run));
-            assert (!((u_trk.u_cut.state != 2'd0 && u_trk.u_cut.cut_k == 3'd7) || (u_trk.cut_go && u_trk.go_k == 3'd7)
-                      || u_trk.busy_clear) || !(core_busy || u_trk.event_valid || u_trk.first_run));
+            assert (!u_trk.last_cut_wait || u_trk.go_k == 3'd7);
+            assert ((last_steps & (last_steps - 4'd1)) == 4'd0);
+            assert (last_steps == 4'd0 || !(core_busy || u_trk.event_valid || u_trk.first_run));
 
             // Tags of the window fetch and the template reads
             assert (!(!u_trk.seq_run && !u_trk.lane_run) || (u_trk.bank_fetch_tag == 3'b000 && u_trk.tmpl_tag == 3'b000));
@@ -261,12 +350,24 @@ module m18_gate #(
                     || (u_trk.bank_fetch_tag == 3'b000 && u_trk.tmpl_tag == 3'b000));
 
             // Tags of the re-cut reads
-            assert (u_trk.u_cut.state != 2'd1 || u_trk.u_cut.wait_count == 2'd0);
-            assert (u_trk.u_cut.state != 2'd2 || u_trk.u_cut.wait_count <= 2'd2);
-            assert (!(u_trk.u_cut.state == 2'd2 && u_trk.u_cut.wait_count >= 2'd1) || !u_trk.bank_cut_tag[0]);
-            assert (!(u_trk.u_cut.state == 2'd2 && u_trk.u_cut.wait_count >= 2'd2) || u_trk.bank_cut_tag[1:0] == 2'b00);
-            assert (!(u_trk.u_cut.state == 2'd3 || u_trk.busy_clear) || u_trk.bank_cut_tag == 3'b000);
+            // A write of the last entry needs all eight template loads, and
+            // the last edge read goes ahead of the last template read.
+            assert (u_trk.u_cut.running || u_trk.bank_cut_tag == 3'b000);
+            assert (!u_trk.u_cut.running || (u_trk.u_cut.reads_done
+                    ? (u_trk.u_cut.reads == 4'd8 && u_trk.u_cut.group == 2'd0 && !u_trk.u_cut.phase && !u_trk.u_cut.edge_done)
+                    : u_trk.u_cut.reads == {1'b0, u_trk.u_cut.group, u_trk.u_cut.phase}));
+            assert (!(u_trk.u_cut.running && u_trk.u_cut.edge_done) || u_trk.u_cut.group == 2'd0 || u_trk.u_cut.group == 2'd3);
+            assert (!u_trk.u_cut.running || (u_trk.u_cut.loads == 4'd8
+                    ? (u_trk.u_cut.load_group == 2'd0 && !u_trk.u_cut.load_second && !u_trk.u_cut.load_edge_done)
+                    : u_trk.u_cut.loads == {1'b0, u_trk.u_cut.load_group, u_trk.u_cut.load_second}));
+            assert (!(u_trk.u_cut.running && u_trk.u_cut.load_edge_done) || u_trk.u_cut.load_group == 2'd0
+                    || u_trk.u_cut.load_group == 2'd3);
+            assert (!u_trk.u_cut.running || cut_reads == cut_loads + cut_in_flight);
             assert (!u_trk.busy_clear || (u_trk.cut_idle && !u_trk.cut_go && !u_trk.seq_run));
+
+            // Edge sums and the own imbalance follow a load by a cycle or two.
+            assert (!(u_trk.u_cut.column_valid || u_trk.u_cut.row_ready || u_trk.u_cut.own_delay[0]) || front_idle == 3'd0);
+            assert (!u_trk.u_cut.own_delay[1] || front_idle <= 3'd1);
 
             // Nothing moves in the tracker between slices
             assert (!(frac_busy || u_trk.busy_clear || u_trk.trk_pos_valid || u_trk.trk_last_min) || u_trk.trk_busy);
@@ -281,9 +382,10 @@ module m18_gate #(
             assert (events_idle < 3'd2 || !u_trk.u_frac.valid2);
             assert (events_idle < 3'd3 || !u_trk.u_frac.valid3);
             assert (events_idle < 3'd4 || !u_trk.disp_valid);
-            assert (!(u_trk.u_cut.state == 2'd1 && u_trk.u_cut.cut_k == 3'd7)
-                    || 5'(events_idle) >= (u_trk.u_cut.group == 2'd3 ? 5'd7 : 5'd1 + {2'(u_trk.u_cut.group), 1'b0} + 5'(u_trk.u_cut.phase)));
-            assert (!((u_trk.u_cut.state >= 2'd2 && u_trk.u_cut.cut_k == 3'd7) || u_trk.busy_clear) || events_idle == 3'd7);
+            assert (!(u_trk.cut_go && u_trk.go_k == 3'd7) || events_idle >= 3'd1);
+            assert (!(!u_trk.cut_idle && u_trk.cut_k == 3'd7)
+                    || 6'(events_idle) >= (u_trk.u_cut.index >= 5'd5 ? 6'd7 : 6'd2 + 6'(u_trk.u_cut.index)));
+            assert (!u_trk.busy_clear || events_idle == 3'd7);
             assert (!(!u_trk.trk_busy && reset_done) || events_idle == 3'd7);
             assert (reset_count == 6'd0 || !frac_busy);
 
@@ -315,7 +417,8 @@ module m18_gate #(
             assert (!(u_trk.match_event && u_trk.cand_k == 3'd7) || (!lanes_active && lanes_idle >= 3'd3));
             assert (!(u_trk.event_valid && u_trk.event_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd4);
             assert (!(u_trk.cut_go && u_trk.go_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd5);
-            assert (!(u_trk.u_cut.state != 2'd0 && u_trk.u_cut.cut_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd5);
+            assert (!(u_trk.last_cut_wait && !u_trk.trk_first) || lanes_idle >= 3'd5);
+            assert (!(!u_trk.cut_idle && u_trk.cut_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd5);
             assert (!(u_trk.busy_clear && !u_trk.trk_first) || lanes_idle >= 3'd5);
             assert (!(u_trk.trk_busy && u_trk.trk_first) || lanes_idle >= 3'd4);
             assert (!(!u_trk.trk_busy && reset_done) || lanes_idle >= 3'd4);
@@ -328,7 +431,7 @@ module m18_gate #(
                                                && 7'(events_idle) + 7'd1 >= 7'(reset_count))));
             assert (!(u_ctrl.trk_run && u_ctrl.trk_seen_busy && !u_trk.trk_busy)
                     || 5'(front_idle) >= (u_ctrl.trk_idle >= 4'd6 ? 5'd7 : 5'(u_ctrl.trk_idle) + 5'd1));
-            assert (!(!u_ctrl.trk_run && reset_done) || (front_idle >= 3'd3 && lanes_idle >= 3'd4));
+            assert (!(!u_ctrl.trk_run && reset_done) || (front_idle >= 3'd4 && lanes_idle >= 3'd4));
             assert (!gate_closed || (!lanes_active && !front_active));
 
             // The first-event wait has counted out by the end of every reset
@@ -337,7 +440,7 @@ module m18_gate #(
             assert (wait_done || reset_count != 6'd0 || rst || (u_trk.trk_busy && (u_trk.seq_run || u_trk.first_run)));
             assert (wait_done || reset_count != 6'd0 || rst || !u_trk.seq_run || seq_time == 12'(u_trk.first_wait));
             assert (wait_done || reset_count != 6'd0 || rst || !u_trk.first_run
-                    || (u_trk.first_k == 3'd0 && !u_trk.event_valid && u_trk.cut_idle && !u_trk.cut_go));
+                    || (u_trk.first_k == 3'd0 && !u_trk.event_valid && u_trk.cut_idle && !u_trk.cut_go && !u_trk.last_cut_wait));
 
             // Gate
             assert (!u_ctrl.swap || (u_ctrl.trk_run && !u_ctrl.trk_seen_busy && u_ctrl.trk_idle == 4'd0));
