@@ -206,6 +206,18 @@ that only feeds a macro model is counted at the next rising edge, which
 holds exactly when the real register does. The case can start from any
 register values (``start: any``), so that it must assume its own reset.
 
+Mutant 18's hold case takes two lemmas that its induction could not reach
+inside the whole tracker in 30 minutes. m18_lanes.sv proves that each lane
+stage equals its input once the stages before it are idle, and m18_cut.sv
+that the re-cut's edge sum equals its input once its requests are idle and
+the read data holds, both on the tracker alone with free inputs, and
+m18_gate.sv assumes exactly those assertions, so their guards must stay the
+same text in the three files. The hold case also assumes that fb_rdata
+holds while the gate is closed. The case asserts the tracker's part of it,
+that the tracker requests no bank while it is idle, but the mapper's part,
+that it reads no bank after its map_done, rests on the mapper's RTL and is
+not proved.
+
 Bad inputs
 ----------
 

@@ -132,10 +132,19 @@ base eco fast revb revc passed``), the base, the ECO and the grade on their
 layouts of run 12. On revisions B and C the models' slacks come no nearer
 the block's than 4.7 ps for setup and 2.5 ps for hold.
 
-``make check-mutant-proofs`` ran on the RTL with the own imbalance: m94,
-m19_register, m26_pixel and the new m9_register proved, and m18_gate failed
-to build, because its invariants name internals of the cut unit before the
-own imbalance, so its bad-input case fails for that reason too.
+``make check-mutant-proofs`` ran on the RTL with the own imbalance after
+its cases were brought to the new cut unit, and proved all seven in 8.5
+minutes::
+
+    mutants: m9_register proved: the mutant's vertical imbalance equals the re-cut's wherever it is read (unit slx_trk, 4 s)
+    mutants: m18_gate proved: every register of u_trk and u_tmem holds while gate_closed is high (unit slx_ctrl slx_trk slx_tmem, 257 registers of 5990 bits, 271 s)
+
+m94, m19_register and m26_pixel proved as before, and mutant 18's hold case
+now rests on two lemma cases of its own (m18_lanes and m18_cut, proved in
+184 s and 38 s) and on the assumption that fb_rdata holds while the gate is
+closed, whose mapper part is argued from the RTL and not proved
+(doc/checks.rst, Mutant proofs). ``make check-mutant-proofs-case`` failed
+all four planted variants as it must.
 
 Not run here: ``make signoff`` as one target, the release runs, and the
 sign-off runs of the base, the ECO and the grade, whose layouts are those of
