@@ -589,8 +589,7 @@ def main():
                  if other == net and pin not in outputs_of[name]]
         far = max((math.dist(origin, place(assigned[name])) for name, _ in loads), default=0.0)
         wire = sum(math.dist(origin, place(assigned[name])) for name, _ in loads)
-        strength = re.search(r"x(\d+)(?:p\d+)?[a-z]*_ASAP7", driver_cell)
-        drive = int(strength.group(1)) if strength else 1
+        drive = drive_of(driver_cell)
         is_flop = driver_cell.startswith(("SDF", "DFF"))
         if not loads or drive > 2 or (wire <= args.buffer_um * drive and not (is_flop and len(loads) >= 3)):
             continue
