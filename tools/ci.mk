@@ -2,7 +2,7 @@
 
 # Sign-off checks of the first step
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 CI_DIR = $(BUILD)/ci
 CI_STAGE = 3_3_place_gp
