@@ -65,6 +65,8 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
                                       fail
 `signoff-12`_         3e39705         sign-off, grade     +19.5      0        +6.0        --           0      24,201
 `release-4`_          61fc4c2         release, rev. C     +18.3      0        +6.7        --           0      23,649
+`signoff-13`_         b515e53         sign-off rev. C,    --         --       --          --           --     --
+                                      stopped
 `signoff-13`_         57e071c         sign-off, rev. B    +29.8      0        +5.3        --           0      23,698
 `signoff-13`_         57e071c         sign-off, rev. C    +27.3      0        +5.3        --           0      23,698
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
@@ -122,7 +124,10 @@ scene that drifted and the tracker's own imbalance, with the bench and
 synthesis runs that decided the cut's structure. `signoff-12`_ lays out
 and signs off all five databases with it, and `signoff-13`_ lays out
 revision B again without its grid spares and revision C with its cone mapped
-by hand, and signs both off.
+by hand, and signs both off. Its first row is a run of the hand-mapped cone
+on run 12's revision B, stopped after 25 minutes with every check that had
+ended passed but for two pending rows with nothing left under them, and its
+figures were not kept.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
