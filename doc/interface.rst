@@ -215,7 +215,8 @@ fill against processing                              always different buffers; t
 tracker fetch against re-cut, on the banks           the fetch has priority and the re-cut reads in the
                                                      remaining cycles; templates are the same in any order
 tracker against re-cut, on the template macros       never the same macro (template k+1 against k)
-mapper against the last re-cut, on the banks         the last re-cut reads after the mapper's last read
+mapper against the last re-cut, on the banks         the mapper has priority and the re-cut reads in the
+                                                     cycles that it leaves free
 new pose record against a pending one                the new record is dropped and counted in the next one,
                                                      and in revision C its flags go to the next record of
                                                      its plane

@@ -93,8 +93,7 @@ first window fetch and pipeline fill                       about 16
 pose loop                                                  at most 20
 mapper, limited by the output port (16,384 pixels)         5,120
 FIFO drain and start-up                                    about 40
-last re-cut, after the mapper                              about 40
-total per slice                                            about 7,830
+total per slice                                            about 7,790
 =========================================================  ============
 
 The mapper makes four pixels a cycle (4.0 per ns) but the 64-bit output port
@@ -119,10 +118,24 @@ each displacement ``(dx, dy)`` in [-4, 4] x [-4, 4] the tracker forms::
     SAD(dx, dy) = sum over i, j in 0..15 of | T_k[j][i] - S[y_k + dy + j][x_k + dx + i] |
 
 where ``T_k`` is the stored template and ``S`` the new slice. A SAD fits in 16
-bits (at most 65,280). The minimum is the candidate with the smallest SAD.
-Ties go to the smaller ``|dx| + |dy|``, then to the earlier candidate in scan
-order (dy from -4 to 4, and within it dx from -4 to 4). A flat region
-therefore reports no motion.
+bits (at most 65,280). The candidates are compared by a key. That of every
+candidate but the centre is its SAD, and that of the centre ``(0, 0)`` is its
+SAD less half of it or 256, whichever is less::
+
+    key(0, 0) = floor(C0 / 2)      if C0 < 512
+    key(0, 0) = C0 - 256           otherwise          (C0 = SAD(0, 0))
+
+The minimum is the candidate with the smallest key. Ties go to the smaller
+``|dx| + |dy|``, then to the earlier candidate in scan order (dy from -4 to 4,
+and within it dx from -4 to 4). Where the tissue has no texture, or none along
+one direction, the SADs of the candidates differ by noise alone. With +-2
+levels of noise ``C0`` is about 410, and noise alone never takes a candidate
+below half of it, so a flat region reports no whole-sample motion, with or
+without noise. For a larger ``C0`` the margin is 256, one level a sample.
+Tissue that has moved by a whole sample or more leaves its match
+far below the centre's SAD, even where it has turned as well (a turn of 13
+degrees leaves 1,980 at the match against 3,922 at the centre for a template
+12 samples from the slice centre).
 
 The loops run template ``k`` from 0 to 7, then ``dy``, then row group ``q``,
 then ``dx``. For each ``(dy, q)`` the tracker fetches the ``LANES/16`` window
@@ -144,22 +157,28 @@ so the minimum is refined by the equiangular (V) fit. On the x axis, with
 
     den = max(L, R) - C
     n   = L - R - ex_k
-    fx  = 0                                                        if dx* = -4 or 4, or den = 0
+    fx  = 0                                                        if dx* = -4 or 4, den = 0 or 2*den < C
     fx  = sign(n) * min(8, floor((16*|n| + den) / (2*den)))        otherwise
 
 which is ``8 n / den`` rounded half away from zero and limited to 8, in 1/16
 sample, in [-8, 8]. ``ex_k`` is the template's own imbalance, described below.
+A curve that rises by less than half of ``C`` over one sample is flat along
+that axis: its ``L`` and ``R`` differ by noise, and so would the fraction.
 The y axis is the same with ``SAD(dx*, dy* -+ 1)`` and ``ey_k``. For this the
 tracker keeps the nine SADs of the previous ``dy`` pass and the neighbours of
 the running minimum. The displacement of template ``k`` is::
 
-    D_k = (16*dx* + fx, 16*dy* + fy)      (1/16 sample, 8-bit signed, within [-64, 64])
+    D_k = (16*dx* + fx - cx_k, 16*dy* + fy - cy_k)      (1/16 sample, 8-bit signed, within [-88, 88])
+
+where ``(cx_k, cy_k)`` is the fraction that the template carries from its
+last match, described under Re-cut. It is 0 after every cut.
 
 For example, a template on a slope of 10 counts a sample moved 0.2 sample
 gives ``C = 512``, ``L = 3,072`` and ``R = 2,048``, so ``den = 2,560`` and
 ``fx = floor((16,384 + 2,560) / 5,120) = 3`` (0.1875 sample). A parabolic fit
-would read 0.125 sample, and because the template is cut again every slice the
-difference would never be measured later.
+would read 0.125 sample. The next slices of that drift are measured against
+the same template (see Re-cut) and give ``D_0`` = 3, 4, 3 and 3 in x, so the
+five slices add up to 16, the one sample that the tissue moved.
 
 Own imbalance
 ~~~~~~~~~~~~~
@@ -206,39 +225,70 @@ against each other in the next cycle, so only one edge word is stored.
 Re-cut
 ~~~~~~
 
-After template ``k`` has its minimum it is cut again from the new slice at
-``(clamp(x_k + dx*), clamp(y_k + dy*))``, with ``clamp`` to [4, 108], and those
-become its position for the next slice of the plane. The fraction needs no
-place in the position because the next slice measures its motion against
-whatever the template holds. A re-cut reads 16 rows of three or four words, 4
-rows at a time, and rows ``y - 1`` and ``y + 16`` for the own imbalance, 12
-bank reads in all, and shifts each row into two template words. Each template
-read fills one entry of a two-entry cut buffer with one word of four rows and
-waits until the entry that it reuses has been written, so the 32 words go into
-the template macro one a cycle while the reads go on. Its bank reads use only
-cycles in which the tracker fetches nothing. Template ``k + 1`` is in the
-other macro of the plane, so re-cut writes never meet tracker reads. The
-re-cut of template 7 waits for the mapper's map_done, because the mapper reads
-the banks from the end of the pose loop on, and the slice buffer is released
-when it ends, about 40 cycles later.
+After template ``k`` has its minimum, its position moves by the whole-sample
+displacement, to ``x' = clamp(x_k + dx*)`` and ``y' = clamp(y_k + dy*)`` with
+``clamp`` to [4, 108], and the next slice of the plane is searched about it.
+The template itself is cut again only when its match lies near a whole
+sample or has gone far. Beside its position and its own imbalance, each
+template keeps the whole samples ``(ox_k, oy_k)`` that its position has moved
+since its cut, in [-3, 3], and the carried fraction ``(cx_k, cy_k)``, the part
+of its last match that the position did not take up, in 1/16 sample within
+[-24, 24]. With ``I = (ox_k + dx*, oy_k + dy*)``, the whole samples of motion
+since the cut, and ``b = (x_k + dx* - x', y_k + dy* - y')``, the part that
+the clamp held back, template ``k`` is cut again at ``(x', y')`` when
+
+* ``max(|Ix|, |Iy|) >= 4``, so that no template is carried far from the
+  tissue it was cut from,
+* ``max(|bx|, |by|) >= 2``, so that its match stays inside the search, or
+* ``max(|Ix|, |Iy|) >= 1`` and ``|fx| <= 1`` and ``|fy| <= 1``, so that it has
+  moved and its match lies within 1/16 sample of a whole sample.
+
+A cut sets ``o`` and ``c`` to 0 and gives the template a new own imbalance.
+Otherwise the template is kept: ``o`` gains ``(x' - x_k, y' - y_k)``, ``c``
+becomes ``(fx + 16*bx, fy + 16*by)``, and the own imbalance stays.
+
+While a template is kept, every slice measures the tissue against the same
+content, and ``D_k`` is the change between two such measurements. Their
+errors therefore do not add up in ``M``: the noise of a still scene, which
+never moves a match, leaves only the error of the latest slice, and ``M``
+gathers only the error of the measurement at each cut. A fraction's error
+grows with the offset across the other axis, because the second axis is read
+at the whole sample ``dx*`` of the first. A cut is taken where the match lies
+within 1/16 of a whole sample, where that error is least, unless the motion
+since the cut reaches 4 samples. A slow drift is then cut about once a
+sample.
+
+A re-cut reads 16 rows of three or four words, 4 rows at a time, and rows
+``y - 1`` and ``y + 16`` for the own imbalance, 12 bank reads in all, and
+shifts each row into two template words. Each template read fills one entry
+of a two-entry cut buffer with one word of four rows and waits until the
+entry that it reuses has been written, so the 32 words go into the template
+macro one a cycle while the reads go on. Its bank reads use only cycles in
+which neither the tracker's fetch nor the mapper reads the banks. Template
+``k + 1`` is in the other macro of the plane, so re-cut writes never meet
+tracker reads. The cut of template 7 starts when its minimum is decided,
+like the others. The mapper reads the banks from the end of the pose loop
+on, but it leaves cycles free while it waits on the output port, and the
+cut's reads take those, so the cut ends long before the mapper's map_done.
 
 First slice and new positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each plane has a template state: a valid bit (cleared by reset), the eight
-current positions and the eight own imbalances. The configuration of a slice says whether its plane's
+Each plane has a template state: a valid bit (cleared by reset), and for each
+of the eight templates its current position, own imbalance, moved samples
+``o`` and carried fraction ``c``. The configuration of a slice says whether its plane's
 positions were written since the plane's last slice. The tracker handles a
 slice of plane ``p`` in one of three ways:
 
 * Templates not valid (first slice of the plane after reset): nothing is
   matched, every ``D_k`` is 0, the templates are cut at the configured
-  positions, and the state becomes valid with those positions and their own
-  imbalances.
+  positions, and the state becomes valid with those positions, their own
+  imbalances, and ``o`` and ``c`` at 0.
 * Templates valid and no new positions: match and re-cut as above.
 * Templates valid and new positions: the old templates are matched at their
   old positions and the pose is updated as usual, but each template is then cut
-  at its newly configured position instead of the matched one. Motion across
-  the change of positions is therefore not lost.
+  at its newly configured position instead of the matched one, with ``o`` and
+  ``c`` at 0. Motion across the change of positions is therefore not lost.
 
 Pose filter
 -----------
@@ -249,7 +299,7 @@ Formats
 ======================  ==================  ===========================  =========================
 quantity                unit                width                        range
 ======================  ==================  ===========================  =========================
-D_k                     1/16 sample         8 bits signed                [-64, 64]
+D_k                     1/16 sample         8 bits signed                [-88, 88]
 own imbalance (ex, ey)  SAD                 13 bits signed               [-4,080, 4,080]
 angles (theta, M, P)    rad / 65,536        18 bits signed               M: +-(2^17 - 1), P: +-11,438
 offsets (t)             sample / 256        19 bits signed
@@ -271,7 +321,7 @@ Scaled by 8, the centres relative to the centroid are integers::
 
     rx_k = 8*x_k - sum_j x_j          ry_k = 8*y_k - sum_j y_j          (at most 728 in size)
     Q    = sum_k (rx_k^2 + ry_k^2)                                       (below 2^24)
-    N    = sum_k (rx_k * Dy_k - ry_k * Dx_k)
+    N    = sum_k (rx_k * Dy_k - ry_k * Dx_k)                               (21 bits signed)
 
 The least-squares rotation is ``N / (2 Q)`` radians. ``Q`` depends only on
 positions known at the start of the slice, so its reciprocal is formed during
@@ -511,7 +561,7 @@ trk_pos_valid, trk_pos[111:0], trk_first      trk    positions used for matching
 disp_valid, disp_index[2:0], disp_x[7:0],     trk    displacement of one template, 8 per slice, in order
 disp_y[7:0]
 trk_last_min                                  trk    pulse at the edge that registers the last minimum
-recut_reads_done                              trk    no re-cut read is left before the mapper starts
+recut_reads_done                              trk    the last template is matched, so the mapper may start
 trk_busy                                      trk    matching or re-cut still in progress
 trk_bank_en[7:0], trk_bank_addr[63:0]         trk    bank requests (fetch and re-cut)
 tm_en[3:0], tm_we[3:0], tm_addr[27:0],        trk    one access per template macro m = 2p + (k % 2)
@@ -524,8 +574,9 @@ pose_data[63:0], pose_valid                   pose   pose record register (valid
 map_bank_en[7:0], map_bank_addr[63:0]         map    bank requests
 ff_wr_valid, ff_wr_data[64:0]                 map    FIFO write, held until ff_wr_ready
 ff_wr_ready                                   out    write side can take a word (or is dropping)
-map_done                                      map    pulse after the last pixel word was taken, which starts
-                                                     the last re-cut
+map_issue                                     map    the mapper reads the banks in this cycle, so the
+                                                     re-cut does not
+map_done                                      map    pulse after the last pixel word was taken
 ============================================  =====  ====================================================
 
 The tracker emits its first displacement no earlier than 48 cycles after
