@@ -24,6 +24,7 @@ module slx_map (
     output logic [63:0]  map_bank_addr,
     output logic         ff_wr_valid,
     output logic [64:0]  ff_wr_data,
+    output logic         map_issue,
     output logic         map_done
 );
 
@@ -225,6 +226,7 @@ module slx_map (
 
     assign slot_free = reserved < 3'(SLOTS);
     assign issue = point_valid && recut_reads_done && (!point_odd || slot_free);
+    assign map_issue = issue;
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin

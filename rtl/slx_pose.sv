@@ -73,14 +73,14 @@ module slx_pose (
     logic signed [27:0] angle_gain_low;
 
     // Displacement sums
-    logic signed [19:0] n_sum;
+    logic signed [20:0] n_sum;
     logic signed [10:0] dx_sum;
     logic signed [10:0] dy_sum;
 
     // Pipeline after the last displacement
     logic [7:1]         stage_valid;
-    logic signed [28:0] nr_low;
-    logic signed [26:0] nr_high;
+    logic signed [29:0] nr_low;
+    logic signed [28:0] nr_high;
     logic signed [17:0] theta;
     logic signed [17:0] motion_angle_next;
     logic signed [27:0] angle_product;
@@ -275,12 +275,12 @@ module slx_pose (
     // Stage 1: displacement sums
     logic signed [7:0]  dx;
     logic signed [7:0]  dy;
-    logic signed [19:0] cross_term;
+    logic signed [20:0] cross_term;
     logic               last_disp;
 
     assign dx = $signed(disp_x);
     assign dy = $signed(disp_y);
-    assign cross_term = 20'(rx[0]) * 20'(dy) - 20'(ry[0]) * 20'(dx);
+    assign cross_term = 21'(rx[0]) * 21'(dy) - 21'(ry[0]) * 21'(dx);
     assign last_disp = disp_valid && disp_index == 3'd7;
 
     always_ff @(posedge clk) begin
@@ -306,25 +306,25 @@ module slx_pose (
     // Stage 2: N times Rm, in two halves
     always_ff @(posedge clk) begin
         if (stage_valid[1]) begin
-            nr_low <= 29'(n_sum) * 29'($signed({1'b0, rm[8:0]}));
-            nr_high <= 27'(n_sum) * 27'($signed({1'b0, rm[16:9]}));
+            nr_low <= 30'(n_sum) * 30'($signed({1'b0, rm[8:0]}));
+            nr_high <= 29'(n_sum) * 29'($signed({1'b0, rm[16:9]}));
         end
     end
 
     // Stage 3: theta
-    logic signed [35:0] nr;
-    logic signed [35:0] nr_shifted;
+    logic signed [37:0] nr;
+    logic signed [37:0] nr_shifted;
 
-    assign nr = 36'(nr_low) + (36'(nr_high) <<< 9);
+    assign nr = 38'(nr_low) + (38'(nr_high) <<< 9);
     assign nr_shifted = nr >>> e;
 
     always_ff @(posedge clk) begin
         if (stage_valid[2]) begin
             if (fit_error) begin
                 theta <= '0;
-            end else if (nr_shifted > 36'(MOTION_ANGLE_LIMIT)) begin
+            end else if (nr_shifted > 38'(MOTION_ANGLE_LIMIT)) begin
                 theta <= 18'(MOTION_ANGLE_LIMIT);
-            end else if (nr_shifted < -36'(MOTION_ANGLE_LIMIT)) begin
+            end else if (nr_shifted < -38'(MOTION_ANGLE_LIMIT)) begin
                 theta <= 18'(-MOTION_ANGLE_LIMIT);
             end else begin
                 theta <= 18'(nr_shifted);

@@ -126,6 +126,7 @@ module slx_top #(
     logic [64:0]  ff_wr_data;
     logic         ff_wr_ready;
     logic         map_done;
+    logic         map_issue;
 
     // Clock gates
     logic trk_clk;
@@ -254,7 +255,7 @@ module slx_top #(
         .disp_y           (disp_y),
         .trk_last_min     (trk_last_min),
         .recut_reads_done (recut_reads_done),
-        .map_done         (map_done),
+        .map_issue        (map_issue),
         .trk_busy         (trk_busy),
         .trk_bank_en      (trk_bank_en),
         .trk_bank_addr    (trk_bank_addr),
@@ -321,6 +322,7 @@ module slx_top #(
         .map_bank_addr    (map_bank_addr),
         .ff_wr_valid      (ff_wr_valid),
         .ff_wr_data       (ff_wr_data),
+        .map_issue        (map_issue),
         .map_done         (map_done)
     );
 

@@ -1,10 +1,10 @@
 // The tracker matches the eight templates of a plane against a new slice and
-// cuts them again at the matched positions. A pass sequencer fetches window rows
-// and template rows one pass ahead of the lanes, which return the 81 SADs of a
-// template in scan order to the minimum and fraction units. The re-cut of each
-// template runs in the bank cycles that the fetch leaves free and gives the
-// template's own imbalance, the last one after the mapper, and a first slice of
-// a plane only cuts.
+// moves each to its matched position. A pass sequencer fetches window rows and
+// template rows one pass ahead of the lanes, which return the 81 SADs of a
+// template in scan order to the minimum and fraction units. A template is cut
+// again only when its match lies near a whole sample or has gone far, in the
+// bank cycles that the fetch and the mapper leave free, and a first slice of a
+// plane only cuts.
 module slx_trk #(
     parameter int LANES = 64
 ) (
@@ -25,7 +25,7 @@ module slx_trk #(
     output logic [7:0]    disp_y,
     output logic          trk_last_min,
     output logic          recut_reads_done,
-    input  logic          map_done,
+    input  logic          map_issue,
     output logic          trk_busy,
 
     output logic [7:0]    trk_bank_en,
@@ -411,13 +411,14 @@ module slx_trk #(
     logic [2:0]  event_k;
     logic        cut_idle;
     logic        cut_go;
+    logic        decide_wait;
 
     // The pose filter forms its reciprocal from trk_pos in the first 40 cycles,
     // so a first slice holds its first event until 48 cycles after the start.
     logic [5:0]  first_wait;
 
     assign match_event = cand_valid && cand_dxi == 4'd8 && cand_dyi == 4'd8;
-    assign first_event = first_run && cut_idle && !event_valid && !cut_go && first_wait[5] && first_wait[4];
+    assign first_event = first_run && cut_idle && !event_valid && !decide_wait && !cut_go && first_wait[5] && first_wait[4];
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -456,17 +457,23 @@ module slx_trk #(
         end
     end
 
-    // Own imbalances of both planes
-    // Each plane's table is a ring read at its head. A slice matches and cuts
-    // its eight templates in order, each cut after its own match, so one turn
-    // for each cut keeps template k at the head from its match to its cut. A
-    // core reset leaves both planes to a first slice, which writes all eight
-    // in order from wherever the head is.
+    // Template state of both planes
+    // Each entry holds a template's own imbalance, its carried fraction and the
+    // samples it moved since its cut. Each plane's table is a ring read at its
+    // head. A slice matches its eight templates in order, and each turns the
+    // ring once, at its cut or, when it is kept, at its decision, so template k
+    // is at the head from its match to its turn. A core reset leaves both
+    // planes to a first slice, which writes all eight in order from wherever
+    // the head is.
     logic        own_valid;
     logic [12:0] own_x;
     logic [12:0] own_y;
-    logic [25:0] own_ring [2][8];
-    logic [25:0] own_head;
+    logic [43:0] own_ring [2][8];
+    logic [43:0] own_head;
+    logic        keep_valid;
+    logic [43:0] keep_state;
+    logic [4:0]  fine_x;
+    logic [4:0]  fine_y;
 
     assign own_head = own_ring[plane][0];
 
@@ -485,24 +492,28 @@ module slx_trk #(
         .best_down  (best_down),
         .own_x      (own_head[12:0]),
         .own_y      (own_head[25:13]),
+        .carry_x    (own_head[31:26]),
+        .carry_y    (own_head[37:32]),
         .disp_valid (disp_valid),
         .disp_index (disp_index),
         .disp_x     (disp_x),
-        .disp_y     (disp_y)
+        .disp_y     (disp_y),
+        .fine_x     (fine_x),
+        .fine_y     (fine_y)
     );
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < 2; p++) begin
-            if (own_valid && plane == 1'(p)) begin
+            if ((own_valid || keep_valid) && plane == 1'(p)) begin
                 for (int k = 0; k < 7; k++) begin
                     own_ring[p][k] <= own_ring[p][k + 1];
                 end
-                own_ring[p][7] <= {own_y, own_x};
+                own_ring[p][7] <= own_valid ? {18'd0, own_y, own_x} : keep_state;
             end
         end
     end
 
-    // Cut position
+    // Matched position
     // A matched template moves by its whole-sample displacement, held in
     // [4, 108]. Configured positions replace it on a first slice or when the
     // slice brings new ones.
@@ -525,35 +536,80 @@ module slx_trk #(
     assign clamped_x = (moved_x < 8'd4) ? 7'd4 : (moved_x > 8'd108) ? 7'd108 : moved_x[6:0];
     assign clamped_y = (moved_y < 8'd4) ? 7'd4 : (moved_y > 8'd108) ? 7'd108 : moved_y[6:0];
 
-    // The last template is cut once the mapper is done, because the mapper
-    // reads the banks from the end of the pose loop on.
-    logic        last_cut_wait;
+    // Hold or cut
+    // The samples moved since the cut and the part that the clamp held back
+    // are formed with the minimum. The decision waits for the fraction.
+    logic signed [3:0] since_x;
+    logic signed [3:0] since_y;
+    logic signed [3:0] held_x;
+    logic signed [3:0] held_y;
+    logic        hold_far;
+    logic        hold_moved;
+    logic        hold_back;
+    logic        hold_forced;
+    logic [2:0]  hold_since_x;
+    logic [2:0]  hold_since_y;
+    logic [5:0]  hold_carry_x;
+    logic [5:0]  hold_carry_y;
+    logic [25:0] hold_own;
+    logic        fine;
+    logic        recut;
+
+    function automatic logic [2:0] magnitude(input logic signed [3:0] value);
+        return (value < 0) ? 3'(-value) : 3'(value);
+    endfunction
+
+    assign since_x = $signed(own_head[40:38]) + $signed(4'(best_dxi) - 4'sd4);
+    assign since_y = $signed(own_head[43:41]) + $signed(4'(best_dyi) - 4'sd4);
+    assign held_x = $signed(4'(moved_x - 8'(clamped_x)));
+    assign held_y = $signed(4'(moved_y - 8'(clamped_y)));
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            cut_go <= 1'b0;
-            last_cut_wait <= 1'b0;
-        end else begin
-            cut_go <= (event_valid && event_k != 3'd7) || (last_cut_wait && map_done);
-            if (event_valid && event_k == 3'd7) begin
-                last_cut_wait <= 1'b1;
-            end else if (map_done) begin
-                last_cut_wait <= 1'b0;
-            end
-        end
         if (event_valid) begin
             go_k <= event_k;
             go_x <= (trk_first || new_pos) ? event_act[6:0] : clamped_x;
             go_y <= (trk_first || new_pos) ? event_act[13:7] : clamped_y;
+            hold_forced <= trk_first || new_pos;
+            hold_far <= magnitude(since_x) >= 3'd4 || magnitude(since_y) >= 3'd4;
+            hold_moved <= since_x != 4'sd0 || since_y != 4'sd0;
+            hold_back <= magnitude(held_x) >= 3'd2 || magnitude(held_y) >= 3'd2;
+            hold_since_x <= 3'(since_x - held_x);
+            hold_since_y <= 3'(since_y - held_y);
+            hold_carry_x <= {held_x[1:0], 4'd0};
+            hold_carry_y <= {held_y[1:0], 4'd0};
+            hold_own <= own_head[25:0];
+        end
+    end
+
+    assign fine = ($signed(fine_x) >= -5'sd1 && $signed(fine_x) <= 5'sd1)
+               && ($signed(fine_y) >= -5'sd1 && $signed(fine_y) <= 5'sd1);
+    assign recut = hold_forced || hold_far || hold_back || (hold_moved && fine);
+    assign keep_state = {hold_since_y, hold_since_x,
+                         6'(hold_carry_y + {fine_y[4], fine_y}), 6'(hold_carry_x + {fine_x[4], fine_x}),
+                         hold_own};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cut_go <= 1'b0;
+            keep_valid <= 1'b0;
+            decide_wait <= 1'b0;
+        end else begin
+            cut_go <= disp_valid && recut;
+            keep_valid <= disp_valid && !recut;
+            if (event_valid) begin
+                decide_wait <= 1'b1;
+            end else if (disp_valid) begin
+                decide_wait <= 1'b0;
+            end
         end
     end
 
     // Written field by field with constant indices, so that every reader of
-    // the RTL updates only the template that was cut.
+    // the RTL updates only the template that was matched.
     always_ff @(posedge clk) begin
         for (int p = 0; p < 2; p++) begin
             for (int k = 0; k < 8; k++) begin
-                if (cut_go && plane == 1'(p) && go_k == 3'(k)) begin
+                if (disp_valid && plane == 1'(p) && go_k == 3'(k)) begin
                     tmpl_pos[p][14*k +: 14] <= {go_y, go_x};
                 end
             end
@@ -568,7 +624,7 @@ module slx_trk #(
         .go_k        (go_k),
         .go_x        (go_x),
         .go_y        (go_y),
-        .bank_free   (!fetch_next),
+        .bank_free   (!fetch_next && !map_issue),
         .read_valid  (cut_read_valid),
         .read_row    (cut_read_row),
         .read_word   (cut_read_word),
@@ -589,6 +645,9 @@ module slx_trk #(
 
     // Slice progress
     logic busy_clear;
+    logic last_kept;
+
+    assign last_kept = keep_valid && go_k == 3'd7;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -596,7 +655,7 @@ module slx_trk #(
             recut_reads_done <= 1'b1;
             busy_clear <= 1'b0;
         end else begin
-            busy_clear <= cut_write_last && cut_k == 3'd7;
+            busy_clear <= (cut_write_last && cut_k == 3'd7) || last_kept;
             if (start) begin
                 trk_busy <= 1'b1;
             end else if (busy_clear) begin
@@ -618,6 +677,10 @@ module slx_trk #(
     // The last template word of a pass arrives with the second half of its window.
     assert property (@(posedge clk) disable iff (rst) (tmpl_tag[2] && tmpl_last_tag[2]) == (bank_fetch_tag[2] && bank_phase_tag[2]))
         else $error("slx_trk: template and window of a pass are out of step");
+
+    // A ring turns once per template.
+    assert property (@(posedge clk) disable iff (rst) !(own_valid && keep_valid))
+        else $error("slx_trk: a cut and a kept template turn the ring together");
 
     // Template events are at least a template apart, so a cut is always idle when the next one starts.
     assert property (@(posedge clk) disable iff (rst) !cut_go || cut_idle)

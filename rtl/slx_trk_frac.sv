@@ -1,8 +1,10 @@
 // The equiangular fraction divides 16 |n| by d = max(L, R) - C to four quotient
 // bits, two a cycle, and rounds by (floor(16 n / d) + 1) / 2, which equals
 // floor((16 n + d) / (2 d)). n is L - R less the template's own imbalance, so
-// it can exceed d, and n >= d gives the largest fraction, 8/16 sample. The
-// result is registered four cycles after the start pulse.
+// it can exceed d, and n >= d gives the largest fraction, 8/16 sample. A curve
+// with 2 d < C is noise and gives no fraction. The displacement takes off the
+// fraction that the template carries from its last match, and is registered
+// four cycles after the start pulse with the fraction itself.
 module slx_trk_frac (
     input  logic        clk,
     input  logic        rst,
@@ -19,11 +21,15 @@ module slx_trk_frac (
     input  logic [15:0] best_down,
     input  logic [12:0] own_x,
     input  logic [12:0] own_y,
+    input  logic [5:0]  carry_x,
+    input  logic [5:0]  carry_y,
 
     output logic        disp_valid,
     output logic [2:0]  disp_index,
     output logic [7:0]  disp_x,
-    output logic [7:0]  disp_y
+    output logic [7:0]  disp_y,
+    output logic [4:0]  fine_x,
+    output logic [4:0]  fine_y
 );
 
     // One radix-4 division step, quotient digit on top
@@ -115,8 +121,8 @@ module slx_trk_frac (
     assign den_y = right_y ? down_gap : up_gap;
     assign den3_x = right_x ? 18'(right_gap) + {1'b0, right_gap, 1'b0} : 18'(left_gap) + {1'b0, left_gap, 1'b0};
     assign den3_y = right_y ? 18'(down_gap) + {1'b0, down_gap, 1'b0} : 18'(up_gap) + {1'b0, up_gap, 1'b0};
-    assign zero_x = no_motion || best_dxi == 4'd0 || best_dxi == 4'd8 || den_x == 16'd0;
-    assign zero_y = no_motion || best_dyi == 4'd0 || best_dyi == 4'd8 || den_y == 16'd0;
+    assign zero_x = no_motion || best_dxi == 4'd0 || best_dxi == 4'd8 || den_x == 16'd0 || {den_x, 1'b0} < {1'b0, best_sad};
+    assign zero_y = no_motion || best_dyi == 4'd0 || best_dyi == 4'd8 || den_y == 16'd0 || {den_y, 1'b0} < {1'b0, best_sad};
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -132,8 +138,8 @@ module slx_trk_frac (
             zero_y_d <= zero_y;
             full_x_d <= size_x >= 17'(den_x);
             full_y_d <= size_y >= 17'(den_y);
-            whole_x_d <= no_motion ? 8'd0 : {4'(best_dxi - 4'd4), 4'd0};
-            whole_y_d <= no_motion ? 8'd0 : {4'(best_dyi - 4'd4), 4'd0};
+            whole_x_d <= no_motion ? 8'd0 : {4'(best_dxi - 4'd4), 4'd0} - {{2{carry_x[5]}}, carry_x};
+            whole_y_d <= no_motion ? 8'd0 : {4'(best_dyi - 4'd4), 4'd0} - {{2{carry_y[5]}}, carry_y};
             index_d <= start_k;
         end
     end
@@ -189,6 +195,8 @@ module slx_trk_frac (
         if (valid3) begin
             disp_x <= whole_x_d + frac_x;
             disp_y <= whole_y_d + frac_y;
+            fine_x <= frac_x[4:0];
+            fine_y <= frac_y[4:0];
             disp_index <= index_d;
         end
     end

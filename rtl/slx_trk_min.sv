@@ -1,7 +1,10 @@
 // We keep the running SAD minimum of one template and the four neighbours that
-// the fraction needs. Candidates arrive one a cycle in scan order, so an equal SAD
-// wins only when it is nearer the centre. The left and up neighbours are at hand
-// when a minimum is taken, and the right and down ones are caught as they arrive.
+// the fraction needs. Candidates arrive one a cycle in scan order and compete by
+// a key, which is the SAD but for the centre its SAD less half of it or 256,
+// whichever is less, so noise alone never moves the match. An equal key wins
+// only when it is nearer the centre. The left and up neighbours are at hand
+// when a minimum is taken, and the right and down ones are caught as they
+// arrive.
 module slx_trk_min (
     input  logic        clk,
 
@@ -31,24 +34,29 @@ module slx_trk_min (
         end
     end
 
-    // Tie rule
-    logic [3:0] cand_dist;
-    logic [3:0] best_dist;
-    logic [2:0] dist_x;
-    logic [2:0] dist_y;
-    logic       take;
+    // Key and tie rule
+    logic [3:0]  cand_dist;
+    logic [3:0]  best_dist;
+    logic [2:0]  dist_x;
+    logic [2:0]  dist_y;
+    logic [15:0] cand_key;
+    logic [15:0] best_key;
+    logic        take;
 
     assign dist_x = (cand_dxi >= 4'd4) ? 3'(cand_dxi - 4'd4) : 3'(4'd4 - cand_dxi);
     assign dist_y = (cand_dyi >= 4'd4) ? 3'(cand_dyi - 4'd4) : 3'(4'd4 - cand_dyi);
     assign cand_dist = 4'(dist_x) + 4'(dist_y);
+    assign cand_key = (cand_dist != 4'd0) ? cand_sad
+                    : (cand_sad >= 16'd512) ? cand_sad - 16'd256 : {1'b0, cand_sad[15:1]};
 
     assign take = (cand_dxi == 4'd0 && cand_dyi == 4'd0)
-               || cand_sad < best_sad
-               || (cand_sad == best_sad && cand_dist < best_dist);
+               || cand_key < best_key
+               || (cand_key == best_key && cand_dist < best_dist);
 
     always_ff @(posedge clk) begin
         if (cand_valid && take) begin
             best_sad <= cand_sad;
+            best_key <= cand_key;
             best_dist <= cand_dist;
             best_dxi <= cand_dxi;
             best_dyi <= cand_dyi;

@@ -88,7 +88,7 @@
      input  logic         recut_reads_done,
      input  logic [511:0] fb_rdata,
      input  logic         ff_wr_ready,
-@@ -69,6 +72,16 @@
+@@ -70,6 +73,16 @@
          end
      end
  
@@ -105,7 +105,7 @@
      assign origin_x = (rotated_x >>> 1) + SLICE_CENTRE + (28'($signed(map_tx)) <<< 8);
      assign origin_y = (rotated_y >>> 1) + SLICE_CENTRE + (28'($signed(map_ty)) <<< 8);
  
-@@ -162,13 +175,17 @@
+@@ -163,13 +176,17 @@
      // Along the group x grows by at most 3 samples and y moves by less than one, so rows
      // base to base + 2 and words word to word + 1 hold all sixteen neighbours. Pixel n
      // lies between columns n - 1 and n + 7 of the window and selects from the ten samples
@@ -126,7 +126,7 @@
      logic [3:0]         in_slice;
      logic [5:0]         weight_x [4];
      logic [5:0]         weight_y [4];
-@@ -177,24 +194,69 @@
+@@ -178,24 +195,69 @@
      logic               row_top [4];
      logic [1:0]         row_bottom [4];
  
@@ -205,7 +205,7 @@
                  row_bottom[n] = {1'b0, row_top[n]};
              end else begin
                  row_bottom[n] = {1'b0, row_top[n]} + 2'd1;
-@@ -204,22 +266,51 @@
+@@ -205,22 +267,51 @@
  
      // Bank requests
      // Bank pair p holds the window row whose index is p modulo 4. Rows and words outside
@@ -270,7 +270,7 @@
          end
      end
  
-@@ -231,7 +322,7 @@
+@@ -233,7 +324,7 @@
              if (rst) begin
                  map_bank_en[k] <= 1'b0;
                  map_bank_addr[8*k +: 8] <= '0;
@@ -279,7 +279,7 @@
                  map_bank_en[k] <= 1'b1;
                  map_bank_addr[8*k +: 8] <= bank_address[k];
              end else begin
-@@ -242,7 +333,11 @@
+@@ -244,7 +335,11 @@
      end
  
      // Group details, delayed to the read data
@@ -291,7 +291,7 @@
          logic        odd;
          logic        last;
          logic        word_odd;
-@@ -261,11 +356,12 @@
+@@ -263,11 +358,12 @@
      logic [2:0] delay_valid;
  
      always_comb begin
@@ -307,7 +307,7 @@
          for (int n = 0; n < 4; n++) begin
              group_issued.weight_x[6*n +: 6] = weight_x[n];
              group_issued.weight_y[6*n +: 6] = weight_y[n];
-@@ -326,7 +422,7 @@
+@@ -328,7 +424,7 @@
                  default: bottom_line = window_line[2][8*sample_base(n) +: 80];
              endcase
              if (n == 0) begin
@@ -316,7 +316,7 @@
              end else begin
                  left = group_read.column_left[4*n-1 +: 4];
              end
-@@ -500,7 +596,7 @@
+@@ -502,7 +598,7 @@
                  else $error("map_start while the previous slice is still being mapped");
          end
          for (int n = 0; n < 4; n++) begin
@@ -335,7 +335,7 @@
  
      logic         trk_pos_valid;
      logic [111:0] trk_pos;
-@@ -195,7 +196,8 @@
+@@ -196,7 +197,8 @@
          .act_grid_x  (act_grid_x),
          .act_grid_y  (act_grid_y),
          .act_width   (act_width),
@@ -345,7 +345,7 @@
      );
  
      slx_ctrl u_ctrl (
-@@ -313,6 +315,7 @@
+@@ -315,6 +317,7 @@
          .act_grid_y       (act_grid_y),
          .act_width        (act_width),
          .act_height       (act_height),
