@@ -12,13 +12,20 @@ field by field when it is taken. It is found by its slice count, and the
 records ahead of it that never appeared count as dropped.
 
 Revision A's model and bench are in tb/, which is locked. The own imbalance
-of each template and the still-scene run come as a patch (verif/tb.patch) that
-is applied to a copy in the build folder. Revision B's patch
-(eco/revb/tb.patch) goes on a copy of that, and revision C's
-(eco/revc/tb.patch) on a copy of revision B's. The sign-off command allows
-twelve runs at most. Revision C adds its tests as phases of two existing runs,
-and reset_disp goes on with the phases of reset_both, so every revision has
-room for still_scene. A run is chosen with ``+test=NAME``.
+of each template, the tracker that keeps a template until its match lies near
+a whole sample, and the runs still_scene, still_flat and drift come as a patch
+(verif/tb.patch) that is applied to a copy in the build folder. Revision B's
+patch (eco/revb/tb.patch) goes on a copy of that, and revision C's
+(eco/revc/tb.patch) on a copy of revision B's. A run is chosen with
+``+test=NAME``.
+
+The sign-off command allows twelve runs at most. Revision C adds its tests as
+phases of two existing runs, and reset_disp goes on with the phases of
+reset_both. To leave room for still_flat and drift, identity goes on with the
+phases of config, and match with those of malformed. Before each of these two
+the bench holds both resets low for 64 ns and clears its slice counts, so the
+phases start as their own runs would. Config and malformed can still be chosen
+alone.
 
 Runs
 ----
@@ -32,21 +39,28 @@ Runs
    * - workload
      - Twelve slices of both planes at full rate, with sub-sample drift and
        slow rotation about an off-centre point. It measures the core cycles
-       per slice (at most 8,192) and gives the activity for power.
+       per slice (at most 8,192), prints the mean to 0.1 cycle and gives the
+       activity for power. At 1,000, 917 and 909 ps it also fails above the
+       figure from before the last re-cut waited for map_done (7,722.5,
+       8,184.3 and 8,231.6 cycles).
    * - identity
      - The identity pose reproduces the slice, and an excursion past the
-       correction range returns with no lasting offset.
+       correction range returns with no lasting offset. It goes on with the
+       phases of config.
    * - backpressure
      - Small grids behind a stalled output, grid changes, random and long
        back-pressure on both sinks, and more dropped records than the count
        holds. In revision C it goes on with the carried-flag phases below.
    * - config
      - Configuration packets at every legal point, single position writes,
-       and all templates of a plane at one place (fit error).
+       and all templates of a plane at one place (fit error). The run list
+       leaves it out because identity runs its phases.
    * - match
-     - SAD ties, and minima at the first and last candidate of the scan.
+     - SAD ties, and minima at the first and last candidate of the scan. It
+       goes on with the phases of malformed.
    * - malformed
-     - Every malformed input case, each followed by normal processing.
+     - Every malformed input case, each followed by normal processing. The
+       run list leaves it out because match runs its phases.
    * - reset_core
      - Core resets in mid-input, mid-tracking, mid-handshake, in a resumed
        slice and over the cycles of an output transfer. In revision C it goes
@@ -61,6 +75,12 @@ Runs
    * - still_scene
      - Still scenes, described below: a square ramp on plane 0 and a noisy
        texture on plane 1, whose records must keep the zero pose.
+   * - still_flat
+     - Noisy still scenes with a flat region, all flat, and with tissue along
+       x alone, described below.
+   * - drift
+     - A slow drift of smooth tissue on both planes, and the slope example of
+       the specification (Tracker, Sub-sample refinement).
    * - edge_points
      - Edge mode (revisions B and C) at fixed poses, with grids past every
        edge and corner.
@@ -106,6 +126,64 @@ imbalance taken out before the division         196           60          123   
 The first and last rows are the RTL before and after the change. The middle
 row is the model alone, with the fraction of the imbalance formed like the
 refinement with ``C = 0``.
+
+Flat regions and slow drift
+---------------------------
+
+Where the tissue is flat, or flat along one axis, the candidates' SADs differ
+by noise alone. A tracker that takes the smallest SAD then moves its
+templates by whole samples at random, and one that takes the fraction of such
+a curve adds noise to ``M`` on every slice. The runs still_flat and drift
+share their set-up. Both resets are held low for 64 ns, and the first input
+is a packet of two beats that sets the grid to 8 x 1 at (60, 60) and the gain
+of plane 0 to 256. The templates stay at their reset positions, and the input
+is valid and both sinks ready throughout.
+
+The tissue holds values drawn from 30 to 225 on a square grid whose pitch (6
+to 11 samples) and values come from a fixed seed, with smoothstep weights
+between the grid points. still_flat sends three scenes of 240 slices on
+plane 0, each after a reset of both domains and the same packet:
+
+* rows 0 to 59 hold the tissue and rows 60 to 127 the level 100, so templates
+  4 to 7 lie on the flat region,
+* every sample is 100,
+* every row holds the same profile of the tissue, which varies along x only.
+
+Every sample of every slice gets fresh noise of -2 to +2 levels, clipped to
+0 to 255. In each scene every record must keep ``|Ptheta|`` within 655
+(0.01 rad) and ``|Ptx|`` and ``|Pty|`` within 256 (one sample).
+
+drift sets plane 1's gain to 256 as well and sends 75 slices on each plane,
+without noise. Slice ``n`` is the plane's tissue (seeds 1 and 2) moved by
+``0.2 n`` samples in x and sampled bilinearly. Every record must keep
+``|Pty|`` within one sample, ``|Ptheta|`` within 0.01 rad and ``Ptx`` within
+1.5 samples (384) of ``51.2 n``. The run then resets again and sends six
+slices whose rows hold ``10 (x - 15) - 2 n + 2``, a slope of 10 levels a
+sample moved 0.2 sample a slice, and the model's ``D_0`` must be 3, 3, 4, 3
+and 3 in x and 0 in y, as in the example of the specification.
+
+The peaks of the records, in rad / 65,536 and 1/256 sample (Ptx in drift
+against ``51.2 n``):
+
+=====================================  ========================  ========================
+scene                                  RTL of 5ec2aec            RTL of ee129e5
+=====================================  ========================  ========================
+tissue over a flat region              11,438, 4,096, 2,433      122, 108, 117
+flat                                   11,438, 4,096, 4,096      0, 0, 0
+one profile in every row               11,438, 422, 4,096        115, 106, 95
+drift, seed 1 (pitch 11), plane 0      2,742, 202.6, 551         209, 40.6, 59
+drift, seed 2 (pitch 10), plane 1      3,002, 170.8, 350         120, 72.6, 46
+=====================================  ========================  ========================
+
+Each entry gives ``|Ptheta|``, ``|Ptx|`` and ``|Pty|``. The first column is
+the tracker that cut every template on every slice, with its own model. It
+reaches the correction range's clamp in all three still scenes, and its
+workload takes 7,762.5 cycles a slice, so that run fails too. The second
+column is the tracker of held templates, whose records equal the model's in
+every run of the list. Its workload takes 7,722.5 cycles a slice at 1,000 ps
+and 8,184.0 at 917 ps. In the simulator still_flat takes about 13 s (1.9 ms
+simulated), drift 3 s and the workload under 1 s, and the nine runs of the
+list take 26 s together.
 
 Carried flags (revision C)
 --------------------------

@@ -60,12 +60,12 @@
       "+test=workload",
       "+test=identity",
       "+test=backpressure",
-      "+test=config",
       "+test=match",
-      "+test=malformed",
       "+test=reset_core",
       "+test=reset_disp",
       "+test=still_scene",
+      "+test=still_flat",
+      "+test=drift",
       "+test=edge_points",
       "+test=edge_pose",
       "+test=edge_mode"
