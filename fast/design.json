@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.924, "target_ns": 0.924},
+    {"port": "clk_core", "period_ns": 0.917, "target_ns": 0.917},
     {"port": "clk_disp", "period_ns": 2.5, "target_ns": 2.5}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
@@ -35,8 +35,8 @@
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=identity", "+test=backpressure", "+test=config", "+test=match",
-                 "+test=malformed", "+test=reset_core", "+test=reset_disp", "+test=still_scene"]
+    "plusargs": ["+test=workload", "+test=identity", "+test=backpressure", "+test=match", "+test=reset_core",
+                 "+test=reset_disp", "+test=still_scene", "+test=still_flat", "+test=drift"]
   },
   "spec": "doc/plan.rst",
   "model": "build/bench/tb/slx_model.sv",

@@ -1,8 +1,8 @@
 # slx_top in functional mode for the speed grade (ps, fF)
 
-# 924 ps (1.08 GHz) is set by the workload's throughput, not by timing
+# 917 ps (1.09 GHz) is set by the workload's throughput, not by timing
 # (integration notes, Speed grade).
-set slx_core_period 924
+set slx_core_period 917
 
 # The path counts from the project's root, where sign-off and the flow run,
 # because the flow reads a copy of this file from its results folder.

@@ -16,7 +16,7 @@ gds = "build/flow/results/asap7/slx/$variant/6_final.gds"
 # throughput included, is judged at that period. The workload's run gives
 # the activity for power and IR drop.
 [power]
-workload = "test=workload +period_ns=0.924"
+workload = "test=workload +period_ns=0.917"
 
 [[mode]]
 name = "func"
