@@ -6,9 +6,10 @@ working concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second reading of the plan added cases S1 to S5, and
 the reading of revision B added R14 to R17, that of revision C R18 to R22,
-and that of the own imbalance R23 to R28. Every finding below held for the
-plan as it then stood, and the specification now carries its fix. The last
-column names the bench run (``+test=NAME``) or sign-off check that covers it.
+and that of the own imbalance R23 to R28, of which the held templates fixed
+R25, R26 and R28. Every finding below held for the plan as it then stood, and
+the specification now carries its fix. The last column names the bench run
+(``+test=NAME``) or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -280,20 +281,30 @@ column names the bench run (``+test=NAME``) or sign-off check that covers it.
        centre of its search on almost every slice, because ties are broken
        only when SADs are equal, and the pose reaches its clamps.
      - high
-     - None in this change. It lies in the matching, which the change leaves
-       as it is, and a confidence gate would take templates out of the rigid
-       fit, which then needs a weight per template. It stays open.
-     - not covered
+     - The centre competes with its SAD less half of it or 256, whichever
+       is less, so noise alone never moves a match, and a fraction whose
+       curve rises by less than half of ``C`` over one sample is 0. A
+       template whose match has not moved is not cut again, so the noise of
+       a still scene is never added up. Over 240 noisy slices the half-flat,
+       flat and one-profile scenes peak at 0.0019, 0 and 0.0018 rad and 0.46
+       sample.
+     - still_flat (three still scenes with noise, within one sample and
+       0.01 rad)
    * - R26
      - A slow drift of 0.2 sample a slice is followed along its axis, but the
        other axis gathers up to 4.5 samples over 100 slices and the rotation
        up to 0.14 rad, because every slice's error of the fit is added to
        ``M``. The slope example reads 3/16 against a true 3.2/16.
      - high
-     - None in this change, which neither causes nor cures it. Holding each
-       template until it has moved three samples improves it but still
-       misses on rotation, and it would widen ``D_k``. It stays open.
-     - not covered
+     - Each template is held, and measured against the same content, until
+       its match lies within 1/16 sample of a whole sample, has moved four
+       samples, or is held back two samples by the clamp. ``D_k`` is the
+       change between two measurements, with the fraction that the template
+       carries, so only the error at each cut reaches ``M``. The drift of
+       0.2 sample a slice stays within 0.23 sample across its axis and
+       0.0032 rad, and the slope example reads 3, 3, 4, 3 and 3 sixteenths,
+       one sample over five slices.
+     - drift (two textures over 75 slices, and the slope example)
    * - R27
      - Rows ``y - 1`` and ``y + 16`` have no room in the cut buffer, and no
        order of reads and writes is given that avoids storing them.
@@ -307,7 +318,9 @@ column names the bench run (``+test=NAME``) or sign-off check that covers it.
        synthesis gives 21,964 um2 and the floorplan 53.3%, outside the
        starting utilization's 52% +-1 in the fixed outline.
      - medium
-     - Template 7 is cut after the mapper's map_done, the cut buffer holds
-       two entries of four words, and the slice takes about 40 cycles more.
-       The floorplan is at 51.5%.
-     - floorplan check, workload (slice_cycles), the pose loop assertion
+     - Template 7 is cut when its decision is made, like the others, and
+       its bank reads take the cycles in which the mapper reads nothing
+       while it waits on the output port. The cut buffer holds two entries
+       of four words, the floorplan is at 51.5%, and the workload takes
+       7,722.5 cycles a slice at 1,000 ps, as before the own imbalance.
+     - floorplan check, workload (slice_cycles, held to the earlier figures)
