@@ -166,7 +166,7 @@ The peaks of the records, in rad / 65,536 and 1/256 sample (Ptx in drift
 against ``51.2 n``):
 
 =====================================  ========================  ========================
-scene                                  RTL of 5ec2aec            RTL of ee129e5
+scene                                  RTL of 5ec2aec            RTL of f001114
 =====================================  ========================  ========================
 tissue over a flat region              11,438, 4,096, 2,433      122, 108, 117
 flat                                   11,438, 4,096, 4,096      0, 0, 0
