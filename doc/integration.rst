@@ -16,8 +16,8 @@ samples tape out on, and the production-stepping ECO is a script on the
 routed base that signs off against tighter hold and slew rules (see `Base and
 ECO databases`_). The speed grade (fast) is a layout of its own from the
 base's netlist, on the same outline, macros, pins and supply straps, for the
-product bin that runs clk_core faster. It runs clk_core at 924 ps
-(1.08 GHz) under the production rules (see `Speed grade`_). Revision B, which
+product bin that runs clk_core faster. It runs clk_core at 917 ps
+(1.09 GHz) under the production rules (see `Speed grade`_). Revision B, which
 production parts ship, is a functional ECO on the production database, and
 revision C a metal-only change on revision B's spares (see `Revision B`_ and
 `Revision C`_). Unless a figure is marked
@@ -108,12 +108,12 @@ the block as a tree sink with that insertion delay, at each corner:
 clock      corner  mean arrival (ps)  port-register skew  run
                                       (ps)
 =========  ======  =================  ==================  =======
-clk_core   SS      251.6              4.6                 run 12
-clk_core   TT      189.5              5.4                 run 12
-clk_core   FF      155.1              7.4                 run 12
-clk_disp   SS      86.0               1.3                 run 12
-clk_disp   TT      63.0               1.2                 run 12
-clk_disp   FF      50.7               1.2                 run 12
+clk_core   SS      281.9              8.1                 run 14
+clk_core   TT      206.9              5.8                 run 14
+clk_core   FF      164.9              5.2                 run 14
+clk_disp   SS      84.1               1.0                 run 14
+clk_disp   TT      61.9               0.8                 run 14
+clk_disp   FF      50.2               0.9                 run 14
 =========  ======  =================  ==================  =======
 
 The port-register skew is the largest distance of a register at a
@@ -125,10 +125,10 @@ the budgets below:
 =============================================  ==================================  =======
 figure                                         value                               run
 =============================================  ==================================  =======
-clk_core insertion at every sink, SS           244.5 to 275.1 ps, the 20 SRAM      run 12
+clk_core insertion at every sink, SS           267.0 to 298.6 ps, the 20 SRAM      run 14
                                                clock pins included (latest
-                                               263.3 ps)
-clk_core skew, SS                              27.4 ps by sign-off, 30.6 ps by     run 12
+                                               292.8 ps)
+clk_core skew, SS                              27.6 ps by sign-off, 31.6 ps by     run 14
                                                the project's clock check
 =============================================  ==================================  =======
 
@@ -164,7 +164,7 @@ rst_core_n, rst_disp_n                          --         in   asynchronous   a
 ==============================================  =========  ===  =============  ============
 
 For example, at SS the beamformer's port register must see the clk_core edge
-251.6 ps after our clock pin does. From that edge it has 400 ps to launch a
+281.9 ps after our clock pin does. From that edge it has 400 ps to launch a
 beat and carry it to our west pins, and our port register takes the beat at
 the next edge. A beamformer register that sees the edge d ps late has
 400 - d ps left, and one that sees it d ps early needs at least d ps of
@@ -235,14 +235,14 @@ capture mode, so a capture at speed is not covered by the hand-off SDC.
 ==========  ========  =====  ============  ===============  =======
 chains      clock     flops  shift cycles  pattern returns  run
 ==========  ========  =====  ============  ===============  =======
-0, 1, 13    clk_core  842    841           as sent          run 12
-2 to 12     clk_core  842    842           as sent          run 12
-14          clk_core  828    827           as sent          run 12
-15          clk_disp  105    105           inverted         run 12
+0, 1, 13    clk_core  866    865           as sent          run 14
+2 to 12     clk_core  866    866           as sent          run 14
+14          clk_core  859    858           inverted         run 14
+15          clk_disp  105    105           inverted         run 14
 ==========  ========  =====  ============  ===============  =======
 
 The lengths are those of the chain list that placement wrote for the layout of
-run 12, and the project's scan check passed every chain in that run.
+run 14, and the project's scan check passed every chain in that run.
 
 Supply and power grid
 ---------------------
@@ -276,14 +276,14 @@ block and of the top level add. The block uses under half of it:
 ======================================  ==============================  =======
 figure                                  value                           run
 ======================================  ==============================  =======
-static IR drop in the block, SS         1.29% (8.15 mV)                 run 12
-left for the top level's grid           1.70% (10.7 mV at 0.63 V)       run 12
-block power on the workload             184.2 mW, 164.3 mW of it in     run 12
+static IR drop in the block, SS         1.00% (6.31 mV)                 run 14
+left for the top level's grid           2.00% (12.6 mV at 0.63 V)       run 14
+block power on the workload             171.7 mW, 157.1 mW of it in     run 14
                                         the macros
 ======================================  ==============================  =======
 
 So the top level must keep the drop from its supply to the block's M7 straps
-under 1.7% of the supply. The drop and the power rest on the specification's
+under 2.0% of the supply. The drop and the power rest on the specification's
 macro power (6 mW for each 256x64 and 3 mW for each 128x64 macro) and on the
 macros' typical-only views, so they are estimates.
 
@@ -299,7 +299,7 @@ layers     over the block                                       run
 =========  ===================================================  =======
 M1 to M7   taken by the block's cells, wires and grid, closed   --
            to the top level
-M8, M9     free for the top level's wires and grid, with no     run 12
+M8, M9     free for the top level's wires and grid, with no     run 14
            wire of the block above M7
 =========  ===================================================  =======
 
@@ -376,23 +376,23 @@ in either mode, because the block's constraints hold them constant, so the
 top must hold them with the same case analysis.
 
 The read-back times each model against the block's netlist and SPEF under
-the same stand-alone constraints. It passed on all five databases in run 13,
-the base, the ECO and the grade on their layouts of run 12. Model slack minus block slack, over every timed port
-and the three corners, in ps:
+the same stand-alone constraints. It passed on all five databases in run 14.
+Model slack minus block slack, over every timed port and the three corners,
+in ps:
 
 =======  =====  =============  =============  =======
 variant  mode   setup          hold           run
 =======  =====  =============  =============  =======
-base     func   to -4.7        to -2.5        run 13
-base     shift  to -4.7        to -2.5        run 13
-eco      func   to -4.7        to -2.5        run 13
-eco      shift  to -4.7        to -2.5        run 13
-fast     func   to -2.9        to -2.8        run 13
-fast     shift  to -2.5        to -2.8        run 13
-revb     func   to -4.7        to -2.5        run 13
-revb     shift  to -4.7        to -2.5        run 13
-revc     func   to -4.7        to -2.5        run 13
-revc     shift  to -4.7        to -2.5        run 13
+base     func   to -3.2        to -3.1        run 14
+base     shift  to -1.3        to -3.1        run 14
+eco      func   to -3.2        to -3.1        run 14
+eco      shift  to -1.3        to -3.1        run 14
+fast     func   to -3.0        to -3.0        run 14
+fast     shift  to -2.8        to -3.0        run 14
+revb     func   to -3.2        to -3.1        run 14
+revb     shift  to -1.3        to -3.1        run 14
+revc     func   to -3.2        to -3.1        run 14
+revc     shift  to -1.3        to -3.1        run 14
 =======  =====  =============  =============  =======
 
 The check prints the end of each range nearest zero, and the table gives
@@ -449,26 +449,26 @@ views                           build/views/base/             build/views/eco/
 
 Because the clock tree, the flops and the macros are frozen, the ECO keeps the
 base's clock structure, and the clock arrivals, skews and port-register skews
-above hold for both databases to within 0.1 ps. The ECO changed 180 of the
-base's 74,535 instances in run 12: 124 hold buffers were added and 56 cells
-resized, in the rows where they stood, and 334 nets were routed again. No
+above hold for both databases to within 0.1 ps. The ECO changed 144 of the
+base's 75,938 instances in run 14: 120 hold buffers were added and 24 cells
+resized, in the rows where they stood, and 284 nets were routed again. No
 port, pin, macro, flop or clock cell moved, so the LEF, the pin order and the
 clock figures are the same for both.
 
 ======================================  =======================  =======================  =======
 figure                                  base                     production ECO           run
 ======================================  =======================  =======================  =======
-setup, func, SS                         +29.8 ps                 +29.8 ps                 run 12
-hold, FF, 10 ps uncertainty             --                       +5.3 ps                  run 12
-hold, SS, 10 ps uncertainty             --                       +20.1 ps                 run 12
-worst data-net transition, SS           110.5 ps                 110.5 ps (limit 120 ps)  run 12
-cells added or resized                  --                       180, 0.24% (limit 2%)    run 12
-hold buffers' share of the cell area    --                       0.48% (limit 10%)        run 12
-SLVT share                              10.0%                    10.0% (limit 35%)        run 12
+setup, func, SS                         +26.2 ps                 +26.2 ps                 run 14
+hold, FF, 10 ps uncertainty             --                       +6.5 ps                  run 14
+hold, SS, 10 ps uncertainty             --                       +19.1 ps                 run 14
+worst data-net transition, SS           118.3 ps                 118.3 ps (limit 120 ps)  run 14
+cells added or resized                  --                       144, 0.19% (limit 2%)    run 14
+hold buffers' share of the cell area    --                       0.56% (limit 10%)        run 14
+SLVT share                              5.2%                     5.2% (limit 35%)         run 14
 ======================================  =======================  =======================  =======
 
-Before the ECO, the ECO script's own timer found +5.2 ps of hold at FF and
-+13.5 ps at SS on the base of run 12 under the ECO's constraints. Under its
+Before the ECO, the ECO script's own timer found +2.2 ps of hold at FF and
++6.3 ps at SS on the base of run 14 under the ECO's constraints. Under its
 own 5 ps the base has +10.0 ps at FF. The top level must time the production
 stepping with the ECO's views and SDC, not the base's.
 
@@ -486,7 +486,7 @@ own period:
 ==============================  ======================  ======================  ======================
 item                            base                    production ECO          speed grade
 ==============================  ======================  ======================  ======================
-clk_core                        1.0 GHz (1,000 ps)      1.0 GHz (1,000 ps)      1.08 GHz (924 ps)
+clk_core                        1.0 GHz (1,000 ps)      1.0 GHz (1,000 ps)      1.09 GHz (917 ps)
 clk_disp, shift                 400 MHz, 10 ns          the same                the same
 hold uncertainty                5 ps                    10 ps                   10 ps
 data-net transition limit       160 ps                  120 ps                  120 ps
@@ -505,21 +505,21 @@ stated:
 ======================================  =====================  ========
 figure                                  speed grade            run
 ======================================  =====================  ========
-mean clk_core arrival, SS, TT, FF       292.7, 217.5, 175.3    run 12
+mean clk_core arrival, SS, TT, FF       288.5, 214.4, 172.9    run 14
                                         ps
-mean clk_disp arrival, SS, TT, FF       83.2, 62.6, 51.8 ps    run 12
-clk_core insertion at every sink        277.8 to 306.8 ps,     run 12
-                                        skew 29.0 ps (project
+mean clk_disp arrival, SS, TT, FF       83.5, 60.8, 48.8 ps    run 14
+clk_core insertion at every sink        277.8 to 304.2 ps,     run 14
+                                        skew 26.4 ps (project
                                         check)
-setup, func                             +19.5 ps               run 12
-hold, FF and SS, 10 ps uncertainty      +6.0 ps, +19.5 ps      run 12
-setup, shift                            +311.7 ps              run 12
-workload, core cycles a slice, 924 ps   8,180 (limit 8,192)    run 12
-power on the workload                   190.6 mW               run 12
-static IR drop                          1.34%                  run 12
+setup, func                             +15.4 ps               run 14
+hold, FF and SS, 10 ps uncertainty      +6.5 ps, +20.0 ps      run 14
+setup, shift                            +257.2 ps              run 14
+workload, core cycles a slice, 917 ps   8,184 (limit 8,192)    run 14
+power on the workload                   177.4 mW               run 14
+static IR drop                          1.03%                  run 14
 static IR drop, macros at 1.1 GHz       1.10%, on the layout   run 7
                                         at 915 ps
-SLVT share                              10.7% (limit 35%)      run 12
+SLVT share                              9.8% (limit 35%)       run 14
 ======================================  =====================  ========
 
 The grade's period is set by the workload, not by timing. The mapper makes
@@ -527,7 +527,7 @@ pixels faster than the 400 MHz output port takes them, so it waits on the
 port for a fixed time, and the next slice is tracked only when it ends. In
 core cycles that wait grows with the clock. The grade was asked for at
 1.1 GHz (909 ps). Its layout at that period passed every timing check (run
-record Fast 1), but the workload takes 8,270.9 core cycles a slice there,
+record Fast 1), but the workload takes 8,231.6 core cycles a slice there,
 over the 8,192 of the specification. A deeper output FIFO would come close
 to 1.1 GHz, at the cost of an RTL change in every database and about a
 point of starting utilization.
@@ -541,15 +541,17 @@ testbench sets clk_disp in whole picoseconds, so 0.1% slow is tried as
 =========  ====================  ====================
 clk_core   clk_disp 2,500 ps     clk_disp 2,503 ps
 =========  ====================  ====================
-923 ps     8,187.5               8,192.4 (over)
-924 ps     8,180.4               8,186.3
+916 ps     8,190.6               8,195.7 (over)
+917 ps     8,184.3               8,190.1
 =========  ====================  ====================
 
-At 924 ps the workload meets 8,192 with clk_disp down to 399.20 MHz
-(2,505 ps, 8,191.1 at the worst phase), and takes 8,193.4 cycles at
-399.04 MHz (2,506 ps). The top level must therefore keep clk_disp at
-399.20 MHz or faster, 0.2% below 400 MHz, with any spread-spectrum
+At 917 ps the workload meets 8,192 with clk_disp down to 399.36 MHz
+(2,504 ps, 8,192.0 at the worst phase), and takes 8,195.3 cycles at
+399.20 MHz (2,505 ps). The top level must therefore keep clk_disp at
+399.36 MHz or faster, 0.16% below 400 MHz, with any spread-spectrum
 modulation included, for the grade to hold the specification's throughput.
+The held templates give the same figures at 917 ps with clk_disp at 2,500
+and 2,503 ps and at 916 ps with 2,503 ps (run record Hold 1).
 
 Revision B
 ----------
@@ -575,7 +577,7 @@ item                            base                    production ECO          
 product                         engineering samples     production stepping,    production stepping,    production stepping,
                                                         revision A              revision A, fast bin    revision B
 function                        revision A              revision A              revision A              revision B (edge mode)
-clk_core                        1.0 GHz                 1.0 GHz                 1.08 GHz (924 ps)       1.0 GHz
+clk_core                        1.0 GHz                 1.0 GHz                 1.09 GHz (917 ps)       1.0 GHz
 hold uncertainty                5 ps                    10 ps                   10 ps                   10 ps
 data-net transition limit       160 ps                  120 ps                  120 ps                  120 ps
 LEF, pin order, straps          doc/pin_order.rst       the same                the same                the same
@@ -589,10 +591,10 @@ changes (runs/spares-1.rst): each group has two INVx2, two NAND2x1, two
 NOR2x1, an AOI22x1, OAI22x1, AND2x2, OR2x2 and BUFx4f, a scan flop (two in
 two groups by the pose record) and a tie-low cell holding every spare input.
 Each spare flop is a further sink on the leaf net of a register of its unit
-and follows that register in its chain, D held low. The 12,684 clk_core
-sinks see about the same insertion and skew as the production ECO's 12,652
-(244.8 to 275.1 ps at SS and skew 30.3 ps, against 244.5 to 275.1 ps and
-30.5 ps, by the project's clock checks of runs 13 and 12). Revision B's chains
+and follows that register in its chain, D held low. The 13,051 clk_core
+sinks see about the same insertion and skew as the production ECO's 13,019
+(267.9 to 302.5 ps at SS and skew 34.6 ps, against 267.0 to 298.6 ps and
+31.6 ps, by the project's clock checks of run 14). Revision B's chains
 are longer by its own registers and the spare flops, so the test program
 needs revision B's chain list (``scan_chains.txt`` in the variant's
 results). Revision B of release 1.2, without spares, is superseded, and it
@@ -601,14 +603,14 @@ stays buildable at commit 2e0e4ae.
 ======================================  =====================  =========
 figure                                  revision B             run
 ======================================  =====================  =========
-setup, func, SS                         +29.8 ps               run 13
-hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 13
-worst data-net transition, SS           111.8 ps (limit 120)   run 13
-cells added, resized or removed         1,152 of at most       run 13
-                                        1,212, 60 in hand
-SLVT share                              9.9% (limit 35%)       run 13
-power on the workload                   184.3 mW               run 13
-static IR drop                          1.29%                  run 13
+setup, func, SS                         +28.4 ps               run 14
+hold, FF and SS, 10 ps uncertainty      +6.5 ps, +19.1 ps      run 14
+worst data-net transition, SS           118.3 ps (limit 120)   run 14
+cells added, resized or removed         1,083 of at most       run 14
+                                        1,212, 129 in hand
+SLVT share                              5.1% (limit 35%)       run 14
+power on the workload                   171.8 mW               run 14
+static IR drop                          1.00%                  run 14
 ======================================  =====================  =========
 
 Revision C
@@ -622,8 +624,9 @@ bit, the port timing and the throughput are those of revision B. A
 controller that never lets a record drop sees no difference.
 
 Revision C is a fifth database, a metal-only ECO on revision B's routed
-database with its spares (runs/revc-1.rst, runs/signoff-13.rst). It uses 31
-of the 278 spares, all by the pose record, and keeps every cell, filler
+database with its spares (runs/revc-1.rst, runs/signoff-14.rst). It uses
+43 of the 278 spares, all but an inverter pair of the configuration
+registers' group by the pose record, and keeps every cell, filler
 included, in its place, so its
 base layers are revision B's. Its new wiring lies on M1 to M5 and vias V1 to
 V4, and the masks from V5 up are revision B's. The LEF abstract, pin order
@@ -651,18 +654,18 @@ scan chain list                 revision B's             revision B's
 ======================================  =====================  =========
 figure                                  revision C             run
 ======================================  =====================  =========
-setup, func, SS                         +27.3 ps               run 13
-hold, FF and SS, 10 ps uncertainty      +5.3 ps, +19.4 ps      run 13
-setup, shift, SS                        +250.9 ps              run 13
-worst data-net transition, SS           111.8 ps (limit 120)   run 13
-cells added, removed, resized, moved    0                      run 13
-spares used                             31 of 278              run 13
-power on the workload                   184.3 mW               run 13
-static IR drop                          1.29%                  run 13
+setup, func, SS                         +28.0 ps               run 14
+hold, FF and SS, 10 ps uncertainty      +6.5 ps, +19.9 ps      run 14
+setup, shift, SS                        +209.0 ps              run 14
+worst data-net transition, SS           118.3 ps (limit 120)   run 14
+cells added, removed, resized, moved    0                      run 14
+spares used                             43 of 278              run 14
+power on the workload                   171.8 mW               run 14
+static IR drop                          1.00%                  run 14
 ======================================  =====================  =========
 
-Revision C's worst setup path ends at one of its own spare flops, the
-carried clamped flag of plane 0 (spare_record0_flop1).
+Revision C's worst setup path at SS runs from u_pose.plane to
+u_pose.diff_y[13], outside the change.
 
 Runs behind the figures
 -----------------------
@@ -673,15 +676,9 @@ replaces one, the tables above are where its figures go.
 =========  ===========  ==============================================================
 run        commit       what it is
 =========  ===========  ==============================================================
-run 12     3e39705      sign-off run 12: every check and the project checks on all
-                        five databases, laid out again with the tracker's own
-                        imbalance. SIGNOFF PASS on the base, the ECO and the
-                        grade, whose figures above come from it; its revision B
-                        and C were replaced by run 13 (runs/signoff-12.rst)
-run 13     57e071c      sign-off run 13: every check and the project checks on
-                        revision B without its grid spares and revision C with
-                        its cone mapped by hand. SIGNOFF PASS on both, and the
-                        views' read-back on all five (runs/signoff-13.rst)
+run 14     0148909      sign-off run 14: every check and the project checks on all
+                        five databases, laid out again with the held templates
+                        (runs/signoff-14.rst)
 views 2    fdd37e2,     ``make views`` and ``make check-views`` on the base, the ECO
            46b31c1      and the grade, models of both modes (runs/views-2.rst)
 views 3    9c2dd95      ``make views`` and ``make check-views`` on the base, the ECO

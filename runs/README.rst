@@ -69,6 +69,13 @@ signoff-2             b4773d6         sign-off            +23.3      0        +9
                                       stopped
 `signoff-13`_         57e071c         sign-off, rev. B    +29.8      0        +5.3        --           0      23,698
 `signoff-13`_         57e071c         sign-off, rev. C    +27.3      0        +5.3        --           0      23,698
+`signoff-14`_         0148909         sign-off, base      +26.2      0        +10.0       --           0      23,840
+`signoff-14`_         0148909         sign-off, ECO       +26.2      0        +6.5        --           0      23,850
+`signoff-14`_         0148909         sign-off, grade     +15.4      0        +6.5        --           0      24,320
+`signoff-14`_         0148909         sign-off, rev. B    +28.4      0        +6.5        --           0      23,913
+`signoff-14`_         before 0148909  sign-off, rev. C,   --         --       --          --           --     --
+                                      fail (frozen)
+`signoff-14`_         0148909         sign-off, rev. C    +28.0      0        +6.5        --           0      23,913
 ====================  ==============  ==================  =========  =======  ==========  ===========  =====  ==========
 
 A dash marks a figure that was not recorded or a stage that was not reached.
@@ -128,6 +135,12 @@ by hand, and signs both off. Its first row is a run of the hand-mapped cone
 on run 12's revision B, stopped after 25 minutes with every check that had
 ended passed but for two pending rows with nothing left under them, and its
 figures were not kept.
+`hold-1`_ records the held templates, the bench runs that decided their
+rules and the grade rated again at 917 ps, and ran no layout. `signoff-14`_
+lays out all five databases again with them and signs each off. Its first
+row of revision C failed only the frozen masks, on a cone input whose M6
+and M7 wire the metal stage had routed again, and the cone was mapped again
+before the second.
 
 .. _place-1: place-1.rst
 .. _signoff-1: signoff-1.rst
@@ -158,6 +171,8 @@ figures were not kept.
 .. _spares-1: spares-1.rst
 .. _revc-1: revc-1.rst
 .. _grade-rating-1: grade-rating-1.rst
+.. _hold-1: hold-1.rst
+.. _signoff-14: signoff-14.rst
 .. _still-1: still-1.rst
 .. _signoff-12: signoff-12.rst
 .. _signoff-13: signoff-13.rst
@@ -168,18 +183,18 @@ The picture is placement 1 after detailed placement, drawn from its DEF.
 
 .. image:: route.png
 
-The picture is the base of sign-off run 12, drawn from its DEF. The ECO
-adds 124 buffers to it and looks the same at this scale.
+The picture is the base of sign-off run 14, drawn from its DEF. The ECO
+adds 120 buffers to it and looks the same at this scale.
 
 .. image:: fast.png
 
-The picture is the speed grade of sign-off run 12 at 924 ps, drawn from its DEF.
+The picture is the speed grade of sign-off run 14 at 917 ps, drawn from its DEF.
 It keeps the base's macros, pins and channel clock structure.
 
 .. image:: revb.png
 
-The picture is revision B of sign-off run 13, drawn from its DEF, with the
-596 cells that the patch and the repair added marked in green and the 23
+The picture is revision B of sign-off run 14, drawn from its DEF, with the
+520 cells that the patch and the repair added marked in green and the 23
 spare groups (301 cells) as short bars in a second colour (no start cell was
 resized). The
 patch lies in the mapper's region between the two rows of frame-buffer
@@ -187,6 +202,7 @@ macros, and the spare groups by the units' registers.
 
 .. image:: revc.png
 
-The picture is revision C of sign-off run 13, with the 31 spares that the
+The picture is revision C of sign-off run 14, with the 43 spares that the
 change uses in green and the free ones in a second colour. The used ones sit
-by the pose record at the east edge, which runs/revc-record.png shows larger.
+by the pose record at the east edge, which runs/revc-record.png shows larger,
+but for an inverter pair of the configuration registers' group.
