@@ -138,7 +138,8 @@ empty build folder and runs nothing, and CI with the bench of all three
 revisions, coverage and mutants. The project checks (scan shift on all 16
 chains, unknowns after reset, clock tree, cell mix) passed on all five
 databases, with the ECO's and revision B's budgets, revision C's metal
-comparison, equivalence and the pin order check. `make views` and `make check-views` passed on all five.
+comparison, equivalence and the pin order check. `make views` and `make
+check-views` passed on all five.
 
 Open:
 
@@ -156,6 +157,7 @@ Open:
   before the own imbalance, because the mapper waits on the 400 MHz output
   port. The grade is rated at 917 ps instead. The miss stands in
   signoff/pending.
+
 Known weaknesses, seen and left as they are:
 
 - A still scene now keeps its templates, so its records carry only the
