@@ -20,7 +20,7 @@ module m18_lanes (
     input  logic         act_plane,
     input  logic [111:0] act_pos,
     input  logic         act_new_pos,
-    input  logic         map_done,
+    input  logic         map_issue,
     input  logic [511:0] fb_rdata,
     input  logic [255:0] tm_rdata
 );
@@ -41,7 +41,7 @@ module m18_lanes (
         .disp_y           (),
         .trk_last_min     (),
         .recut_reads_done (),
-        .map_done         (map_done),
+        .map_issue        (map_issue),
         .trk_busy         (),
         .trk_bank_en      (),
         .trk_bank_addr    (),

@@ -17,7 +17,7 @@ module m9_register (
     input  logic         act_plane,
     input  logic [111:0] act_pos,
     input  logic         act_new_pos,
-    input  logic         map_done,
+    input  logic         map_issue,
     input  logic [511:0] fb_rdata,
     input  logic [255:0] tm_rdata
 );
@@ -38,7 +38,7 @@ module m9_register (
         .disp_y           (),
         .trk_last_min     (),
         .recut_reads_done (),
-        .map_done         (map_done),
+        .map_issue        (map_issue),
         .trk_busy         (),
         .trk_bank_en      (),
         .trk_bank_addr    (),

@@ -1,4 +1,4 @@
-// Mutant 26's pixel 3 beside the mapper's own
+// Mutant 25's pixel 3 beside the mapper's own
 // unit: slx_map
 // files: slx_map.sv
 // depth: 4
@@ -18,7 +18,7 @@
 //
 // MUTATED_ROW = 126 applies the mutated selection at a row where the weight is
 // not 0, a variant that must fail.
-module m26_pixel #(
+module m25_pixel #(
     parameter logic signed [11:0] MUTATED_ROW = 12'sd127
 ) (
     input  logic         clk,
@@ -61,6 +61,7 @@ module m26_pixel #(
         .map_bank_addr    (),
         .ff_wr_valid      (),
         .ff_wr_data       (),
+        .map_issue        (),
         .map_done         ()
     );
 
