@@ -20,7 +20,7 @@ def case_settings(patch):
     for line in patch.read_text().splitlines():
         if line.startswith("--- ") or (patch.suffix == ".sv" and not line.startswith("//")):
             break
-        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth|hold|start|seconds|claim):\s*(.+)", line)
+        match = re.match(r"(?://\s*)?(unit|files|induction|reachability|depth|hold|free|start|seconds|claim):\s*(.+)", line)
         if match and match.group(1) == "hold":
             settings.setdefault("hold", []).append(match.group(2).split())
         elif match:
@@ -152,11 +152,11 @@ def signal_names(sigspec):
     return {word for word in sigspec.split() if word[0] in "\\$"}
 
 
-def hold_assertions(design, holds):
+def hold_assertions(design, holds, free):
     """Adds to the flattened design one assertion for each register of each
-    hold line: while the line's signal is high, the register's next value is
-    its value. Returns the count of registers and of their bits on the first
-    line."""
+    hold line but the free ones: while the line's signal is high, the
+    register's next value is its value. Returns the count of registers and of
+    their bits on the first line."""
     lines = design.read_text().splitlines()
     cells = []
     aliases = []
@@ -213,6 +213,9 @@ def hold_assertions(design, holds):
         if cell["type"] != "$dff" or not named:
             sys.exit(f"mutants: FAIL {cell['name']} is a {cell['type']} that the hold check cannot place")
         path = named.group(2)
+        if held(path, free):
+            found.update(name for name in free if held(path, [name]))
+            continue
         for line_index, (enable, *names) in enumerate(holds):
             if not held(path, names):
                 continue
@@ -239,7 +242,7 @@ def hold_assertions(design, holds):
             if line_index == 0:
                 registers += 1
                 bits += cell["width"]
-    missing = [name for _, *names in holds for name in names if name not in found]
+    missing = [name for _, *names in holds for name in names + free if name not in found]
     if missing:
         sys.exit(f"mutants: FAIL no register of {' '.join(missing)} found in {design}")
 
@@ -283,7 +286,8 @@ write_rtlil {design.resolve()}
     if built.returncode != 0 or not design.exists():
         print("\n".join(log.read_text().splitlines()[-20:]))
         sys.exit(f"mutants: FAIL {name}: the design could not be built")
-    registers, bits = hold_assertions(design, settings["hold"])
+    free = settings.get("free", "").split()
+    registers, bits = hold_assertions(design, settings["hold"], free)
 
     # Registers start from any value unless the case asks for zeros, so that
     # the case must assume its own reset.
@@ -293,7 +297,7 @@ prep -top {top}
 {start}""")
     where = f"unit {settings['unit']}, {registers} registers of {bits} bits, {seconds:.0f} s"
     enable, *names = settings["hold"][0]
-    claim = f"every register of {' and '.join(names)} holds while {enable} is high"
+    claim = f"every register of {' and '.join(names)}{' but ' + ' and '.join(free) if free else ''} holds while {enable} is high"
     return sby_verdict(name, output, where, claim)
 
 

@@ -5,6 +5,7 @@
 // hold: front_quiet1 u_trk.trk_bank_addr u_trk.trk_bank_en u_trk.tm_en u_trk.tm_we u_trk.tm_addr u_trk.write_data_q u_trk.bank_row_tag[0] u_trk.tmpl_macro_tag[0]
 // hold: front_quiet2 u_trk.bank_row_tag[1] u_trk.tmpl_macro_tag[1] u_tmem
 // hold: front_quiet3 u_trk.bank_row_tag[2] u_trk.tmpl_macro_tag[2] u_trk.bank_phase_tag u_trk.bank_word_tag u_trk.tmpl_last_tag u_trk.bank_fetch_tag u_trk.bank_cut_tag u_trk.tmpl_tag
+// free: u_trk.u_cut.column_part
 // start: any
 // depth: 1
 // seconds: 900
@@ -18,19 +19,25 @@
 // The other hold lines are auxiliary. Each holds a stage of the bank and
 // template requests once the stages before it have been idle.
 //
+// The mapper reads the banks while the tracker's gate is closed, so fb_rdata
+// is free here. The re-cut's edge sum column_part loads from it in every
+// cycle and is therefore left out of the claim (the free line). Its only
+// reader adds it to own_x while column_valid is high, and the case asserts
+// that column_valid is low while the gate is closed. column_valid holds, so
+// it is still low in the first open cycle, and the edge at the end of that
+// cycle loads the same column_part into both designs.
+//
 // Assumptions:
-// - Once the stages before them are idle, the lane stages equal their inputs
-//   and the re-cut's edge sum equals its input while fb_rdata holds. These
-//   are the assertions that m18_lanes.sv and m18_cut.sv prove on the
-//   tracker alone, so this proof stands only with theirs.
+// - Once the stages before them are idle, the lane stages equal their
+//   inputs. These are the assertions that m18_lanes.sv proves on the tracker
+//   alone, so this proof stands only with that one.
+// - A template's go or hold finds the re-cut idle. The RTL asserts this for
+//   a go, and the bench runs with that assertion. The tracker's reads of a
+//   re-cut before the last one never wait for the mapper, which issues only
+//   after the last minimum, and they end long before the next template is
+//   matched. A proof of that bound is not attempted here.
 // - The macro model is replaced by free read data. With tm_en at 0 the real
 //   macro keeps its words and its read data.
-// - fb_rdata holds while the gate is closed. The re-cut loads its edge sums
-//   from it in every cycle, so free read data would change them. In the
-//   design it is the slice buffers' register, which loads only two cycles
-//   after a bank read. The case asserts that the tracker reads no bank while
-//   it is idle, and the mapper reads only before its map_done, which the
-//   tracker waits for before it cuts its last template.
 // - The macro input registers copy tracker registers on the falling edge
 //   and feed only the macro. The proof script counts them at the next
 //   rising edge, where they hold exactly when the real ones do.
@@ -52,6 +59,7 @@ module m18_gate #(
     input  logic         slice_done,
     input  logic         map_start,
     input  logic         map_done,
+    input  logic         map_issue,
     input  logic         pose_valid,
     input  logic         act_plane,
     input  logic [111:0] act_pos,
@@ -110,7 +118,7 @@ module m18_gate #(
         .disp_y           (),
         .trk_last_min     (),
         .recut_reads_done (),
-        .map_done         (map_done),
+        .map_issue        (map_issue),
         .trk_busy         (trk_busy),
         .trk_bank_en      (),
         .trk_bank_addr    (),
@@ -153,23 +161,18 @@ module m18_gate #(
         end
     end
 
-    // Slice buffer read data
-    logic [511:0] fb_rdata_q;
-
-    always_ff @(posedge clk) begin
-        fb_rdata_q <= fb_rdata;
-    end
-
+    // Re-cut idle at each decision
     always_comb begin
-        if (!trk_clk_en) begin
-            assume (fb_rdata == fb_rdata_q);
+        if (u_trk.cut_go || u_trk.keep_valid) begin
+            assume (u_trk.cut_idle);
         end
     end
 
-    // No macro access
+    // No macro access and no edge sum read
     always_comb begin
         if (gate_closed) begin
             assert (tm_en == 4'b0000);
+            assert (!u_trk.u_cut.column_valid);
         end
     end
 
@@ -197,18 +200,31 @@ module m18_gate #(
 
     assign lanes_busy = u_trk.seq_run || u_trk.lane_run || u_trk.u_lanes.valid1 || u_trk.u_lanes.valid2 || u_trk.u_lanes.valid3;
     assign core_busy = lanes_busy || u_trk.cand_valid;
-    assign any_busy = core_busy || u_trk.event_valid || u_trk.first_run || !u_trk.cut_idle || u_trk.cut_go
-                      || u_trk.last_cut_wait;
+    assign any_busy = core_busy || u_trk.event_valid || u_trk.first_run || u_trk.decide_wait || u_trk.keep_valid
+                      || !u_trk.cut_idle || u_trk.cut_go;
     assign frac_busy = u_trk.u_frac.valid1 || u_trk.u_frac.valid2 || u_trk.u_frac.valid3 || u_trk.disp_valid;
     assign wait_done = u_trk.first_wait[5] && u_trk.first_wait[4];
     assign reset_done = reset_count == 6'd0 || reset_count >= 6'd8;
 
-    // The last template's wait for the mapper, its go, its cut and the end of
+    // The last template's decision, its go or hold, its cut and the end of
     // the slice follow one another.
     logic [3:0] last_steps;
 
-    assign last_steps = {u_trk.last_cut_wait, u_trk.cut_go && u_trk.go_k == 3'd7, !u_trk.cut_idle && u_trk.cut_k == 3'd7,
-                         u_trk.busy_clear};
+    assign last_steps = {u_trk.decide_wait && u_trk.go_k == 3'd7, (u_trk.cut_go || u_trk.keep_valid) && u_trk.go_k == 3'd7,
+                         !u_trk.cut_idle && u_trk.cut_k == 3'd7, u_trk.busy_clear};
+
+    // A template's event, its four fraction stages and its go or hold follow
+    // one another.
+    logic [5:0] decide_steps;
+
+    assign decide_steps = {u_trk.event_valid, u_trk.u_frac.valid1, u_trk.u_frac.valid2, u_trk.u_frac.valid3, u_trk.disp_valid,
+                           u_trk.cut_go || u_trk.keep_valid};
+
+    // Lane time of each step of a matched template before the last, which
+    // ends its template at 324 (k + 1) - 1
+    function automatic logic [11:0] after_end(input logic [2:0] k, input int step);
+        return 12'd324 * (12'(k) + 12'd1) + 12'(step);
+    endfunction
 
     // Re-cut reads and loads
     // Both walk the same order of twelve reads, with an edge read ahead of
@@ -247,7 +263,6 @@ module m18_gate #(
     logic       lanes_quiet2;
     logic       lanes_quiet3;
     logic       lanes_quiet4;
-    logic       cut_quiet;
 
     assign lanes_active = u_trk.seq_run || u_trk.lane_run || u_trk.bank_fetch_tag != 3'b000 || u_trk.tmpl_tag != 3'b000;
     assign front_active = u_trk.seq_run || u_trk.start || !u_trk.cut_idle || u_trk.cut_go || u_trk.bank_cut_tag != 3'b000;
@@ -277,11 +292,10 @@ module m18_gate #(
     assign front_quiet1 = !front_active && front_idle >= 3'd1;
     assign front_quiet2 = !front_active && front_idle >= 3'd2;
     assign front_quiet3 = !front_active && front_idle >= 3'd3;
-    assign cut_quiet = !front_active && front_idle >= 3'd4 && fb_rdata == fb_rdata_q;
 
-    // Lane stages and edge sum
-    // The guards and idle counts are those of m18_lanes.sv and m18_cut.sv,
-    // which prove these assertions, and must stay the same.
+    // Lane stages
+    // The guards and idle counts are those of m18_lanes.sv, which proves
+    // these assertions, and must stay the same.
     always_comb begin
         if (lanes_quiet1) begin
             assume (u_trk.u_lanes.diff_q == u_trk.u_lanes.abs_diff && u_trk.u_lanes.dxi1 == u_trk.u_lanes.lane_dxi
@@ -305,9 +319,6 @@ module m18_gate #(
             assume (u_trk.u_lanes.cand_sad == u_trk.u_lanes.acc_next && u_trk.u_lanes.cand_dxi == u_trk.u_lanes.dxi3
                     && u_trk.u_lanes.cand_dyi == u_trk.u_lanes.dyi3 && u_trk.u_lanes.cand_k == u_trk.u_lanes.k3
                     && u_trk.u_lanes.cand_valid == (!rst && u_trk.u_lanes.valid3 && u_trk.u_lanes.last3));
-        end
-        if (cut_quiet) begin
-            assume (u_trk.u_cut.column_part == u_trk.u_cut.column_sum);
         end
     end
 
@@ -336,9 +347,32 @@ module m18_gate #(
                                                                || u_trk.u_lanes.valid2));
             assert (!(u_trk.match_event && u_trk.cand_k == 3'd7) || !lanes_busy);
             assert (!(u_trk.event_valid && u_trk.event_k == 3'd7) || !(core_busy || u_trk.first_run));
-            assert (!u_trk.last_cut_wait || u_trk.go_k == 3'd7);
             assert ((last_steps & (last_steps - 4'd1)) == 4'd0);
             assert (last_steps == 4'd0 || !(core_busy || u_trk.event_valid || u_trk.first_run));
+            assert (!u_trk.trk_first || !core_busy);
+
+            // Decision of each template
+            assert (u_trk.decide_wait == frac_busy);
+            assert ((decide_steps & (decide_steps - 6'd1)) == 6'd0);
+            assert (!(u_trk.cut_go && u_trk.keep_valid));
+            assert (last_steps[1:0] == 2'b00 || (decide_steps == 6'd0 && !u_trk.decide_wait));
+            assert (!(frac_busy && !u_trk.disp_valid) || u_trk.u_frac.index_d == u_trk.go_k);
+            assert (!u_trk.disp_valid || u_trk.disp_index == u_trk.go_k);
+
+            // Steps of a matched template in lane time
+            if (!u_trk.trk_first) begin
+                assert (!(stage1 && u_trk.u_lanes.k1 != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.u_lanes.k1, 0)));
+                assert (!(stage2 && u_trk.u_lanes.k2 != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.u_lanes.k2, 1)));
+                assert (!(stage3 && u_trk.u_lanes.k3 != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.u_lanes.k3, 2)));
+                assert (!(u_trk.match_event && u_trk.cand_k != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.cand_k, 3)));
+                assert (!(u_trk.event_valid && u_trk.event_k != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.event_k, 4)));
+                assert (!(u_trk.u_frac.valid1 && u_trk.go_k != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.go_k, 5)));
+                assert (!(u_trk.u_frac.valid2 && u_trk.go_k != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.go_k, 6)));
+                assert (!(u_trk.u_frac.valid3 && u_trk.go_k != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.go_k, 7)));
+                assert (!(u_trk.disp_valid && u_trk.go_k != 3'd7) || (u_trk.lane_run && lane_time == after_end(u_trk.go_k, 8)));
+                assert (!((u_trk.cut_go || u_trk.keep_valid) && u_trk.go_k != 3'd7)
+                        || (u_trk.lane_run && lane_time == after_end(u_trk.go_k, 9)));
+            end
 
             // Tags of the window fetch and the template reads
             assert (!(!u_trk.seq_run && !u_trk.lane_run) || (u_trk.bank_fetch_tag == 3'b000 && u_trk.tmpl_tag == 3'b000));
@@ -382,11 +416,15 @@ module m18_gate #(
             assert (events_idle < 3'd2 || !u_trk.u_frac.valid2);
             assert (events_idle < 3'd3 || !u_trk.u_frac.valid3);
             assert (events_idle < 3'd4 || !u_trk.disp_valid);
-            assert (!(u_trk.cut_go && u_trk.go_k == 3'd7) || events_idle >= 3'd1);
+            assert (!u_trk.u_frac.valid1 || events_idle == 3'd0);
+            assert (!u_trk.u_frac.valid2 || events_idle == 3'd1);
+            assert (!u_trk.u_frac.valid3 || events_idle == 3'd2);
+            assert (!u_trk.disp_valid || events_idle == 3'd3);
+            assert (!(u_trk.cut_go || u_trk.keep_valid) || events_idle == 3'd4);
             assert (!(!u_trk.cut_idle && u_trk.cut_k == 3'd7)
-                    || 6'(events_idle) >= (u_trk.u_cut.index >= 5'd5 ? 6'd7 : 6'd2 + 6'(u_trk.u_cut.index)));
-            assert (!u_trk.busy_clear || events_idle == 3'd7);
-            assert (!(!u_trk.trk_busy && reset_done) || events_idle == 3'd7);
+                    || 6'(events_idle) >= (u_trk.u_cut.index >= 5'd2 ? 6'd7 : 6'd5 + 6'(u_trk.u_cut.index)));
+            assert (!u_trk.busy_clear || events_idle >= 3'd5);
+            assert (!(!u_trk.trk_busy && reset_done) || events_idle >= 3'd6);
             assert (reset_count == 6'd0 || !frac_busy);
 
             // Lane stages empty out
@@ -417,7 +455,8 @@ module m18_gate #(
             assert (!(u_trk.match_event && u_trk.cand_k == 3'd7) || (!lanes_active && lanes_idle >= 3'd3));
             assert (!(u_trk.event_valid && u_trk.event_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd4);
             assert (!(u_trk.cut_go && u_trk.go_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd5);
-            assert (!(u_trk.last_cut_wait && !u_trk.trk_first) || lanes_idle >= 3'd5);
+            assert (!(u_trk.decide_wait && u_trk.go_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd5);
+            assert (!(u_trk.keep_valid && u_trk.go_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd5);
             assert (!(!u_trk.cut_idle && u_trk.cut_k == 3'd7 && !u_trk.trk_first) || lanes_idle >= 3'd5);
             assert (!(u_trk.busy_clear && !u_trk.trk_first) || lanes_idle >= 3'd5);
             assert (!(u_trk.trk_busy && u_trk.trk_first) || lanes_idle >= 3'd4);
@@ -440,7 +479,7 @@ module m18_gate #(
             assert (wait_done || reset_count != 6'd0 || rst || (u_trk.trk_busy && (u_trk.seq_run || u_trk.first_run)));
             assert (wait_done || reset_count != 6'd0 || rst || !u_trk.seq_run || seq_time == 12'(u_trk.first_wait));
             assert (wait_done || reset_count != 6'd0 || rst || !u_trk.first_run
-                    || (u_trk.first_k == 3'd0 && !u_trk.event_valid && u_trk.cut_idle && !u_trk.cut_go && !u_trk.last_cut_wait));
+                    || (u_trk.first_k == 3'd0 && !u_trk.event_valid && u_trk.cut_idle && !u_trk.cut_go && !u_trk.decide_wait));
 
             // Gate
             assert (!u_ctrl.swap || (u_ctrl.trk_run && !u_ctrl.trk_seen_busy && u_ctrl.trk_idle == 4'd0));
