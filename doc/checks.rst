@@ -188,11 +188,11 @@ miter stays undecided. It places the mutated logic beside the unit's own,
 asserts that the two agree wherever the unit reads them, and adds the
 auxiliary assertions that make the set inductive, for k-induction with
 SymbiYosys on z3. Its header says why the mutated logic has no other reader.
-For mutant 26 the mutated bottom row of pixel 3 and its samples are built
+For mutant 25 the mutated bottom row of pixel 3 and its samples are built
 beside the mapper's, and the case asserts that where they differ the blend
 gives the bottom row no weight. A proof that ends undecided fails, so the
-mutant stays a survivor. The run records Mutants 1, 2 and 3 give the
-verdict of each survivor.
+mutant stays a survivor. Every case is named after the mutant's number in
+the present draw.
 
 A mutant that keeps a clock gate open needs a third kind of case, a hold
 case. Its header names a signal and the instances behind the gate (a line
@@ -201,22 +201,70 @@ the ungated clock, as the mutant does, and the proof script flattens it, maps
 its memories to registers and adds, for every register of those instances,
 an assertion that its next value equals its value while the signal is high.
 Then the extra edges of the mutant change no register. Further hold lines
-are auxiliary and cover a single stage of a pipeline. A falling-edge register
-that only feeds a macro model is counted at the next rising edge, which
-holds exactly when the real register does. The case can start from any
-register values (``start: any``), so that it must assume its own reset.
+are auxiliary and cover a single stage of a pipeline. A register on a
+``free:`` line is left out of every hold line. The case must then assert
+that the register's reader ignores it while the signal is high, and the
+register must load in every cycle, so that both designs hold the same value
+again one edge after the gate opens. A falling-edge register that only
+feeds a macro model is counted at the next rising edge, which holds exactly
+when the real register does. The case can start from any register values
+(``start: any``), so that it must assume its own reset.
 
-Mutant 18's hold case takes two lemmas that its induction could not reach
-inside the whole tracker in 30 minutes. m18_lanes.sv proves that each lane
-stage equals its input once the stages before it are idle, and m18_cut.sv
-that the re-cut's edge sum equals its input once its requests are idle and
-the read data holds, both on the tracker alone with free inputs, and
-m18_gate.sv assumes exactly those assertions, so their guards must stay the
-same text in the three files. The hold case also assumes that fb_rdata
-holds while the gate is closed. The case asserts the tracker's part of it,
-that the tracker requests no bank while it is idle, but the mapper's part,
-that it reads no bank after its map_done, rests on the mapper's RTL and is
-not proved.
+The tracker's cases share one set of auxiliary assertions on the schedule.
+A template takes 324 cycles of the lanes, and each step of a matched
+template, from its last candidate through the event, the four fraction
+stages and the go or hold, is tied to a fixed lane time after its end.
+Steps of the last template are tied to the end of the slice instead.
+Mutants 19 and 94 need this because their registers are read a fixed
+number of cycles after a start or an event.
+
+Mutant 18's hold case takes the lane stages as a lemma, because its
+induction could not reach them inside the whole tracker in 30 minutes.
+m18_lanes.sv proves that each lane stage equals its input once the stages
+before it are idle, on the tracker alone with free inputs, and m18_gate.sv
+assumes exactly those assertions, so their guards must stay the same text
+in both files. The mapper reads the banks while the tracker's gate is
+closed, so fb_rdata is free in the case. The re-cut's edge sum
+(column_part) loads from it in every cycle and is the case's one free
+register, and column_valid, its only reader, is asserted low while the gate
+is closed. The case also assumes that a template's go or hold finds the
+re-cut idle. The RTL asserts this for a go, and the bench runs with that
+assertion. It holds because a re-cut before the last one never waits for
+the mapper, which issues only after the last minimum, but the bound on its
+length is not proved.
+
+The survivors of the present draw and their cases are listed below. Mutant
+11 is equivalent and has no case.
+
+======  ==============================================  ================  ===================================  =======
+mutant  change                                          case              outcome                              time
+======  ==============================================  ================  ===================================  =======
+9       re-cut's edge-row flag set during a reset       m9_register.sv    proved                               5 s
+18      tracker clock gate's enable stuck at 1          m18_gate.sv,      proved, with the lane lemma          336 s,
+                                                        m18_lanes.sv                                           166 s
+19      new-position register inverted, so it toggles   m19_register.sv   proved                               9 s
+        between starts
+25      pixel 3 at source row 127 takes its bottom row  m25_pixel.sv      proved                               2 s
+        from the window's second row
+94      fraction unit loads its event index in every    m94_index.sv      proved (miter undecided after        10 s
+        cycle                                                             900 s)
+98      an even group also waits for a free queue slot  m98.patch         listed miss: map_issue differs in    1 s
+                                                                          cycle 5
+103     first-group flag loaded in every cycle          m103.patch        listed miss: map_bank_en and         1 s
+                                                                          map_bank_addr differ in cycle 5
+======  ==============================================  ================  ===================================  =======
+
+Mutants 98 and 103 change outputs of slx_map, so the target fails while
+they stay in the list. Mutant 98 holds back an even group while every slot
+is reserved, which moves its bank reads, the tracker's free bank cycles and
+its queue word by a cycle. Mutant 103 lets the last group of a 128-line
+grid read every bank when it waits for a slot, because the wrapped line
+count sets its first-group flag. The extra words reach no pixel with
+weight, but a proof would need the slice buffers and the tracker beside the
+mapper. The patches of mutants 9, 19, 25 and 94 are kept beside their cases
+as the description of the mutant. The run record Mutants 4 gives the
+counterexamples that shaped the present cases, and Mutants 1 to 3 the
+earlier ones.
 
 Bad inputs
 ----------
@@ -251,7 +299,7 @@ target                          planted fault
                                 on a mask that the [frozen] table holds
 ``check-mutant-proofs-case``    the mapper issuing a group without its points (a mutant that
                                 the bench catches), mutant 19's register loaded inverted,
-                                mutant 26's selection moved to row 126, and mutant 18's gate
+                                mutant 25's selection moved to row 126, and mutant 18's gate
                                 taken as closed during reset
 ``check-fast-design-case``      a grade description whose bench lacks the still_scene run
 ``eq-rename-case``              spare tables for the renamed netlist copy of revision C's

@@ -130,9 +130,9 @@ on all five, the hand-off views of all five and their read-back (`make
 views`, `make check-views`), the pin order table (doc/pin_order.rst), the
 integration notes (doc/integration.rst), `make -n signoff`, which prints
 the whole plan of all five databases from an empty build folder and runs
-nothing, the mutant proofs of survivors 9, 18, 19, 26 and 94 on the RTL with
-the own imbalance (`make check-mutant-proofs`), and CI with the bench of all
-three revisions, coverage and mutants.
+nothing, the mutant proofs of survivors 9, 18, 19, 25 and 94 of the present
+draw on the RTL with the held templates (run record Mutants 4), and CI with
+the bench of all three revisions, coverage and mutants.
 
 Open:
 
@@ -143,8 +143,9 @@ Open:
   layout, but the workload takes 8,270.9 core cycles a slice there, because
   the mapper waits on the 400 MHz output port and the last re-cut follows it.
   The grade is rated at 924 ps instead. The miss stands in signoff/pending.
-- Mutants 99 and 104 (97 and 101 of revision B's earlier draw) survive with
-  reasons only (run record Mutants 1).
+- Mutants 98 and 103 of the present draw change outputs of slx_map and stay
+  survivors. They are listed misses of `make check-mutant-proofs`, which
+  fails on them (run record Mutants 4).
 - Design review R25 and R26. With +-2 levels of noise a flat region leaves
   the centre of its search, and a slow drift gathers error across its axis.
   Both lie in the matching, which the own imbalance leaves as it is.
@@ -188,13 +189,12 @@ Known weaknesses, seen and left as they are:
   untimed (runs/shift-1.rst, on an earlier layout). Sign-off times them.
 - The rtl check rests 805 of 39,890 compare points in the mapper on random
   cycles, and the DRC deck ran on 92 of the die's 459 windows.
-- Mutant 18's proof assumes that fb_rdata holds while the tracker's gate is
-  closed. The tracker's part is asserted in the case, and the mapper's part
-  (no bank read after its map_done) rests on its RTL, unproved
-  (doc/checks.rst, Mutant proofs). `make check-mutant-proofs` proves all
-  seven of its cases on the RTL with the own imbalance, mutants 9, 18, 19,
-  26 and 94 among them, and its bad-input case fails all four planted
-  variants.
+- Mutant 18's proof assumes that a template's go or hold finds the re-cut
+  idle. The RTL asserts this for a go and the bench runs with it, but the
+  bound on a re-cut's length is not proved (doc/checks.rst, Mutant proofs).
+  `make check-mutant-proofs` proves the cases of mutants 9, 18, 19, 25 and
+  94 on the RTL with the held templates and fails on the listed misses 98
+  and 103, and its bad-input case fails all four planted variants.
 
 ## Building and testing
 
