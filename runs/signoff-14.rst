@@ -105,18 +105,12 @@ hold.
 Mutant proofs
 -------------
 
-``make check-mutant-proofs`` fails on the held templates' RTL. Its cases
-were written for the tracker with the own imbalance and name signals that
-the held templates removed::
-
-    mutants: FAIL m94: the patch does not apply to build/revb/rtl
-    mutants: FAIL m19_register: undecided (unit slx_trk, 0 s), so it stays a survivor
-    mutants: FAIL m18_gate: the design could not be built
-
-m26_pixel still proved. Sign-off's draw on revision B's RTL leaves mutants
-9, 18, 19 and 25 of its whole draw and 94, 98 and 103 of its control draw
-as survivors. That is 26 of 30 and 17 of 20 caught, which meets the
-specification's bars without the proofs.
+``make check-mutant-proofs`` failed on the held templates' RTL at first,
+because its cases named tracker signals that the change removed. Run record
+Mutants 4 brings them to the present draw of revision B: mutants 9, 18, 19,
+25 and 94 are proved, and 98 and 103 change outputs of slx_map and stay
+listed misses, so the target fails on those two. Sign-off's draw catches 26
+of 30 and 17 of 20 in control logic without the proofs.
 
 Not run
 -------

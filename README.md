@@ -134,8 +134,10 @@ hand again (runs/signoff-14.rst), the grade's rating at its own period (run
 record Hold 1) and its slew repair aimed at its own 120 ps limit, the pin
 order table (doc/pin_order.rst), the integration notes (doc/integration.rst),
 `make -n signoff`, which prints the whole plan of all five databases from an
-empty build folder and runs nothing, and CI with the bench of all three
-revisions, coverage and mutants. The project checks (scan shift on all 16
+empty build folder and runs nothing, the mutant proofs of survivors 9, 18,
+19, 25 and 94 of revision B's present draw on the held templates' RTL (run
+record Mutants 4), and CI with the bench of all three revisions, coverage
+and mutants. The project checks (scan shift on all 16
 chains, unknowns after reset, clock tree, cell mix) passed on all five
 databases, with the ECO's and revision B's budgets, revision C's metal
 comparison, equivalence and the pin order check. `make views` and `make
@@ -146,12 +148,13 @@ Open:
 - `make signoff` as one target from a clean checkout, and the release runs,
   on these layouts. Each database's flow and sign-off run was started by hand
   in the working build folder.
-- The mutant proofs (`make check-mutant-proofs`) fail on the held
-  templates' RTL. Their cases name tracker signals that the change removed,
-  so the patch of mutant 94 no longer applies, four cases end undecided and
-  mutant 18's hold case does not build (runs/signoff-14.rst). Sign-off's
-  draw meets its bar without them, and survivors 9, 18, 19, 25, 94, 98 and
-  103 of revision B's draw stand unproved.
+- Mutants 98 and 103 of revision B's present draw change outputs of
+  slx_map and stay survivors. They are listed misses of `make
+  check-mutant-proofs`, which fails on them (run record Mutants 4).
+  Mutant 98 moves a group's bank reads and its queue word by a cycle while
+  every slot is reserved, and mutant 103 lets the last group of a 128-line
+  grid read every bank while it waits for a slot. Neither changes the
+  output stream by the RTL's structure, but no test or proof shows it.
 - 1.1 GHz for the speed grade. Timing closed at 909 ps on an earlier layout,
   but the workload takes 8,231.5 to 8,231.6 core cycles a slice there, as
   before the own imbalance, because the mapper waits on the 400 MHz output
@@ -206,6 +209,15 @@ Known weaknesses, seen and left as they are:
 - With test_mode held at 1, OpenROAD passes no edge through the three clock
   gates, so the project's own shift timing leaves the gated registers
   untimed (runs/shift-1.rst, on an earlier layout). Sign-off times them.
+- Sign-off's rtl check rests 805 of 40,991 compare points of the base (811
+  of 41,048 in revision C), all in the mapper, on 20,000 random cycles, and
+  its DRC deck ran on 92 of the die's 459 windows.
+- Mutant 18's proof assumes that a template's go or hold finds the re-cut
+  idle. The RTL asserts this for a go and the bench runs with it, but the
+  bound on a re-cut's length is not proved (doc/checks.rst, Mutant proofs).
+  `make check-mutant-proofs` proves the cases of mutants 9, 18, 19, 25 and
+  94 and fails on the listed misses 98 and 103, and its bad-input case fails
+  all four planted variants.
 
 ## Building and testing
 
