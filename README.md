@@ -150,7 +150,8 @@ Open:
   in the working build folder.
 - Mutants 98 and 103 of revision B's present draw change outputs of
   slx_map and stay survivors. They are listed misses of `make
-  check-mutant-proofs`, which fails on them (run record Mutants 4).
+  check-mutant-proofs`, which fails on them (run record Mutants 4), and
+  the miss stands in signoff/pending.
   Mutant 98 moves a group's bank reads and its queue word by a cycle while
   every slot is reserved, and mutant 103 lets the last group of a 128-line
   grid read every bank while it waits for a slot. Neither changes the
