@@ -1,4 +1,4 @@
-# Continuous integration: make ci stops at the first step that fails
+# Continuous integration: each lane of make ci stops at its first step that fails
 
 # Sign-off checks of the first step
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -17,18 +17,36 @@ ci_step = @start=$$(date +%s); echo "== ci: $(1)"; \
     $(MAKE) --no-print-directory $(1) || { echo "== ci: $(1) failed"; exit 1; }; \
     echo "$(1) $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/times.txt
 
+# The benches and the flow run side by side, as two lanes of four and eight
+# threads: the flow's lane takes under a third of the benches' time. The
+# bench copies are made first, because the early run reads the model's copy.
+# The flow's lane writes its log to flow.log, which follows the benches' own.
+CI_FLOW_JOBS ?= 4
+
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory bench-sources revb-sources revc-sources
+	@status=0; \
+	    $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_FLOW_JOBS) ci-flow-lane > $(CI_DIR)/flow.log 2>&1 & flow=$$!; \
+	    $(MAKE) --no-print-directory ci-bench-lane || status=1; \
+	    wait $$flow || status=1; \
+	    echo "== ci: flow lane, from $(CI_DIR)/flow.log"; cat $(CI_DIR)/flow.log; \
+	    cat $(CI_DIR)/times.txt; exit $$status
+
+.PHONY: ci-bench-lane ci-flow-lane
+
+ci-bench-lane:
 	$(call ci_step,ci-bench)
 	$(call ci_step,ci-bench-revb)
 	$(call ci_step,ci-bench-revc)
+
+ci-flow-lane:
 	$(call ci_step,synth)
 	$(call ci_step,ci-flow)
 	$(call ci_step,ci-eqcheck)
 	$(call ci_step,ci-early)
 	$(call ci_step,ci-floorplan)
-	@cat $(CI_DIR)/times.txt
 
 ci-bench: bench-sources
 	mkdir -p $(CI_DIR)
