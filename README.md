@@ -156,9 +156,6 @@ Open:
   every slot is reserved, and mutant 103 lets the last group of a 128-line
   grid read every bank while it waits for a slot. Neither changes the
   output stream by the RTL's structure, but no test or proof shows it.
-- CI's time. `bash .ci/run` from a fresh clone took 1,408 seconds on an
-  idle machine, over the 20-minute aim, because the still_flat and drift
-  runs lengthen the bench of every revision (tools/README.rst).
 - 1.1 GHz for the speed grade. Timing closed at 909 ps on an earlier layout,
   but the workload takes 8,231.5 to 8,231.6 core cycles a slice there, as
   before the own imbalance, because the mapper waits on the 400 MHz output
