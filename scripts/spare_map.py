@@ -17,7 +17,6 @@ connections only, with the spares' table for the run record.
 import argparse
 import collections
 import gzip
-import itertools
 import math
 import re
 import subprocess
@@ -188,41 +187,6 @@ def main():
         for pin, net in list(pins.items()):
             if net in taps:
                 pins[pin] = taps[net]
-
-    # A patch input that a cell of fractional drive (such as INVxp33 or
-    # NAND2xp67) drives is computed again by a copy of that cell of the
-    # patch's own, from the cell's inputs. The weak cell cannot drive the
-    # patch's wire within the slew limit, and the copy gives the same value.
-    # The copy is part of the cone, so the mapping must hold it too.
-    copy_cells = {("A", (1, 0)): "INVx2_ASAP7_75t_R", ("AB", (1, 1, 1, 0)): "NAND2x1_ASAP7_75t_R",
-                  ("AB", (1, 0, 0, 0)): "NOR2x1_ASAP7_75t_R"}
-
-    def truth_table(expression, pins):
-        rows = itertools.product((0, 1), repeat=len(pins))
-        return tuple(eval(expression, {}, dict(zip(pins, row))) & 1 for row in rows)
-
-    copies = {}
-    for net in sorted({net for _, (_, pins) in cells.items() for net in pins.values()}):
-        driver = graph.driver.get(routed.resolve(net))
-        if not driver or driver[0] == "port" or net in taps.values():
-            continue
-        own, own_pins = routed.instances[driver[0]]
-        if set(functions.get(own, {})) != {"Y"} or not re.search(r"xp\d", own):
-            continue
-        pins_in = "".join(sorted(pin for pin in own_pins if pin != "Y"))
-        if pins_in not in ("A", "AB") or (pins_in, truth_table(functions[own]["Y"], pins_in)) not in copy_cells:
-            continue
-        function = (pins_in, truth_table(functions[own]["Y"], pins_in))
-        inputs = {pin: routed.resolve(value) for pin, value in own_pins.items() if pin != "Y"}
-        copies[net] = (copy_cells[function], inputs, driver[0])
-    for index, (net, (cell_type, inputs, original)) in enumerate(sorted(copies.items())):
-        output = f"{args.prefix}_copy_net{index}"
-        for name, (cell, pins) in list(cells.items()):
-            for pin, value in list(pins.items()):
-                if value == net and pin not in functions[cell]:
-                    pins[pin] = output
-        cells[f"{args.prefix}_copy{index}"] = (cell_type, dict(inputs, Y=output))
-        print(f"spare_map: the patch reads {net} from a copy of {original} of its own, on {', '.join(sorted(inputs.values()))}")
 
     # Free spares: every input on its group's tie net, and no load
     spares = collections.defaultdict(list)
