@@ -43,10 +43,9 @@ template on every slice. Release 1.0 is commit `ac86340`
 (runs/release-2.rst). The ECO scripts of every database still run: the
 production ECO, revision B's patch and revision C's metal-only change are
 made again on the new layouts by `make eco`, `make revb` and `make revc`.
-Revision C's cone is mapped by hand for each layout of revision B. The
-mapping of the layout of `57e071c` stays in the tree as
-eco/revc/cone_map_57e071c.v, outside the build and CI, and runs at that
-commit. The synthesis mapping stays in the tree too, and `make revc
+Revision C's cone is mapped by hand for each layout of revision B, and the
+mapping of an earlier layout is eco/revc/cone_map.v at its commit (such as
+`57e071c`). The synthesis mapping stays in the tree too, and `make revc
 REVC_REMAP='$(SPARE_REMAP)'` runs it (tools/README.rst).
 
 | database | build | supports | views |
